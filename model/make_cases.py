@@ -1,0 +1,691 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py -- generates the top-level test cases
+# ============================================================================
+
+import argparse
+import filecmp
+import math
+import os
+import random
+import sys
+import tempfile
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import spur_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/make_cases.py"
+
+
+# ----------------------------------------------------------------------------
+# Spur source
+# ----------------------------------------------------------------------------
+
+class SpurSource:
+    """Aggressor with fixed coupling, built from the basis terms."""
+
+    def __init__(self, rng, taps, weights, increment, counts, noise):
+        self.rng = rng
+        self.taps = taps
+        self.weights = weights
+        self.phase = rng.randrange(65536)
+        self.increment = increment
+        self.counts = counts
+        self.noise = noise
+        self.history = []
+
+    def restart(self):
+        self.history = []
+
+    def next(self, count=None):
+        if count is None:
+            count = self.rng.randrange(self.counts[0], self.counts[1] + 1)
+        phase = self.phase
+        self.phase = (self.phase + self.increment) & 0xFFFF
+        self.history.append(model.basis_terms(phase, count))
+        fill = min(len(self.history), model.WINDOW)
+
+        spur = []
+        for chain in range(2):
+            sum_i = 0
+            sum_q = 0
+            for lane in range(model.LANES):
+                operands = []
+                for delay in self.taps[lane]:
+                    if delay < fill:
+                        operands.extend(self.history[-1 - delay])
+                    else:
+                        operands.extend([model.ZERO] * 4)
+                for t, (w_i, w_q) in enumerate(self.weights[lane][chain]):
+                    x_i, x_q = operands[t]
+                    sum_i += w_i * x_i - w_q * x_q
+                    sum_q += w_i * x_q + w_q * x_i
+            spur.append((sum_i >> 15, sum_q >> 15))
+
+        received = [(model.saturate(s_i + self.gaussian(), 16),
+                     model.saturate(s_q + self.gaussian(), 16)) for s_i, s_q in spur]
+        return phase, count, spur, received
+
+    def gaussian(self):
+        # Sum of four uniform draws, integer only so that every Python
+        # version gives the same cases.
+        if not self.noise:
+            return 0
+        return sum(self.rng.randint(-self.noise, self.noise) for _ in range(4)) // 2
+
+
+def random_weights(rng, lanes, scales):
+    weights = []
+    for lane in range(model.LANES):
+        chains = []
+        for chain in range(2):
+            row = []
+            for t in range(model.OPERANDS):
+                scale = scales[t % 4] if lane in lanes else 0
+                row.append((rng.randint(-scale, scale), rng.randint(-scale, scale)))
+            chains.append(row)
+        weights.append(chains)
+    return weights
+
+
+def pack_rx(received):
+    word = 0
+    for chain, (value_i, value_q) in enumerate(received):
+        word |= model.unsigned(value_i, 16) << (32 * chain)
+        word |= model.unsigned(value_q, 16) << (32 * chain + 16)
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Case writer
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.lines = []
+        self.spur_log = []
+
+    def note(self, text):
+        self.lines.append(f"# {text}")
+
+    def barrier(self):
+        self.lines.append("B")
+
+    def gap(self, cycles):
+        self.barrier()
+        self.lines.append(f"G {cycles}")
+
+    def reset(self, cycles):
+        self.barrier()
+        self.lines.append(f"X {cycles}")
+
+    def beat(self, user, last, data):
+        self.lines.append(f"F {user} {last} {data & 0xFFFFFFFF:08x}")
+
+    def reference(self, phase, count, high_bits=0, last=0):
+        self.beat(0, last, (high_bits << 26) | (count << 16) | phase)
+
+    def receive(self, received):
+        self.lines.append(f"R {pack_rx(received):016x}")
+
+    def header(self, opcode, lane=0, argument=0, marker=model.MARKER):
+        return (marker << 24) | (opcode << 20) | (lane << 16) | (argument & 0xFFFF)
+
+    def packet(self, opcode, lane=0, argument=0, data=(), marker=model.MARKER):
+        beats = [self.header(opcode, lane, argument, marker)] + list(data)
+        for index, value in enumerate(beats):
+            self.beat(1, int(index == len(beats) - 1), value)
+
+    def restart(self):
+        self.barrier()
+        self.packet(model.RESTART)
+        self.barrier()
+
+    def set_taps(self, lane, delay0, delay1):
+        self.packet(model.SET_TAPS, lane, data=[(delay1 << 16) | delay0])
+
+    def set_all_taps(self, taps):
+        for lane, (delay0, delay1) in enumerate(taps):
+            self.set_taps(lane, delay0, delay1)
+
+    def load(self, lane, address, real, imag):
+        self.packet(model.LOAD, lane, address, data=[real, imag])
+
+    def sample(self, phase, count, received, spur=None):
+        self.reference(phase, count)
+        self.receive(received)
+        self.spur_log.append(spur)
+
+    def traffic(self, source, samples, count=None):
+        for _ in range(samples):
+            phase, value, spur, received = source.next(count)
+            self.sample(phase, value, received, spur)
+
+    def random_received(self, amplitude):
+        return [(self.rng.randint(-amplitude, amplitude),
+                 self.rng.randint(-amplitude, amplitude)) for _ in range(2)]
+
+    def write(self, folder):
+        heading = f"# generated by {GENERATOR}, case {self.name}, seed {self.seed}"
+        result = model.run(self.lines)
+        with open(os.path.join(folder, self.name + ".stim"), "w") as handle:
+            handle.write("\n".join([heading] + self.lines) + "\n")
+        with open(os.path.join(folder, self.name + ".expect"), "w") as handle:
+            handle.write("\n".join([heading] + result.expect) + "\n")
+        return result
+
+
+def random_coefficient(rng, bits):
+    return rng.randint(-(1 << bits), 1 << bits)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 11)
+    rng = case.rng
+    taps = [(rng.randrange(0, 320), rng.randrange(0, 320)) for _ in range(model.LANES)]
+    weights = random_weights(rng, range(model.LANES), (1200, 700, 400, 200))
+    source = SpurSource(rng, taps, weights, 0x0A3D, (200, 1000), noise=120)
+    case.noise = source.noise
+
+    case.restart()
+    case.note("random taps, adaptation on")
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=256)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.note("sustained traffic on a stationary spur")
+    case.traffic(source, 1500)
+
+    case.note("DRX gap for the idle power window")
+    case.gap(2000)
+    return case
+
+
+def case_taps():
+    case = Case("taps", 12)
+    rng = case.rng
+    case.restart()
+
+    case.note("random coefficients in gain state 0")
+    for lane in range(model.LANES):
+        for address in range(16):
+            case.load(lane, address, random_coefficient(rng, 24), random_coefficient(rng, 24))
+    case.packet(model.SET_STEP, argument=256)
+    case.packet(model.SET_FLOOR, argument=1024)
+    case.packet(model.SET_ADAPT, argument=1)
+
+    extremes = [(0, 1023), (1023, 0), (1023, 1023), (0, 0), (3, 1023), (0, 1020)]
+    segments = [("delays 0 and 1023 through the first fill", extremes, 1040)]
+    for shift in range(1, model.LANES):
+        rotated = [extremes[(lane + shift) % model.LANES] for lane in range(model.LANES)]
+        segments.append((f"delays 0 and 1023, lanes rotated by {shift}", rotated, 17))
+    segments.append(("every lane on one bank pair, all lanes on the same pair",
+                     [(4 * lane, 1020 - 4 * lane) for lane in range(model.LANES)], 18))
+    segments.append(("every lane on its own bank pair",
+                     [(lane, lane + 1016) for lane in range(model.LANES)], 19))
+    segments.append(("two equal taps on every lane",
+                     [(delay, delay) for delay in (0, 1023, 1, 2, 511, 1022)], 17))
+    segments.append(("equal taps at delay 1023 and 0 on every lane",
+                     [(1023, 1023)] * 3 + [(0, 0)] * 3, 18))
+
+    for text, taps, samples in segments:
+        case.note(text)
+        case.set_all_taps(taps)
+        for _ in range(samples):
+            case.sample(rng.randrange(65536), rng.randrange(1024), case.random_received(600))
+    case.barrier()
+    return case
+
+
+def case_gains():
+    case = Case("gains", 13)
+    rng = case.rng
+    taps = [(rng.randrange(0, 40), rng.randrange(0, 40)) for _ in range(model.LANES)]
+    weights = random_weights(rng, range(model.LANES), (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, 0x1111, (300, 1000), noise=100)
+    case.restart()
+    case.set_all_taps(taps)
+
+    case.note("preset gain states 1 and 2 with adaptation off")
+    for lane in range(model.LANES):
+        for address in range(16, 32):
+            case.load(lane, address, random_coefficient(rng, 22), random_coefficient(rng, 22))
+    for address in range(32, 48):
+        case.load(1, address, random_coefficient(rng, 22), random_coefficient(rng, 22))
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.packet(model.SET_GAIN, argument=0)
+    case.traffic(source, 120)
+
+    case.note("readback of inactive state 1 during traffic")
+    case.packet(model.READBACK, lane=2, argument=1)
+    case.traffic(source, 40)
+    case.barrier()
+
+    case.note("readback of active state 0 while it adapts")
+    case.traffic(source, 30)
+    case.packet(model.READBACK, lane=4, argument=0)
+    case.traffic(source, 30)
+    case.barrier()
+
+    case.note("gain switches with updates in flight")
+    case.traffic(source, 10)
+    case.packet(model.SET_GAIN, argument=1)
+    case.traffic(source, 120)
+    case.packet(model.SET_GAIN, argument=0)
+    case.traffic(source, 60)
+
+    case.note("readback of active state 0 with adaptation off")
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 20)
+    case.barrier()
+    case.traffic(source, 5)
+    case.packet(model.READBACK, lane=0, argument=0)
+    case.traffic(source, 30)
+    case.barrier()
+
+    case.note("loads during traffic with adaptation off")
+    case.load(1, 3, random_coefficient(rng, 26), random_coefficient(rng, 26))
+    case.traffic(source, 20)
+    case.load(5, 48 + 7, random_coefficient(rng, 26), random_coefficient(rng, 26))
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=5, argument=3)
+    case.traffic(source, 30)
+    case.barrier()
+
+    case.note("readback of inactive state 2 while state 0 adapts")
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=1, argument=2)
+    case.traffic(source, 30)
+
+    case.note("full-scale coefficients in gain state 3 saturate error and update")
+    case.barrier()
+    for lane in range(model.LANES):
+        for address in range(48, 64):
+            sign = 1 if (lane + address) % 2 else -1
+            case.load(lane, address, sign * 0x7FFFFFF0, -sign * 0x7FFFFF00)
+    case.packet(model.SET_GAIN, argument=3)
+    case.traffic(source, 30)
+    case.packet(model.SET_GAIN, argument=0)
+    case.traffic(source, 10)
+
+    case.note("load and readback in a gap")
+    case.gap(400)
+    case.load(3, 32 + 5, random_coefficient(rng, 26), random_coefficient(rng, 26))
+    case.packet(model.READBACK, lane=3, argument=2)
+    case.barrier()
+    case.packet(model.READBACK, lane=0, argument=0)
+    case.gap(200)
+    source.restart()
+    case.restart()
+    case.traffic(source, 60)
+    case.barrier()
+    return case
+
+
+def case_drx():
+    case = Case("drx", 14)
+    rng = case.rng
+    taps = [(rng.randrange(0, 8), rng.randrange(0, 8)) for _ in range(3)]
+    taps += [(rng.randrange(0, 8), rng.randrange(100, 200)) for _ in range(3)]
+    weights = random_weights(rng, range(model.LANES), (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, 0x0777, (250, 1000), noise=100)
+    case.restart()
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 350)
+
+    case.note("reference sample offered into the gap")
+    phase, count, _, _ = source.next()
+    case.reference(phase, count)
+    case.gap(1500)
+
+    case.note("restart, long taps read zero until the fill count passes them")
+    source.restart()
+    case.restart()
+    case.traffic(source, 250)
+
+    case.note("receive beat offered into a second gap")
+    case.receive(case.random_received(1000))
+    case.gap(300)
+    source.restart()
+    case.restart()
+    case.traffic(source, 50)
+    case.barrier()
+    return case
+
+
+def case_burst():
+    case = Case("burst", 15)
+    rng = case.rng
+    taps = [(rng.randrange(0, 16), rng.randrange(0, 16)) for _ in range(model.LANES)]
+    weights = random_weights(rng, range(model.LANES), (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, 0x2345, (800, 800), noise=100)
+    case.restart()
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=4096)
+    case.packet(model.SET_FLOOR, argument=0)
+    case.packet(model.SET_ADAPT, argument=1)
+
+    case.note("quiet bus")
+    case.traffic(source, 600, count=0)
+    case.note("burst at count 800")
+    case.traffic(source, 300, count=800)
+    case.barrier()
+    return case
+
+
+def case_packets():
+    case = Case("packets", 16)
+    rng = case.rng
+    taps = [(rng.randrange(0, 24), rng.randrange(0, 24)) for _ in range(model.LANES)]
+    weights = random_weights(rng, range(model.LANES), (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, 0x0F0F, (300, 1000), noise=100)
+    case.restart()
+    case.set_all_taps(taps)
+    for address in range(16, 32):
+        case.load(5, address, random_coefficient(rng, 24), random_coefficient(rng, 24))
+    case.packet(model.SET_STEP, argument=1024)
+    case.packet(model.SET_FLOOR, argument=32)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 60)
+
+    case.note("bad marker, unknown opcodes")
+    case.packet(model.SET_STEP, argument=0xFFFF, marker=0xC4)
+    case.packet(model.SET_ADAPT, argument=0, marker=0x45)
+    case.traffic(source, 5)
+    for opcode in (0, 9, 15):
+        case.packet(opcode, lane=1, argument=0x0002)
+        case.traffic(source, 3)
+
+    case.note("short and long packets")
+    case.packet(model.SET_TAPS, lane=0, argument=0)
+    case.packet(model.LOAD, lane=0, argument=0, data=[0x40000000])
+    case.traffic(source, 4)
+    case.packet(model.SET_STEP, argument=0xFFFF, data=[0x00000000])
+    case.packet(model.SET_GAIN, argument=3, data=[0xC5200003])
+    case.packet(model.RESTART, data=[0xC5800000])
+    case.traffic(source, 4)
+    case.packet(model.READBACK, lane=0, argument=0, data=[0])
+    case.beat(1, 0, case.header(model.SET_STEP, argument=0xFFFF))
+    case.beat(1, 1, case.header(model.SET_GAIN, argument=2))
+    case.traffic(source, 4)
+
+    case.note("lane field of 6 and above")
+    case.packet(model.SET_TAPS, lane=6, data=[0x00000000])
+    case.packet(model.SET_TAPS, lane=15, data=[0x03FF03FF])
+    case.packet(model.READBACK, lane=6, argument=0)
+    case.traffic(source, 6)
+    case.barrier()
+    case.packet(model.LOAD, lane=7, argument=0, data=[0x7FFFFFFF, 0x7FFFFFFF])
+    case.traffic(source, 6)
+
+    case.note("valid packets with unnamed bits set")
+    case.packet(model.SET_STEP, lane=9, argument=1536)
+    case.packet(model.SET_ADAPT, lane=3, argument=0xFFF1)
+    case.traffic(source, 10)
+    case.packet(model.SET_TAPS, lane=2, data=[0xFC00FC00 | (taps[2][1] << 16) | taps[2][0]])
+    case.traffic(source, 10)
+
+    case.note("reference samples inside packets")
+    case.beat(1, 0, case.header(model.SET_TAPS, lane=4))
+    phase, count, spur, received = source.next()
+    case.reference(phase, count, high_bits=0x2A, last=1)
+    case.receive(received)
+    case.spur_log.append(spur)
+    case.beat(1, 1, (taps[4][0] << 16) | taps[4][1])
+    case.traffic(source, 20)
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 4)
+    case.barrier()
+    case.beat(1, 0, case.header(model.LOAD, lane=2, argument=48 + 3))
+    case.traffic(source, 2)
+    case.beat(1, 0, 0x01020304)
+    case.traffic(source, 1)
+    case.beat(1, 1, 0xFFFF0000)
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=5, argument=1)
+    case.traffic(source, 20)
+    case.barrier()
+    case.packet(model.READBACK, lane=2, argument=3)
+    case.traffic(source, 10)
+    case.barrier()
+
+    case.note("load cut by reset after two beats")
+    case.beat(1, 0, case.header(model.LOAD, lane=1, argument=2))
+    case.beat(1, 0, 0x00123456)
+    case.reset(8)
+    case.beat(1, 1, 0x3F00C500)
+    case.sample(rng.randrange(65536), rng.randrange(1024), case.random_received(800))
+    source.restart()
+    case.restart()
+    case.note("defaults after reset, output equals input")
+    for _ in range(20):
+        case.sample(rng.randrange(65536), rng.randrange(1024), case.random_received(800))
+    case.packet(model.READBACK, lane=1, argument=0)
+    case.barrier()
+
+    case.note("load cut by reset after its header")
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=1024)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 40)
+    case.beat(1, 0, case.header(model.LOAD, lane=0, argument=1))
+    case.reset(11)
+    case.beat(1, 0, 0x35250001)
+    case.beat(1, 1, 0x00000001)
+    source.restart()
+    case.restart()
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=1024)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 60)
+    case.barrier()
+    return case
+
+
+def case_reset():
+    case = Case("reset", 17)
+    rng = case.rng
+    taps = [(rng.randrange(0, 30), rng.randrange(0, 30)) for _ in range(model.LANES)]
+    weights = random_weights(rng, range(model.LANES), (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, 0x0ABC, (300, 1000), noise=100)
+
+    def configure(floor=True):
+        case.set_all_taps(taps)
+        case.packet(model.SET_STEP, argument=2048)
+        if floor:
+            case.packet(model.SET_FLOOR, argument=64)
+        case.packet(model.SET_ADAPT, argument=1)
+
+    case.restart()
+    configure()
+    case.traffic(source, 100)
+
+    for length, leftover in ((8, "reference"), (9, "receive"), (40, None), (200, "reference")):
+        case.note(f"reset of {length} cycles in mid-traffic")
+        if leftover == "reference":
+            phase, count, _, _ = source.next()
+            case.reference(phase, count)
+        elif leftover == "receive":
+            case.receive(case.random_received(1000))
+        case.reset(length)
+
+        case.note("traffic and configuration before the restart")
+        case.sample(rng.randrange(65536), rng.randrange(1024), case.random_received(1000))
+        case.packet(model.SET_FLOOR, argument=512)
+        case.sample(rng.randrange(65536), rng.randrange(1024), case.random_received(1000))
+        case.packet(model.READBACK, lane=length % model.LANES, argument=0)
+        case.barrier()
+        source.restart()
+        case.restart()
+
+        case.note("cleared coefficients, output equals input")
+        case.traffic(source, 20)
+        case.barrier()
+        case.note("floor set before the restart still applies")
+        configure(floor=False)
+        case.traffic(source, 80)
+    case.barrier()
+    return case
+
+
+def case_order():
+    case = Case("order", 18)
+    rng = case.rng
+    taps = [(rng.randrange(0, 30), rng.randrange(0, 30)) for _ in range(model.LANES)]
+    weights = random_weights(rng, range(model.LANES), (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, 0x1357, (300, 1000), noise=100)
+    case.restart()
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 40)
+
+    def buffered(packets, ahead=2):
+        """Reference samples wait ahead of their receive beats while packets pass."""
+        case.barrier()
+        pending = []
+        for _ in range(ahead):
+            phase, count, spur, received = source.next()
+            case.reference(phase, count)
+            pending.append((received, spur))
+        packets()
+        case.barrier()
+        for received, spur in pending:
+            case.receive(received)
+            case.spur_log.append(spur)
+        case.traffic(source, 20)
+
+    case.note("step changed behind two buffered samples")
+    buffered(lambda: case.packet(model.SET_STEP, argument=8192))
+    case.note("taps and gain changed behind two buffered samples")
+    buffered(lambda: (case.set_taps(3, 1, 2), case.packet(model.SET_GAIN, argument=2)))
+    case.note("floor and adaptation changed behind one buffered sample")
+    buffered(lambda: (case.packet(model.SET_FLOOR, argument=30000),
+                      case.packet(model.SET_ADAPT, argument=0)), ahead=1)
+    case.note("load behind two buffered samples reaches both")
+    buffered(lambda: case.load(0, 32 + 4, 0x20000000, -0x20000000))
+    case.packet(model.SET_ADAPT, argument=1)
+    case.packet(model.SET_GAIN, argument=0)
+    case.traffic(source, 10)
+
+    case.note("receive beats ahead, packet between reference samples")
+    pending = []
+    for _ in range(2):
+        phase, count, spur, received = source.next()
+        case.receive(received)
+        pending.append((phase, count, spur))
+    case.barrier()
+    case.reference(pending[0][0], pending[0][1])
+    case.packet(model.SET_STEP, argument=512)
+    case.reference(pending[1][0], pending[1][1])
+    case.spur_log.extend(spur for _, _, spur in pending)
+    case.traffic(source, 30)
+    case.barrier()
+    return case
+
+
+CASES = [case_workload, case_taps, case_gains, case_drx, case_burst,
+         case_packets, case_reset, case_order]
+
+
+# ----------------------------------------------------------------------------
+# Convergence figure
+# ----------------------------------------------------------------------------
+
+def decibels(value):
+    return 10 * math.log10(value) if value > 0 else float("-inf")
+
+
+def residual_power(case, result, first, last, cancelled=True):
+    total = 0
+    count = 0
+    for index in range(first, last):
+        spur = case.spur_log[index]
+        _, filtered, _ = result.records[index]
+        for chain in range(2):
+            for part in range(2):
+                residual = spur[chain][part]
+                if cancelled:
+                    residual -= filtered[chain][part]
+                total += residual ** 2
+                count += 1
+    return total / count
+
+
+def print_convergence(case, result):
+    end = len(result.records)
+    spur = residual_power(case, result, end - 300, end, cancelled=False)
+    early = residual_power(case, result, 300, 600)
+    late = residual_power(case, result, end - 300, end)
+    noise = case.noise ** 2 / 3
+    print(f"{case.name}: power per part, spur {decibels(spur):.1f} dB, "
+          f"residual spur {decibels(early):.1f} dB (samples 300 to 599) and "
+          f"{decibels(late):.1f} dB (last 300), noise {decibels(noise):.1f} dB")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def generate(folder, quiet):
+    os.makedirs(folder, exist_ok=True)
+    for build in CASES:
+        case = build()
+        result = case.write(folder)
+        if not quiet:
+            print(f"{case.name}: {len(result.records)} samples, "
+                  f"{sum(1 for line in case.lines if line == 'B')} barriers")
+        if case.name == "workload" and not quiet:
+            print_convergence(case, result)
+
+
+def check():
+    with tempfile.TemporaryDirectory() as folder:
+        generate(folder, quiet=True)
+        fresh = sorted(os.listdir(folder))
+        committed = sorted(name for name in os.listdir(CASE_DIR)
+                           if name.endswith((".stim", ".expect")))
+        status = 0
+        for name in sorted(set(fresh) | set(committed)):
+            if name not in fresh or name not in committed:
+                print(f"{name}: present on one side only")
+                status = 1
+            elif not filecmp.cmp(os.path.join(folder, name),
+                                 os.path.join(CASE_DIR, name), shallow=False):
+                print(f"{name}: differs from a fresh run")
+                status = 1
+        print("cases match the generator" if status == 0 else "cases are stale")
+        return status
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the cases into tests/cases.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    args = parser.parse_args()
+    if args.check:
+        return check()
+    generate(CASE_DIR, quiet=False)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
