@@ -109,16 +109,16 @@ The following table lists every finding.
      - serious
      - Configuration packets overtake buffered reference samples, so the first sample of a new setting depends on timing.
      - Each reference sample takes a copy of the configuration in force when it is accepted (section 4.2).
-     - Bench case ``config``.
+     - Bench case ``order``.
    * - C6
      - serious
-     - A restart after a block-only reset can leave the streams paired two samples apart. until a RESTART, which the baseband sends
-     - After reset the block discards traffic while the receive stream is idle (section 4.4).
+     - A restart after a block-only reset can leave the streams paired two samples apart.
+     - After reset the block discards traffic until a RESTART, which the baseband sends while the receive stream is idle (section 4.4).
      - Bench case ``reset``.
    * - S1
      - serious
-     - With two unpaired reference samples held, a two-entry buffer stops ``ref_tready`` and and the source keeps at most two ahead the RESTART behind them never arrives.
-     - The reference buffer holds three samples (section 4.2).
+     - With two unpaired reference samples held, a two-entry buffer stops ``ref_tready`` and the RESTART behind them never arrives.
+     - The reference buffer holds three samples, and the source keeps at most two ahead (section 4.2).
      - Bench case ``drx``.
    * - S2
      - minor
@@ -127,6 +127,6 @@ The following table lists every finding.
      - Bench case ``gains``.
    * - S3
      - minor
-     - The kit's coefficient macro model has ports that differ from its LEF and Liberty. macro's LEF and Liberty.
-     - The project's own model follows the
+     - The kit's coefficient macro model has ports that differ from its LEF and Liberty.
+     - The project's own model follows the macro's LEF and Liberty.
      - Sign-off check ``macros``.
