@@ -1,0 +1,45 @@
+// ============================================================================
+// activity_control.sv -- idle detection and root clock gate enables
+// ============================================================================
+
+module activity_control #(
+    parameter int LANES = 6
+) (
+    input  logic             clk,
+    input  logic             rst,
+
+    input  logic             sweep_busy,
+    input  logic             pipe_busy,
+    input  logic             basis_busy,
+    input  logic             sample_start,
+    input  logic             candidate,
+    input  logic [LANES-1:0] lane_busy,
+    input  logic             load_valid,
+    input  logic [2:0]       load_lane,
+    input  logic             rb_pending,
+    input  logic [2:0]       rb_lane,
+
+    output logic             unit_enable,
+    output logic [LANES-1:0] lane_enable
+);
+
+    // sample_start bridges the cycle between the end of the basis frame and
+    // the rise of pipe_busy.
+    logic busy;
+
+    assign busy = sweep_busy | pipe_busy | basis_busy | sample_start | candidate;
+
+    // Reset opens every gate
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            unit_enable <= 1'b1;
+            lane_enable <= '1;
+        end else begin
+            unit_enable <= busy;
+            for (int lane = 0; lane < LANES; lane++) begin
+                lane_enable[lane] <= busy | lane_busy[lane] | (load_valid && load_lane == 3'(lane)) | (rb_pending && rb_lane == 3'(lane));
+            end
+        end
+    end
+
+endmodule
