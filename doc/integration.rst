@@ -181,7 +181,7 @@ a SET_GAIN packet ahead of the first reference sample taken at the new gain.
 6 Scan
 ======
 
-The block has 48 scan chains of at most 300 flops each, stitched by location.
+The block has 64 scan chains of at most 300 flops each, stitched by location.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the routed netlist
 gives the order of its flops. ``scan_en`` high selects the scan input of every
 flop and forces every clock gate open, and shift runs at 100 MHz. The flops

@@ -123,12 +123,12 @@ synchronous to the rising edge of ``clk``.
      - Scan shift enable. Must be low in operation.
    * - ``scan_in``
      - in
-     - 48
+     - 64
      - n/a
      - Scan chain inputs, one per chain.
    * - ``scan_out``
      - out
-     - 48
+     - 64
      - 0 in the RTL
      - Scan chain outputs. Tied low in the RTL and driven by the chains in
        the netlist.

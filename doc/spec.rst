@@ -35,7 +35,7 @@ Terms per chain                    8 per lane, 48 in all
 Delay line                         1,024 samples, 8 ``fakeram_256x64``
 Coefficient store                  one ``fakeregfile_64x64`` per lane
 Modes                              ``func`` and ``shift``
-Scan chains (``SCAN_CHAINS``)      48, at most 300 flops each
+Scan chains (``SCAN_CHAINS``)      64, at most 300 flops each
 =================================  ==========================================
 
 2 Clocking and reset
@@ -100,8 +100,8 @@ Port                Dir    Width  Function
 ``clean_tvalid``    out    1
 ``clean_tready``    in     1
 ``scan_en``         in     1      scan shift enable
-``scan_in``         in     48     scan chain inputs
-``scan_out``        out    48     scan chain outputs (tied low in the RTL)
+``scan_in``         in     64     scan chain inputs
+``scan_out``        out    64     scan chain outputs (tied low in the RTL)
 ==================  =====  =====  ========================================
 
 3.2 Sample formats

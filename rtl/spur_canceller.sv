@@ -4,7 +4,7 @@
 
 module spur_canceller #(
     parameter int LANES       = 6,
-    parameter int SCAN_CHAINS = 48
+    parameter int SCAN_CHAINS = 64
 ) (
     input  logic                   clk,
     input  logic                   rst_n,

@@ -45,8 +45,8 @@ module spur_canceller_tb;
   logic        clean_tvalid;
   logic        clean_tready = 1'b1;
   logic        scan_en      = 1'b0;
-  logic [47:0] scan_in      = '0;
-  logic [47:0] scan_out;
+  logic [63:0] scan_in      = '0;
+  logic [63:0] scan_out;
 
   spur_canceller dut (
     .clk          (clk),
