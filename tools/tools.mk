@@ -1,0 +1,61 @@
+# ============================================================================
+# tools.mk -- commands of the installed implementation tools
+# ============================================================================
+# Included by the top Makefile. Nothing outside tools/ names these programs,
+# so a change of tool is made here alone.
+
+SYNTH_TOOL  ?= gatesyn
+PNR_TOOL    ?= $(shell command -v laypnr)
+SIM_TOOL    ?= poppy
+EQUIV_TOOL  ?= eqcheck
+
+# ---- synthesis ----
+# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
+
+# ---- place and route ----
+# The flow's make takes the router in place of OpenROAD.
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
+
+# $(call run_layout_script,SCRIPT,LOG)
+run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(2) $(1)
+
+# ---- simulation ----
+# $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# ---- equivalence ----
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE, \
+               $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(MACRO_LIBS)
+
+# $(call write_reference,OUT_FILE,RTL_FILES)
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# netlist, so they are left out of the comparison.
+write_reference = $(SYNTH_TOOL) ref --top $(DESIGN) --remove-port scan_out \
+                    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(1) $(2)
+
+# $(call write_equivalence_job,JOB,REFERENCE,NETLIST,HINTS)
+# The job runs in the real folder of JOB, with its inputs one folder below,
+# because the checker refuses paths through links.
+define write_equivalence_job
+	printf '%s\n' \
+	  "input_paths: [$(2), $(3)]" \
+	  "verilog_design1_top: $(DESIGN)" \
+	  "verilog_design2_top: $(DESIGN)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: [$(4)]" \
+	  "report_json: report.json" \
+	  "log_file: equivalence.log" \
+	  "threads: 4" \
+	  "budget_wall_s: 1800" > $(1)
+endef
+
+# $(call check_equivalence,JOB_DIR)
+check_equivalence = cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml
