@@ -1,0 +1,183 @@
+# ============================================================================
+# Makefile -- synthesis, layout, sign-off and views of spur_canceller
+# ============================================================================
+
+DESIGN    := spur_canceller
+NUM_CORES := 8
+BUILD     := $(CURDIR)/build
+FLOW_OUT  := $(BUILD)/flow
+STAMPS    := $(FLOW_OUT)/stamps
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+include tools/tools.mk
+
+# ---- sources ----
+# The RTL order is the one the testbench configuration gives.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+FLOW_SDC    := constraints/$(DESIGN).flow.sdc
+SIGNOFF     := signoff/$(DESIGN).toml
+
+# ---- stage bookkeeping ----
+# A stage is redone only when the hash of its inputs differs from the one in
+# its stamp. The stamp of a stage is an input of the next one.
+# $(call stage,NAME,INPUT_FILES,COMMANDS)
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$(cat $(2) | sha256sum | cut -c1-32); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(3); \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ---- layout flow ----
+ORFS_RESULTS := $(FLOW_OUT)/orfs/results/asap7/$(DESIGN)/base
+ORFS_LOGS    := $(FLOW_OUT)/orfs/logs/asap7/$(DESIGN)/base
+FLOW_VARS    := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_OUT)/orfs \
+                BUILD_DIR=$(FLOW_OUT) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
+
+# Earlier stages are passed with -o, so the flow's make takes their saved
+# databases as they are and never runs its own synthesis.
+KEEP_synth     := 1_2_yosys.v 1_2_yosys.sdc
+KEEP_floorplan := $(KEEP_synth) 1_synth.odb 1_synth.sdc
+KEEP_place     := $(KEEP_floorplan) 2_floorplan.odb 2_floorplan.sdc
+KEEP_cts       := $(KEEP_place) 3_place.odb 3_place.sdc
+KEEP_route     := $(KEEP_cts) 4_cts.odb 4_cts.sdc
+KEEP_finish    := $(KEEP_route) 5_route.odb 5_route.sdc
+
+# $(call flow,TARGET,KEPT_STAGE)
+flow = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_VARS) $(addprefix -o $(ORFS_RESULTS)/,$(KEEP_$(2))) $(1)
+
+FLOW_SETTINGS   := flow/config.mk tools/tools.mk
+HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+HOOKS_place     := flow/scan_stitch.tcl
+HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl
+
+.PHONY: synth floorplan place cts route final signoff ci early equivalence placed \
+        bench sim model cases views clean
+
+synth:
+	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL found"; exit 1; }
+	$(call stage,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
+	  $(call synthesize,$(FLOW_OUT)/synth,$(FLOW_SDC),$(RTL_FILES)) > $(FLOW_OUT)/synth.log 2>&1 || { tail -30 $(FLOW_OUT)/synth.log; exit 1; }; \
+	  cat $(FLOW_OUT)/synth/reports/units.txt)
+
+floorplan: synth
+	$(call stage,floorplan,$(STAMPS)/synth $(FLOW_SETTINGS) $(HOOKS_floorplan), \
+	  rm -rf $(ORFS_RESULTS)/[1-6]_* $(ORFS_LOGS)/[1-6]_*; \
+	  mkdir -p $(ORFS_RESULTS); \
+	  cp $(FLOW_OUT)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v; \
+	  cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc; \
+	  $(call flow,floorplan,synth))
+
+place: floorplan
+	$(call stage,place,$(STAMPS)/floorplan $(FLOW_SETTINGS) $(HOOKS_place), \
+	  rm -rf $(ORFS_RESULTS)/[3-6]_* $(ORFS_LOGS)/[3-6]_*; \
+	  $(call flow,place,place))
+
+cts: place
+	$(call stage,cts,$(STAMPS)/place $(FLOW_SETTINGS) $(HOOKS_cts) $(CONSTRAINTS), \
+	  rm -rf $(ORFS_RESULTS)/[4-6]_* $(ORFS_LOGS)/[4-6]_*; \
+	  $(call flow,cts,cts))
+
+route: cts
+	$(call stage,route,$(STAMPS)/cts $(FLOW_SETTINGS), \
+	  rm -rf $(ORFS_RESULTS)/[5-6]_* $(ORFS_LOGS)/[5-6]_*; \
+	  $(call flow,route,route))
+
+final: route
+	$(call stage,final,$(STAMPS)/route $(FLOW_SETTINGS), \
+	  rm -rf $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*; \
+	  $(call flow,finish,finish))
+
+# ---- placed design ----
+# Checks the placement against its constraints, supplies and macros, and
+# writes the DEF and the netlist that the later checks read.
+placed: place
+	$(call stage,placed,$(STAMPS)/place flow/placed.tcl $(CONSTRAINTS), \
+	  mkdir -p $(FLOW_OUT)/placed; \
+	  $(call flow,run,place) RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=placed_check \
+	    PLACED_OUT=$(FLOW_OUT)/placed)
+
+EQUIV_DIR := $(FLOW_OUT)/equivalence
+equivalence: placed
+	$(call stage,equivalence,$(STAMPS)/placed $(RTL_FILES), \
+	  rm -rf $(EQUIV_DIR); mkdir -p $(EQUIV_DIR)/in; \
+	  $(call write_reference,$(EQUIV_DIR)/in/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1; \
+	  cp $(FLOW_OUT)/placed/equivalence.v $(EQUIV_DIR)/in/placed.v; \
+	  cp -r $(FLOW_OUT)/synth/stages $(EQUIV_DIR)/in/stages; \
+	  $(call write_equivalence_job,$(EQUIV_DIR)/job.yaml,in/reference.v,in/placed.v,in/stages); \
+	  $(call check_equivalence,$(EQUIV_DIR)) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }; \
+	  tail -3 $(EQUIV_DIR)/run.log)
+
+early: placed
+	signoff run $(SIGNOFF) --early $(FLOW_OUT)/placed/placed.def
+
+# ---- verification ----
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+# Four-state run of one testbench case in the simulator: make sim CASE=drx
+CASE        ?= workload
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+sim:
+	@mkdir -p $(BUILD)/sim
+	printf '%s\n' --timescale 1ns/1ps $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_FILES) > $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,$(BENCH_TOP),1) +case=$(CASE)
+
+# Model checking and test vectors, outside CI.
+MODELS := $(wildcard model/*.m)
+model:
+	@test -n "$(MODELS)" || { echo "no model in model/"; exit 1; }
+	@mkdir -p $(BUILD)/model
+	for model in $(MODELS); do \
+	  name=$$(basename $$model .m); \
+	  rumur --output $(BUILD)/model/$$name.c $$model; \
+	  cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread; \
+	  timeout 300 $(BUILD)/model/$$name; \
+	done
+
+cases:
+	@test -f model/reference.py || { echo "no reference model in model/"; exit 1; }
+	python3 model/reference.py --out tests/cases
+
+# ---- sign-off ----
+signoff: final views
+	signoff run $(SIGNOFF)
+
+ci:
+	.ci/run
+
+# ---- hand-off views ----
+VIEWS := $(BUILD)/views
+views: final
+	$(call stage,views,$(STAMPS)/final flow/views.tcl $(CONSTRAINTS), \
+	  rm -rf $(VIEWS); mkdir -p $(VIEWS); \
+	  for corner in slow fast; do \
+	    $(call flow,run,finish) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	      CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS); \
+	  done; \
+	  cp $(ORFS_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds)
+
+clean:
+	rm -rf $(FLOW_OUT) $(VIEWS)

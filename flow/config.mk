@@ -1,0 +1,78 @@
+# ============================================================================
+# config.mk -- layout flow settings for spur_canceller on ASAP7
+# ============================================================================
+# Read by the flow's make, which the top Makefile calls with WORK_HOME,
+# BUILD_DIR, NUM_CORES and the tool variables set.
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+BUILD_DIR   ?= $(PROJECT_DIR)/build/flow
+
+# ---- design ----
+export DESIGN_NAME         = spur_canceller
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/spur_canceller.flow.sdc
+# The flow unsets SDC_FILE before the clock tree step, where it is read again.
+export REPAIR_SDC_FILE     = $(SDC_FILE)
+
+# ---- libraries and corners ----
+# LVT is the base flavour and gives the flops, taps and fill. SLVT and RVT
+# are loaded so that synthesis and repair can use them.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The fakeregfile ships no layout, so the merge takes it as an empty cell.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# The platform bars the scan flops and clock gates and its own value wins
+# over a plain assignment. Scan twins and clock gates stay usable here so
+# that repair can size them. DFFHQx4 is barred because it has no scan twin.
+export override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
+                                 DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+
+# ---- floorplan ----
+# The outline is worked out from the synthesized area before the floorplan
+# is initialized, so the floorplan script runs ahead of it.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Must equal the width of scan_in and scan_out in the RTL.
+export SCAN_CHAINS = 64
+
+# ---- placement ----
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ---- clock tree ----
+# Timing is repaired only after the SDC is read again on the built tree,
+# where the port budgets take the mean clock arrival.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ---- repair ----
+# Margins in ps. The hold margin covers the gap between the flow's
+# estimates and sign-off at the fast corner.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ---- routing ----
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
