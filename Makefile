@@ -69,7 +69,7 @@ flow = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_VARS) $(addprefix -o $(ORFS_RESUL
 
 FLOW_SETTINGS   := flow/config.mk tools/tools.mk
 HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-HOOKS_place     := flow/scan_stitch.tcl
+HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl
 HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl
 
 .PHONY: synth floorplan place cts route final signoff ci early equivalence placed \

@@ -15,3 +15,11 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 source constraints/common.tcl
 set_load 5 [all_outputs]
 source constraints/interfaces.tcl
+
+# ---- scan enable ----
+# scan_en changes only in scan shift, whose 10 ns period the sign-off mode
+# shift times, and is held at 0 by case analysis in the sign-off mode func.
+# Its setup paths at the functional period are therefore not real, and
+# repairing them would only add buffers to the enable tree. Hold on these
+# paths stays timed and repaired.
+set_false_path -setup -from [get_ports scan_en]

@@ -47,8 +47,9 @@ export override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
 # is initialized, so the floorplan script runs ahead of it.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
-export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# Pins are placed once the macros stand, so that none lands beside one.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 export MACRO_ROWS_HALO_X = 2
@@ -58,6 +59,7 @@ export MACRO_ROWS_HALO_Y = 2
 export SCAN_CHAINS = 64
 
 # ---- placement ----
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # ---- clock tree ----
