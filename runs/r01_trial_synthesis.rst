@@ -26,7 +26,7 @@ Clean egress                1,419       700
 Delay line (registers)      1,204     1,200
 Core frame bookkeeping      1,467        --
 Receive buffer                414       300
-Other                         444       100
+Other                         831       100
 Total                      65,061    52,800
 ==========================  ========  ========
 
