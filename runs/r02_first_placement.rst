@@ -45,3 +45,9 @@ coefficient macros flush with the east and west edges, and the logic
 spread around them with the densest areas in the lane columns. Density
 per region stays under 45% except the lane columns, and global routing
 of an earlier placement of the same floorplan had no overflow.
+
+The picture ``r02_placement.png`` was drawn from ``placed.def`` by
+``scripts/layout_picture.tcl`` at 0.25 um a pixel with the metal hidden,
+and reduced to 560 pixels wide with ImageMagick.
+
+.. image:: r02_placement.png
