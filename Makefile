@@ -67,10 +67,14 @@ KEEP_finish    := $(KEEP_route) 5_route.odb 5_route.sdc
 # $(call flow,TARGET,KEPT_STAGE)
 flow = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_VARS) $(addprefix -o $(ORFS_RESULTS)/,$(KEEP_$(2))) $(1)
 
-FLOW_SETTINGS   := flow/config.mk tools/tools.mk
+# A stage depends on the common settings and its own section of the flow
+# configuration, so a routing setting does not redo the placement.
+settings = tools/tools.mk <(python3 scripts/stage_settings.py $(1) flow/config.mk || echo missing)
 HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl
 HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl
+HOOKS_route     := flow/route.tcl
+HOOKS_final     := flow/final.tcl
 
 .PHONY: synth floorplan place cts route final signoff ci early equivalence placed \
         bench sim model cases views clean
@@ -82,7 +86,7 @@ synth:
 	  cat $(FLOW_OUT)/synth/reports/units.txt)
 
 floorplan: synth
-	$(call stage,floorplan,$(STAMPS)/synth $(FLOW_SETTINGS) $(HOOKS_floorplan), \
+	$(call stage,floorplan,$(STAMPS)/synth $(call settings,floorplan) $(HOOKS_floorplan), \
 	  rm -rf $(ORFS_RESULTS)/[1-6]_* $(ORFS_LOGS)/[1-6]_*; \
 	  mkdir -p $(ORFS_RESULTS); \
 	  cp $(FLOW_OUT)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v; \
@@ -90,22 +94,22 @@ floorplan: synth
 	  $(call flow,floorplan,synth))
 
 place: floorplan
-	$(call stage,place,$(STAMPS)/floorplan $(FLOW_SETTINGS) $(HOOKS_place), \
+	$(call stage,place,$(STAMPS)/floorplan $(call settings,place) $(HOOKS_place), \
 	  rm -rf $(ORFS_RESULTS)/[3-6]_* $(ORFS_LOGS)/[3-6]_*; \
 	  $(call flow,place,place))
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place $(FLOW_SETTINGS) $(HOOKS_cts) $(CONSTRAINTS), \
+	$(call stage,cts,$(STAMPS)/place $(call settings,cts) $(HOOKS_cts) $(CONSTRAINTS), \
 	  rm -rf $(ORFS_RESULTS)/[4-6]_* $(ORFS_LOGS)/[4-6]_*; \
 	  $(call flow,cts,cts))
 
 route: cts
-	$(call stage,route,$(STAMPS)/cts $(FLOW_SETTINGS), \
+	$(call stage,route,$(STAMPS)/cts $(call settings,route) $(HOOKS_route), \
 	  rm -rf $(ORFS_RESULTS)/[5-6]_* $(ORFS_LOGS)/[5-6]_*; \
 	  $(call flow,route,route))
 
 final: route
-	$(call stage,final,$(STAMPS)/route $(FLOW_SETTINGS), \
+	$(call stage,final,$(STAMPS)/route $(call settings,final) $(HOOKS_final), \
 	  rm -rf $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*; \
 	  $(call flow,finish,finish))
 
