@@ -49,7 +49,7 @@
       "+case=workload +stall=2 +seed=2",
       "+case=gains",
       "+case=gains +stall=3 +seed=3",
-      "+case=gains +stall=4 +seed=4",
+      "+case=readback",
       "+case=burst",
       "+case=drx",
       "+case=order",

@@ -130,3 +130,8 @@ The following table lists every finding.
      - The kit's coefficient macro model has ports that differ from its LEF and Liberty.
      - The project's own model follows the macro's LEF and Liberty.
      - Sign-off check ``macros``.
+   * - S4
+     - minor
+     - A gain switch during the readback of a state that is inactive before and after it costs one frame, against the promise of one word per frame.
+     - None in the design. The interface datasheet states the one-frame delay after a gain switch or a load to the next index.
+     - Not covered by a committed case. The bench's readback pace check applies to runs without such a switch.

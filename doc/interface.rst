@@ -448,7 +448,9 @@ lane, at addresses ``16 g + k`` for k = 0 to 15. The words leave in order of
 k on the cleaned stream, in the coefficient word layout of section 3.5, with
 ``clean_tlast`` high on word 15 only. After a start-up of at most two frames
 the lane returns one word per frame, with traffic or without it, for the
-active gain state as for any other.
+active gain state as for any other. A gain-state change or a load to the
+coefficient index next in line during a readback can delay the next word by
+one frame, because the lane then refills its bypass register.
 
 Each word is the coefficient's value at the moment the lane reads it, which
 lies between the application of the request and the word's output. A

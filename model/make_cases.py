@@ -602,8 +602,79 @@ def case_order():
     return case
 
 
+def case_readback():
+    case = Case("readback", 19)
+    rng = case.rng
+    taps = [(rng.randrange(0, 40), rng.randrange(0, 40)) for _ in range(model.LANES)]
+    weights = random_weights(rng, range(model.LANES), (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, 0x0C35, (300, 1000), noise=100)
+
+    def read_during_traffic(lane, state, samples=20):
+        case.packet(model.READBACK, lane=lane, argument=state)
+        case.traffic(source, samples)
+        case.barrier()
+
+    case.restart()
+    case.set_all_taps(taps)
+
+    case.note("inactive gain states 1 to 3 preset in every lane")
+    for lane in range(model.LANES):
+        for address in range(16, 64):
+            case.load(lane, address, random_coefficient(rng, 24), random_coefficient(rng, 24))
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 40)
+
+    case.note("inactive state of every lane while state 0 filters and adapts")
+    for lane, state in enumerate((1, 2, 3, 1, 2, 3)):
+        read_during_traffic(lane, state)
+
+    case.note("active state 0 of every lane while it adapts")
+    for lane in range(model.LANES):
+        read_during_traffic(lane, 0)
+
+    case.note("switch to state 2, then the adapted state 0 and state 3 are inactive")
+    case.packet(model.SET_GAIN, argument=2)
+    case.traffic(source, 10)
+    for lane, state in enumerate((0, 3, 0, 3, 0, 3)):
+        read_during_traffic(lane, state)
+    read_during_traffic(2, 2)
+
+    case.note("switch to state 1, readback of the adapted state 2")
+    case.packet(model.SET_GAIN, argument=1)
+    case.traffic(source, 10)
+    for lane in (5, 3, 1):
+        read_during_traffic(lane, 2)
+
+    case.note("loads into every lane with the clock gates closed, then readback")
+    case.gap(300)
+    loaded = []
+    for lane in range(model.LANES):
+        address = 16 * ((lane + 1) % 4) + rng.randrange(16)
+        case.load(lane, address, random_coefficient(rng, 30), random_coefficient(rng, 30))
+        loaded.append(address >> 4)
+    for lane in (3, 5, 0, 1, 2, 4):
+        case.packet(model.READBACK, lane=lane, argument=loaded[lane])
+        case.barrier()
+
+    case.note("reset after a readback, then a fresh start")
+    case.packet(model.READBACK, lane=4, argument=3)
+    case.reset(8)
+    source.restart()
+    case.restart()
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 30)
+    read_during_traffic(3, 1)
+    read_during_traffic(5, 0)
+    return case
+
+
 CASES = [case_workload, case_taps, case_gains, case_drx, case_burst,
-         case_packets, case_reset, case_order]
+         case_packets, case_reset, case_order, case_readback]
 
 
 # ----------------------------------------------------------------------------

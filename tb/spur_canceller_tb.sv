@@ -23,6 +23,9 @@ module spur_canceller_tb;
   localparam int MAX_CYCLES     = 4000000;
   localparam int MAX_ERRORS     = 8;
   localparam int MIN_SUSTAINED  = 8;
+  localparam int FRAME_CYCLES   = 16;
+  localparam int PACE_START     = 2 * FRAME_CYCLES;
+  localparam int PACE_STEP      = FRAME_CYCLES + 2;
 
   // ==========================================================================
   // Clock, reset and ports
@@ -125,6 +128,10 @@ module spur_canceller_tb;
   longint  since_rise;
   int      packet_beats;
   logic [31:0] packet_header;
+  bit      pace_active;
+  longint  pace_deadline;
+  longint  pace_start;
+  int      pace_word;
 
   int      rx_segment_accepted;
   bit      rx_segment_done;
@@ -407,7 +414,36 @@ module spur_canceller_tb;
     if (ref_tlast) begin
       if (packet_beats == 1 && packet_header[31:24] == 8'hc5 && packet_header[23:20] == 4'd8)
         synced = 1'b1;
+      if (packet_beats == 1 && packet_header[31:24] == 8'hc5 && packet_header[23:20] == 4'd7 &&
+          packet_header[19:16] < LANES && stall == 0 && !pace_active) begin
+        pace_active   = 1'b1;
+        pace_word     = 0;
+        pace_deadline = cycle + PACE_START;
+        pace_start    = cycle;
+      end
       packet_beats = 0;
+    end
+  endtask
+
+  // Readback pace, checked in runs without stalls. The first word leaves
+  // within the two-frame start-up, and every later word within one frame of
+  // the previous one or of the end of the start-up. The step allows one
+  // cycle more because word k is read in lane slot k, and one more for a
+  // cleaned sample that goes out first. Cycles in which the sink holds
+  // clean_tready low do not count.
+  task automatic check_readback_pace(bit word_fire);
+    if (!pace_active) return;
+    if (word_fire) begin
+      if (cycle > pace_deadline)
+        fail($sformatf("readback word %0d left %0d cycles late", pace_word, cycle - pace_deadline));
+      pace_word++;
+      pace_deadline = ((cycle > pace_start + PACE_START) ? cycle : pace_start + PACE_START) + PACE_STEP;
+      if (clean_tlast === 1'b1) pace_active = 1'b0;
+    end else if (cycle > pace_deadline) begin
+      fail($sformatf("readback word %0d not returned in time", pace_word));
+      pace_active = 1'b0;
+    end else if (clean_tready !== 1'b1) begin
+      pace_deadline++;
     end
   endtask
 
@@ -428,6 +464,7 @@ module spur_canceller_tb;
       since_rise = 0;
       synced = 1'b0;
       packet_beats = 0;
+      pace_active = 1'b0;
       if (low_edges > SYNC_CYCLES) reset_acted = 1'b1;
     end else begin
       low_edges = 0;
@@ -480,6 +517,7 @@ module spur_canceller_tb;
     // Accepted beats
     if (clean_fire) check_clean_beat();
     if (ref_fire) follow_packets();
+    if (rst_n) check_readback_pace(clean_fire && clean_tuser === 1'b1);
     if (rx_fire && prologue && prologue_values && synced) prologue_clean.push_back(rx_tdata);
 
     // Watchdog

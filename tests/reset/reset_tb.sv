@@ -64,7 +64,8 @@ module reset_tb;
   );
 
   initial begin
-    longint edges = 0;
+    longint edges;
+    edges = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       edges++;
@@ -283,9 +284,16 @@ module reset_tb;
   initial begin : main
     repeat (5) @(negedge clk);
 
-    // From the start state
+    // From the start state. Assertions inside the block may fire before this
+    // first reset has acted, so the release time is printed for the runner.
     phase = "reset from the start state";
-    pulse_reset(1'b0, 1'b0, next_random() & 32'h03ff_ffff);
+    fork
+      pulse_reset(1'b0, 1'b0, next_random() & 32'h03ff_ffff);
+      begin
+        @(posedge rst_n);
+        $display("reset bench: first reset released at %0d ps", longint'($realtime * 1000.0));
+      end
+    join
     traffic_check(6);
     readback(3'd0, 2'd0);
     readback(3'd5, 2'd3);
