@@ -14,8 +14,11 @@ EQUIV_TOOL  ?= eqcheck
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 
 # ---- place and route ----
-# The flow's make takes the router in place of OpenROAD.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
+# The flow's make takes the router in place of OpenROAD. Its tree builder
+# spends skew on timing unless -max_skew bounds it (ps), and the flow's
+# CTS_ARGS takes the bound from CTS_TOOL_ARGS.
+CTS_TOOL_ARGS  = -max_skew 30
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
 # $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(2) $(1)
