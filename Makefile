@@ -73,7 +73,7 @@ settings = tools/tools.mk <(python3 scripts/stage_settings.py $(1) flow/config.m
 HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl
 HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl
-HOOKS_route     := flow/route.tcl
+HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 
 .PHONY: synth floorplan place cts route final signoff ci early equivalence placed \
@@ -185,3 +185,101 @@ views: final
 
 clean:
 	rm -rf $(FLOW_OUT) $(VIEWS)
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# Figures that the sign-off command does not measure, each run by a script
+# that prints FIGURE lines and PASS or FAIL. They read the final layout when
+# it exists and the placed design otherwise. The parasitics are extracted
+# only for the final one.
+OWN := $(BUILD)/own
+ifneq ($(wildcard $(ORFS_RESULTS)/6_final.def),)
+OWN_DEF     ?= $(ORFS_RESULTS)/6_final.def
+OWN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+OWN_SPEF    ?= $(wildcard $(ORFS_RESULTS)/6_final.spef)
+else
+OWN_DEF     ?= $(FLOW_OUT)/placed/placed.def
+OWN_NETLIST ?= $(FLOW_OUT)/placed/placed.v
+OWN_SPEF    ?=
+endif
+
+OWN_CHECKS      := scan timing power latency floorplan reset
+OWN_KEYS_scan    := scan_bit_errors scan_chain_length_max
+OWN_KEYS_timing  := slvt_pct utilization_pct skew_ports_slow_ps
+OWN_KEYS_power   := idle_power_ratio_pct
+OWN_KEYS_latency := bank_access_cycles adaptation_loop_cycles
+LATENCY_BENCHES  := bank_access adaptation_loop
+
+.PHONY: own $(addprefix own-,$(OWN_CHECKS))
+
+own-scan:
+	@mkdir -p $(OWN)/scan
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --out $(OWN)/scan
+
+own-timing:
+	@mkdir -p $(OWN)/timing
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "timing figures at the $$corner corner on $(OWN_DEF)"; \
+	  LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_SPEF) CORNER=$$corner \
+	    FUNC_SDC=constraints/$(DESIGN).func.sdc timeout 1800 \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/timing_figures.tcl \
+	    > $(OWN)/timing/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FAULT|timing figures)' $(OWN)/timing/$$corner.log || true; \
+	  grep -qx PASS $(OWN)/timing/$$corner.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; \
+	exit $$status
+
+own-power:
+	@mkdir -p $(OWN)/power
+	python3 scripts/idle_power.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) \
+	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --out $(OWN)/power
+
+own-latency:
+	@mkdir -p $(OWN)/latency
+	@for bench in $(LATENCY_BENCHES); do \
+	  printf '%s\n' --timescale 1ns/1ps $(RTL_FILES) $(wildcard tb/models/*.v) \
+	    tests/unit/$${bench}_tb.sv > $(OWN)/latency/$$bench.f; \
+	  status=0; \
+	  timeout 900 $(call simulate,$(OWN)/latency/$$bench.f,$${bench}_tb,1) \
+	    > $(OWN)/latency/$$bench.log 2>&1 || status=$$?; \
+	  echo "SIMULATOR EXIT $$status" >> $(OWN)/latency/$$bench.log; \
+	done
+	python3 scripts/fixed_latencies.py $(foreach bench,$(LATENCY_BENCHES),$(OWN)/latency/$(bench).log)
+
+own-floorplan:
+	@if [ -f scripts/check_floorplan.py ]; then \
+	  python3 scripts/check_floorplan.py $(OWN_DEF) flow/config.mk; \
+	else \
+	  echo "SKIPPED: no scripts/check_floorplan.py"; \
+	fi
+
+own-reset:
+	@if [ -x tests/reset/run.sh ]; then \
+	  tests/reset/run.sh; \
+	else \
+	  echo "SKIPPED: no tests/reset/run.sh"; \
+	fi
+
+# Every check runs, whatever the one before gave, and the table lists them
+# all. The target fails when any check fails.
+own:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/summary.txt; failed=0; \
+	printf '%-10s %-7s %7s  %s\n' check verdict seconds figures > $(OWN)/summary.txt; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$SECONDS; verdict=pass; \
+	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || { verdict=FAIL; failed=$$((failed + 1)); }; \
+	  if grep -q '^SKIPPED' $(OWN)/$$check.log; then verdict=absent; fi; \
+	  figures=""; \
+	  for key in $(OWN_KEYS_scan) $(OWN_KEYS_timing) $(OWN_KEYS_power) $(OWN_KEYS_latency); do \
+	    value=$$(awk -v key=$$key '$$1 == "FIGURE" && $$2 == key {print $$3; exit}' $(OWN)/$$check.log); \
+	    if [ -n "$$value" ]; then figures="$$figures $$key=$$value"; fi; \
+	  done; \
+	  printf '%-10s %-7s %7d %s\n' $$check $$verdict $$((SECONDS - start)) "$$figures" >> $(OWN)/summary.txt; \
+	done; \
+	echo "own checks on $(OWN_DEF)"; \
+	cat $(OWN)/summary.txt; \
+	[ $$failed -eq 0 ] || { echo "own checks: $$failed failed, logs in $(OWN)"; exit 1; }

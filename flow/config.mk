@@ -33,9 +33,6 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# The fakeregfile ships no layout, so the merge takes it as an empty cell.
-export GDS_ALLOW_EMPTY = fakeregfile.*
-
 # The platform bars the scan flops and clock gates and its own value wins
 # over a plain assignment. Scan twins and clock gates stay usable here so
 # that repair can size them. DFFHQx4 is barred because it has no scan twin.
@@ -69,6 +66,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The tree is built of BUFx12f alone. CTS_TOOL_ARGS carries the skew bound,
+# which is an option of the router's own tree builder.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+                  $(CTS_TOOL_ARGS)
+
 # ---- repair ----
 # Margins in ps. The hold margin covers the gap between the flow's
 # estimates and sign-off at the fast corner.
@@ -76,5 +79,23 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ---- routing ----
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Signals on M2 to M7 (M1 for pin access only), supply mesh on M8 and M9.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# The rows are filled ahead of detailed routing, so that the router keeps
+# clear of the M1 inside the decap cells. The flow's own fill step after
+# routing then finds no gap left.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+# Each flavour needs its own cells, since a gap takes the implant of its
+# neighbours.
+FILL_MASTERS               := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export override FILL_CELLS  = $(foreach vt,L SL R, \
+                                $(foreach cell,$(FILL_MASTERS),$(cell)_ASAP7_75t_$(vt)))
+
+# ---- final ----
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# Neither SRAM view ships a layout, so the merge takes both as empty cells.
+export GDS_ALLOW_EMPTY = fake.*

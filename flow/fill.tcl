@@ -1,0 +1,7 @@
+# ============================================================================
+# fill.tcl -- decap and filler cells ahead of detailed routing
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
