@@ -43,12 +43,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, taken by the two-flop reset synchronizer and used synchronously behind it"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "while scan_en is high every flop takes its scan input, so the reset reaches no register"
-
 # ---- power ----
 # Full load runs from the end of the reset sweep and the pipeline fill to
 # the start of the idle gap, which the workload run prints.

@@ -1,0 +1,37 @@
+.. ==========================================================================
+.. README.rst -- index of the implementation runs of the block
+.. ==========================================================================
+
+=====================
+Implementation runs
+=====================
+
+Each run that decided something has a record in this folder, with its
+failing paths or report lines, the diagnosis and the fix. Timing is taken
+at the slow corner for setup and at the fast corner for hold. Figures that
+involve the SRAMs rest on their typical-only views and are estimates.
+``signoff.csv`` holds the figures that the sign-off record check compares
+against.
+
+The runs are listed in the following table. Area counts cells and macros,
+without taps and fill.
+
+===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
+Run  Stage reached   WNS ps    TNS    Hold ps   Overflow  DRC    Area um2    Date        Commit
+===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
+r01  synthesis       -799 (1)  --     --        --        --     17,507      2026-12-22  ``32bce7e``
+r02  placement       +27.3     0      -10.9     --        --     19,531      2026-12-22  ``be16498``
+r03  sign-off, FAIL  +26.9     0      +7.9      0         0      20,137      2026-12-22  ``1ca768b``
+r04  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-22  ``d559c52``
+===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
+
+(1) The synthesis estimate, with ideal clocks and wires by fan-out. The
+hold figure of r02 is before hold repair. Runs r03 and r04 were made with
+the flow scripts of their record on top of the listed commit.
+
+The records are the following:
+
+- ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
+- ``r02_first_placement.rst``, first placement on the floorplan
+- ``r03_first_routed.rst``, clock tree, routing and the first sign-off
+- ``r04_sram_clock_buffers.rst``, SRAM clock buffers and the passing sign-off
