@@ -16,6 +16,12 @@ none) and the test or run that covers it. Findings R1 to R11 come from the
 first review, C1 to C6 from a second reading of the plan, and S1 onwards from
 the work on the specification itself.
 
+A section cited as "interface" is one of the Spur canceller interface
+datasheet, and one cited as "specification" is one of the Spur canceller
+block specification. Bench runs are numbered as in the Spur canceller
+verification plan, section 4, and runs r01 to r04 are the implementation
+runs.
+
 2 Findings
 ==========
 
@@ -33,105 +39,110 @@ The following table lists every finding.
    * - R1
      - serious
      - A read addressed in sequencer slots 11 to 15 reaches the lane after the coefficients it needed were used (lane 5, delay 0).
-     - Each lane counts its slots five cycles behind the sequencer (specification, section 7).
-     - Bench case ``taps``: delays 0 and 1023, both taps in one bank pair, on every lane and at every sample phase mod 4.
+     - Each lane counts its slots five cycles behind the sequencer (specification, section 5).
+     - Bench case ``taps`` (run 12), with delays 0 and 1023, both taps in one bank pair, on every lane and at every sample phase mod 4. Bank access unit bench (5 cycles).
    * - R2
      - serious
      - A single error register per chain is overwritten by e(n+1) while the update of sample n still needs e(n).
-     - The lanes hold the error of sample n until the filter frame of n + 2, and keep four operand sets (section 8).
-     - Bench case ``workload`` (convergence, bit exact); unit bench of the adaptation loop.
+     - The lanes hold the error of sample n until the filter frame of n + 2, and keep four operand sets (specification, section 6).
+     - Bench case ``workload`` (runs 1 to 3), bit exact. Adaptation loop unit bench (7 cycles).
    * - R3
      - serious
      - An empty frame runs an extra update, so results depend on stall length.
-     - Updates are defined per sample: the update of n - 2 applies when n is filtered (sections 4.1 and 5.5).
-     - Bench runs of ``workload`` and ``gains`` with random stalls and backpressure, which must equal the stall-free results.
+     - Updates are defined per sample, and the update of n - 2 applies when n is filtered (interface, sections 4.1 and 6.6).
+     - Bench runs 2, 3 and 5 (``workload`` and ``gains`` with random stalls and backpressure), checked against the expect files of the runs without stalls.
    * - R4
      - serious
      - A reference beat offered at the start of a DRX gap pairs with the first receive beat after it, and taps read pre-gap samples.
-     - The reference buffer holds unpaired samples, RESTART discards them and zeroes the fill count, taps past it read zero (section 4.4).
-     - Bench case ``drx``.
+     - The reference buffer holds unpaired samples, RESTART discards them and zeroes the fill count, and taps past it read zero (interface, section 4.3).
+     - Bench case ``drx`` (run 8).
    * - R5
      - serious
      - Readback of an inactive state finds no free read slot, overruns the output buffer under backpressure, or finds the lane gated.
-     - Readback word per frame through the bypass register, separate readback buffer, a pending load or readback opens its lane gate (sections 4.5, 4.6, 4.8, 8).
-     - Bench case ``gains``, with readback during traffic, in a gap and under backpressure.
+     - One readback word per frame through the bypass register, a separate readback buffer, and a pending load or readback opens its lane gate (interface, sections 4.4 to 4.6, specification, section 6).
+     - Bench cases ``gains`` (runs 4 and 5, run 5 with backpressure) and ``readback`` (run 6, loads and readback with the lane gates closed, readback pace check).
    * - R6
      - serious
      - A quiet bus drives the power average to zero and the step factor divides by zero.
-     - The step is divided by operand power plus the floor plus one (section 5.3).
-     - Bench case ``burst``.
+     - The step is divided by operand power plus the floor plus one (interface, section 6.4).
+     - Bench case ``burst`` (run 7).
    * - R7
      - serious
      - A beat offered while the synchronous reset clears the buffers is accepted and lost.
-     - Every ``tready`` and ``tvalid`` is gated by the synchronized reset; the two-cycle entry is specified (section 2.2).
-     - Bench case ``reset``; reset bench from a random start state.
+     - Every ``tready`` and ``tvalid`` is gated by the synchronized reset, and the two-cycle entry is specified (interface, section 5).
+     - Bench case ``reset`` (run 11). Reset bench from four start states.
    * - R8
      - serious
-     - After a reset inside a three-beat load, the Marker, opcode and exact length are data beats are decoded as a header.
-     - Bench case ``packets``. checked at the last beat; any other packet is dropped whole (section 4.3).
-     - 
+     - After a reset inside a three-beat load, the data beats are decoded as a header.
+     - Marker, opcode and exact length are checked at the last beat, and any other packet is dropped whole (interface, section 3.4).
+     - Bench case ``packets`` (run 10), with LOAD packets cut by resets of 8 and 11 cycles.
    * - R9
      - serious
      - A 125 um bank block leaves lane columns of 37.6 um at about 70% density.
-     - Bank gaps of about 10 um with scripted taps; ingress, basis generator and sequencer north of the banks.
-     - Placement run, density per region.
+     - Bank gaps of about 10 um with scripted taps, and ingress, basis generator and sequencer north of the banks (specification, section 7).
+     - Run r02, density per region below the limit of 60%. Floorplan check in CI.
    * - R10
      - serious
      - Case analysis on ``scan_en`` in the flow stops the clock at every ICG and hides shift-mode hold.
-     - The flow's constraints leave ``scan_en`` free; only the sign-off mode files set it.
-     - Sign-off run of mode ``shift``, hold at FF.
+     - The flow's constraints leave ``scan_en`` free, and only the sign-off mode files set it.
+     - Run r04, mode shift, with hold +8.9 ps at FF and setup +105.5 ps at SS.
    * - R11
      - minor
      - The stated macro power is below the macros' Liberty power, and the tree has 20 macro clock pins, not 14.
-     - No change; the stated power is added to Liberty, which makes the drop case conservative.
-     - Sign-off IR drop run.
+     - No change. The stated power is added to Liberty, which makes the drop case conservative.
+     - Run r04, static drop 1.11% on ``VDD`` and 1.37% on ``VSS`` with the allowance added, and the 20 SRAM clock pins on the register tree.
    * - C1
      - serious
      - The last sample before a gap is never filtered, since stages advance only with a successor, so the root gates never close.
-     - Every admitted sample completes its four frames at a fixed pace, empty or not; the arithmetic stays defined per sample (section 4.1).
-     - Bench case ``drx`` (last sample before the gap is checked) and ``workload`` (idle window at the end).
+     - Every admitted sample completes its four frames at a fixed pace, empty or not, and the arithmetic stays defined per sample (interface, section 4.1).
+     - Bench cases ``drx`` (run 8, last sample before the gap) and ``workload`` (run 1, idle window at the end).
    * - C2
      - serious
      - Readback of an inactive state never completes during continuous reception, since all 16 read slots are used.
-     - The lane filters from a bypass register holding the newest value of the next active coefficient, freeing that read slot (sections 4.5 and 8).
-     - Bench case ``gains`` (readback during continuous traffic).
+     - The lane filters from a bypass register holding the newest value of the next active coefficient, freeing that read slot (interface, section 4.5, specification, section 6).
+     - Bench cases ``gains`` (run 4) and ``readback`` (run 6, readback pace check during continuous traffic).
    * - C3
      - serious
      - The step is normalised by the power of new terms, not of the delayed operands, so the loop gain reaches about 20 after a burst.
-     - The divisor is the power of the operands that the lanes hold for the sample itself (sections 5.2 and 5.3).
-     - Bench cases ``workload`` and ``burst``, bit exact against the model.
+     - The divisor is the power of the operands that the lanes hold for the sample itself (interface, sections 6.3 and 6.4).
+     - Bench cases ``workload`` and ``burst`` (runs 1 and 7), bit exact against the model.
    * - C4
      - serious
      - A reset during idle does not reach the units behind closed root gates.
-     - Reset forces every root gate open; the minimum reset length is 8 cycles (section 2.2).
-     - Reset bench from idle with the gates closed.
+     - Reset forces every root gate open, and the minimum reset length is 8 cycles (specification, section 2.2, interface, section 5).
+     - Reset bench, reset from idle with the gates closed, from four start states.
    * - C5
      - serious
      - Configuration packets overtake buffered reference samples, so the first sample of a new setting depends on timing.
-     - Each reference sample takes a copy of the configuration in force when it is accepted (section 4.2).
-     - Bench case ``order``.
+     - Each reference sample takes a copy of the configuration in force when it is accepted (interface, section 3.5).
+     - Bench case ``order`` (run 9).
    * - C6
      - serious
      - A restart after a block-only reset can leave the streams paired two samples apart.
-     - After reset the block discards traffic until a RESTART, which the baseband sends while the receive stream is idle (section 4.4).
-     - Bench case ``reset``.
+     - After reset the block discards traffic until a RESTART, which the baseband sends while the receive stream is idle (interface, sections 3.2 and 4.3).
+     - Bench case ``reset`` (run 11).
    * - S1
      - serious
      - With two unpaired reference samples held, a two-entry buffer stops ``ref_tready`` and the RESTART behind them never arrives.
-     - The reference buffer holds three samples, and the source keeps at most two ahead (section 4.2).
-     - Bench case ``drx``.
+     - The reference buffer holds three samples, and the source keeps at most two ahead (interface, sections 3.2 and 4.1).
+     - Bench cases ``order`` (run 9, packets behind two waiting reference samples) and ``drx`` (run 8).
    * - S2
      - minor
      - A coefficient load finds the write port busy in every slot of a filter frame.
-     - The load replaces that slot's update, which is lost once (section 4.6).
-     - Bench case ``gains``.
+     - The load replaces that slot's update, which is lost once (interface, section 4.4).
+     - Not covered bit exact. The model refuses a load that costs an update, because its frame depends on timing. Loads in ``gains`` and ``readback`` (runs 4 to 6) use the write slot without an update in flight.
    * - S3
      - minor
      - The kit's coefficient macro model has ports that differ from its LEF and Liberty.
      - The project's own model follows the macro's LEF and Liberty.
-     - Sign-off check ``macros``.
+     - Run r04, sign-off check ``macros``.
    * - S4
      - minor
      - A gain switch during the readback of a state that is inactive before and after it costs one frame, against the promise of one word per frame.
      - None in the design. The interface datasheet states the one-frame delay after a gain switch or a load to the next index.
      - Not covered by a committed case. The bench's readback pace check applies to runs without such a switch.
+   * - S5
+     - minor
+     - The locked limits set cells = 102,000, twice the specification's planned 51,000, so the sign-off size check allows 153,000 synthesized cells where 1.5 x 51,000 = 76,500 would follow from the specification.
+     - None in the project, because the limit is locked. The synthesized count is held against 76,500 and listed here.
+     - Run r04, with 65,047 synthesized cells, within both.

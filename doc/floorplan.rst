@@ -38,7 +38,7 @@ points from a macro towards the edge that holds its signal pins.
 
 The scripts that build the floorplan find every object by query, so the
 figures below follow from the netlist and the settings in the scripts. The
-figures are those of the first synthesis of the full RTL.
+outline and the macro positions are those of the routed design of run r04.
 
 2 Outline
 =========
@@ -53,20 +53,19 @@ in the following table.
 =====================================  ================
 Item                                   Value
 =====================================  ================
-Standard cells, flops as scan flops    11,820.5 um2
+Standard cells, flops as scan flops    11,825.4 um2
 Flops                                  16,441
 Macros (8 x 702.24 + 6 x 234.08)       7,022.4 um2
-Core area at 48%                       39,260 um2
-Core                                   217.026 x 180.900 um
-Die                                    221.346 x 185.220 um
+Core area at 48%                       39,266 um2
+Core                                   217.080 x 180.900 um
+Die                                    221.400 x 185.220 um
 Utilization at the floorplan           48.0%
 =====================================  ================
 
 The core is 17 um wider and 14 um taller than the plan's estimate of 200 by
 167 um, because the netlist holds 11,800 um2 of cells against the 8,600 um2
-estimated. The outline is computed from the netlist until the RTL is frozen.
-Its width and height are then written into ``flow/floorplan.tcl`` and this
-table, and no longer change.
+estimated. The RTL is frozen, and the outline of the table is fixed with it
+(Spur canceller block specification, section 12).
 
 3 Macros
 ========
@@ -79,10 +78,11 @@ left edge (M4). The banks left of a pin channel are mirrored (MY), so that
 the pins of four banks face each vertical channel. The channel holds the
 address and read-data registers of those four banks, which keeps the SRAM
 read and the stages around it within one cycle each, as the five-cycle bank
-access of the specification requires (section 7). The crossbar lies in the
-centre gap and the row gap, equally far from all eight banks. The bank
-block is centred across the core, and 60% of the height left over from it
-lies north, where the ingress, basis generator and sequencer are placed.
+access requires (Spur canceller block specification, section 5). The
+crossbar lies in the centre gap and the row gap, equally far from all eight
+banks. The bank block is centred across the core, and 60% of the height left
+over from it lies north, where the ingress, basis generator and sequencer
+are placed.
 The crossbar output registers of lanes 0 to 2 are held in a strip 10.8 um
 wide along the west side of the bank block, and those of lanes 3 to 5 in one
 along its east side. A register belongs to the lane that its output reaches.
@@ -96,14 +96,14 @@ table.
 ======  ======  ========  ========  ===========
 Bank    Orient  x         y         Pins face
 ======  ======  ========  ========  ===========
-0       MY      61.020    89.664    east
-1       R0      88.540    89.664    west
-4       MY      116.060   89.664    east
-5       R0      143.580   89.664    west
-2       MY      61.020    36.720    east
-3       R0      88.540    36.720    west
-6       MY      116.060   36.720    east
-7       R0      143.580   36.720    west
+0       MY      61.074    89.664    east
+1       R0      88.594    89.664    west
+4       MY      116.114   89.664    east
+5       R0      143.634   89.664    west
+2       MY      61.074    36.720    east
+3       R0      88.594    36.720    west
+6       MY      116.114   36.720    east
+7       R0      143.634   36.720    west
 ======  ======  ========  ========  ===========
 
 3.2 Coefficient macros
@@ -120,9 +120,9 @@ Lane    Orient  x         y         Pins face
 0       MY      2.160     138.816   east
 1       MY      2.160     78.576    east
 2       MY      2.160     18.384    east
-3       R0      210.826   138.816   west
-4       R0      210.826   78.576    west
-5       R0      210.826   18.384    west
+3       R0      210.880   138.816   west
+4       R0      210.880   78.576    west
+5       R0      210.880   18.384    west
 ======  ======  ========  ========  ===========
 
 3.3 Halos and edges
@@ -290,9 +290,10 @@ M8 and M9 at 10.8 um, macro straps at 1.08 um        1.58%      1.66%
 ===================================================  =========  =========
 
 The worst drop lies at the coefficient macros in both cases. With the grid
-of the table in section 6.1 the block takes 11.6 mV and leaves 9.4 mV to the
-top. The figure rests on a default switching activity and must be taken
-again from the sign-off workload.
+of the table in section 6.1 and the activity of the sign-off workload, run
+r04 gave 7.75 mV (1.11%) on ``VDD`` and 9.57 mV (1.37%) on ``VSS``, which
+leaves 11.4 mV to the top on the worse rail. The figure rests on the
+typical-only SRAM views and is an estimate.
 
 7 Taps
 ======
@@ -330,9 +331,7 @@ its output port. No chain may end on the first stage of the reset
 synchronizer, because its output would then reach a port, and such a chain
 is reordered. No chain may hold more than 300 flops.
 
-The first full netlist has 16,441 flops, and 48 chains hold at most 14,400.
-The stitching therefore stops, and either the chain count must rise to 55 or
-more or the flop count must fall below 14,400.
+The netlist has 16,441 flops, and the 64 chains hold 256 or 257 flops each.
 
 9 Floorplan check
 =================
@@ -354,7 +353,7 @@ Coefficient macros        flush with the core edge of their lane's side,
 Pins                      on the edges of section 5, ``clk`` and ``rst_n``
                           within a tenth of the die width of the centre, none
                           beside a macro at the same edge
-Scan                      48 chains, each from ``scan_in[i]`` to
+Scan                      64 chains, each from ``scan_in[i]`` to
                           ``scan_out[i]``, at most 300 flops, every scan flop
                           on one chain, none ending on the reset synchronizer
 Layers                    signals on M1 to M7, supply grid on M8 and M9,

@@ -37,6 +37,7 @@ Target           Result
 ``bench``        the testbench through the sign-off command
 ``sim``          one testbench case in the four-state simulator
 ``signoff``      every sign-off check after ``final`` and ``views``
+``own``          the project's own checks (section 6.4)
 ``ci``           the checks of every landing
 ``model``        the protocol models, outside CI
 ``cases``        test vectors from the reference model
@@ -71,13 +72,15 @@ Figures that rest on these views are estimates.
 The flow file leaves ``scan_en`` free. A constant on it stops the clock at
 every clock gate in the timer, which would leave the shift paths without
 hold repair. With ``scan_en`` free, the scan inputs and outputs are also
-timed at the functional budget, which is stricter than shift.
+timed at the functional budget, which is stricter than shift. Setup from
+``scan_en`` itself is cut in the flow file only (section 2.2).
 
 2.2 Exceptions
 --------------
 
-No false or multicycle path lies inside ``clk``. The exceptions and their
-reasons are listed in the following table.
+No false or multicycle path lies inside ``clk``. The sign-off modes hold
+eight exceptions, and the flow file adds one. They are listed with their
+reasons in the following table.
 
 ==========  ==========================================  ==========================================
 Modes       Exception                                   Reason
@@ -93,7 +96,15 @@ all         ``set_max_delay -ignore_clock_latency``     ``rst_n`` is asynchronou
             1017.25 from ``rst_n``                      the first synchronizer stage, so its path
                                                         is bounded rather than timed to ``clk``
 all         ``set_false_path -hold`` from ``rst_n``     the pin has no timing relation to ``clk``
+flow        ``set_false_path -setup`` from ``scan_en``  ``scan_en`` changes only in shift, which
+                                                        mode shift signs off at 10 ns, and mode
+                                                        func holds it at 0 by case analysis
 ==========  ==========================================  ==========================================
+
+The last exception keeps repair from buffering the enable tree for setup
+paths at the functional period that never occur. Hold from ``scan_en``
+stays timed and repaired in the flow, and sign-off times both in mode
+shift.
 
 2.3 Port budgets
 ----------------
@@ -127,14 +138,13 @@ func and 10 fF in shift.
 2.4 Margins
 -----------
 
-A register-to-register path has the period less 30 ps of uncertainty and
-the derate. With a data path of about 900 ps and a clock tree of about
-300 ps, of which the part after the common branch point is derated on both
-sides, the derate costs about 50 ps, which leaves about 935 ps for logic.
-Hold is checked at the slow and the fast corner with 8 ps of uncertainty.
-The layout flow repairs hold to a further 10 ps (``HOLD_SLACK_MARGIN``),
-since its estimates before routing differ from extraction at the fast
-corner.
+The usable stage time at the slow corner is derived in the Spur canceller
+block specification, section 9. A register-to-register path keeps about
+890 ps of cell and wire delay after the uncertainty, the derates and the
+skew of the built tree. Hold is checked at the slow and the fast corner with
+8 ps of uncertainty. The layout flow repairs hold to a further 10 ps
+(``HOLD_SLACK_MARGIN``) and setup to 0, because its estimates before routing
+differ from extraction at the fast corner.
 
 3 Synthesis
 ===========
@@ -167,6 +177,9 @@ root gates of the RTL.
 4 Layout settings
 =================
 
+4.1 Settings by stage
+---------------------
+
 The flow configuration is ``flow/config.mk``. Its settings by stage are
 listed in the following table.
 
@@ -178,15 +191,20 @@ libraries     ``ASAP7_USE_VT`` LVT, SLVT, RVT; corners ``slow`` (SS) and
 floorplan     outline from the synthesized area (``floorplan.tcl``, run
               ahead of the floorplan), scan flops (``scan_swap.tcl``), pins
               (``pins.tcl``), macros (``macros.tcl``), power grid and taps
-              (``pdn.tcl``), macro row halo 2 um, scan chains as in the RTL
+              (``pdn.tcl``), macro row halo 2 um, 64 scan chains as in the
+              RTL
 placement     ``placement.tcl`` before global placement, scan stitching by
               location (``scan_stitch.tcl``) after it
-clock tree    ``cts.tcl`` before the tree; ``post_cts.tcl`` after it reads
-              the SDC again and repairs timing (the flow's own repair at
-              this step is skipped)
+clock tree    ``cts.tcl`` before the tree, ``post_cts.tcl`` after it, tree of
+              ``BUFx12f`` alone with sink clustering, the flow's own repair
+              at this stage skipped (``SKIP_CTS_REPAIR_TIMING``)
 repair        hold margin 10 ps, setup margin 0
-routing       signals on M2 to M7
-final         the fakeregfile has no GDS and is merged as an empty cell
+routing       ``route.tcl`` before global routing, signals on M2 to M7,
+              clock on M4 to M7
+fill          ``fill.tcl`` before detailed routing, decap and filler cells
+              of all three flavours
+final         ``final.tcl`` before the final report, both SRAMs merged as
+              empty cells (``GDS_ALLOW_EMPTY``)
 ============  ================================================================
 
 The platform bars the scan flops and the clock gates from repair, and its
@@ -194,16 +212,63 @@ value overrides a plain assignment. The configuration overrides it so that
 repair can size scan flops and clock gates. ``DFFHQx4`` and the flops with
 asynchronous set and reset stay barred.
 
+4.2 Clock tree
+--------------
+
+The tree is built of ``BUFx12f`` alone, with a skew bound of 30 ps that the
+make include of the tools folder passes to the tree builder. The platform
+estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M7, so
+``cts.tcl`` takes the clock wire estimate from M5. Without that the tree is
+built deeper than it needs to be.
+
+Before the tree, ``cts.tcl`` moves the nine root clock gates to the centre
+of the clocked cells, where the tree first splits, so that each gated
+branch starts where the free branch does. It then takes the 20 SRAM clock
+pins off the clock. Left on it, the tree builder gives the SRAMs a macro
+tree of their own, which clocks them well before their neighbouring flops
+and costs hold buffers on every SRAM input.
+
+After the tree, ``post_cts.tcl`` gives each SRAM a ``BUFx12f`` beside its
+clock pins and feeds it from the net that drives the nearest leaf buffer of
+its branch. The SRAM is then clocked one stage down from that net, with the
+registers of that leaf, and no leaf carries the 25 fF of an SRAM clock pin
+at the end of a long wire. The script then sets ``::clock_tree_built``,
+reads the flow SDC again so that the port budgets count from the mean clock
+arrival, and repairs timing on the built tree.
+
+4.3 Routing and fill
+--------------------
+
+``route.tcl`` reduces the global routing capacity by 0.35 on M2, 0.30 on M3
+and 0.20 on M4 to M7. M2 and M3 carry the pin access to the M1 cell pins and
+are kept freer than the upper layers for the detailed router. With 0.40 on
+M2 one edge was left one track over, and at 0.35 the global route has no
+overflow.
+
+The rows are filled ahead of detailed routing, because decap cells carry M1
+inside them and the router must keep clear of it. Each flavour needs its own
+decap and filler cells, since a gap takes the implant of its neighbours. The
+flow's own fill step after routing then finds no gap left.
+
+4.4 Final stage
+---------------
+
+The platform gives M8 and M9 no resistance, and the drop analysis of the
+final stage stops on the mesh without it. ``final.tcl`` sets the resistance
+of the extraction rules (8.4e-3 and 8.9e-3 kohm/um). Neither SRAM view ships
+a layout, so the GDS merge takes both as empty cells.
+
 5 Outline
 =========
 
 The outline is a rectangle 1.2 times as wide as tall at 48% utilization of
 cells and macros. Flops are counted at the area of their scan twin, since
-the swap follows the floorplan. From the first synthesis of the full RTL,
-the floorplan script found 11,822 um2 of cells (16,441 flops) and
-7,022 um2 of macros. This gives a core of 217.08 by 180.90 um and a die of
-221.40 by 185.22 um, with a margin of 2.16 um. The outline is fixed at RTL
-freeze.
+the swap follows the floorplan. From the synthesized netlist of run r04, the
+floorplan script found 11,825.4 um2 of cells (16,441 flops) and 7,022.4 um2
+of macros. This gives a core of 217.080 by 180.900 um and a die of 221.400
+by 185.220 um, with a margin of 2.16 um. The derivation is given in the Spur
+canceller block specification, section 7, and the outline is fixed with the
+RTL.
 
 6 Checks
 ========
@@ -227,83 +292,52 @@ the equivalence check.
 6.2 Continuous integration
 --------------------------
 
-``.ci/run`` runs the sign-off checks ``lock``, ``design`` and ``bench``, the
-flow through placement with the checks above, the equivalence of the placed
-netlist with the RTL (``scan_en`` held at 0, scan outputs removed), the
-early sign-off on ``placed.def`` and the floorplan and scan check. The
-mutant check is added to the first group once the testbench passes.
+``.ci/run`` runs the sign-off checks ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants``, the flow through placement with the checks
+above, the equivalence of the placed netlist with the RTL (``scan_en`` held
+at 0, scan outputs removed), the early sign-off on ``placed.def`` and the
+floorplan and scan check.
 
 6.3 Sign-off
 ------------
 
 ``signoff/spur_canceller.toml`` names the two modes, the macros with their
-simulation models, the scan ports as inserted after synthesis with
-``scan_en`` held at 0, and ``rst_n`` as a synchronized crossing in func. In
-shift, ``rst_n`` reaches no register and is listed on its reason alone. The
-power figure comes from the workload run of the testbench.
+simulation models, and the scan ports as inserted at layout with ``scan_en``
+held at 0. It lists ``rst_n`` as a crossing into the two-flop synchronizer
+in mode func. Sign-off searches no crossing in mode shift, which only shifts
+the chains, so no entry names that mode. The power figure comes from the
+workload run of the testbench, from 1,000 ns to the start of its idle gap.
+
+6.4 Own checks
+--------------
+
+``make own`` runs the checks that the sign-off command does not make, on the
+final layout when it exists and on the placed design otherwise. They are the
+scan shift simulation through every chain, the SLVT share, utilization and
+port register clocks at both corners, the idle-to-full power ratio of the
+standard cells, the two fixed latencies, the floorplan and scan check, and
+the four-state reset runs. Every check runs whatever the one before gave,
+and the target fails when any of them fails.
 
 7 Results
 =========
 
-7.1 Synthesis
--------------
-
-The first synthesis of the full RTL gave 65,031 cells, of which 16,441 are
-flops, and 17,502 um2 including the macro views. By the estimate of
-synthesis the clock was missed by 13 ps, and 11.7% of the cells are SLVT.
-The cells by unit are listed in the following table, with the six lanes
-given once.
-
-===================================  ==========  =========  ===========
-Unit                                 Instances   Cells      Plan
-===================================  ==========  =========  ===========
-``lane`` with its ``coef_ram``       6           8,105      6,500
-``error_unit``                       1           3,674      2,000
-``ref_ingress``                      1           2,240      1,500
-``basis_generator``                  1           2,099      3,000
-``crossbar``                         1           2,022      3,000
-``tap_sequencer``                    1           1,517      2,000
-``canceller_core`` glue logic        1           1,463      --
-``clean_egress``                     1           1,408      700
-``delay_line`` with its banks        1           1,260      1,200
-``rx_align``                         1           416        300
-top, clock gates, frame and reset    --          302        300
-===================================  ==========  =========  ===========
-
-A lane is about 25% over its plan, so a seventh lane would take the block
-further from the planned 51,000 cells, and six lanes are kept. The 16,441
-scan flops need at least 55 chains of 300, while the RTL declares 48.
-
-7.2 Placement
--------------
-
-The flow ran through global and detailed placement with the scan flops in
-place but the chains unstitched, since stitching stops on the chain count
-above. The figures at placement, with ideal clocks at the slow corner, are
+Every run that decided something has a record in the run folder, and the
+run index holds their figures. The results of the four runs so far are
 listed in the following table.
 
-=============================  ==========
-Figure                         Value
-=============================  ==========
-Worst setup slack              +33.3 ps
-Total negative setup slack     0
-Worst hold slack (no repair)   -13.9 ps
-Design area                    19,564 um2
-SLVT share of cells            11.4%
-=============================  ==========
+===  ==============  =======================================================
+Run  Stage reached   Result
+===  ==============  =======================================================
+r01  synthesis       65,061 cells, 16,441 flops, six lanes kept, 64 chains
+r02  placement       setup +27.3 ps at SS with ideal clocks, 48.0% at the
+                     floorplan
+r03  sign-off        FAIL on clock slew at one leaf (74.7 ps at TT) and a
+                     crossing entry for mode shift that matched nothing
+r04  sign-off        SIGNOFF PASS, setup +19.3 ps at SS, hold +8.9 ps at FF
+===  ==============  =======================================================
 
-The worst paths run inside the lanes, from the NLMS update registers
-through the 16-bit products (``steal_c`` to ``real_low_d``), and inside the
-basis generator's activity powers (``operand_y`` to ``partial_high``). The
-early sign-off on that placement passed its tap, SDC and constraint checks.
-It failed only on the two scan false paths of the func mode, which match no
-path while the chains are unstitched.
-
-7.3 Not run
------------
-
-The clock tree, routing, final stage, views and the full sign-off have not
-been run, because the flow stops at scan stitching. The equivalence check
-was proved on a small test netlist only. On the full design it refused the
-unstitched scan inputs, as expected.
-
+Paths into and out of the SRAMs, the power and the IR drop rest on the
+typical-only SRAM views and are estimates. The IR drop was computed with
+every M9 pin shape as an ideal supply, and the drc deck ran on 88 of the 437
+windows of the die.

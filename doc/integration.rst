@@ -63,13 +63,15 @@ builds them as well and then runs the sign-off checks.
        written flat
 
 The SRAM models of the kit are characterized at the typical corner only, so
-every timing and power figure that involves the macros is an estimate.
+every timing, power and IR drop figure that involves the macros is an
+estimate.
 
 3 Outline and pins
 ==================
 
-The block is a rectangle of 202.392 by 169.56 um with the core 2.16 um inside
-the die edge. Signals route on M2 to M7, and M8 and M9 carry the block's power
+The block is a rectangle of 221.400 by 185.220 um (41,007.7 um2), with a
+core of 217.080 by 180.900 um that lies 2.16 um inside the die edge. The
+outline is fixed with the RTL. Signals route on M2 to M7, and M8 and M9 carry the block's power
 grid. Pins sit on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Their sides follow the data flow of the top, as
 listed in the following table.
@@ -108,8 +110,11 @@ and the gates inferred by synthesis are ICG cells behind the clock pin. The cloc
 uncertainty is 30 ps for setup and 8 ps for hold, and on-chip variation is a
 derate of 5% (10% on the SRAM macros).
 
-The insertion delay of the block's clock tree is given in the following
-table. The top balances the registers that talk to the block against it.
+The insertion delay of the block's clock tree is the mean clock arrival at
+its registers in run r04, given in the following table. The top balances the
+registers that talk to the block against it. The skew between the block's
+registers is 24.1 ps, and the registers on port paths lie within 10.3 ps of
+the mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +123,11 @@ table. The top balances the registers that talk to the block against it.
    * - Figure
      - Value
    * - clock insertion delay, slow corner
-     - to be filled from the sign-off run
+     - 277 ps
+   * - clock insertion delay, typical corner
+     - 205 ps
    * - clock insertion delay, fast corner
-     - to be filled from the sign-off run
+     - 166 ps
 
 The block meets the port budgets in the following table. Each budget is the
 delay outside the block, measured from the mean clock arrival at the
@@ -144,7 +151,8 @@ block's registers, so the top owns the rest of the cycle.
      - 550 ps in and out
    * - ``rst_n``
      - func
-     - none. The wire to the first synchronizer stage is bounded to 450 ps.
+     - 550 ps in, within a bound of one cycle (1017.25 ps) from the pin to
+       the first synchronizer stage. No hold check.
    * - ``scan_en``
      - func
      - held low. ``scan_in`` and ``scan_out`` are not timed.
@@ -192,15 +200,17 @@ simulated with the block's RTL sees zeros there.
 =======
 
 The block has one supply, with the pins ``VDD`` and ``VSS`` on M9 straps
-1.6 um wide at a pitch of 21.6 um. The top connects its grid to these straps
+1.6 um wide at a pitch of 10.8 um for each net, with ``VDD`` and ``VSS``
+alternating. The top connects its grid to these straps
 over their length.
 
 The static IR drop limit is 3% of the supply on each rail, counted from the
 top's supply to the cells. The block's drop and the top's drop add, so the
-limit is shared between them. The block's own drop, with every macro
-carrying its Liberty power plus 3 mW for each 256x64 bank and 2 mW for each
-64x64 coefficient macro, and the share left to the top are given in the
-following table.
+limit is shared between them. The block's own drop in run r04, with every
+macro carrying its Liberty power plus 3 mW for each 256x64 bank and 2 mW for
+each 64x64 coefficient macro, and the share left to the top are given in the
+following table. The top may use the rest of the 3% on each rail. The
+block's power at full load is 114.4 mW, of which 85.5 mW are in the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -210,16 +220,23 @@ following table.
      - Block's own drop
      - Left for the top
    * - ``VDD``
-     - to be filled from the sign-off run
-     - 3% less the block's drop
+     - 1.11% (7.75 mV)
+     - 1.89% (13.2 mV)
    * - ``VSS``
-     - to be filled from the sign-off run
-     - 3% less the block's drop
+     - 1.37% (9.57 mV)
+     - 1.63% (11.4 mV)
+
+The drop was computed with every M9 pin shape fed as an ideal supply. The
+top's bump positions are not known yet, and the block's drop will rise once
+they are given. The SRAM power in the drop and in the total is an estimate,
+because the SRAM views are typical-only.
 
 In a DRX gap the block closes the clocks of its processing units. The idle
 power of its standard cells, as a share of their power at full load, is given
-in the following table against the target of 15%. Both figures come from the
-activity of the sustained workload run, whose end is a gap.
+in the following table against the target of 15%. The ratio is measured by
+the project's own idle power check (``make own``), which simulates the
+netlist on the sustained workload, whose end is a gap, and takes the power of
+a full-load window and of an idle window.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +245,7 @@ activity of the sustained workload run, whose end is a gap.
    * - Figure
      - Value
    * - standard-cell idle power over full-load power
-     - to be filled from the sign-off run
+     - not yet measured
 
 8 Timing models
 ===============

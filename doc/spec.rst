@@ -36,6 +36,7 @@ Delay line                         1,024 samples, 8 ``fakeram_256x64``
 Coefficient store                  one ``fakeregfile_64x64`` per lane
 Modes                              ``func`` and ``shift``
 Scan chains (``SCAN_CHAINS``)      64, at most 300 flops each
+Core                               217.080 x 180.900 um (section 7)
 =================================  ==========================================
 
 2 Clocking and reset
@@ -46,369 +47,98 @@ Scan chains (``SCAN_CHAINS``)      64, at most 300 flops each
 
 ``clk`` is the only clock. Every register and macro runs on it, directly or
 behind a root clock gate. There is no asynchronous interface apart from
-``rst_n``.
+``rst_n``, and the block has no generated clock.
 
 2.2 Reset
 ---------
 
-``rst_n`` is active low and asynchronous at the pin. Two flops synchronize it,
-and the synchronized reset acts synchronously on every register (the scan
-flops of the library have no asynchronous reset). The following rules hold.
-
-- ``rst_n`` must stay low for at least 8 cycles of ``clk``. Two cycles pass in
-  the synchronizer, the root clock gates are forced open one cycle later, and
-  the gated registers then see at least two reset edges.
-- For two cycles after ``rst_n`` falls, the ports still behave as before
-  (two-cycle entry). A transfer that completes in these cycles is lost.
-- While the synchronized reset is asserted, every ``tready`` and ``tvalid``
-  output is low and every root clock gate is open.
-- After the synchronized reset is released, the lanes clear their coefficient
-  stores in a 64-cycle sweep. No port accepts a transfer during the sweep.
-- After the sweep the block is unsynchronized (section 4.4): it accepts and
-  discards receive beats and reference samples until a restart packet
-  arrives.
-
-The first transfer after reset can therefore complete 2 + 64 + 1 cycles after
-``rst_n`` rises.
-
-3 Interfaces
-============
-
-3.1 Ports
----------
-
-All streams are AXI4-Stream on ``clk``. The ports are listed in the following
-table.
-
-==================  =====  =====  ========================================
-Port                Dir    Width  Function
-==================  =====  =====  ========================================
-``clk``             in     1      clock
-``rst_n``           in     1      reset, active low, asynchronous
-``rx_tdata``        in     64     receive sample, both chains
-``rx_tvalid``       in     1
-``rx_tready``       out    1
-``ref_tdata``       in     32     reference sample or configuration word
-``ref_tuser``       in     1      1: configuration word
-``ref_tlast``       in     1      last word of a configuration packet
-``ref_tvalid``      in     1
-``ref_tready``      out    1
-``clean_tdata``     out    64     cleaned sample or readback word
-``clean_tuser``     out    1      1: coefficient readback word
-``clean_tlast``     out    1      1 on every cleaned sample and on the last
-                                  readback word
-``clean_tvalid``    out    1
-``clean_tready``    in     1
-``scan_en``         in     1      scan shift enable
-``scan_in``         in     64     scan chain inputs
-``scan_out``        out    64     scan chain outputs (tied low in the RTL)
-==================  =====  =====  ========================================
-
-3.2 Sample formats
-------------------
-
-A receive beat and a cleaned sample use the same layout.
-
-========  ====================
-Bits      Field
-========  ====================
-15:0      chain 0, I
-31:16     chain 0, Q
-47:32     chain 1, I
-63:48     chain 1, Q
-========  ====================
-
-A reference beat with ``ref_tuser`` low is a reference sample. Bits 15:0 hold
-the phase (unsigned, a full turn is 65,536) and bits 25:16 the bus activity
-count (unsigned, 0 to 1,023). Bits 31:26 and ``ref_tlast`` are ignored.
-
-4 Operation
-===========
-
-4.1 Frames and admission
-------------------------
-
-A free-running frame counter divides time into frames of 16 cycles. A frame
-carries a sample (it is admitted) when, in the last cycle of the previous
-frame, the receive buffer holds a beat, the reference buffer holds a sample,
-and the output buffer has room for the cleaned samples already in flight plus
-this one. Otherwise the frame is empty. The k-th receive beat accepted since
-the last restart is paired with the k-th reference sample.
-
-An admitted sample passes through four frames at a fixed pace, empty or not:
-
-======  ==============  ==================================================
-Frame   Name            Work
-======  ==============  ==================================================
-A       basis           basis generator forms the four terms
-A+1     operand         terms written to the delay line, taps read, lanes
-                        receive operands and form operand power
-A+2     filter          lanes filter (chain 0 in lane slots 0 to 7, chain 1
-                        in 8 to 15), apply the update of sample n-2, error
-                        unit divides for the step factor
-A+3     error           error unit subtracts, scales and broadcasts, cleaned
-                        sample enters the output buffer
-======  ==============  ==================================================
-
-The arithmetic of section 5 is defined per sample, so the result never
-depends on when samples arrive or how long a stall lasts. A sample always
-completes its four frames, so the last sample before a gap leaves without
-waiting for a successor.
-
-4.2 Receive and reference buffers
----------------------------------
-
-The receive buffer holds two beats. ``rx_tready`` is high while it has room,
-after reset and sweep.
-
-The reference buffer holds three samples. ``ref_tready`` is high while it has
-room and no coefficient load is waiting (section 4.6). The reference source
-must not run more than two samples ahead of the receive beats, so that a
-configuration packet behind them is always accepted.
-
-Each reference sample, as it is accepted, takes a copy of the configuration
-in force (tap delays, gain state, step, floor, adaptation on or off). A
-packet therefore applies from the first reference sample after it in stream
-order, whenever that sample is admitted.
-
-4.3 Configuration packets
--------------------------
-
-Beats with ``ref_tuser`` high form configuration packets, ended by a beat
-with ``ref_tlast`` high. Reference samples may be interleaved with the beats
-of a packet and are taken as samples. The first beat of a packet is its
-header.
-
-========  =============================================
-Bits      Header field
-========  =============================================
-31:24     marker, ``0xC5``
-23:20     opcode
-19:16     lane
-15:0      argument
-========  =============================================
-
-The opcodes are listed in the following table.
-
-======  ============  =====  ===================================================
-Code    Name          Beats  Effect
-======  ============  =====  ===================================================
-1       SET_TAPS      2      beat 2 bits 9:0 tap 0 delay, bits 25:16 tap 1 delay,
-                             of the lane named
-2       SET_GAIN      1      argument bits 1:0: gain state
-3       SET_STEP      1      argument: step
-4       SET_FLOOR     1      argument: power floor
-5       SET_ADAPT     1      argument bit 0: adaptation on
-6       LOAD          3      argument bits 5:0: coefficient address; beat 2 the
-                             real part, beat 3 the imaginary part
-7       READBACK      1      argument bits 1:0: gain state to read back
-8       RESTART       1      section 4.4
-======  ============  =====  ===================================================
-
-A packet is applied in the cycle after its last beat, and only if its marker
-is right, its opcode is known, its length equals the opcode's, and, for
-SET_TAPS, LOAD and READBACK, its lane is below ``LANES``. Any other packet is
-dropped whole. Bits that the table does not name are ignored.
-
-The reset values are tap delays 0, gain state 0, step 0, floor 0 and
-adaptation off.
-
-4.4 Synchronization and restart
--------------------------------
-
-After reset the block is unsynchronized. Receive beats and reference samples
-are then accepted and discarded. A RESTART packet:
-
-- discards every receive beat and reference sample accepted up to and
-  including the cycle of the packet's last beat that has not been admitted,
-- sets the delay line's fill count to zero for the next sample,
-- marks the next sample as following a change (section 5.6),
-- makes the block synchronized.
-
-The baseband sends RESTART at the end of every DRX gap and after a reset of
-the block, while the receive stream is idle. Both sources must then start
-with the same sample. Tap delays that reach past the fill count read zero
-operands, so samples from before the restart never filter or adapt.
-
-4.5 Readback
-------------
-
-A READBACK packet requests the 16 coefficients of one gain state of one lane
-(addresses ``state * 16 + k`` for k = 0 to 15). The words leave on the
-cleaned stream with ``clean_tuser`` high, in order of k, with ``clean_tlast``
-high on the last word. A word holds the imaginary part in bits 63:32 and the
-real part in bits 31:0. After a start-up of at most two frames the lane
-returns one word per frame, with traffic or without it.
-
-Each word is the coefficient's value when it is read, which lies between the
-request and the word's output. A coefficient that no load or update touches
-in that time is returned exactly. A READBACK packet that arrives while a
-readback is in progress is ignored. Readback words and cleaned samples share
-the stream in an order that depends on timing, and the words keep their own
-order.
-
-4.6 Coefficient load
---------------------
-
-A LOAD packet writes one 64-bit coefficient word. The write takes place in the
-first frame that begins after the packet is applied, at the write slot of its
-address (address mod 16). In a filter frame it replaces the update of that
-slot, which is lost once. While a load waits, ``ref_tready`` is low. A load
-applied during a gap is written in the next frame. The first sample that
-filters with the loaded value depends on timing, so a test that needs it
-exactly loads with adaptation off or during a gap.
-
-4.7 Output
-----------
-
-The output buffer holds eight cleaned samples and two readback words.
-Backpressure on ``clean_tready`` fills it, admission stops, and the receive
-and reference buffers then stall their streams.
-
-4.8 Idle
---------
-
-Idle is ``rx_tvalid`` held low, as in a DRX gap. The reference source offers
-no sample during a gap. Once no sample is in flight and no load or readback
-is waiting, the activity control closes the root clock gates of the basis
-generator, the sequencer (with the banks and crossbar), the error unit and
-each lane. The receive, reference and output buffers, the configuration
-registers, the frame counter and the activity control stay clocked.
-Coefficients, configuration and the pending updates of section 5.6 are held.
-A pending load or readback opens the gate of its lane. An admitted sample
-opens every gate one frame before its basis frame ends. Reset opens every
-gate (section 2.2).
-
-5 Arithmetic
-============
-
-All arithmetic is in two's complement. ``>>>`` is an arithmetic shift right
-(rounding toward minus infinity) and ``sat_N`` limits a value to the range of
-an N-bit signed number. A complex value has a real part (I) and an imaginary
-part (Q).
-
-5.1 Basis terms
----------------
-
-The sine table holds ``S[j] = round(32767 * sin(pi/2 * j/256))`` for j = 0 to
-256, with ``S[257] = S[256]``. For u from 0 to 16,384 the quarter-wave
-function is ``Q(u) = S[i] + (((S[i+1] - S[i]) * f) >> 6)``, with ``i = u >>
-6`` and ``f = u & 63``.
-
-For phase p, let ``q = p[15:14]`` and ``u = p[13:0]``. The phasor is:
-
-====  =====================  =====================
-q     cos                    sin
-====  =====================  =====================
-0     ``Q(16384 - u)``       ``Q(u)``
-1     ``-Q(u)``              ``Q(16384 - u)``
-2     ``-Q(16384 - u)``      ``-Q(u)``
-3     ``Q(u)``               ``-Q(16384 - u)``
-====  =====================  =====================
-
-The activity is ``a = count * 32`` (unsigned, Q0.15). Its powers are
-``a1 = a`` and ``a(k+1) = (ak * a) >> 15`` for k = 1 to 3. The term of order k
-is ``Tk.I = (cos * ak) >>> 15`` and ``Tk.Q = (sin * ak) >>> 15``, each 16 bits.
-
-A sample occupies two 64-bit words. Word 0 holds T1 and T2, word 1 holds T3
-and T4, each term as Q in the upper and I in the lower 16 bits of its half
-(``{T2.Q, T2.I, T1.Q, T1.I}``).
-
-5.2 Operands
-------------
-
-Samples are numbered from reset. The fill count of sample n is the number of
-samples admitted since the last restart, n included, at most 1,024. For lane
-l with tap delays d0 and d1, its eight operands for sample n are ``x0..x3 =
-T1..T4`` of sample ``n - d0`` and ``x4..x7 = T1..T4`` of sample ``n - d1``.
-An operand whose delay is not below the fill count is zero.
-
-The operand power of sample n sums, over every lane and operand, the squares
-of the top eight bits of each part:
-
-``P(n) = sum((x.I >>> 8)^2 + (x.Q >>> 8)^2)``
-
-5.3 Step factor
----------------
-
-``F(n) = min(65535, floor(step * 32768 / (P(n) + floor + 1)))``, with the step
-and floor in force for sample n.
-
-5.4 Filter and error
---------------------
-
-A coefficient is a complex value with 32-bit parts. The filter uses its top
-16 bits, ``C = c >>> 16``. Coefficient address ``g * 16 + ch * 8 + t`` holds
-the coefficient of gain state g, chain ch and operand t.
-
-For chain ch, with the coefficients as they are before this sample's update
-(section 5.5), and gain state g of sample n:
-
-``Y = sum over lanes and t of C(l, g, ch, t) * x(l, t)``  (complex product)
-
-``y = Y >>> 15`` (each part), ``e = sat_16(r - y)`` (each part), where r is
-the receive sample of the chain. The cleaned sample is e.
-
-The scaled error is ``E = sat_8((e * F(n)) >>> 15)`` for each part.
-
-5.5 Update
-----------
-
-When sample n is filtered, every lane also applies the update of sample
-``n - 2`` if section 5.6 allows it. For each chain ch and operand t, with
-``E = E_ch(n-2)`` and ``x = x_t(n-2)``:
-
-``d.I = E.I * x.I + E.Q * x.Q``, ``d.Q = E.Q * x.I - E.I * x.Q``
-
-``c.I = sat_32(c.I + 4 * d.I)``, ``c.Q = sat_32(c.Q + 4 * d.Q)``
-
-written to address ``g * 16 + ch * 8 + t`` with g the gain state of sample n.
-The coefficients that filter sample n therefore hold every allowed update up
-to that of sample ``n - 3``.
-
-5.6 When an update applies
---------------------------
-
-Sample n carries a change flag, set if a SET_TAPS, SET_GAIN or RESTART packet
-was applied between reference samples n - 1 and n, and for the first sample
-after reset. The update of sample n - 2 applies at sample n only if
-adaptation is on for sample n and neither sample n - 1 nor sample n carries
-the change flag. Updates therefore never mix gain states or tap settings.
-Coefficient loads follow section 4.6.
-
-6 Units
+``rst_n`` is active low and asynchronous at the pin. The reset synchronizer
+(``reset_sync``) is a plain chain of two flops, and its output is the
+synchronized reset, active high. Every register uses it as a synchronous
+reset, because the scan flops of the library have no asynchronous reset.
+
+While the synchronized reset is asserted, the activity control forces every
+root clock gate open, so that the registers behind a closed gate also see
+the reset, and every ``tready`` and ``tvalid`` output is held low. After the
+release the lanes clear their coefficient macros in one sweep over every
+address, and no port accepts a transfer until the sweep ends. The block then
+accepts and discards traffic until a RESTART packet synchronizes it. The
+minimum reset length and the phases seen at the ports are given in the
+Spur canceller interface datasheet, section 5.
+
+2.3 Clock gating
+----------------
+
+Nine root clock gates close the processing units during idle: one each for
+the basis generator, the sequencer with the banks and the crossbar, and the
+error unit, and one for each lane with its coefficient macro. The receive,
+reference and output buffers, the configuration registers, the frame counter
+and the activity control stay on the free clock. The enable of every root
+gate is registered in the activity control (section 11.2). A waiting load or
+readback opens the gate of its lane, and an admitted sample opens every gate
+one frame before its basis frame ends.
+
+Every gate is an ``ICGx1_ASAP7_75t_L`` cell behind the ``clock_gate``
+wrapper, and its test enable is ``scan_en``, so shift forces every gate open.
+Synthesis infers further gates of the same cell for register banks of 16
+bits or more. The root gates are placed at the point where the clock tree
+first splits, and the 20 SRAM clock pins hang on the register tree, each
+behind a buffer of its own, so that a macro is clocked with the flops around
+it (Spur canceller constraints and layout flow, section 4.2).
+
+3 Port behaviour and arithmetic
+===============================
+
+The ports, the stream and packet formats, the configuration registers, the
+operation seen at the ports, reset and the bit-exact arithmetic are given in
+the Spur canceller interface datasheet, sections 2 to 7, which is called the
+interface below. The reference model and the testbench are written from it.
+This specification holds only the structure that produces that behaviour.
+
+4 Units
 =======
 
-The block is built from the units below, one module each. The plan sizes are
-trial estimates.
+The block is built from the units below, one module each. The plan sizes
+were estimates made before the RTL. The first synthesis of the full RTL
+(run r01) gave the cell counts in the last column.
 
-=========================  ======================================  ========
-Module                     Function                                Cells
-=========================  ======================================  ========
-``ref_ingress``            samples and packets, configuration,      1,500
+=========================  ========================================  ========  ========
+Module                     Function                                      Plan       r01
+=========================  ========================================  ========  ========
+``ref_ingress``            samples and packets, configuration,          1,500     2,232
                            reference buffer
-``basis_generator``        phasor and activity powers, four terms   3,000
-``frame_control``          frame counter, pairing, admission          200
-``rx_align``               receive buffer                             300
-``canceller_core``         sequencer, delay line, crossbar, lanes,      --
-                           error unit
-``tap_sequencer``          fill count, bank schedule, write slots,  2,000
+``basis_generator``        phasor and activity powers, four terms       3,000     2,105
+``frame_control``          frame counter, pairing, admission              200       (1)
+``rx_align``               receive buffer                                 300       414
+``canceller_core``         frame bookkeeping of the core                  n/a     1,467
+``tap_sequencer``          fill count, bank schedule, write slots,      2,000     1,529
                            crossbar selects, operand tags
-``delay_line``             8 banks with address and read registers  1,200
-``bank_ram``               wrapper of one ``fakeram_256x64``           --
-``crossbar``               any bank to any lane, 64 bits            3,000
-``lane``                   operand sets, filter MAC, NLMS update,   6,500
-                           load and readback
-``coef_ram``               wrapper of one ``fakeregfile_64x64``        --
-``error_unit``             reduction, subtraction, step factor,     2,000
+``delay_line``             8 banks with address and read registers      1,200     1,204
+``bank_ram``               wrapper of one ``fakeram_256x64``              n/a       n/a
+``crossbar``               any bank to any lane, 64 bits                3,000     2,022
+``lane``                   operand sets, filter MAC, NLMS update,       6,500     8,030
+                           load and readback, each of 6
+``coef_ram``               wrapper of one ``fakeregfile_64x64``           n/a       n/a
+``error_unit``             reduction, subtraction, step factor,         2,000     3,658
                            scaling, broadcast
-``clean_egress``           output buffer, readback merge              700
-``activity_control``       idle detection, root gate enables          100
-``clock_gate``             wrapper of one ICG cell                     --
-``reset_sync``             two-flop reset synchronizer                 --
-=========================  ======================================  ========
+``clean_egress``           output buffer, readback merge                  700     1,419
+``activity_control``       idle detection, root gate enables              100       (1)
+``clock_gate``             wrapper of one ICG cell                        n/a       (1)
+``reset_sync``             two-flop reset synchronizer                    n/a       (1)
+Total                      six lanes                                   53,000    65,061
+=========================  ========================================  ========  ========
 
-7 Delay line and schedule
+(1) Counted together with the top level, 831 cells in all.
+
+The lanes and the error unit are over the plan because of storage that the
+arithmetic requires. Each lane keeps four operand sets and an update pipeline
+that carries its operand, each reference sample carries a copy of the
+configuration, and the error unit holds the serial divider of the step
+factor. Six lanes give 65,061 cells and seven would give about 73,100, so
+``LANES`` stays at 6, the nearer to the planned 51,000. Synthesis of the
+frozen RTL for run r04 gave 65,047 cells and 16,441 flops.
+
+5 Delay line and schedule
 =========================
 
 Word w of sample n is stored in bank ``(2n + w) mod 8`` at address
@@ -431,7 +161,7 @@ bank read-data register, crossbar output register, lane operand register.
 Each lane therefore counts its slots five cycles behind the sequencer, and a
 word read in sequencer slot s reaches the lane in lane slot s.
 
-8 Lane and adaptation loop
+6 Lane and adaptation loop
 ==========================
 
 A lane performs one complex multiply-accumulate per cycle on the top 16 bits
@@ -457,11 +187,143 @@ newest value written to the next active coefficient in a bypass register and
 filters from it, which frees that read slot for the readback read. In an
 empty frame every read slot is free.
 
-9 Internal interfaces
-=====================
+7 Floorplan
+===========
 
-9.1 Core boundary
------------------
+The floorplan follows the data flow. The eight banks stand in two rows of
+four at the centre, mirrored in pairs so that the pins of four banks face
+each of two vertical channels, which hold the bank address and read-data
+registers. The crossbar lies in the gaps between them. Lanes 0 to 2 take the
+west column and lanes 3 to 5 the east column, each with its coefficient
+macro flush with the core edge. The reference ingress, basis generator and
+sequencer lie north of the banks, and the error unit lies south of them
+between the receive buffer on the west and the output buffer on the east.
+Each stream enters at the edge nearest its unit (``rx_*`` west, ``clean_*``
+east, ``ref_*``, ``clk`` and ``rst_n`` north, scan south). Macro positions,
+channels, pins, taps and scan stitching are given in the Spur canceller
+floorplan document.
+
+The outline is a rectangle 1.2 times as wide as tall, sized for 48% starting
+utilization of cells and macros. Flops are counted at the area of their scan
+twin, because the scan flops replace them after the floorplan. The core is
+rounded to the row height (0.27 um) and the site width (0.054 um), and a
+margin of eight rows separates it from the die edge. The derivation from the
+synthesized netlist of run r04 is given in the following table.
+
+=============================================  ==========================
+Item                                           Value
+=============================================  ==========================
+Standard cells, 16,441 flops at scan twin      11,825.4 um2
+Macros (8 x 702.24 + 6 x 234.08)               7,022.4 um2
+Core area for 48%                              39,266 um2
+Core height, sqrt(area / 1.2) in whole rows    180.900 um (670 rows)
+Core width, 1.2 x height in whole sites        217.080 um (4,020 sites)
+Core                                           217.080 x 180.900 um
+Core area                                      39,269.8 um2
+Margin to the die edge                         2.16 um
+Die                                            221.400 x 185.220 um
+Die area                                       41,007.7 um2
+Utilization at the floorplan                   48.0%
+Utilization after routing (run r04)            51.1%
+=============================================  ==========================
+
+The plan had estimated 8,600 um2 of cells and a core of about 200 by 167 um.
+The outline above is fixed with the RTL (section 12).
+
+8 Power grid
+============
+
+The grid runs from rails on M1 and M2 through straps on M5, M6 and M7 to a
+mesh on M8 and M9 at a pitch of 10.8 um for each net. The M9 straps are the
+block's ``VDD`` and ``VSS`` pins, so the top joins the block along every M9
+strap. Each macro has a grid of its own of M5 straps at 1.08 um, which joins
+its M4 supply stripes to the core grid. Signals route on M2 to M7, with M1
+for pin access.
+
+The static IR drop limit is 3% of the 0.7 V supply on each rail (21 mV),
+shared between the block and the top. The drop is computed with each macro
+carrying its Liberty power plus the allowance of 3 mW for each bank and
+2 mW for each coefficient macro. Run r04 gave the figures in the following
+table, with the power of the sustained workload run. The macro power rests
+on typical-only views, so every figure of the table is an estimate.
+
+=================================  ====================
+Figure                             Run r04
+=================================  ====================
+Power at full load                 114.4 mW
+of which the SRAMs                 85.5 mW
+Static drop, ``VDD``               1.11% (7.75 mV)
+Static drop, ``VSS``               1.37% (9.57 mV)
+=================================  ====================
+
+The worst drop lies at the coefficient macros. The drop was computed with
+every M9 pin shape as an ideal supply, and it will rise once the top's bump
+positions are known.
+
+9 Timing plan
+=============
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
+extracted parasitics, 5% OCV derates early and late on cells and nets, and a
+clock uncertainty of 30 ps for setup and 8 ps for hold. The SRAM views exist
+at the typical corner only, so their delays are derated by 10% and every path
+through them is an estimate. LVT is the base flavour, and SLVT goes only
+where repair needs it, within 25% of the cells.
+
+The usable stage time at SS follows from the period as listed in the
+following table. The clock derate acts on the part of the tree after the
+common branch point of launch and capture, which is at most the whole
+insertion delay.
+
+===================================================  ==========
+Item                                                 ps
+===================================================  ==========
+Period                                               1017.25
+Setup uncertainty                                    -30
+OCV on the clock, 10% of the 277 ps insertion        -28
+Skew between registers (run r04)                     -24
+Left for a derated register-to-register path         935
+Left before the 5% data derate                       890
+===================================================  ==========
+
+The 890 ps cover clock-to-output, logic, wires and setup. The plan expected
+about 300 ps of insertion delay, and run r04 has 277 ps (mean at SS). A 16 by
+16 and an 8 by 16 multiplier each take two stages, and the SRAM read (218 ps
+clock to output at typical, 10% derate) ends in a register beside the bank.
+Run r04 meets setup by 19.3 ps at SS on the lane update products and hold by
+8.9 ps at FF on a scan path.
+
+Hold has 8 ps of uncertainty and the OCV of the uncommon clock path, at most
+17 ps at FF (10% of 166 ps). The layout flow repairs hold to a further 10 ps,
+because its estimates before routing differ from extraction at FF.
+
+No false or multicycle path lies inside ``clk``. ``rst_n`` is bounded by a
+maximum delay of one cycle into the synchronizer, and the scan ports are
+excluded in func and timed in shift. The exceptions and their reasons are
+listed in the Spur canceller constraints and layout flow document,
+section 2.2.
+
+10 Test
+=======
+
+Full scan uses the library's scan flops. Every flop is swapped for its scan
+twin after the floorplan, and 64 chains of at most 300 flops are stitched by
+location after global placement. ``scan_en`` forces every clock gate open.
+
+The bit-exact reference model and the self-checking testbench are written
+from the interface. The testbench runs nine cases in twelve runs, with and
+without stalls, and measures throughput and the activity for power on a
+sustained workload. Unit benches show the five-cycle bank access and the
+seven-cycle adaptation loop, which assertions in the RTL also hold. A reset
+bench runs from four start states in the four-state simulator. The cases,
+runs and what they leave open are given in the Spur canceller verification
+plan.
+
+11 Internal interfaces
+======================
+
+11.1 Core boundary
+------------------
 
 ``canceller_core`` holds the sequencer, the delay line, the crossbar, the
 lanes and the error unit. The rest of the block (ingress, basis generator,
@@ -485,7 +347,7 @@ Port                      Dir    Width        Function
 ``sample_taps``           in     LANES*20     lane l: bits 20l+9:20l tap 0, 20l+19:20l+10 tap 1
 ``sample_gain``           in     2            gain state of the sample
 ``sample_adapt``          in     1            adaptation on
-``sample_change``         in     1            change flag (section 5.6)
+``sample_change``         in     1            change flag (interface, section 6.7)
 ``sample_restart``        in     1            fill count restarts with this sample
 ``sample_step``           in     16           step
 ``sample_floor``          in     16           power floor
@@ -515,11 +377,19 @@ The sample fields are valid in the cycle of ``sample_start`` and are held
 until the next one. The frame counter runs from the release of ``rst``, and
 ``frame_slot`` is 0 in the first cycle of every frame.
 
-9.2 Clock gate enables
-----------------------
+11.2 Clock gate enables
+-----------------------
 
 The activity control opens every root gate while ``rst``, ``sweep_busy`` or
 ``pipe_busy`` is high, or a sample is in its basis frame or is about to be
 admitted. It opens the gate of lane l while ``lane_busy[l]`` is high, or a
 load or readback for that lane waits. Every enable is registered, and the ICG
 cell's test enable is ``scan_en``.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at the commit named in the README of the project. The
+outline of section 7 (core 217.080 x 180.900 um, die 221.400 x 185.220 um)
+is fixed with it. A later change to the RTL needs a reason from a report, a
+review or a failing test, and the reason is written in its commit message.

@@ -13,8 +13,8 @@ Spur canceller verification plan
 ---------
 
 The block is checked against a bit-exact model (``model/spur_model.py``) that
-works per sample, not per cycle. It is written from sections 4 and 5 of the
-Spur canceller block specification and from nothing else. It reads a stimulus
+works per sample, not per cycle. It is written from sections 3 to 6 of the
+Spur canceller interface and from nothing else. It reads a stimulus
 file and writes the cleaned samples and readback words that the block must
 produce. It covers the pairing of receive beats with reference samples after
 a RESTART, the discarding of traffic while the block is unsynchronized, the
@@ -74,8 +74,8 @@ those samples have adaptation off and use another gain state.
 The model takes the following readings where the specification leaves room.
 
 - Configuration packets are decoded and applied while the block is
-  unsynchronized. Section 4.4 discards only receive beats and reference
-  samples.
+  unsynchronized. Section 4.3 of the interface discards only receive beats
+  and reference samples.
 - Every applied SET_GAIN sets the change flag, also when it repeats the gain
   state in force.
 - A reference sample inside a packet is taken as a sample, whatever its
@@ -168,43 +168,45 @@ of a case and come from the testbench timing options.
 ``model/make_cases.py`` writes every case from a fixed seed, and
 ``model/make_cases.py --check`` regenerates them into a temporary folder and
 fails on any difference. The cases are listed in the following table with the
-design review findings and specification sections that they cover.
+design review findings and the sections of the Spur canceller interface that
+they cover. A section marked "spec" is one of the Spur canceller block
+specification.
 
 ============  =======  ========  ===============================================  ===============
 Case          Samples  Barriers  Content                                          Covers
 ============  =======  ========  ===============================================  ===============
-workload      1,500    3         stationary spur plus noise, random taps below      R2, 5.1 to 5.6
+workload      1,500    3         stationary spur plus noise, random taps below      R2, 6.2 to 6.7
                                  320, adaptation on (step 2,048, floor 256),
                                  then a 2,000-cycle DRX gap
-taps          1,197    3         loaded coefficients, adaptation on. Delays 0     R1, 5.2, 7
-                                 and 1023 through the first fill, rotated over
+taps          1,197    3         loaded coefficients, adaptation on. Delays 0     R1, 6.3,
+                                 and 1023 through the first fill, rotated over    spec 5
                                  the lanes, both taps of every lane on one bank
                                  pair, equal taps, with tap changes at every
                                  sample phase mod 4
-gains         665      14        preset gain states, switches with updates in     R5, 4.5, 4.6,
-                                 flight, readback of the active and an inactive   5.5, 5.6
+gains         665      14        preset gain states, switches with updates in     R5, 4.4, 4.5,
+                                 flight, readback of the active and an inactive   6.6, 6.7
                                  state during traffic and in a gap, loads with
                                  adaptation off, full-scale coefficients that
                                  saturate the error and the update
-drx           650      9         reference sample and then receive beat left      R4, 4.1, 4.4
+drx           650      9         reference sample and then receive beat left      R4, 4.1, 4.3
                                  unpaired into a gap, RESTART, long taps that
                                  read zero until the fill count passes them
-burst         900      3         600 samples at count 0 with floor 0, then 300    R6, 5.3
+burst         900      3         600 samples at count 0 with floor 0, then 300    R6, 6.4
                                  at count 800 with a spur
-packets       306      14        bad marker, unknown opcodes 0, 9 and 15, short   R8, 4.3
+packets       306      14        bad marker, unknown opcodes 0, 9 and 15, short   R8, 3.4
                                  and long packets, lane 6, 7 and 15, unnamed
                                  bits set, samples inside packets, LOAD packets
                                  cut by resets of 8 and 11 cycles
-reset         500      23        resets of 8, 9, 40 and 200 cycles after          R7, 2.2, 4.4
+reset         500      23        resets of 8, 9, 40 and 200 cycles after          R7, 5, 4.3
                                  traffic, with an unpaired beat waiting. After
                                  each, traffic and packets while unsynchronized,
                                  readback of zeros, output equal to input
-order         169      12        packets behind one or two reference samples      4.2, 4.6
+order         169      12        packets behind one or two reference samples      3.5, 4.4
                                  that wait for their receive beats, receive
                                  beats ahead of a packet, a LOAD that reaches
                                  the samples buffered before it
-readback      570      36        an inactive state of every lane read back        4.5, 4.6, 8
-                                 during traffic while state 0 filters and
+readback      570      36        an inactive state of every lane read back        4.4, 4.5,
+                                 during traffic while state 0 filters and         spec 6
                                  adapts, the active state of every lane, gain
                                  switches to states 2 and 1 between readbacks,
                                  loads into every lane with the clock gates
@@ -239,7 +241,7 @@ Run   Case      Testbench timing        Purpose
 6     readback  no stalls               readback bypass, readback pace
 7     burst     no stalls               R6
 8     drx       no stalls               R4
-9     order     no stalls               section 4.2
+9     order     no stalls               interface, section 3.5
 10    packets   no stalls               R8
 11    reset     no stalls               R7
 12    taps      no stalls               R1
@@ -266,7 +268,7 @@ The reset bench (``tests/reset/reset_tb.sv``) runs in the four-state
 simulator. It resets the block from its start state, in traffic at four
 frame offsets, inside a LOAD packet, with the output stalled and from idle
 with the clock gates closed. After each reset it checks the port rules of
-section 2.2 of the specification, the access in the first cycle after the
+section 5 of the interface, the access in the first cycle after the
 sweep, cleaned samples equal to the receive beats and readback words of zero.
 
 ``tools/reset_sim.sh`` runs it from four start states of the block: all

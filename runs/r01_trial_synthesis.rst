@@ -27,7 +27,7 @@ Delay line (registers)      1,204     1,200
 Core frame bookkeeping      1,467        --
 Receive buffer                414       300
 Other                         831       100
-Total                      65,061    52,800
+Total                       65,061    52,800
 ==========================  ========  ========
 
 Lane count
