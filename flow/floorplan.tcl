@@ -12,8 +12,9 @@ set utilization  0.48
 set aspect_ratio 1.2
 set core_margin  2.16
 
-# Core width and height in um, filled in at RTL freeze
-set fixed_core_um {}
+# Core width and height in um, fixed at RTL freeze: the frozen netlist's
+# cells (as scan twins) and macros over 0.48, at 1.2:1, on the site grid
+set fixed_core_um {217.080 180.900}
 
 # ----------------------------------------------------------------------------
 # Netlist area
