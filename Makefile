@@ -166,8 +166,10 @@ cases:
 	python3 model/reference.py --out tests/cases
 
 # ---- sign-off ----
+# The project's own checks run after the sign-off command, whatever its
+# verdict, and either failing fails the target.
 signoff: final views
-	signoff run $(SIGNOFF)
+	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) --no-print-directory own || status=1; exit $$status
 
 ci:
 	.ci/run
@@ -249,19 +251,11 @@ own-latency:
 	done
 	python3 scripts/fixed_latencies.py $(foreach bench,$(LATENCY_BENCHES),$(OWN)/latency/$(bench).log)
 
-own-floorplan:
-	@if [ -f scripts/check_floorplan.py ]; then \
-	  python3 scripts/check_floorplan.py $(OWN_DEF) flow/config.mk; \
-	else \
-	  echo "SKIPPED: no scripts/check_floorplan.py"; \
-	fi
+own-floorplan: placed
+	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed/placed.def flow/config.mk
 
 own-reset:
-	@if [ -x tests/reset/run.sh ]; then \
-	  tests/reset/run.sh; \
-	else \
-	  echo "SKIPPED: no tests/reset/run.sh"; \
-	fi
+	bash tools/reset_sim.sh
 
 # Every check runs, whatever the one before gave, and the table lists them
 # all. The target fails when any check fails.
@@ -272,7 +266,6 @@ own:
 	for check in $(OWN_CHECKS); do \
 	  start=$$SECONDS; verdict=pass; \
 	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || { verdict=FAIL; failed=$$((failed + 1)); }; \
-	  if grep -q '^SKIPPED' $(OWN)/$$check.log; then verdict=absent; fi; \
 	  figures=""; \
 	  for key in $(OWN_KEYS_scan) $(OWN_KEYS_timing) $(OWN_KEYS_power) $(OWN_KEYS_latency); do \
 	    value=$$(awk -v key=$$key '$$1 == "FIGURE" && $$2 == key {print $$3; exit}' $(OWN)/$$check.log); \

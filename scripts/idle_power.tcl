@@ -1,0 +1,98 @@
+# ============================================================================
+# idle_power.tcl -- standard-cell power of the full and idle windows
+# ============================================================================
+
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Design at the typical corner
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+                           SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_$release
+  }
+}
+foreach macro {fakeram_256x64 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_def $::env(LAYOUT_DEF)
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+if {$::env(LAYOUT_SPEF) ne ""} {
+  read_spef $::env(LAYOUT_SPEF)
+  puts "PARASITICS extracted"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "PARASITICS placement estimate"
+}
+
+# ----------------------------------------------------------------------------
+# Power by window
+# ----------------------------------------------------------------------------
+# Nets are matched by walking the design once, because a lookup by a name
+# that holds the hierarchy divider searches every net.
+proc annotate {file} {
+  set activity [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line name rate duty
+    dict set activity $name [list $rate $duty]
+  }
+  close $handle
+
+  set annotated 0
+  set nets [get_nets *]
+  foreach net $nets {
+    set name [get_full_name $net]
+    if {[dict exists $activity $name]} {
+      lassign [dict get $activity $name] rate duty
+      set_power_activity -pins [get_pins -of_objects $net] -activity $rate -duty $duty
+      incr annotated
+    }
+  }
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {[dict exists $activity $name]} {
+      lassign [dict get $activity $name] rate duty
+      set_power_activity -input_ports $port -activity $rate -duty $duty
+    }
+  }
+  puts "ANNOTATED $annotated of [llength $nets] nets from $file"
+}
+
+# Macros are left out, so the figure is the sum of the sequential,
+# combinational and clock groups.
+foreach window {full idle} {
+  annotate $::env([string toupper $window]_ACTIVITY)
+  with_output_to_variable report { report_power -digits 6 }
+  puts $report
+  set total 0.0
+  set groups 0
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(Sequential|Combinational|Clock)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} \
+           $line -> group internal switching leakage power]} {
+      set total [expr {$total + $power}]
+      incr groups
+    }
+  }
+  if {$groups != 3} {
+    puts "ERROR report_power gave $groups of the three cell groups"
+    exit 1
+  }
+  puts "POWER $window $total"
+}
