@@ -39,7 +39,7 @@ class ModelError(Exception):
 
 
 # ----------------------------------------------------------------------------
-# Fixed-point helpers
+# Fixed-point arithmetic
 # ----------------------------------------------------------------------------
 
 def saturate(value, bits):
