@@ -244,8 +244,12 @@ a full-load window and of an idle window.
 
    * - Figure
      - Value
-   * - standard-cell idle power over full-load power
-     - not yet measured
+   * - standard-cell power at full load (TT, run r05)
+     - 27.76 mW
+   * - standard-cell power in the DRX gap (TT, run r05)
+     - 1.58 mW
+   * - idle power over full-load power (run r05)
+     - 5.70%
 
 8 Timing models
 ===============
