@@ -62,3 +62,9 @@ Four-state reset               pass     four start states
 The own checks read the same routed database, so the block counts as
 signed off at this run. The idle power rests on a zero-delay simulation
 without glitches, and the full-load window is 512 cycles of the workload.
+
+The picture ``r05_routed.png`` was drawn from the run's ``6_final.def`` by
+``scripts/layout_picture.tcl`` at 0.25 um a pixel with the supply nets
+hidden, and reduced to 560 pixels wide and 64 colours with ImageMagick.
+
+.. image:: r05_routed.png
