@@ -20,6 +20,9 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# A plain make builds every result: the layout and the hand-off views.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 # ---- sources ----
@@ -76,7 +79,7 @@ HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl
 HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 
-.PHONY: synth floorplan place cts route final signoff ci early equivalence placed \
+.PHONY: all synth floorplan place cts route final signoff ci early equivalence placed \
         bench sim model cases views clean
 
 synth:
@@ -170,6 +173,8 @@ cases:
 # verdict, and either failing fails the target.
 signoff: final views
 	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) --no-print-directory own || status=1; exit $$status
+
+all: views
 
 ci:
 	.ci/run
