@@ -75,7 +75,7 @@ flow = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_VARS) $(addprefix -o $(ORFS_RESUL
 settings = tools/tools.mk <(python3 scripts/stage_settings.py $(1) flow/config.mk || echo missing)
 HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl
-HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl
+HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 

@@ -98,6 +98,11 @@ dict for {key pins} $sram_pins {
 global_connect
 detailed_placement
 
+# ---- scan order ----
+# The chains were stitched by location before the tree existed. They are
+# stitched again leaf by leaf, or every hop between leaves costs hold buffers.
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # ---- constraints on the tree ----
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again here.
