@@ -24,6 +24,7 @@ r02  placement       +27.3     0      -10.9     --        --     19,531      202
 r03  sign-off, FAIL  +26.9     0      +7.9      0         0      20,137      2026-12-22  ``1ca768b``
 r04  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-22  ``d559c52``
 r05  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-23  ``af5025d``
+r06  sign-off, PASS  +21.4     0      +9.0      0         0      19,975      2026-12-23  ``23a208e``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -37,3 +38,4 @@ The records are the following:
 - ``r03_first_routed.rst``, clock tree, routing and the first sign-off
 - ``r04_sram_clock_buffers.rst``, SRAM clock buffers and the passing sign-off
 - ``r05_release_rebuild.rst``, whole rebuild and sign-off from a clean checkout, with the own checks
+- ``r06_scan_order.rst``, scan chains ordered by clock leaf after the tree
