@@ -333,6 +333,12 @@ is reordered. No chain may hold more than 300 flops.
 
 The netlist has 16,441 flops, and the 64 chains hold 256 or 257 flops each.
 
+After the clock tree is built, each chain is stitched again with the same
+members and the same first and last flop, so that flops on one clock leaf
+follow each other (``flow/scan_order.tcl``). A hop between two leaves needs
+hold buffers in shift mode, and the new order cut such hops from 10,470 to
+4,345 (run r06).
+
 9 Floorplan check
 =================
 

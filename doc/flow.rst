@@ -195,7 +195,8 @@ floorplan     outline from the synthesized area (``floorplan.tcl``, run
               RTL
 placement     ``placement.tcl`` before global placement, scan stitching by
               location (``scan_stitch.tcl``) after it
-clock tree    ``cts.tcl`` before the tree, ``post_cts.tcl`` after it, tree of
+clock tree    ``cts.tcl`` before the tree, ``post_cts.tcl`` after it with the
+              chains stitched again by clock leaf (``scan_order.tcl``), tree of
               ``BUFx12f`` alone with sink clustering, the flow's own repair
               at this stage skipped (``SKIP_CTS_REPAIR_TIMING``)
 repair        hold margin 10 ps, setup margin 0
