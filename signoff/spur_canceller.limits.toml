@@ -76,3 +76,10 @@ macro_mw = { fakeram_256x64 = 3.0, fakeregfile_64x64 = 2.0 }
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 16.0
+
+# Outline fixed at RTL freeze: core 217.080 x 180.900 um (1.2:1, 48% at
+# start) inside a 2.16 um margin, die 221.400 x 185.220 um
+[[goal]]
+figure = "die_area_um2"
+min = 41007.0
+max = 41008.0
