@@ -5,13 +5,21 @@
 # so a change of tool is made here alone.
 
 SYNTH_TOOL  ?= gatesyn
-PNR_TOOL    ?= $(shell command -v laypnr)
+PNR_TOOL    ?= $(or $(shell command -v laypnr),laypnr)
 SIM_TOOL    ?= poppy
 EQUIV_TOOL  ?= eqcheck
+
+# Every command that a landing or an own check needs, for check-tools
+TOOL_COMMANDS = $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(TIMING_TOOL)
 
 # ---- synthesis ----
 # $(call synthesize,OUT_DIR,SDC,RTL_FILES)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
+
+# Simulation models of the library cells, without delays. Clock gates get
+# none and are modelled by the own checks from their Liberty pin roles.
+# $(call cell_models,OUT_FILE,LIBERTY_FILES)
+cell_models = $(SYNTH_TOOL) models $(addprefix --lib ,$(2)) -o $(1)
 
 # ---- place and route ----
 # The flow's make takes the router in place of OpenROAD. Its tree builder
@@ -23,9 +31,21 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 # $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(2) $(1)
 
+# ---- timing and power ----
+# Scripts in OpenROAD's Tcl that read a DEF, a netlist or a SPEF and run the
+# timer's commands, called with OpenROAD's command-line flags.
+TIMING_TOOL ?= $(PNR_TOOL)
+
 # ---- simulation ----
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# The same run for scripts, which fill in {files} and {top} and add their
+# plusargs behind it.
+SIM_COMMAND = $(call simulate,{files},{top},1)
+
+# A two-state build of a testbench, followed by Verilator's options
+VERILATE = $(SIM_TOOL) verilate
 
 # ---- equivalence ----
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE, \
