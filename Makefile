@@ -79,8 +79,8 @@ HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 
-.PHONY: all synth floorplan place cts route final signoff ci early equivalence placed \
-        bench sim model cases views clean
+.PHONY: all synth floorplan place cts route final signoff early equivalence placed \
+        bench sim cases check-cases views clean test landing-checks check-tools
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL found"; exit 1; }
@@ -137,7 +137,7 @@ equivalence: placed
 	  tail -3 $(EQUIV_DIR)/run.log)
 
 early: placed
-	signoff run $(SIGNOFF) --early $(FLOW_OUT)/placed/placed.def
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/early --early $(FLOW_OUT)/placed/placed.def
 
 # ---- verification ----
 bench:
@@ -152,21 +152,14 @@ sim:
 	printf '%s\n' --timescale 1ns/1ps $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_FILES) > $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,$(BENCH_TOP),1) +case=$(CASE)
 
-# Model checking and test vectors, outside CI.
-MODELS := $(wildcard model/*.m)
-model:
-	@test -n "$(MODELS)" || { echo "no model in model/"; exit 1; }
-	@mkdir -p $(BUILD)/model
-	for model in $(MODELS); do \
-	  name=$$(basename $$model .m); \
-	  rumur --output $(BUILD)/model/$$name.c $$model; \
-	  cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread; \
-	  timeout 300 $(BUILD)/model/$$name; \
-	done
-
+# ---- test vectors ----
+# The reference model writes every case into tests/cases. check-cases
+# regenerates them aside and fails when the committed ones differ.
 cases:
-	@test -f model/reference.py || { echo "no reference model in model/"; exit 1; }
-	python3 model/reference.py --out tests/cases
+	python3 model/make_cases.py
+
+check-cases:
+	python3 model/make_cases.py --check
 
 # ---- sign-off ----
 # The project's own checks run after the sign-off command, whatever its
@@ -176,8 +169,53 @@ signoff: final views
 
 all: views
 
-ci:
-	.ci/run
+# ---- tests of every landing ----
+# Every step runs, whatever the one before gave. The steps that read the
+# placed design fail at once when the placement failed, since each of them
+# would start the placement again.
+TEST_STEPS        := check-cases landing-checks placed equivalence early own-floorplan
+TEST_AFTER_PLACED := equivalence early own-floorplan
+
+landing-checks:
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench,coverage,mutants
+
+test:
+	@passed=0; failed=0; failures=""; placed=yes; \
+	for step in $(TEST_STEPS); do \
+	  echo "==== $$step ===="; \
+	  start=$$SECONDS; \
+	  status=0; \
+	  if [ $$placed = no ] && [[ " $(TEST_AFTER_PLACED) " == *" $$step "* ]]; then \
+	    echo "no placed design to check"; \
+	    status=1; \
+	  else \
+	    $(MAKE) --no-print-directory $$step || status=1; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then \
+	    passed=$$((passed + 1)); \
+	    verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    verdict=FAIL; \
+	    failures="$$failures $$step"; \
+	    if [ $$step = placed ]; then placed=no; fi; \
+	  fi; \
+	  echo "==== $$step: $$verdict ($$((SECONDS - start)) s) ===="; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---- installed tools ----
+check-tools:
+	@missing=0; \
+	for tool in make python3 signoff $(sort $(TOOL_COMMANDS)); do \
+	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; missing=1; }; \
+	done; \
+	[ -f $(FLOW_HOME)/Makefile ] || { echo "missing flow: $(FLOW_HOME)/Makefile"; missing=1; }; \
+	[ -d $(LIB_DIR) ] || { echo "missing platform: $(LIB_DIR)"; missing=1; }; \
+	if [ $$missing -eq 0 ]; then echo "tools: all present"; fi; \
+	exit $$missing
 
 # ---- hand-off views ----
 VIEWS := $(BUILD)/views
@@ -220,9 +258,16 @@ LATENCY_BENCHES  := bank_access adaptation_loop
 
 .PHONY: own $(addprefix own-,$(OWN_CHECKS))
 
+# Delay-free models of the typical-corner cells for the netlist simulations
+MODEL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF, \
+                $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)) \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
 own-scan:
 	@mkdir -p $(OWN)/scan
-	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --out $(OWN)/scan
+	$(call cell_models,$(OWN)/scan/cells.v,$(MODEL_LIBS)) > $(OWN)/scan/cells.log 2>&1 || { cat $(OWN)/scan/cells.log; exit 1; }
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --cell-models $(OWN)/scan/cells.v \
+	  --simulator '$(SIM_COMMAND)' --out $(OWN)/scan
 
 own-timing:
 	@mkdir -p $(OWN)/timing
@@ -231,7 +276,7 @@ own-timing:
 	  echo "timing figures at the $$corner corner on $(OWN_DEF)"; \
 	  LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_SPEF) CORNER=$$corner \
 	    FUNC_SDC=constraints/$(DESIGN).func.sdc timeout 1800 \
-	    openroad -no_init -no_splash -threads 4 -exit scripts/timing_figures.tcl \
+	    $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/timing_figures.tcl \
 	    > $(OWN)/timing/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FIGURE|FAULT|timing figures)' $(OWN)/timing/$$corner.log || true; \
 	  grep -qx PASS $(OWN)/timing/$$corner.log || status=1; \
@@ -241,8 +286,10 @@ own-timing:
 
 own-power:
 	@mkdir -p $(OWN)/power
+	$(call cell_models,$(OWN)/power/cells.v,$(MODEL_LIBS)) > $(OWN)/power/cells.log 2>&1 || { cat $(OWN)/power/cells.log; exit 1; }
 	python3 scripts/idle_power.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) \
-	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --out $(OWN)/power
+	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --cell-models $(OWN)/power/cells.v \
+	  --verilate '$(VERILATE)' --timing-tool '$(TIMING_TOOL)' --out $(OWN)/power
 
 own-latency:
 	@mkdir -p $(OWN)/latency
@@ -260,7 +307,7 @@ own-floorplan: placed
 	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed/placed.def flow/config.mk
 
 own-reset:
-	bash tools/reset_sim.sh
+	SIM_TOOL='$(SIM_TOOL)' bash tools/reset_sim.sh
 
 # Every check runs, whatever the one before gave, and the table lists them
 # all. The target fails when any check fails.

@@ -21,27 +21,29 @@ listed in the tools folder.
 
 The make targets are listed in the following table.
 
-===============  ==============================================================
-Target           Result
-===============  ==============================================================
-``synth``        ``build/flow/synth/synth.v``, stages for equivalence, reports
-``floorplan``    outline, macros, pins, power grid, taps and scan flops
-``place``        global placement, scan stitching, repair, detailed placement
-``placed``       placement checks, ``placed.def`` and the placed netlist
-``equivalence``  placed netlist against the RTL
-``early``        sign-off of constraints and taps on ``placed.def``
-``cts``          clock tree, then timing repair on the built tree
-``route``        global and detailed routing
-``final``        ``6_final.def``, ``6_final.gds`` and the final netlist
-``views``        GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off
-``bench``        the testbench through the sign-off command
-``sim``          one testbench case in the four-state simulator
-``signoff``      every sign-off check after ``final`` and ``views``
-``own``          the project's own checks (section 6.4)
-``ci``           the checks of every landing
-``model``        the protocol models, outside CI
-``cases``        test vectors from the reference model
-===============  ==============================================================
+==================  ==============================================================
+Target              Result
+==================  ==============================================================
+``synth``           ``build/flow/synth/synth.v``, stages for equivalence, reports
+``floorplan``       outline, macros, pins, power grid, taps and scan flops
+``place``           global placement, scan stitching, repair, detailed placement
+``placed``          placement checks, ``placed.def`` and the placed netlist
+``equivalence``     placed netlist against the RTL
+``early``           sign-off of constraints and taps on ``placed.def``
+``cts``             clock tree, then timing repair on the built tree
+``route``           global and detailed routing
+``final``           ``6_final.def``, ``6_final.gds`` and the final netlist
+``views``           GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off
+``bench``           the testbench through the sign-off command
+``sim``             one testbench case in the four-state simulator
+``signoff``         every sign-off check after ``final`` and ``views``
+``own``             the project's own checks (section 6.4)
+``test``            the checks of every landing (section 6.2)
+``landing-checks``  the sign-off checks of every landing
+``check-tools``     the installed tools and the flow's platform are present
+``cases``           test vectors from the reference model
+``check-cases``     the committed test vectors against a fresh generation
+==================  ==============================================================
 
 2 Constraints
 =============
@@ -293,11 +295,20 @@ the equivalence check.
 6.2 Continuous integration
 --------------------------
 
-``.ci/run`` runs the sign-off checks ``lock``, ``design``, ``bench``,
-``coverage`` and ``mutants``, the flow through placement with the checks
-above, the equivalence of the placed netlist with the RTL (``scan_en`` held
-at 0, scan outputs removed), the early sign-off on ``placed.def`` and the
-floorplan and scan check.
+``make test`` runs the checks of every landing, each of them whatever the
+one before gave. They are the comparison of the committed test vectors with
+a fresh run of the reference model, the sign-off checks ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants``, the flow through
+placement with the checks above, the equivalence of the placed netlist with
+the RTL (``scan_en`` held at 0, scan outputs removed), the early sign-off on
+``placed.def`` and the floorplan and scan check. The checks that read the
+placed design fail at once when the placement fails. The target ends with
+the count of passed and failed checks.
+
+The continuous-integration script ``.ci/run`` installs the Debian packages
+behind the plain commands that the targets use when they are missing, fails
+when an installed tool or the flow's platform is missing (``make
+check-tools``), and then runs ``make test``.
 
 6.3 Sign-off
 ------------

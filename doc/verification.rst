@@ -165,12 +165,13 @@ of a case and come from the testbench timing options.
 3 Cases
 =======
 
-``model/make_cases.py`` writes every case from a fixed seed, and
-``model/make_cases.py --check`` regenerates them into a temporary folder and
-fails on any difference. The cases are listed in the following table with the
-design review findings and the sections of the Spur canceller interface that
-they cover. A section marked "spec" is one of the Spur canceller block
-specification.
+``model/make_cases.py`` writes every case from a fixed seed (``make
+cases``), and ``model/make_cases.py --check`` regenerates them into a
+temporary folder and fails on any difference (``make check-cases``, one of
+the checks of every landing). The cases are listed in the following table
+with the design review findings and the sections of the Spur canceller
+interface that they cover. A section marked "spec" is one of the Spur
+canceller block specification.
 
 ============  =======  ========  ===============================================  ===============
 Case          Samples  Barriers  Content                                          Covers

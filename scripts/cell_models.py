@@ -5,7 +5,6 @@
 import gzip
 import os
 import re
-import subprocess
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
@@ -306,35 +305,19 @@ endmodule
 """
 
 
-def write_models(netlist, liberty, out_dir, corner="TT"):
+def write_models(netlist, liberty, out_dir, cell_models):
     """Writes models.v for every standard cell of the netlist and returns its path.
 
-    Logic and flops come from Yosys reading the kit's Liberty. Clock gates get a
-    latch model built from their Liberty pin roles, and cells with no Liberty and
-    no connection (taps, fill) an empty module. Macros are left to the caller.
+    Logic and flops come from cell_models, which synthesis writes from the
+    kit's Liberty. Clock gates get a latch model built from their Liberty pin
+    roles, and cells with no Liberty and no connection (taps, fill) an empty
+    module. Macros are left to the caller.
     """
     os.makedirs(out_dir, exist_ok=True)
     wanted = netlist.cell_types()
-    sources = []
-    for path in liberty_files(corner):
-        if os.path.basename(path) in MACRO_LIBS:
-            continue
-        target = os.path.join(out_dir, os.path.basename(path).replace(".gz", ""))
-        if not os.path.isfile(target):
-            with open_text(path) as source, open(target, "w") as copy:
-                copy.write(source.read())
-        sources.append(target)
-
-    generated = os.path.join(out_dir, "liberty_cells.v")
-    script = os.path.join(out_dir, "models.ys")
-    with open(script, "w") as handle:
-        handle.write("read_liberty -ignore_miss_func -ignore_miss_dir " + " ".join(sources) + "\n")
-        handle.write(f"write_verilog -noattr {generated}\n")
-    result = subprocess.run(["yosys", "-q", "-s", script], capture_output=True, text=True,
-                            timeout=600)
-    if result.returncode != 0 or not os.path.isfile(generated):
-        raise CheckError(f"Yosys could not build cell models: {result.stderr.strip()[-300:]}")
-    with open(generated) as handle:
+    if not os.path.isfile(cell_models):
+        raise CheckError(f"no cell models in {cell_models}")
+    with open(cell_models) as handle:
         text = handle.read()
     modelled = set(re.findall(r"^module\s+(\S+?)\s*\(", text, re.M))
 

@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -29,18 +30,25 @@ def figure(name, value):
 # Simulation of the netlist
 # ----------------------------------------------------------------------------
 
-def build(netlist_path, models, out_dir, timeout):
+def build(verilate, netlist_path, models, out_dir, timeout):
     objects = os.path.join(out_dir, "obj")
     binary = os.path.join(objects, "power_window")
-    inputs = [netlist_path, models] + SOURCES
-    if os.path.isfile(binary) and all(os.path.getmtime(path) < os.path.getmtime(binary)
-                                      for path in inputs):
-        return binary
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--trace", "--trace-underscore",
+    options = ["--binary", "--timing", "-j", "4", "--trace", "--trace-underscore",
                "--trace-depth", "3", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", "power_window_tb", "-Mdir", objects, "-o", "power_window",
-               SOURCES[0], SOURCES[1], netlist_path, models] + SOURCES[2:]
+               "--top-module", "power_window_tb", "-Mdir", objects, "-o", "power_window"]
+    command = (shlex.split(verilate) + options
+               + [SOURCES[0], SOURCES[1], netlist_path, models] + SOURCES[2:])
+
+    # A binary is reused only when the same command built it from older inputs.
+    stamp = os.path.join(out_dir, "build.command")
+    inputs = [netlist_path, models, stamp] + SOURCES
+    if (os.path.isfile(binary) and os.path.isfile(stamp)
+            and open(stamp).read() == " ".join(command)
+            and all(os.path.getmtime(path) < os.path.getmtime(binary) for path in inputs)):
+        return binary
+    with open(stamp, "w") as handle:
+        handle.write(" ".join(command))
     with open(os.path.join(out_dir, "build.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     if result.returncode != 0 or not os.path.isfile(binary):
@@ -117,7 +125,7 @@ def read_vcd(path, start_ns, end_ns):
                         bits = [name]
                     else:
                         bits = [f"{name}[{low + index}]" for index in range(width - 1, -1, -1)]
-                    # Verilator gives aliased nets one code, so a code can carry several names.
+                    # The dump gives aliased nets one code, so a code can carry several names.
                     names.setdefault(code, []).append(bits)
             elif words[0] == "$enddefinitions":
                 break
@@ -188,6 +196,11 @@ def write_activity(activity, window_ns, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="final or placed netlist")
+    parser.add_argument("--cell-models", required=True, help="Verilog models of the library cells")
+    parser.add_argument("--verilate", required=True,
+                        help="command that builds the bench, followed by Verilator's options")
+    parser.add_argument("--timing-tool", required=True,
+                        help="timer for OpenROAD's Tcl, with OpenROAD's command-line flags")
     parser.add_argument("--def", dest="layout", required=True, help="layout of the same netlist")
     parser.add_argument("--spef", default="", help="extracted parasitics, if any")
     parser.add_argument("--sdc", default=os.path.join(PROJECT, "constraints", "spur_canceller.func.sdc"))
@@ -206,11 +219,13 @@ def main():
                 raise CheckError(f"missing {path}")
         liberty = read_liberty(liberty_files("TT"))
         netlist = Netlist(args.netlist)
-        models, missing = write_models(netlist, liberty, os.path.join(args.out, "models"))
+        models, missing = write_models(netlist, liberty, os.path.join(args.out, "models"),
+                                       args.cell_models)
         missing -= {"fakeram_256x64", "fakeregfile_64x64"}
         if missing:
             raise CheckError(f"no model for cells {sorted(missing)[:5]}")
-        binary = build(os.path.abspath(args.netlist), models, args.out, args.timeout)
+        binary = build(args.verilate, os.path.abspath(args.netlist), models, args.out,
+                       args.timeout)
         windows = run_windows(binary, args.out, args.from_ns, args.cycles, args.timeout)
 
         nets = set()
@@ -239,9 +254,10 @@ def main():
                            FUNC_SDC=args.sdc, FULL_ACTIVITY=activity_files["full"],
                            IDLE_ACTIVITY=activity_files["idle"])
         with open(os.path.join(args.out, "power.log"), "w") as log:
-            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4",
-                                     "-exit", POWER_TCL], cwd=PROJECT, env=environment,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+            command = shlex.split(args.timing_tool) + ["-no_init", "-no_splash", "-threads", "4",
+                                                       "-exit", POWER_TCL]
+            result = subprocess.run(command, cwd=PROJECT, env=environment, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=args.timeout)
         with open(os.path.join(args.out, "power.log")) as handle:
             report = handle.read()
     except subprocess.TimeoutExpired as error:
@@ -262,6 +278,8 @@ def main():
     power = dict(re.findall(r"^POWER (\w+) ([-\d.eE+]+)", report, re.M))
     parasitics = re.search(r"^PARASITICS (.*)$", report, re.M)
     if result.returncode != 0 or "full" not in power or "idle" not in power or not parasitics:
+        for line in re.findall(r"^ERROR (.*)$", report, re.M):
+            print(f"idle power: {line}")
         print("idle power: the power analysis gave no result (see power.log)")
         print("FAIL")
         return 1

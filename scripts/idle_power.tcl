@@ -19,7 +19,21 @@ set_propagated_clock [all_clocks]
 
 if {$::env(LAYOUT_SPEF) ne ""} {
   read_spef $::env(LAYOUT_SPEF)
-  puts "PARASITICS extracted"
+
+  # A SPEF reader that cannot match the layout's names only warns and leaves
+  # those nets without wires, so more than 1% of drivers unannotated fails.
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "ERROR no parasitic annotation report"
+    exit 1
+  }
+  set nets [llength [get_nets *]]
+  if {$unannotated + $partial > 0.01 * $nets} {
+    puts "ERROR the SPEF reaches too few of the $nets nets: $unannotated drivers unannotated, $partial partly"
+    exit 1
+  }
+  puts "PARASITICS extracted, [expr {$unannotated + $partial}] of $nets drivers unannotated"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -109,28 +110,29 @@ def trace_chains(netlist, liberty, chains, max_length):
 # Simulation
 # ----------------------------------------------------------------------------
 
-def simulate(netlist_path, models, table, out_dir, pattern, timeout):
+def simulate(simulator, netlist_path, models, table, out_dir, pattern, timeout):
     table_file = os.path.join(out_dir, "chains.hex")
     with open(table_file, "w") as handle:
         for length, parity in table:
             handle.write(f"{length:x} {parity:x}\n")
 
-    image = os.path.join(out_dir, "scan_shift.vvp")
-    chains = len(table)
+    # The bench's sizes are set by a top of its own, so that the simulator
+    # needs no parameter option.
+    top = os.path.join(out_dir, "scan_shift_top.sv")
     longest = max(length for length, _ in table)
-    compile_command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb",
-                       f"-Pscan_shift_tb.CHAINS={chains}",
-                       f"-Pscan_shift_tb.MAX_LENGTH={max(longest, 1)}",
-                       f"-Pscan_shift_tb.PATTERN={pattern}",
-                       BENCH, netlist_path, models] + MACRO_MODELS
-    result = subprocess.run(compile_command, capture_output=True, text=True, timeout=timeout)
-    with open(os.path.join(out_dir, "compile.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        lines = result.stderr.strip().splitlines() or ["no message"]
-        raise CheckError(f"the simulator could not compile the bench: {lines[-1]}")
-    result = subprocess.run(["vvp", "-n", image, f"+chains={table_file}"],
-                            capture_output=True, text=True, timeout=timeout, cwd=out_dir)
+    with open(top, "w") as handle:
+        handle.write("`timescale 1ns/1ps\n\n"
+                     "module scan_shift_top;\n"
+                     f"  scan_shift_tb #(.CHAINS({len(table)}), .MAX_LENGTH({max(longest, 1)}), "
+                     f".PATTERN({pattern})) bench ();\n"
+                     "endmodule\n")
+    files = os.path.join(out_dir, "files.f")
+    with open(files, "w") as handle:
+        handle.write("\n".join([top, BENCH, netlist_path, models] + MACRO_MODELS) + "\n")
+
+    command = shlex.split(simulator.format(files=files, top="scan_shift_top"))
+    command.append(f"+chains={table_file}")
+    result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=out_dir)
     with open(os.path.join(out_dir, "simulation.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
     return result.returncode, result.stdout
@@ -139,6 +141,9 @@ def simulate(netlist_path, models, table, out_dir, pattern, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="stitched netlist, flat")
+    parser.add_argument("--cell-models", required=True, help="Verilog models of the library cells")
+    parser.add_argument("--simulator", required=True,
+                        help="simulation command with {files} and {top} to fill in")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--chains", type=int, default=64)
     parser.add_argument("--max-length", type=int, default=300)
@@ -161,17 +166,18 @@ def main():
         figure("scan_chain_length_min", min(lengths))
         figure("scan_chains_inverting", sum(parity for _, parity in table))
 
-        models, missing = write_models(netlist, liberty, os.path.join(args.out, "models"))
+        models, missing = write_models(netlist, liberty, os.path.join(args.out, "models"),
+                                       args.cell_models)
         missing -= {"fakeram_256x64", "fakeregfile_64x64"}
         if missing:
             raise CheckError(f"no model for cells {sorted(missing)[:5]}")
-        code, output = simulate(os.path.abspath(args.netlist), models, table, args.out,
-                                args.pattern, args.timeout)
+        code, output = simulate(args.simulator, os.path.abspath(args.netlist), models, table,
+                                args.out, args.pattern, args.timeout)
     except subprocess.TimeoutExpired as error:
         print(f"scan shift: time-out after {error.timeout} s in {error.cmd[0]}")
         print("FAIL")
         return 1
-    except (CheckError, OSError) as error:
+    except (CheckError, OSError, KeyError, IndexError, ValueError) as error:
         print(f"scan shift: cannot run: {error}")
         print("FAIL")
         return 1

@@ -43,6 +43,19 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(LAYOUT_SPEF)] && [file exists $::env(LAYOUT_SPEF)]} {
   read_spef $::env(LAYOUT_SPEF)
   set parasitics extracted
+
+  # A SPEF reader that cannot match the layout's names only warns and leaves
+  # those nets without wires, so more than 1% of drivers unannotated fails.
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    give_up "no parasitic annotation report"
+  }
+  set nets [llength [get_nets *]]
+  figure unannotated_drivers [expr {$unannotated + $partial}]
+  if {$unannotated + $partial > 0.01 * $nets} {
+    give_up "the SPEF reaches too few of the $nets nets: $unannotated drivers unannotated, $partial partly"
+  }
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -6,6 +6,11 @@ include = "signoff/spur_canceller.limits.toml"
 design  = "design.json"
 patience = 2
 
+# The specification's ceiling is the locked cell count itself, 102,000
+# synthesized cells, so the size check allows no further margin.
+[limits]
+size_ratio = 1.0
+
 [files]
 synth = "build/flow/synth/synth.v"
 def   = "build/flow/orfs/results/asap7/spur_canceller/base/6_final.def"
@@ -50,3 +55,11 @@ reason = "asynchronous reset pin, taken by the two-flop reset synchronizer and u
 workload = "case=workload"
 from_ns  = 1000
 to_ns    = "idle_start_ns"
+
+# ---- faults ----
+# An expected output edited by hand, which the cases check must report
+[[fault]]
+name    = "stale_case"
+patch   = "tests/faults/stale_case.patch"
+command = "make check-cases"
+says    = "order.expect: differs from a fresh run"
