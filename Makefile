@@ -73,9 +73,9 @@ flow = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_VARS) $(addprefix -o $(ORFS_RESUL
 # A stage depends on the common settings and its own section of the flow
 # configuration, so a routing setting does not redo the placement.
 settings = tools/tools.mk <(python3 scripts/stage_settings.py $(1) flow/config.mk || echo missing)
-HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl
-HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl
+HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl netlist_edits.tcl)
+HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl flow/netlist_edits.tcl
+HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/netlist_edits.tcl
 HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 

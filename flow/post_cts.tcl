@@ -98,17 +98,20 @@ dict for {key pins} $sram_pins {
 global_connect
 detailed_placement
 
-# ---- scan order ----
-# The chains were stitched by location before the tree existed. They are
-# stitched again leaf by leaf, or every hop between leaves costs hold buffers.
-source [file join [file dirname [info script]] scan_order.tcl]
-
 # ---- constraints on the tree ----
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again here.
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---- scan order ----
+# The chains were stitched by location before the tree existed. They are
+# stitched again along the tree, or hops between leaves on distant branches
+# cost hold buffers. The order takes the clock arrivals, so it follows the
+# constraints.
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold

@@ -2,6 +2,8 @@
 # scan_stitch.tcl -- scan chains stitched by placed location
 # ============================================================================
 
+source [file join [file dirname [info script]] netlist_edits.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set max_length 300
@@ -101,33 +103,6 @@ proc output_net {inst pin} {
   return $net
 }
 
-proc drop_dead_drivers {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    set driver [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  if {$driver eq "" || ![regexp {^(BUF|HB|INV|TIE)} [[$driver getMaster] getName]]} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $driver
-  foreach input $inputs {
-    drop_dead_drivers $input
-  }
-}
-
 proc port_buffer {name master at} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -168,7 +143,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
-    drop_dead_drivers $old
+    drop_dead_driver $old {^(BUF|HB|INV|TIE)}
   }
   set pin_box [$scan_out getBBox]
   set buffer [port_buffer "scan_out_buffer_$chain" $buffer_master [list [$pin_box xMin] [$pin_box yMin]]]

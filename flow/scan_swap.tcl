@@ -2,6 +2,8 @@
 # scan_swap.tcl -- replace every flop by its scan twin
 # ============================================================================
 
+source [file join [file dirname [info script]] netlist_edits.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -16,24 +18,6 @@ set scan_en [$scan_en_port getNet]
 if {$scan_en eq "NULL"} {
   set scan_en [odb::dbNet_create $block scan_en]
   $scan_en_port connect $scan_en
-}
-
-proc drop_if_tied_off {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    set driver [$iterm getInst]
-  }
-  if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
-    return
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
 }
 
 # ----------------------------------------------------------------------------
@@ -112,7 +96,7 @@ foreach inst $gates {
   }
   if {$old ne "NULL"} {
     $enable disconnect
-    drop_if_tied_off $old
+    drop_dead_driver $old {^TIE}
   }
   $enable connect $scan_en
   incr gates_moved
