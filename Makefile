@@ -309,6 +309,31 @@ own-floorplan: placed
 own-reset:
 	SIM_TOOL='$(SIM_TOOL)' bash tools/reset_sim.sh
 
+# ---- worst paths ----
+# Five worst paths of each check for the run records: setup in func at SS,
+# hold in func and shift at FF. The clocks are propagated only when the
+# layout has extracted parasitics, since the placed design has no tree.
+PATHS          := $(OWN)/paths
+PATH_CHECKS    := setup,func,slow hold,func,fast hold,shift,fast
+PATH_CLOCKS    ?= $(if $(OWN_SPEF),propagated,ideal)
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(PATHS)
+	@status=0; \
+	for item in $(PATH_CHECKS); do \
+	  IFS=, read -r check mode corner <<< "$$item"; \
+	  log=$(PATHS)/$${check}_$${mode}_$$corner.log; \
+	  LAYOUT_DEF=$(OWN_DEF) LAYOUT_NETLIST=$(OWN_NETLIST) LAYOUT_SPEF=$(OWN_SPEF) \
+	    CLOCKS=$(PATH_CLOCKS) CHECK=$$check \
+	    MODE=$$mode MODE_SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner PATHS_OUT=$(PATHS) \
+	    timeout 1800 $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep -q '^FIGURE worst_' $$log || { status=1; grep '^worst paths: FAIL' $$log || tail -5 $$log; }; \
+	  sed -n '/^worst .* paths, mode/,/^FIGURE/p' $$log; \
+	done; \
+	exit $$status
+
 # Every check runs, whatever the one before gave, and the table lists them
 # all. The target fails when any check fails.
 own:
