@@ -28,6 +28,9 @@ cell_models = $(SYNTH_TOOL) models $(addprefix --lib ,$(2)) -o $(1)
 CTS_TOOL_ARGS  = -max_skew 30
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
+# Timer settings of the session that writes the block's timing models.
+VIEW_TOOL_VARS = VIEW_TIMER_TCL=$(CURDIR)/tools/views_timer.tcl
+
 # $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(2) $(1)
 
