@@ -80,7 +80,8 @@ HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 
 .PHONY: all synth floorplan place cts route final signoff early equivalence placed \
-        bench sim cases check-cases views clean test landing-checks check-tools
+        bench sim cases check-cases views check-views timing-model clean test landing-checks \
+        check-tools
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL found"; exit 1; }
@@ -218,15 +219,70 @@ check-tools:
 	exit $$missing
 
 # ---- hand-off views ----
-VIEWS := $(BUILD)/views
+# One session a corner, then one for each mode's constraints on the slow
+# corner's netlist and parasitics. The small views are committed in views/,
+# where the sign-off command compares them with these. The large ones are
+# held by their checksums in views/SHA256SUMS, which check-views compares.
+VIEWS        := $(BUILD)/views
+VIEW_MODES   := func shift
+VIEW_SCRIPTS := flow/views.tcl flow/view_banner.tcl flow/view_constraints.tcl tools/views_timer.tcl \
+                scripts/kit_views.tcl scripts/clear_gds_dates.py
+LARGE_VIEWS  := $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef
+VIEW_RULE    := ============================================================================
+
+# $(call write_views,LOG_STEM,VARIABLES)
+write_views = $(call flow,run,finish) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=$(1) \
+                VIEWS_DIR=$(VIEWS) $(VIEW_TOOL_VARS) $(2)
+
 views: final
-	$(call stage,views,$(STAMPS)/final flow/views.tcl $(CONSTRAINTS), \
+	$(call stage,views,$(STAMPS)/final $(VIEW_SCRIPTS) $(CONSTRAINTS), \
 	  rm -rf $(VIEWS); mkdir -p $(VIEWS); \
-	  for corner in slow fast; do \
-	    $(call flow,run,finish) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	      CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS); \
+	  $(call write_views,views_slow,CORNERS=slow VIEW_CORNER=slow); \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) DESIGN=$(DESIGN) MODE_SDC=constraints/$(DESIGN).$$mode.sdc \
+	      $(VIEW_SDC_TOOL) -no_init -no_splash -threads 4 -exit flow/view_constraints.tcl \
+	      > $(ORFS_LOGS)/views_$$mode.log 2>&1 || { tail -20 $(ORFS_LOGS)/views_$$mode.log; exit 1; }; \
 	  done; \
-	  cp $(ORFS_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds)
+	  $(call write_views,views_fast,CORNERS=fast VIEW_CORNER=fast); \
+	  python3 scripts/clear_gds_dates.py $(ORFS_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds)
+	@$(MAKE) --no-print-directory check-views
+
+# The GDS carries no dates and the other large views no stamp that changes
+# from run to run, so a rebuild of one database gives the same checksums.
+check-views:
+	@cd $(VIEWS) && { \
+	  printf '%s\n' "# $(VIEW_RULE)" \
+	    "# SHA256SUMS -- checksums of the large views, written by make views" \
+	    "# $(VIEW_RULE)"; \
+	  sha256sum $(LARGE_VIEWS); } > SHA256SUMS
+	@diff views/SHA256SUMS $(VIEWS)/SHA256SUMS || { \
+	  echo "check-views: the rebuilt large views differ from views/SHA256SUMS (lines above)."; \
+	  echo "check-views: if the change is intended, copy $(VIEWS)/SHA256SUMS and the small views to views/."; \
+	  exit 1; }
+	@echo "check-views: $(words $(LARGE_VIEWS)) large views equal their committed checksums"
+
+# ---- timing model check ----
+# The Liberty models in a one-instance wrapper against flat timing of the
+# final netlist with its SPEF, under the func mode's port budgets, at SS and
+# FF. The flat side writes its figures first, and the model side compares.
+MODEL_CHECK := $(BUILD)/timing_model
+timing-model:
+	@mkdir -p $(MODEL_CHECK)
+	@rm -f $(MODEL_CHECK)/*_flat.txt
+	@status=0; \
+	for corner in slow fast; do \
+	  for side in flat model; do \
+	    SIDE=$$side CORNER=$$corner VIEWS_DIR=$(VIEWS) SDC=constraints/$(DESIGN).func.sdc \
+	      OUT_DIR=$(MODEL_CHECK) timeout 1800 \
+	      $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/check_timing_model.tcl \
+	      > $(MODEL_CHECK)/$${corner}_$$side.log 2>&1 || status=1; \
+	    grep -h '^timing model: cannot run' $(MODEL_CHECK)/$${corner}_$$side.log || true; \
+	    grep -qx PASS $(MODEL_CHECK)/$${corner}_$$side.log || status=1; \
+	  done; \
+	  sed -n '/^Timing model/,$$p' $(MODEL_CHECK)/$${corner}_model.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_OUT) $(VIEWS)

@@ -56,6 +56,24 @@ workload = "case=workload"
 from_ns  = 1000
 to_ns    = "idle_start_ns"
 
+# ---- hand-off views ----
+# make views writes these. The large views are held by their checksums.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built     = "build/views/SHA256SUMS"
+
 # ---- faults ----
 # An expected output edited by hand, which the cases check must report
 [[fault]]
@@ -63,3 +81,14 @@ name    = "stale_case"
 patch   = "tests/faults/stale_case.patch"
 command = "make check-cases"
 says    = "order.expect: differs from a fresh run"
+
+# One clock-to-output arc of the SS model made 10% slower must fail the
+# timing model check on the receive interface.
+[[fault]]
+name    = "slow_model_arc"
+build   = "python3 tests/faults/scale_output_arc.py"
+command = "make timing-model"
+says    = "FAULT rx output"
+needs   = ["build/views/spur_canceller.v", "build/views/spur_canceller_slow.spef",
+           "build/views/spur_canceller_fast.spef", "build/views/spur_canceller.lef"]
+release = true
