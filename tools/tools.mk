@@ -31,6 +31,12 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 # Timer settings of the session that writes the block's timing models.
 VIEW_TOOL_VARS = VIEW_TIMER_TCL=$(CURDIR)/tools/views_timer.tcl
 
+# The mode constraints of the views are written by OpenROAD. laypnr's
+# write_sdc took a reference pin behind a clock gate for the shift mode's
+# port delays, where OpenSTA stops the clock with scan_en at 1, so the view
+# read back with 9,165 ps of setup slack in place of 115.8 ps.
+VIEW_SDC_TOOL = openroad
+
 # $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(2) $(1)
 
