@@ -305,7 +305,7 @@ OWN_NETLIST ?= $(FLOW_OUT)/placed/placed.v
 OWN_SPEF    ?=
 endif
 
-OWN_CHECKS      := scan timing power latency floorplan reset
+OWN_CHECKS      := scan timing power latency floorplan reset model paths
 OWN_KEYS_scan    := scan_bit_errors scan_chain_length_max
 OWN_KEYS_timing  := slvt_pct utilization_pct skew_ports_slow_ps
 OWN_KEYS_power   := idle_power_ratio_pct
@@ -364,6 +364,12 @@ own-floorplan: placed
 
 own-reset:
 	SIM_TOOL='$(SIM_TOOL)' bash tools/reset_sim.sh
+
+own-model:
+	@$(MAKE) --no-print-directory timing-model
+
+own-paths:
+	@$(MAKE) --no-print-directory worst-paths
 
 # ---- worst paths ----
 # Five worst paths of each check for the run records: setup in func at SS,

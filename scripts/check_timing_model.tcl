@@ -53,6 +53,8 @@ if {$side eq "flat"} {
   set declarations {}
   set connections  {}
   set names        {}
+  set bus_bits      [dict create]
+  set bus_direction [dict create]
   set ports [$cell liberty_port_iterator]
   while {[$ports has_next]} {
     set port [$ports next]
@@ -62,12 +64,23 @@ if {$side eq "flat"} {
     set range ""
     if {[$port is_bus]} {
       regexp {(\[\d+:\d+\])$} [$port bus_name] -> range
+    } elseif {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+      # A timer that lists the bits of a bus one by one
+      dict lappend bus_bits $base $bit
+      dict set bus_direction $base $direction
+      continue
     }
     lappend names $name
     lappend declarations "  $direction $range $name;"
     lappend connections  "    .$name\($name\)"
   }
   $ports finish
+  dict for {base bits} $bus_bits {
+    set bits [lsort -integer $bits]
+    lappend names $base
+    lappend declarations "  [dict get $bus_direction $base] \[[lindex $bits end]:[lindex $bits 0]\] $base;"
+    lappend connections  "    .$base\($base\)"
+  }
   set wrapper $::env(OUT_DIR)/${design}_wrapper.v
   set file [open $wrapper w]
   puts $file "module ${design}_wrapper ([join $names {, }]);"
