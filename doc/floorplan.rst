@@ -333,11 +333,16 @@ is reordered. No chain may hold more than 300 flops.
 
 The netlist has 16,441 flops, and the 64 chains hold 256 or 257 flops each.
 
-After the clock tree is built, each chain is stitched again with the same
-members and the same first and last flop, so that flops on one clock leaf
-follow each other (``flow/scan_order.tcl``). A hop between two leaves needs
-hold buffers in shift mode, and the new order cut such hops from 10,470 to
-4,345 (run r06).
+After the clock tree is built, the chains are formed again along the tree
+(``flow/scan_order.tcl``). A hop between two flops fails hold in shift mode
+mostly where their clock paths split high in the tree, since the 5% OCV
+derates act on the part of the two paths that is not shared. The tree is
+walked from the root, each branch whole and the branch with the latest mean
+arrival first, and the flops in that order are cut into 64 runs of equal
+count, which are dealt to the chains from west to east. Each chain keeps its
+first and last flop, so its ports, port buffers and the rule on the reset
+synchronizer stay as stitched. Hops between leaves fell from 4,345 to 1,180
+and hold buffers on scan hops from 873 to 151 (run r07).
 
 9 Floorplan check
 =================

@@ -198,7 +198,7 @@ floorplan     outline from the synthesized area (``floorplan.tcl``, run
 placement     ``placement.tcl`` before global placement, scan stitching by
               location (``scan_stitch.tcl``) after it
 clock tree    ``cts.tcl`` before the tree, ``post_cts.tcl`` after it with the
-              chains stitched again by clock leaf (``scan_order.tcl``), tree of
+              chains formed again along the tree (``scan_order.tcl``), tree of
               ``BUFx12f`` alone with sink clustering, the flow's own repair
               at this stage skipped (``SKIP_CTS_REPAIR_TIMING``)
 repair        hold margin 10 ps, setup margin 0

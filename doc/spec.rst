@@ -315,7 +315,8 @@ section 2.2.
 
 Full scan uses the library's scan flops. Every flop is swapped for its scan
 twin after the floorplan, and 64 chains of at most 300 flops are stitched by
-location after global placement and ordered by clock leaf after the tree. ``scan_en`` forces every clock gate open.
+location after global placement and formed again along the clock tree once
+it is built. ``scan_en`` forces every clock gate open.
 
 The bit-exact reference model and the self-checking testbench are written
 from the interface. The testbench runs nine cases in twelve runs, with and
