@@ -80,8 +80,8 @@ HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 
 .PHONY: all synth floorplan place cts route final signoff early equivalence placed \
-        bench sim cases check-cases views check-views timing-model clean test landing-checks \
-        check-tools
+        bench sim cases check-cases views check-views timing-model integration-tables clean \
+        test landing-checks check-tools
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL found"; exit 1; }
@@ -283,6 +283,19 @@ timing-model:
 	done; \
 	if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; \
 	exit $$status
+
+# ---- integration tables ----
+# Tables of the integration notes from the final layout and its views. The
+# run that made the layout is named on the command line, because nothing in
+# the layout tells it: make integration-tables RUN=r07
+INTEGRATION_TABLES := doc/integration_tables.rst
+integration-tables:
+	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
+	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \
+	  --lef $(VIEWS)/$(DESIGN).lef --liberty-slow $(VIEWS)/$(DESIGN)_slow.lib \
+	  --liberty-fast $(VIEWS)/$(DESIGN)_fast.lib --netlist $(ORFS_RESULTS)/6_final.v \
+	  --spef $(ORFS_RESULTS)/6_final.spef --sdc constraints/$(DESIGN).func.sdc \
+	  --work $(BUILD)/integration --out $(INTEGRATION_TABLES)
 
 clean:
 	rm -rf $(FLOW_OUT) $(VIEWS)

@@ -6,276 +6,348 @@
 Spur canceller integration notes
 =======================================
 
+.. include:: integration_tables.rst
+   :start-after: .. run-begin
+   :end-before: .. run-end
+
 1 Design
 ========
 
 ``spur_canceller`` is a hardened ASAP7 block that removes clock-coupling
 spurs from two receive chains. The modem has four receive chains and
 therefore carries two copies, one per pair of chains. Each copy takes the
-receive samples of its pair from the decimation filter, a reference stream
-from the baseband, and returns cleaned samples to the channel filter. Its
-ports, stream rules and packet formats are specified in the document
-Spur canceller interface.
+receive samples of its pair from the decimation filter and a reference
+stream from the baseband, and returns cleaned samples to the channel filter.
+Its ports, stream rules and packet formats are specified in the Spur
+canceller interface datasheet.
 
 The two copies share no logic, memory, state or port. Each has its own
 streams, reset, scan chains and supply pins, and each is configured, reset
-and restarted on its own. Their ``clk`` pins are driven from the top's clock
-tree. A baseband that feeds both reference streams from one source must
-honour both ``ref_tready`` outputs and send each copy its own packets,
-including its own RESTART.
+and restarted on its own. A baseband that feeds both reference streams from
+one source must honour both ``ref_tready`` outputs and send each copy its
+own packets, including its own RESTART.
+
+The tables of sections 3, 5 and 8 that describe the layout are generated
+from the final layout of run |layout_run| and its views by
+``scripts/integration_tables.py`` (``make integration-tables RUN=...``) into
+``doc/integration_tables.rst``, which this document includes. Every other
+figure names its run.
 
 2 Hand-off views
 ================
 
-``make views`` builds every view from a clean checkout, running synthesis and
-layout first where their results are out of date. The views are written to
-``build/views`` with the names in the following table. ``make signoff``
-builds them as well and then runs the sign-off checks.
+The views are listed in the following table. The abstract, the timing
+models and the constraints are committed under ``views/``. The layout, the
+netlist and the parasitics are only built, into ``build/views``, and their
+checksums are committed in ``views/SHA256SUMS``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
+============================  ===========  ======================  ==============================================
+File                          Kept in      Make target             Content
+============================  ===========  ======================  ==============================================
+``spur_canceller.lef``        views/       ``views``               abstract: outline, pins and obstructions
+``spur_canceller_slow.lib``   views/       ``views``               timing model at SS, 0.63 V, 100 C
+``spur_canceller_fast.lib``   views/       ``views``               timing model at FF, 0.77 V, 0 C
+``spur_canceller.func.sdc``   views/       ``views``               functional sign-off constraints, flat
+``spur_canceller.shift.sdc``  views/       ``views``               scan shift sign-off constraints, flat
+``spur_canceller.gds``        build/views  ``views``               merged GDS with the cells and macros
+``spur_canceller.v``          build/views  ``views``               routed netlist with scan chains and clock tree
+``spur_canceller_slow.spef``  build/views  ``views``               extracted parasitics at SS
+``spur_canceller_fast.spef``  build/views  ``views``               extracted parasitics at FF
+``integration_tables.rst``    doc/         ``integration-tables``  layout tables of this document
+============================  ===========  ======================  ==============================================
 
-   * - View
-     - File
-     - Content
-   * - layout
-     - ``spur_canceller.gds``
-     - merged GDS of the routed block, with the cells and macros
-   * - abstract
-     - ``spur_canceller.lef``
-     - outline, pins and obstructions
-   * - timing model, slow
-     - ``spur_canceller_slow.lib``
-     - Liberty model at the slow corner
-   * - timing model, fast
-     - ``spur_canceller_fast.lib``
-     - Liberty model at the fast corner
-   * - netlist
-     - ``spur_canceller.v``
-     - routed netlist with scan chains and clock tree
-   * - parasitics
-     - ``spur_canceller_slow.spef``, ``spur_canceller_fast.spef``
-     - extracted parasitics of the routed block, one file per corner
-   * - constraints
-     - ``spur_canceller.func.sdc``, ``spur_canceller.shift.sdc``
-     - sign-off constraints of the functional and scan shift modes,
-       written flat
+``make views`` runs synthesis and layout first where their results are out
+of date. The SRAM models of the kit are characterized at the typical corner
+only, which section 10 takes up.
 
-The SRAM models of the kit are characterized at the typical corner only, so
-every timing, power and IR drop figure that involves the macros is an
-estimate.
-
-3 Outline and pins
-==================
-
-The block is a rectangle of 221.400 by 185.220 um (41,007.7 um2), with a
-core of 217.080 by 180.900 um that lies 2.16 um inside the die edge. The
-outline is fixed with the RTL. Signals route on M2 to M7, and M8 and M9 carry the block's power
-grid. Pins sit on the die edge, on M4 on the west and east edges and on M5
-on the north and south edges. Their sides follow the data flow of the top, as
-listed in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Edge
-     - Position
-   * - ``rx_*``
-     - west
-     - lower third, towards the decimation filter
-   * - ``clean_*``
-     - east
-     - lower third, towards the channel filter
-   * - ``clk``, ``rst_n``
-     - north
-     - centre
-   * - ``ref_*``
-     - north
-     - middle half, either side of ``clk`` and ``rst_n``
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - south
-     - each chain's input and output side by side, ``scan_en`` in the middle
-
-Pins keep 3 um clear of a macro that stands at the core edge.
-
-4 Clocking and port timing
+3 Outline, pins and layers
 ==========================
+
+The block is a rectangle fixed with the RTL, and its core of 217.080 by
+180.900 um lies 2.16 um inside the die edge. The abstract is summarized in
+the following table.
+
+.. include:: integration_tables.rst
+   :start-after: .. abstract-begin
+   :end-before: .. abstract-end
+
+Every signal pin stands on the die edge, on M4 on the west and east edges
+and on M5 on the north and south edges, and reaches into the block by the
+depth of its shape. Positions are pin centres in um from the block's lower
+left corner, along the edge (y on the west and east edges, x on the north
+and south edges). The pins are listed in the following table, with a row for
+each stretch of an edge that a group of pins takes.
+
+.. include:: integration_tables.rst
+   :start-after: .. pins-begin
+   :end-before: .. pins-end
+
+Pins keep 3 um clear of a macro that stands at the same edge, so the west
+and east pins are split around the lane 2 and lane 5 coefficient macros.
+
+Signals route inside the block on M1 to M7 (M1 for pin access only), and
+M8 and M9 carry its supply grid. The abstract's obstructions on M1 to M7
+follow the block's own shapes and leave gaps, so the top must put a routing
+blockage on M1 to M7 over the whole outline, to avoid wires that the
+block's extraction and sign-off never saw. On M8 and M9 the top may route
+signals over the block in the gaps between the block's straps, which are
+listed in the following table with the pitch between neighbouring straps of
+either net. The top's M9 supply straps land on the block's M9 pins
+(section 8.1). Its M8 straps must stop at the outline, because the block's
+M8 mesh is internal and takes the same tracks.
+
+.. include:: integration_tables.rst
+   :start-after: .. upper-layers-begin
+   :end-before: .. upper-layers-end
+
+The block needs no keep-out inside its outline beyond the abstract. Its
+outer 2.16 um hold no cells, and its rows carry their own taps and end caps.
+A placement halo of 2 um around the block, as the block keeps around its own
+macros, leaves the top's router room to reach the M4 and M5 pins.
+
+4 Placement of the two copies
+=============================
+
+Both copies are placed unmirrored (R0). The abstract declares no symmetry,
+so a placer that honours it will not flip the block, and no flipped copy has
+been checked for DRC, LVS or timing. The effect of each flip is listed in the
+following table, for a top that needs one.
+
+======  =========================================  =======================================
+Orient  Pins                                       M9 supply straps
+======  =========================================  =======================================
+R0      as in section 3                            first centres as in the "First from
+                                                   west" column of section 8.1
+MX      north pins (``ref_*``, ``clk``,            unchanged in x, so one top grid serves
+        ``rst_n``) move to the south edge and      both copies
+        the scan pins to the north edge. West
+        and east pins keep their edge at
+        185.220 um less their position, so
+        ``rx_*`` and ``clean_*`` sit in the upper
+        third
+MY      ``rx_*`` move to the east edge and         first centres as in the "First from
+        ``clean_*`` to the west edge, against the  east" column of section 8.1, so the top
+        data flow. North and south pins stand at   grid must be shifted for the flipped
+        221.400 um less their position             copy
+======  =========================================  =======================================
+
+MX is therefore the flip to ask for. A flip keeps every length inside the
+block, so the timing models and parasitics hold for the flipped copy, but it
+needs ``SYMMETRY X`` in the abstract and a DRC and timing run of the flipped
+copy at the top.
+
+5 Clock
+=======
 
 ``clk`` is the only clock, at 983.04 MHz (1017.25 ps) in operation and
 100 MHz in scan shift. The block has no generated clock. Its root clock gates
-and the gates inferred by synthesis are ICG cells behind the clock pin. The clock
-uncertainty is 30 ps for setup and 8 ps for hold, and on-chip variation is a
-derate of 5% (10% on the SRAM macros).
+and the gates inferred by synthesis are ICG cells behind the clock pin. The
+clock uncertainty is 30 ps for setup and 8 ps for hold, and on-chip variation
+is a derate of 5% (10% on the SRAM macros).
 
-The insertion delay of the block's clock tree is the mean clock arrival at
-its registers in run r04, given in the following table. The top balances the
-registers that talk to the block against it. The skew between the block's
-registers is 24.1 ps, and the registers on port paths lie within 10.3 ps of
-the mean at the slow corner.
+The clock pin's capacitance and the insertion delay of the block's clock
+tree at SS and FF are given in the following table. The capacitance is the
+timing model's. The insertion delay is the late arrival of the rising edge
+at each flop and SRAM clock pin, with propagated clocks, the functional
+constraints and the final parasitics. It therefore includes the
+constraints' 5% late derate and the ``BUFx4_ASAP7_75t_L`` that they put
+ahead of ``clk``. The arrival at the root clock buffer is almost all that
+driver's delay, so the insertion from the pin is close to each figure less
+that row.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+.. include:: integration_tables.rst
+   :start-after: .. clock-begin
+   :end-before: .. clock-end
 
-   * - Figure
-     - Value
-   * - clock insertion delay, slow corner
-     - 277 ps
-   * - clock insertion delay, typical corner
-     - 205 ps
-   * - clock insertion delay, fast corner
-     - 166 ps
+The top balances the registers that exchange data with the block against
+the mean insertion delay to the flops, from which the port budgets of
+section 6 count. The timing models already hold the block's tree in their
+arcs, so the top adds no latency of its own for the block when it times
+with them.
 
-The block meets the port budgets in the following table. Each budget is the
-delay outside the block, measured from the mean clock arrival at the
-block's registers, so the top owns the rest of the cycle.
+6 Port budgets
+==============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 52
+The block was signed off with the specification's port budgets, driver and
+loads in the following table. Each delay is the part of the cycle outside
+the block, which the top owns, counted from the mean clock arrival at the
+block's flops (section 5). An input's maximum is the latest time after that
+edge at which its data may reach the pin, and its minimum the earliest time
+at which the data may change. An output's maximum is the time that the top
+needs from the pin to its capturing register, setup included, and its
+minimum is the top's hold requirement at the pin. Every input, ``clk``
+included, is driven by a ``BUFx4_ASAP7_75t_L`` in the sign-off constraints.
+The top must drive each input at least as strongly and load each output
+with no more than the table's capacitance, or time the boundary flat.
 
-   * - Ports
-     - Mode
-     - Budget outside the block
-   * - ``rx_*``
-     - func
-     - 360 ps in and out
-   * - ``clean_*``
-     - func
-     - 360 ps in and out
-   * - ``ref_*``
-     - func
-     - 550 ps in and out
-   * - ``rst_n``
-     - func
-     - 550 ps in, within a bound of one cycle (1017.25 ps) from the pin to
-       the first synchronizer stage. No hold check.
-   * - ``scan_en``
-     - func
-     - held low. ``scan_in`` and ``scan_out`` are not timed.
-   * - every port
-     - shift
-     - 3.0 ns in and out
+==============================================  ===========  ============  ============  ========
+Ports                                           Mode         Input ps      Output ps     Output
+                                                             (min, max)    (min, max)    load fF
+==============================================  ===========  ============  ============  ========
+``rx_tdata``, ``rx_tvalid``, ``rx_tready``      func         0, 360        0, 360        5
+``clean_t*``                                    func         0, 360        0, 360        5
+``ref_t*``                                      func         0, 550        0, 550        5
+``rst_n``                                       func, shift  0, 550        n/a           n/a
+``scan_en``                                     func         held at 0     n/a           n/a
+``scan_in``, ``scan_out``                       func         not timed     not timed     n/a
+every port but ``clk`` and ``rst_n``            shift        0, 3000       0, 3000       10
+==============================================  ===========  ============  ============  ========
 
-5 Reset and restart
-===================
+``rst_n`` is asynchronous at the pin. Its path from the pin to the first
+stage of the reset synchronizer is bounded to one functional cycle
+(1017.25 ps) without clock latency, and it has no hold check, in both
+modes. The shift mode times the scan ports at 100 MHz with ``scan_en`` held
+at 1. The exceptions and their reasons are listed in the Spur canceller
+constraints and layout flow document, section 2.
 
-The baseband must bring the block up in the following sequence, with
-``clk`` running throughout.
+7 Reset, restart and DRX
+========================
 
-1. Stop both input streams. A beat transferred in the first two cycles of
-   reset is lost.
-2. Hold ``rst_n`` low for at least 8 cycles, then release it.
-3. Wait until ``rx_tready`` and ``ref_tready`` are high. The block then
-   accepts and discards samples until it is restarted.
-4. Send the configuration packets that the application needs, such as the
-   tap delays of each lane, the step, the power floor, the gain state,
-   coefficient loads and adaptation on. They are applied although the
-   block is not yet synchronized.
-5. With the receive stream still idle, send a RESTART packet.
-6. Start both streams with the same sample. The first receive beat is
-   offered no earlier than the cycle after the RESTART's last beat is
-   transferred.
+The baseband brings a copy up in the order of the following table, with
+``clk`` running throughout. The rules behind each step are given in the Spur
+canceller interface datasheet, sections 3.2, 4.3, 4.6 and 5.
 
-A DRX gap ends in the same way, with steps 4 to 6. During the gap the receive
-stream is idle and the reference source offers no reference sample.
-Coefficients and configuration are held over the gap, and the samples
-already in flight finish on their own. A change of LNA gain state is sent as
-a SET_GAIN packet ahead of the first reference sample taken at the new gain.
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Stop both input streams. A beat transferred in the first two cycles of
+      reset is lost.
+2     Hold ``rst_n`` low for at least 8 cycles of ``clk``, then release it.
+3     Wait until ``rx_tready`` and ``ref_tready`` are high, at the earliest
+      67 cycles after ``rst_n`` rises. The block accepts and discards samples
+      until it is restarted.
+4     Send the configuration packets that the application needs.
+5     With the receive stream still idle, send a RESTART packet.
+6     Start both streams with the same sample, the first receive beat no
+      earlier than the cycle after the RESTART's last beat is transferred.
+====  ==========================================================================
 
-6 Scan
-======
+A DRX gap holds ``rx_tvalid`` low and offers no reference sample, and it ends
+with steps 4 to 6. Coefficients and configuration are held over the gap.
 
-The block has 64 scan chains of at most 300 flops each, stitched by location.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the routed netlist
-gives the order of its flops. ``scan_en`` high selects the scan input of every
-flop and forces every clock gate open, and shift runs at 100 MHz. The flops
-have no asynchronous reset. In the RTL ``scan_out`` is tied low, so a top
-simulated with the block's RTL sees zeros there.
-
-7 Power
+8 Power
 =======
 
-The block has one supply, with the pins ``VDD`` and ``VSS`` on M9 straps
-1.6 um wide at a pitch of 10.8 um for each net, with ``VDD`` and ``VSS``
-alternating. The top connects its grid to these straps
-over their length.
+8.1 Supply pins
+---------------
 
-The static IR drop limit is 3% of the supply on each rail, counted from the
-top's supply to the cells. The block's drop and the top's drop add, so the
-limit is shared between them. The block's own drop in run r04, with every
-macro carrying its Liberty power plus 3 mW for each 256x64 bank and 2 mW for
-each 64x64 coefficient macro, and the share left to the top are given in the
-following table. The top may use the rest of the 3% on each rail. The
-block's power at full load is 114.4 mW, of which 85.5 mW are in the SRAMs.
+The block has one supply. Its ``VDD`` and ``VSS`` pins are vertical M9
+straps that run the height of the core, listed in the following table with
+the centre of the first strap from each edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+.. include:: integration_tables.rst
+   :start-after: .. supply-begin
+   :end-before: .. supply-end
 
-   * - Rail
-     - Block's own drop
-     - Left for the top
-   * - ``VDD``
-     - 1.11% (7.75 mV)
-     - 1.89% (13.2 mV)
-   * - ``VSS``
-     - 1.37% (9.57 mV)
-     - 1.63% (11.4 mV)
+Inside the block the grid runs from rails on M1 and M2 through straps on M5,
+M6 and M7 to a mesh on M8 and M9, as the Spur canceller floorplan document
+gives in section 6.1. The top joins its grid to every M9 strap.
 
-The drop was computed with every M9 pin shape fed as an ideal supply. The
-top's bump positions are not known yet, and the block's drop will rise once
-they are given. The SRAM power in the drop and in the total is an estimate,
-because the SRAM views are typical-only.
+8.2 IR drop
+-----------
 
-In a DRX gap the block closes the clocks of its processing units. The idle
-power of its standard cells, as a share of their power at full load, is given
-in the following table against the target of 15%. The ratio is measured by
-the project's own idle power check (``make own``), which simulates the
-netlist on the sustained workload, whose end is a gap, and takes the power of
-a full-load window and of an idle window.
+The specification's static IR drop limit is 3% of the 0.7 V supply on each
+rail (21 mV), from the top's supply to the cells, and the drops of the block
+and the top add. The block is signed off against the whole 3% in the
+specification's locked limits, so no smaller share was set aside for it. The
+share left to the top is therefore the 3% less the block's own drop, as
+given in the following table.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+=====================================  ================  ================
+Share of the 3% budget                 ``VDD``           ``VSS``
+=====================================  ================  ================
+Block's own drop (r06, estimate)       1.11% (7.75 mV)   1.37% (9.57 mV)
+Left for the top                       1.89% (13.25 mV)  1.63% (11.43 mV)
+=====================================  ================  ================
 
-   * - Figure
-     - Value
-   * - standard-cell power at full load (TT, run r05)
-     - 27.76 mW
-   * - standard-cell power in the DRX gap (TT, run r05)
-     - 1.58 mW
-   * - idle power over full-load power (run r05)
-     - 5.70%
+The block's drop was computed by the sign-off command's IR check on the
+layout of run r06, at the sustained workload's power of 114.4 mW, of which
+85.5 mW are in the SRAMs with the specification's allowance of 3 mW for each
+256x64 bank and 2 mW for each 64x64 coefficient macro. The worst drop lies at
+the coefficient macros. The figure assumes no bump pitch. Each rail was fed
+as an ideal supply along the full length of every one of its M9 straps
+(section 8.1), because the top's bumps are not known yet. The block's drop
+will rise once the supply enters at bumps, and the top's share then shrinks
+by as much, so the top's drop analysis must include the block's grid with
+the real bump positions.
 
-8 Timing models
-===============
+8.3 Idle power
+--------------
+
+In a DRX gap the block closes the clocks of its processing units. The ratio
+of the standard cells' power in the gap to their power at full load is given
+in the following table with the conditions of the measurement, against the
+specification's limit of 15%. It is measured by the project's own idle power
+check (``make own``), which simulates the final netlist and weights the
+activity of each window with the timing libraries.
+
+=====================  =========================================================
+Item                   Value
+=====================  =========================================================
+Idle over full load    5.67% (run r06)
+Full load              27.71 mW (run r06)
+Idle                   1.57 mW (run r06)
+Corner                 TT, standard cells only, SRAM macros left out
+Loads                  pin capacitance and the extracted wires of the nets that
+                       the check matches by name, which in run r06 leaves
+                       most signal nets without their wires, so the figures
+                       are estimates
+Workload               the testbench's sustained workload case at full rate,
+                       which ends in a DRX gap
+Full-load window       512 cycles from 10,000 ns
+Idle window            the DRX gap, 2,000 cycles from the point where the
+                       pipeline has drained, before the RESTART
+Gating state in idle   the nine root clock gates closed by the activity
+                       control. The stream buffers, configuration registers,
+                       frame counter and activity control stay on the free
+                       clock
+=====================  =========================================================
+
+9 Scan
+======
+
+The block has 64 scan chains of at most 300 flops each. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and the routed netlist gives the order of
+its flops. ``scan_en`` high selects the scan input of every flop and forces
+every clock gate open, and shift runs at 100 MHz. The flops have no
+asynchronous reset. In the RTL ``scan_out`` is tied low, so a top simulated
+with the block's RTL sees zeros there.
+
+10 Timing models and estimates
+==============================
 
 The timing models cover the functional mode at the corners in the following
 table. Each corner is written in a session of its own with only that
 corner's libraries loaded, because with several corners loaded every model
 takes the slow corner's clock-to-output delay, which would hide hold
-problems at the top. The models are written from the functional
-constraints without an input driving cell, so that no arc counts the drive
-of the clock port, and the top applies its own drivers.
+problems at the top. The models are written from the layout flow's
+functional constraints (``constraints/spur_canceller.flow.sdc``) without an
+input driving cell, so that no arc counts the drive of the clock port, and
+the top applies its own drivers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 36 48
-
-   * - Corner
-     - Conditions
-     - Used for
-   * - slow
-     - SS, 0.63 V, 100 C
-     - setup and hold
-   * - fast
-     - FF, 0.77 V, 0 C
-     - hold
+======  ===================  ===============
+Corner  Conditions           Used for
+======  ===================  ===============
+slow    SS, 0.63 V, 100 C    setup and hold
+fast    FF, 0.77 V, 0 C      hold
+======  ===================  ===============
 
 The models time paths to and from the ports and leave out paths inside the
 block, which the block's own sign-off covers. Scan shift paths are closed at
-the block's ports against the shift budget of section 4.
+the block's ports against the shift budget of section 6.
+
+The SRAM views of the kit exist at the typical corner only. The figures that
+rest on them are estimates, as listed in the following table.
+
+=====================================  =========================================
+Figure                                 Reason
+=====================================  =========================================
+Paths into and out of the SRAMs        typical delays at every corner, with a
+                                       derate of 10%
+Insertion delay to the SRAM clock      typical pin capacitance on the last
+pins                                   clock buffer
+Power at full load                     Liberty power at typical plus the
+                                       specification's allowance
+IR drop and the top's share            the power above, and ideal supplies
+                                       at the M9 pins
+=====================================  =========================================
