@@ -100,13 +100,14 @@ proc spread_pins {names edge layer spans} {
   set step [expr {$total / $count}]
   set offset [expr {$step / 2}]
   foreach name $names {
+    set along $offset
     foreach span $spans {
       lassign $span lo hi
-      if {$offset <= $hi - $lo} {
-        set position [expr {$lo + $offset}]
+      if {$along <= $hi - $lo} {
+        set position [expr {$lo + $along}]
         break
       }
-      set offset [expr {$offset - ($hi - $lo)}]
+      set along [expr {$along - ($hi - $lo)}]
     }
     switch $edge {
       left   {set location [list 0 $position]}
