@@ -21,29 +21,34 @@ listed in the tools folder.
 
 The make targets are listed in the following table.
 
-==================  ==============================================================
-Target              Result
-==================  ==============================================================
-``synth``           ``build/flow/synth/synth.v``, stages for equivalence, reports
-``floorplan``       outline, macros, pins, power grid, taps and scan flops
-``place``           global placement, scan stitching, repair, detailed placement
-``placed``          placement checks, ``placed.def`` and the placed netlist
-``equivalence``     placed netlist against the RTL
-``early``           sign-off of constraints and taps on ``placed.def``
-``cts``             clock tree, then timing repair on the built tree
-``route``           global and detailed routing
-``final``           ``6_final.def``, ``6_final.gds`` and the final netlist
-``views``           GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off
-``bench``           the testbench through the sign-off command
-``sim``             one testbench case in the four-state simulator
-``signoff``         every sign-off check after ``final`` and ``views``
-``own``             the project's own checks (section 6.4)
-``test``            the checks of every landing (section 6.2)
-``landing-checks``  the sign-off checks of every landing
-``check-tools``     the installed tools and the flow's platform are present
-``cases``           test vectors from the reference model
-``check-cases``     the committed test vectors against a fresh generation
-==================  ==============================================================
+========================  ==============================================================
+Target                    Result
+========================  ==============================================================
+``synth``                 ``build/flow/synth/synth.v``, stages for equivalence, reports
+``floorplan``             outline, macros, pins, power grid, taps and scan flops
+``place``                 global placement, scan stitching, repair, detailed placement
+``placed``                placement checks, ``placed.def`` and the placed netlist
+``equivalence``           placed netlist against the RTL
+``early``                 sign-off of constraints and taps on ``placed.def``
+``cts``                   clock tree, then timing repair on the built tree
+``route``                 global and detailed routing
+``final``                 ``6_final.def``, ``6_final.gds`` and the final netlist
+``views``                 GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, then
+                          ``check-views`` (section 6.5)
+``check-views``           the large views against ``views/SHA256SUMS``
+``timing-model``          the timing models against flat timing (section 6.5)
+``worst-paths``           the five worst setup and hold paths for the run records
+``integration-tables``    the layout tables of the integration notes (``RUN=``)
+``bench``                 the testbench through the sign-off command
+``sim``                   one testbench case in the four-state simulator
+``signoff``               every sign-off check after ``final`` and ``views``
+``own``                   the project's own checks (section 6.4)
+``test``                  the checks of every landing (section 6.2)
+``landing-checks``        the sign-off checks of every landing
+``check-tools``           the installed tools and the flow's platform are present
+``cases``                 test vectors from the reference model
+``check-cases``           the committed test vectors against a fresh generation
+========================  ==============================================================
 
 2 Constraints
 =============
@@ -327,16 +332,48 @@ workload run of the testbench, from 1,000 ns to the start of its idle gap.
 final layout when it exists and on the placed design otherwise. They are the
 scan shift simulation through every chain, the SLVT share, utilization and
 port register clocks at both corners, the idle-to-full power ratio of the
-standard cells, the two fixed latencies, the floorplan and scan check, and
-the four-state reset runs. Every check runs whatever the one before gave,
-and the target fails when any of them fails.
+standard cells, the two fixed latencies, the floorplan and scan check, the
+four-state reset runs, the timing model check and the worst-path excerpts.
+Every check runs whatever the one before gave, and the target fails when
+any of them fails. The timing scripts read the final netlist with its SPEF
+and fail when more than 1% of the drivers have no parasitics.
+
+6.5 Hand-off views
+------------------
+
+``make views`` writes the models in one session a corner, after the SPEF
+of that corner has been read back, because the extraction reaches the timer
+only through it. The constraints of each mode are written from the mode's
+file on the views netlist and the slow SPEF. The LEF, both Liberty models
+and both mode constraints are committed in ``views/``, each with a banner
+that ``make views`` writes, and the sign-off command compares them with the
+rebuilt ones (``[[rebuilt]]``). The GDS, the netlist and both SPEFs are only
+built. Their checksums are committed in ``views/SHA256SUMS``, and
+``check-views`` fails when the rebuilt ones differ. The merge writes the
+current time into the GDS, so its date records are cleared when it is
+copied into the views. After an intended layout change, the small views and
+``SHA256SUMS`` of ``build/views`` are copied into ``views/`` and committed.
+
+``make timing-model`` checks the models against the layout. For each
+corner, one session times the final netlist with its SPEF under the func
+constraints, and another times the model in a wrapper with one instance of
+the block under the same constraints. The worst setup and hold slack and the
+clock-to-output of each interface (``clean``, ``ref``, ``rst``, ``rx`` and
+``scan``) must agree within 10 ps, 1% of the period. The false paths on the
+scan ports and the bound on ``rst_n``, which no Liberty arc can carry, are
+left out on both sides. The check fails on a larger difference, a path on
+one side only, a missing interface or an unparsed figure. The fault
+``slow_model_arc`` of the sign-off configuration, planted at a release,
+slows the ``rx_tready`` arcs of the SS model by 10% and must make it fail.
+The models carry no arc of ``scan_en``, which the func mode holds at 0, so
+the shift mode is timed at the top from the netlist and its SPEF.
 
 7 Results
 =========
 
 Every run that decided something has a record in the run folder, and the
-run index holds their figures. The results of the four runs so far are
-listed in the following table.
+run index holds their figures. The results of the first four runs are
+listed in the following table. The later runs are given in the run index.
 
 ===  ==============  =======================================================
 Run  Stage reached   Result
