@@ -25,11 +25,15 @@ r03  sign-off, FAIL  +26.9     0      +7.9      0         0      20,137      202
 r04  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-22  ``d559c52``
 r05  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-23  ``af5025d``
 r06  sign-off, PASS  +21.4     0      +9.0      0         0      19,975      2026-12-23  ``23a208e``
+r07  sign-off, PASS  +19.2     0      +8.9      0         0      19,928      2026-12-23  ``ef4c100``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
 hold figure of r02 is before hold repair. Runs r03 and r04 were made with
-the flow scripts of their record on top of the listed commit.
+the flow scripts of their record on top of the listed commit. The first
+sign-off of r07 failed only the record check on the wire length, and the
+run was repeated with ``--record`` on the same layout. Hold is at FF, the
+worse of FF and SS, in both modes.
 
 The records are the following:
 
@@ -39,3 +43,4 @@ The records are the following:
 - ``r04_sram_clock_buffers.rst``, SRAM clock buffers and the passing sign-off
 - ``r05_release_rebuild.rst``, whole rebuild and sign-off from a clean checkout, with the own checks
 - ``r06_scan_order.rst``, scan chains ordered by clock leaf after the tree
+- ``r07_release.rst``, chains formed along the clock tree, spread pins, and release 1.0
