@@ -147,7 +147,7 @@ func and 10 fF in shift.
 
 The usable stage time at the slow corner is derived in the Spur canceller
 block specification, section 9. A register-to-register path keeps about
-890 ps of cell and wire delay after the uncertainty, the derates and the
+887 ps of cell and wire delay after the uncertainty, the derates and the
 skew of the built tree. Hold is checked at the slow and the fast corner with
 8 ps of uncertainty. The layout flow repairs hold to a further 10 ps
 (``HOLD_SLACK_MARGIN``) and setup to 0, because its estimates before routing

@@ -256,12 +256,12 @@ given in the following table.
 =====================================  ================  ================
 Share of the 3% budget                 ``VDD``           ``VSS``
 =====================================  ================  ================
-Block's own drop (r06, estimate)       1.11% (7.75 mV)   1.37% (9.57 mV)
-Left for the top                       1.89% (13.25 mV)  1.63% (11.43 mV)
+Block's own drop (r07, estimate)       1.11% (7.78 mV)   1.37% (9.58 mV)
+Left for the top                       1.89% (13.22 mV)  1.63% (11.42 mV)
 =====================================  ================  ================
 
 The block's drop was computed by the sign-off command's IR check on the
-layout of run r06, at the sustained workload's power of 114.4 mW, of which
+layout of run r07, at the sustained workload's power of 114.3 mW, of which
 85.5 mW are in the SRAMs with the specification's allowance of 3 mW for each
 256x64 bank and 2 mW for each 64x64 coefficient macro. The worst drop lies at
 the coefficient macros. The figure assumes no bump pitch. Each rail was fed
@@ -284,14 +284,12 @@ activity of each window with the timing libraries.
 =====================  =========================================================
 Item                   Value
 =====================  =========================================================
-Idle over full load    5.67% (run r06)
-Full load              27.71 mW (run r06)
-Idle                   1.57 mW (run r06)
+Idle over full load    5.57% (run r07)
+Full load              31.92 mW (run r07)
+Idle                   1.78 mW (run r07)
 Corner                 TT, standard cells only, SRAM macros left out
-Loads                  pin capacitance and the extracted wires of the nets that
-                       the check matches by name, which in run r06 leaves
-                       most signal nets without their wires, so the figures
-                       are estimates
+Loads                  pin capacitance and the extracted wires of the final
+                       SPEF, read with the routed netlist
 Workload               the testbench's sustained workload case at full rate,
                        which ends in a DRX gap
 Full-load window       512 cycles from 10,000 ns
@@ -333,8 +331,18 @@ fast    FF, 0.77 V, 0 C      hold
 ======  ===================  ===============
 
 The models time paths to and from the ports and leave out paths inside the
-block, which the block's own sign-off covers. Scan shift paths are closed at
-the block's ports against the shift budget of section 6.
+block, which the block's own sign-off covers. They are written after the
+final SPEF of their corner has been read, so every arc holds the block's
+wires and clock tree. The project's timing model check compares each
+interface's worst setup and hold slack and clock-to-output of the models,
+placed in a one-instance wrapper, with flat timing of the routed netlist and
+its SPEF under the same constraints, and requires agreement within 10 ps.
+On run r07 the largest difference was 3.3 ps.
+
+The models carry no arc of ``scan_en``, which the functional constraints
+hold at 0. Scan shift is therefore timed at the top from the routed netlist
+and its SPEF with the shift constraints of section 2, and its paths are
+closed at the block's ports against the shift budget of section 6.
 
 The SRAM views of the kit exist at the typical corner only. The figures that
 rest on them are estimates, as listed in the following table.

@@ -1,51 +1,51 @@
 .. ==========================================================================
 .. integration_tables.rst -- layout figures of the integration notes
 .. ==========================================================================
-.. Generated from run r06 by scripts/integration_tables.py
+.. Generated from run r07 by scripts/integration_tables.py
 .. (make integration-tables). Edit the script, not this file.
 .. Inputs and the first 16 digits of their SHA-256:
-..   abstract       build/views/spur_canceller.lef dfaf145ac87337ae
-..   Liberty, slow  build/views/spur_canceller_slow.lib c94aae2ac5f35f62
-..   Liberty, fast  build/views/spur_canceller_fast.lib 5ecf84add9549fed
-..   netlist        build/flow/orfs/results/asap7/spur_canceller/base/6_final.v 042fad099b5f15f4
-..   parasitics     build/flow/orfs/results/asap7/spur_canceller/base/6_final.spef be6526dc7b81de10
+..   abstract       build/views/spur_canceller.lef af57091478db5a61
+..   Liberty, slow  build/views/spur_canceller_slow.lib eb8f502f61bf3c80
+..   Liberty, fast  build/views/spur_canceller_fast.lib 4e31e07c370d2b36
+..   netlist        build/flow/orfs/results/asap7/spur_canceller/base/6_final.v 78406319430b0b6a
+..   parasitics     build/flow/orfs/results/asap7/spur_canceller/base/6_final.spef 252506c9b53e9ae7
 ..   constraints    constraints/spur_canceller.func.sdc 506e0760bd252ef4
 
 .. run-begin
 
-.. |layout_run| replace:: r06
+.. |layout_run| replace:: r07
 
 .. run-end
 
 .. pins-begin
 
-============================  ===  =====  =====  ==================  ================
-Pins                          Dir  Edge   Layer  Position um         Width x depth um
-============================  ===  =====  =====  ==================  ================
-``ref_tlast``                 in   north  M5     57.900              0.024 x 0.084
-``ref_tready``                out  north  M5     60.780              0.024 x 0.084
-``ref_tuser``                 in   north  M5     63.708              0.024 x 0.084
-``ref_tvalid``                in   north  M5     66.588              0.024 x 0.084
-``ref_tdata[13:0]``           in   north  M5     69.516 to 107.244   0.024 x 0.084
-``clk``                       in   north  M5     109.692             0.024 x 0.084
-``rst_n``                     in   north  M5     111.708             0.024 x 0.084
-``ref_tdata[31:14]``          in   north  M5     114.156 to 163.500  0.024 x 0.084
-``rx_tready``                 out  west   M4     2.364               0.024 x 0.084
-``rx_tdata[63:32, 30:0]``     in   west   M4     2.700 to 15.132     0.024 x 0.084
-``rx_tvalid``                 in   west   M4     2.748               0.024 x 0.084
-``rx_tdata[31]``              in   west   M4     49.500              0.024 x 0.084
-``clean_tlast``               out  east   M4     2.364               0.024 x 0.084
-``clean_tdata[63:31, 29:0]``  out  east   M4     2.652 to 15.132     0.024 x 0.084
-``clean_tready``              in   east   M4     2.748               0.024 x 0.084
-``clean_tuser``               out  east   M4     3.132               0.024 x 0.084
-``clean_tvalid``              out  east   M4     3.516               0.024 x 0.084
-``clean_tdata[30]``           out  east   M4     49.500              0.024 x 0.084
-``scan_in[31:0]``             in   south  M5     2.988 to 107.340    0.024 x 0.084
-``scan_out[31:0]``            out  south  M5     4.668 to 109.020    0.024 x 0.084
-``scan_en``                   in   south  M5     110.700             0.024 x 0.084
-``scan_in[63:32]``            in   south  M5     112.380 to 216.732  0.024 x 0.084
-``scan_out[63:32]``           out  south  M5     114.060 to 218.412  0.024 x 0.084
-============================  ===  =====  =====  ==================  ================
+======================  ===  =====  =====  ==================  ================
+Pins                    Dir  Edge   Layer  Position um         Width x depth um
+======================  ===  =====  =====  ==================  ================
+``ref_tlast``           in   north  M5     57.900              0.024 x 0.084
+``ref_tready``          out  north  M5     60.780              0.024 x 0.084
+``ref_tuser``           in   north  M5     63.708              0.024 x 0.084
+``ref_tvalid``          in   north  M5     66.588              0.024 x 0.084
+``ref_tdata[13:0]``     in   north  M5     69.516 to 107.244   0.024 x 0.084
+``clk``                 in   north  M5     109.692             0.024 x 0.084
+``rst_n``               in   north  M5     111.708             0.024 x 0.084
+``ref_tdata[31:14]``    in   north  M5     114.156 to 163.500  0.024 x 0.084
+``rx_tready``           out  west   M4     2.364               0.024 x 0.084
+``rx_tvalid``           in   west   M4     2.748               0.024 x 0.084
+``rx_tdata[30:0]``      in   west   M4     3.180 to 15.132     0.024 x 0.084
+``rx_tdata[63:31]``     in   west   M4     49.500 to 62.268    0.024 x 0.084
+``clean_tlast``         out  east   M4     2.364               0.024 x 0.084
+``clean_tready``        in   east   M4     2.748               0.024 x 0.084
+``clean_tuser``         out  east   M4     3.132               0.024 x 0.084
+``clean_tvalid``        out  east   M4     3.516               0.024 x 0.084
+``clean_tdata[29:0]``   out  east   M4     3.900 to 15.132     0.024 x 0.084
+``clean_tdata[63:30]``  out  east   M4     49.500 to 62.268    0.024 x 0.084
+``scan_in[31:0]``       in   south  M5     2.988 to 107.340    0.024 x 0.084
+``scan_out[31:0]``      out  south  M5     4.668 to 109.020    0.024 x 0.084
+``scan_en``             in   south  M5     110.700             0.024 x 0.084
+``scan_in[63:32]``      in   south  M5     112.380 to 216.732  0.024 x 0.084
+``scan_out[63:32]``     out  south  M5     114.060 to 218.412  0.024 x 0.084
+======================  ===  =====  =====  ==================  ================
 
 .. pins-end
 
@@ -91,18 +91,18 @@ Obstruction layers  M1 to M9
 Figure                                  SS             FF
 ======================================  =============  ===========
 Liberty conditions                      0.63 V, 100 C  0.77 V, 0 C
-``clk`` capacitance, fF                 2.258          2.715
-``clk`` rise capacitance, fF            2.255          2.711
-``clk`` fall capacitance, fF            2.258          2.715
-arrival at the root clock buffer, ps    30.1           18.2
+``clk`` capacitance, fF                 13.842         14.299
+``clk`` rise capacitance, fF            13.839         14.294
+``clk`` fall capacitance, fF            13.842         14.299
+arrival at the root clock buffer, ps    28.0           16.7
 flops, count                            16,441         16,441
-insertion to flops, min, ps             283.4          167.3
-insertion to flops, mean, ps            297.3          176.1
-insertion to flops, max, ps             306.8          186.1
+insertion to flops, min, ps             261.5          155.8
+insertion to flops, mean, ps            278.3          166.3
+insertion to flops, max, ps             294.3          176.6
 SRAM clock pins, count                  20             20
-insertion to SRAM clock pins, min, ps   304.8          177.0
-insertion to SRAM clock pins, mean, ps  315.2          185.5
-insertion to SRAM clock pins, max, ps   322.9          190.4
+insertion to SRAM clock pins, min, ps   285.5          170.2
+insertion to SRAM clock pins, mean, ps  297.6          177.0
+insertion to SRAM clock pins, max, ps   305.9          183.6
 ======================================  =============  ===========
 
 .. clock-end
