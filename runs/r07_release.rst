@@ -159,6 +159,26 @@ is +19.2 ps at SS in func and +129.9 ps in shift, hold +20.9 ps at SS and
 +8.9 ps at FF in both modes, the skew 28.1 ps, the port skew 10.2 ps and the
 clock slew 30.6 ps.
 
+The release bars were then run on the same build, in a checkout of commit
+``2751fcd``, which adds the renewed ``signoff.csv`` and the documents of
+this run and changes no input of the build. Nothing is open, so no item was
+pending, and the fault ``slow_model_arc``, which the bars plant, was
+caught by the timing model check:
+
+.. code-block:: text
+
+   PASS  faults       2 of 2 items passed, 12 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: synth_cells=65047 die_area_um2=41008 cell_area_um2=12906
+            wire_length_um=6.8553e+05 power_mw=114.33
+            setup_slack_ns=0.019172 hold_slack_ns=0.008894
+   SIGNOFF PASS spur_canceller: 31 passed; not applicable: frozen, antenna,
+            levels
+
+The fault items read "the command exited with 2 and printed 'order.expect:
+differs from a fresh run'" for ``stale_case`` and "printed 'FAULT rx
+output'" for ``slow_model_arc``.
+
 5 Own checks
 ============
 
