@@ -219,10 +219,11 @@ check-tools:
 	exit $$missing
 
 # ---- hand-off views ----
-# One session a corner, then one for each mode's constraints on the slow
-# corner's netlist and parasitics. The small views are committed in views/,
-# where the sign-off command compares them with these. The large ones are
-# held by their checksums in views/SHA256SUMS, which check-views compares.
+# One session a corner and mode for the timing models, then one for each
+# mode's constraints on the slow corner's netlist and parasitics. The small
+# views are committed in views/, where the sign-off command compares them
+# with these. The large ones are held by their checksums in views/SHA256SUMS,
+# which check-views compares.
 VIEWS        := $(BUILD)/views
 VIEW_MODES   := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/view_banner.tcl flow/view_constraints.tcl tools/views_timer.tcl \
@@ -230,20 +231,21 @@ VIEW_SCRIPTS := flow/views.tcl flow/view_banner.tcl flow/view_constraints.tcl to
 LARGE_VIEWS  := $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef
 VIEW_RULE    := ============================================================================
 
-# $(call write_views,LOG_STEM,VARIABLES)
-write_views = $(call flow,run,finish) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=$(1) \
-                VIEWS_DIR=$(VIEWS) $(VIEW_TOOL_VARS) $(2)
+# $(call write_views,CORNER,MODE)
+write_views = $(call flow,run,finish) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2)_$(1) \
+                VIEWS_DIR=$(VIEWS) $(VIEW_TOOL_VARS) CORNERS=$(1) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+                VIEW_SDC=constraints/$(DESIGN).$(2).sdc
 
 views: final
 	$(call stage,views,$(STAMPS)/final $(VIEW_SCRIPTS) $(CONSTRAINTS), \
 	  rm -rf $(VIEWS); mkdir -p $(VIEWS); \
-	  $(call write_views,views_slow,CORNERS=slow VIEW_CORNER=slow); \
+	  $(foreach mode,$(VIEW_MODES),$(call write_views,slow,$(mode));) \
 	  for mode in $(VIEW_MODES); do \
 	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) DESIGN=$(DESIGN) MODE_SDC=constraints/$(DESIGN).$$mode.sdc \
 	      $(VIEW_SDC_TOOL) -no_init -no_splash -threads 4 -exit flow/view_constraints.tcl \
 	      > $(ORFS_LOGS)/views_$$mode.log 2>&1 || { tail -20 $(ORFS_LOGS)/views_$$mode.log; exit 1; }; \
 	  done; \
-	  $(call write_views,views_fast,CORNERS=fast VIEW_CORNER=fast); \
+	  $(foreach mode,$(VIEW_MODES),$(call write_views,fast,$(mode));) \
 	  python3 scripts/clear_gds_dates.py $(ORFS_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds)
 	@$(MAKE) --no-print-directory check-views
 
@@ -262,24 +264,28 @@ check-views:
 	@echo "check-views: $(words $(LARGE_VIEWS)) large views equal their committed checksums"
 
 # ---- timing model check ----
-# The Liberty models in a one-instance wrapper against flat timing of the
-# final netlist with its SPEF, under the func mode's port budgets, at SS and
-# FF. The flat side writes its figures first, and the model side compares.
+# The Liberty models of each mode in a one-instance wrapper against flat
+# timing of the final netlist with its SPEF, under that mode's port budgets,
+# at SS and FF. The flat side writes its figures first, and the model side
+# compares.
 MODEL_CHECK := $(BUILD)/timing_model
 timing-model:
 	@mkdir -p $(MODEL_CHECK)
 	@rm -f $(MODEL_CHECK)/*_flat.txt
 	@status=0; \
-	for corner in slow fast; do \
-	  for side in flat model; do \
-	    SIDE=$$side CORNER=$$corner VIEWS_DIR=$(VIEWS) SDC=constraints/$(DESIGN).func.sdc \
-	      OUT_DIR=$(MODEL_CHECK) timeout 1800 \
-	      $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/check_timing_model.tcl \
-	      > $(MODEL_CHECK)/$${corner}_$$side.log 2>&1 || status=1; \
-	    grep -h '^timing model: cannot run' $(MODEL_CHECK)/$${corner}_$$side.log || true; \
-	    grep -qx PASS $(MODEL_CHECK)/$${corner}_$$side.log || status=1; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    for side in flat model; do \
+	      log=$(MODEL_CHECK)/$${mode}_$${corner}_$$side.log; \
+	      SIDE=$$side MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS) SDC=constraints/$(DESIGN).$$mode.sdc \
+	        OUT_DIR=$(MODEL_CHECK) timeout 1800 \
+	        $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/check_timing_model.tcl \
+	        > $$log 2>&1 || status=1; \
+	      grep -h '^timing model: cannot run' $$log || true; \
+	      grep -qx PASS $$log || status=1; \
+	    done; \
+	    sed -n '/^Timing model/,$$p' $(MODEL_CHECK)/$${mode}_$${corner}_model.log; \
 	  done; \
-	  sed -n '/^Timing model/,$$p' $(MODEL_CHECK)/$${corner}_model.log; \
 	done; \
 	if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; \
 	exit $$status
@@ -292,8 +298,8 @@ INTEGRATION_TABLES := doc/integration_tables.rst
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
 	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \
-	  --lef $(VIEWS)/$(DESIGN).lef --liberty-slow $(VIEWS)/$(DESIGN)_slow.lib \
-	  --liberty-fast $(VIEWS)/$(DESIGN)_fast.lib --netlist $(ORFS_RESULTS)/6_final.v \
+	  --lef $(VIEWS)/$(DESIGN).lef --liberty-slow $(VIEWS)/$(DESIGN)_func_slow.lib \
+	  --liberty-fast $(VIEWS)/$(DESIGN)_func_fast.lib --netlist $(ORFS_RESULTS)/6_final.v \
 	  --spef $(ORFS_RESULTS)/6_final.spef --sdc constraints/$(DESIGN).func.sdc \
 	  --work $(BUILD)/integration --out $(INTEGRATION_TABLES)
 

@@ -341,32 +341,39 @@ and fail when more than 1% of the drivers have no parasitics.
 6.5 Hand-off views
 ------------------
 
-``make views`` writes the models in one session a corner, after the SPEF
-of that corner has been read back, because the extraction reaches the timer
-only through it. The constraints of each mode are written from the mode's
-file on the views netlist and the slow SPEF. The LEF, both Liberty models
-and both mode constraints are committed in ``views/``, each with a banner
-that ``make views`` writes, and the sign-off command compares them with the
-rebuilt ones (``[[rebuilt]]``). The GDS, the netlist and both SPEFs are only
-built. Their checksums are committed in ``views/SHA256SUMS``, and
-``check-views`` fails when the rebuilt ones differ. The merge writes the
-current time into the GDS, so its date records are cleared when it is
-copied into the views. After an intended layout change, the small views and
-``SHA256SUMS`` of ``build/views`` are copied into ``views/`` and committed.
+``make views`` writes the timing models in one session a corner and mode,
+after the SPEF of that corner has been read back, because the extraction
+reaches the timer only through it. The func session of a corner extracts
+and writes the SPEF, and the shift session reads it. Each model is written
+from its mode's sign-off constraints without the input driving cell. The
+shift model leaves ``scan_en`` free, because the case analysis that holds it
+at 1 would remove the enable's setup and hold, which the top needs. The
+constraints of each mode are written from the mode's file on the views
+netlist and the slow SPEF. The LEF, the four Liberty models and both mode
+constraints are committed in ``views/``, each with a banner that ``make
+views`` writes, and the sign-off command compares them with the rebuilt
+ones (``[[rebuilt]]``). The GDS, the netlist and both SPEFs are only built.
+Their checksums are committed in ``views/SHA256SUMS``, and ``check-views``
+fails when the rebuilt ones differ. The merge writes the current time into
+the GDS, so its date records are cleared when it is copied into the views.
+After an intended layout change, the small views and ``SHA256SUMS`` of
+``build/views`` are copied into ``views/`` and committed.
 
-``make timing-model`` checks the models against the layout. For each
-corner, one session times the final netlist with its SPEF under the func
-constraints, and another times the model in a wrapper with one instance of
-the block under the same constraints. The worst setup and hold slack and the
-clock-to-output of each interface (``clean``, ``ref``, ``rst``, ``rx`` and
-``scan``) must agree within 10 ps, 1% of the period. The false paths on the
-scan ports and the bound on ``rst_n``, which no Liberty arc can carry, are
-left out on both sides. The check fails on a larger difference, a path on
-one side only, a missing interface or an unparsed figure. The fault
-``slow_model_arc`` of the sign-off configuration, planted at a release,
-slows the ``rx_tready`` arcs of the SS model by 10% and must make it fail.
-The models carry no arc of ``scan_en``, which the func mode holds at 0, so
-the shift mode is timed at the top from the netlist and its SPEF.
+``make timing-model`` checks the models against the layout. For each mode
+and corner, one session times the final netlist with its SPEF under the
+mode's constraints, and another times the model in a wrapper with one
+instance of the block under the same constraints. The worst setup and hold
+slack and the clock-to-output of every port must agree within 10 ps, 1% of
+the functional period. The bound on ``rst_n``, which no Liberty arc can
+carry, is left out on both sides, and so is the case analysis on
+``scan_en`` in mode shift, as in the model. The func mode's cut scan ports
+must have no path on either side. The check fails on a larger difference,
+a path on one side only, a missing port or an unparsed figure, and prints
+the worst of each interface (``clean``, ``ref``, ``rst``, ``rx``,
+``scan_en``, ``scan_in`` and ``scan_out``). Two faults of the sign-off
+configuration, planted at a release, must make it fail: ``slow_model_arc``
+slows the ``rx_tready`` arcs of the SS func model by 10%, and
+``slow_scan_arc`` those of ``scan_out[0]`` in the SS shift model.
 
 7 Results
 =========

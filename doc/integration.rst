@@ -41,20 +41,22 @@ models and the constraints are committed under ``views/``. The layout, the
 netlist and the parasitics are only built, into ``build/views``, and their
 checksums are committed in ``views/SHA256SUMS``.
 
-============================  ===========  ======================  ==============================================
-File                          Kept in      Make target             Content
-============================  ===========  ======================  ==============================================
-``spur_canceller.lef``        views/       ``views``               abstract: outline, pins and obstructions
-``spur_canceller_slow.lib``   views/       ``views``               timing model at SS, 0.63 V, 100 C
-``spur_canceller_fast.lib``   views/       ``views``               timing model at FF, 0.77 V, 0 C
-``spur_canceller.func.sdc``   views/       ``views``               functional sign-off constraints, flat
-``spur_canceller.shift.sdc``  views/       ``views``               scan shift sign-off constraints, flat
-``spur_canceller.gds``        build/views  ``views``               merged GDS with the cells and macros
-``spur_canceller.v``          build/views  ``views``               routed netlist with scan chains and clock tree
-``spur_canceller_slow.spef``  build/views  ``views``               extracted parasitics at SS
-``spur_canceller_fast.spef``  build/views  ``views``               extracted parasitics at FF
-``integration_tables.rst``    doc/         ``integration-tables``  layout tables of this document
-============================  ===========  ======================  ==============================================
+================================  ===========  ======================  ==============================================
+File                              Kept in      Make target             Content
+================================  ===========  ======================  ==============================================
+``spur_canceller.lef``            views/       ``views``               abstract: outline, pins and obstructions
+``spur_canceller_func_slow.lib``  views/       ``views``               timing model of mode func at SS, 0.63 V, 100 C
+``spur_canceller_func_fast.lib``  views/       ``views``               timing model of mode func at FF, 0.77 V, 0 C
+``spur_canceller_shift_slow.lib`` views/       ``views``               timing model of mode shift at SS
+``spur_canceller_shift_fast.lib`` views/       ``views``               timing model of mode shift at FF
+``spur_canceller.func.sdc``       views/       ``views``               functional sign-off constraints, flat
+``spur_canceller.shift.sdc``      views/       ``views``               scan shift sign-off constraints, flat
+``spur_canceller.gds``            build/views  ``views``               merged GDS with the cells and macros
+``spur_canceller.v``              build/views  ``views``               routed netlist with scan chains and clock tree
+``spur_canceller_slow.spef``      build/views  ``views``               extracted parasitics at SS
+``spur_canceller_fast.spef``      build/views  ``views``               extracted parasitics at FF
+``integration_tables.rst``        doc/         ``integration-tables``  layout tables of this document
+================================  ===========  ======================  ==============================================
 
 ``make views`` runs synthesis and layout first where their results are out
 of date. The SRAM models of the kit are characterized at the typical corner
@@ -314,14 +316,13 @@ with the block's RTL sees zeros there.
 10 Timing models and estimates
 ==============================
 
-The timing models cover the functional mode at the corners in the following
-table. Each corner is written in a session of its own with only that
-corner's libraries loaded, because with several corners loaded every model
-takes the slow corner's clock-to-output delay, which would hide hold
-problems at the top. The models are written from the layout flow's
-functional constraints (``constraints/spur_canceller.flow.sdc``) without an
-input driving cell, so that no arc counts the drive of the clock port, and
-the top applies its own drivers.
+The timing models cover both modes at the corners in the following table.
+Each model is written in a session of its own with only that corner's
+libraries loaded, because with several corners loaded every model takes the
+slow corner's clock-to-output delay, which would hide hold problems at the
+top. The models are written from the mode's sign-off constraints of section
+2 without an input driving cell, so that no arc counts the drive of the
+clock port, and the top applies its own drivers.
 
 ======  ===================  ===============
 Corner  Conditions           Used for
@@ -333,16 +334,29 @@ fast    FF, 0.77 V, 0 C      hold
 The models time paths to and from the ports and leave out paths inside the
 block, which the block's own sign-off covers. They are written after the
 final SPEF of their corner has been read, so every arc holds the block's
-wires and clock tree. The project's timing model check compares each
-interface's worst setup and hold slack and clock-to-output of the models,
-placed in a one-instance wrapper, with flat timing of the routed netlist and
-its SPEF under the same constraints, and requires agreement within 10 ps.
-On run r07 the largest difference was 3.3 ps.
+wires and clock tree. The two modes differ in the scan ports, as the
+following table shows.
 
-The models carry no arc of ``scan_en``, which the functional constraints
-hold at 0. Scan shift is therefore timed at the top from the routed netlist
-and its SPEF with the shift constraints of section 2, and its paths are
-closed at the block's ports against the shift budget of section 6.
+=============  ===============================  ===========================================
+Port           func models                      shift models
+=============  ===============================  ===========================================
+``scan_en``    no arc, held at 0                setup and hold to ``clk``
+``scan_in``    no arc, cut by the constraints   setup and hold to ``clk``
+``scan_out``   clock-to-output, unused in func  clock-to-output
+other ports    setup, hold and clock-to-output  as in func
+=============  ===============================  ===========================================
+
+The shift models leave ``scan_en`` free, although the shift constraints
+hold it at 1, so that the top can time the enable itself against the shift
+clock. The other ports keep their functional arcs in the shift models.
+While the flops take their scan input these checks do not apply, so the
+top sees them as pessimistic bounds.
+
+The project's timing model check compares every port's worst setup and hold
+slack and clock-to-output of each model, placed in a one-instance wrapper,
+with flat timing of the routed netlist and its SPEF under the same mode's
+constraints, and requires agreement within 10 ps at each port. On the views
+of run r08 the largest difference over both modes and corners was 3.7 ps.
 
 The SRAM views of the kit exist at the typical corner only. The figures that
 rest on them are estimates, as listed in the following table.

@@ -5,8 +5,8 @@
 .. (make integration-tables). Edit the script, not this file.
 .. Inputs and the first 16 digits of their SHA-256:
 ..   abstract       build/views/spur_canceller.lef af57091478db5a61
-..   Liberty, slow  build/views/spur_canceller_slow.lib eb8f502f61bf3c80
-..   Liberty, fast  build/views/spur_canceller_fast.lib 4e31e07c370d2b36
+..   Liberty, slow  build/views/spur_canceller_func_slow.lib bf75f1c2ebe803d7
+..   Liberty, fast  build/views/spur_canceller_func_fast.lib 55c236fa05454680
 ..   netlist        build/flow/orfs/results/asap7/spur_canceller/base/6_final.v 78406319430b0b6a
 ..   parasitics     build/flow/orfs/results/asap7/spur_canceller/base/6_final.spef 252506c9b53e9ae7
 ..   constraints    constraints/spur_canceller.func.sdc 506e0760bd252ef4

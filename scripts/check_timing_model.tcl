@@ -8,21 +8,23 @@ proc give_up {message} {
   exit 1
 }
 
-foreach name {SIDE CORNER VIEWS_DIR SDC OUT_DIR} {
+foreach name {SIDE MODE CORNER VIEWS_DIR SDC OUT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
 }
 set side   $::env(SIDE)
+set mode   $::env(MODE)
 set corner $::env(CORNER)
 set views  $::env(VIEWS_DIR)
 set sdc    $::env(SDC)
 set design spur_canceller
-if {$side ni {flat model} || $corner ni {slow fast}} {
-  give_up "SIDE must be flat or model, and CORNER slow or fast"
+if {$side ni {flat model} || $mode ni {func shift} || $corner ni {slow fast}} {
+  give_up "SIDE must be flat or model, MODE func or shift, and CORNER slow or fast"
 }
 set corner_tag [dict get {slow SS fast FF} $corner]
-set figures    $::env(OUT_DIR)/${corner}_flat.txt
+set library    ${design}_${mode}_$corner
+set figures    $::env(OUT_DIR)/${mode}_${corner}_flat.txt
 
 # Both figures must agree within 10 ps, 1% of the functional period.
 set limit 10.0
@@ -40,13 +42,13 @@ if {$side eq "flat"} {
   read_verilog $views/$design.v
   link_design $design
 } else {
-  set model_lib $views/${design}_$corner.lib
+  set model_lib $views/$library.lib
   foreach view [list $model_lib $views/$design.lef $figures] {
     if {![file exists $view]} { give_up "no $view" }
   }
   read_lef $views/$design.lef
   read_liberty $model_lib
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
+  set cell [get_lib_cells -quiet $library/$design]
   if {$cell eq ""} { give_up "$model_lib holds no cell $design" }
 
   # One instance with every port passed through
@@ -81,7 +83,7 @@ if {$side eq "flat"} {
     lappend declarations "  [dict get $bus_direction $base] \[[lindex $bits end]:[lindex $bits 0]\] $base;"
     lappend connections  "    .$base\($base\)"
   }
-  set wrapper $::env(OUT_DIR)/${design}_wrapper.v
+  set wrapper $::env(OUT_DIR)/${library}_wrapper.v
   set file [open $wrapper w]
   puts $file "module ${design}_wrapper ([join $names {, }]);"
   puts $file [join $declarations \n]
@@ -96,25 +98,27 @@ if {$side eq "flat"} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The func mode cuts the scan ports whole, because the shift mode times them,
-# and bounds rst_n without clock latency, which a Liberty arc cannot carry.
-# Both are left out on both sides, so every interface is compared at its
-# functional budget. The kept ones are passed on by eval, because the timer's
-# SDC reader stopped on {*} inside these procedures.
-rename set_false_path ::sdc_set_false_path
-rename set_max_delay  ::sdc_set_max_delay
+# rst_n is bounded without clock latency, which a Liberty arc cannot carry,
+# so that bound is left out on both sides and the pin is compared at its
+# port budget. The shift model is written with scan_en free, so the case
+# analysis on scan_en is left out here too. The kept commands are passed on
+# by eval, because the timer's SDC reader stopped on {*} inside these
+# procedures.
+rename set_max_delay     ::sdc_set_max_delay
+rename set_case_analysis ::sdc_set_case_analysis
 set left_out 0
-proc set_false_path {args} {
-  if {"-setup" in $args || "-hold" in $args} {
-    return [eval ::sdc_set_false_path $args]
-  }
-  incr ::left_out
-}
 proc set_max_delay {args} {
   if {"-ignore_clock_latency" ni $args} {
     return [eval ::sdc_set_max_delay $args]
   }
   incr ::left_out
+}
+proc set_case_analysis {value objects} {
+  if {$::mode eq "shift" && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+    incr ::left_out
+    return
+  }
+  ::sdc_set_case_analysis $value $objects
 }
 
 # Port delays count from the clock at the clk port on both sides, because the
@@ -122,14 +126,14 @@ proc set_max_delay {args} {
 # therefore propagated only after the constraints are read.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach command {set_false_path set_max_delay} {
+foreach command {set_max_delay set_case_analysis} {
   rename $command {}
   rename ::sdc_$command $command
 }
 if {$side eq "flat"} {
   read_spef $views/${design}_$corner.spef
 }
-puts "timing model: $side side at $corner_tag, $left_out exceptions of $sdc left out"
+puts "timing model: $side side at $corner_tag in mode $mode, $left_out commands of $sdc left out"
 
 # ----------------------------------------------------------------------------
 # Figures by port
@@ -151,42 +155,44 @@ proc worst_path {port delay} {
   list $slack $arrival
 }
 
-# Interfaces are the port groups by name prefix (rx_, ref_, clean_, scan_,
-# rst_). Each figure is the worst over the group, with the count of ports
-# that have a path.
+# Every port is compared on its own. Interfaces are the port groups by name
+# prefix (rx_, ref_, clean_, rst_), and scan_en, scan_in and scan_out each on
+# its own, and the table gives the worst of each group.
+proc port_group {name} {
+  set group $name
+  regexp {^([a-z]+)_} $name -> group
+  if {$group eq "scan"} {
+    regexp {^(\w+)} $name -> group
+  }
+  return $group
+}
+
 set output_delay [dict get {slow max fast min} $corner]
 set results {}
 foreach port [get_ports *] {
   if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
   set name [get_full_name $port]
-  set group $name
-  regexp {^([a-z]+)_} $name -> group
+  dict set results $name listed 1
   foreach {figure delay} {setup max hold min} {
     lassign [worst_path $port $delay] slack arrival
     if {$slack eq ""} continue
-    dict incr results "$group $figure ports"
-    if {![dict exists $results "$group $figure value"] || $slack < [dict get $results "$group $figure value"]} {
-      dict set results "$group $figure value" $slack
-    }
+    dict set results $name $figure $slack
     if {$delay eq $output_delay && [get_property $port direction] eq "output"} {
-      dict incr results "$group output ports"
-      set key "$group output value"
-      if {![dict exists $results $key] || ($delay eq "max" ? $arrival > [dict get $results $key] : $arrival < [dict get $results $key])} {
-        dict set results $key $arrival
-      }
+      dict set results $name output $arrival
     }
   }
-  dict incr results "$group ports"
 }
 
 if {$side eq "flat"} {
   set file [open $figures w]
-  puts $file "corner $corner sdc $sdc"
-  dict for {key value} $results {
-    puts $file "$key $value"
+  puts $file "mode $mode corner $corner sdc $sdc"
+  dict for {name values} $results {
+    dict for {figure value} $values {
+      puts $file "$name $figure $value"
+    }
   }
   close $file
-  puts "timing model: flat figures written to $figures"
+  puts "timing model: flat figures of [dict size $results] ports written to $figures"
   puts PASS
   exit 0
 }
@@ -197,12 +203,13 @@ if {$side eq "flat"} {
 set flat_results {}
 set file [open $figures r]
 set header [gets $file]
-if {$header ne "corner $corner sdc $sdc"} {
-  give_up "$figures is for '$header', not for $corner and $sdc"
+if {$header ne "mode $mode corner $corner sdc $sdc"} {
+  give_up "$figures is for '$header', not for $mode, $corner and $sdc"
 }
+set number {-?\d+(?:\.\d+)?(?:e[-+]?\d+)?}
 while {[gets $file line] >= 0} {
-  if {[regexp {^(\w+) (ports|(?:setup|hold|output) (?:ports|value)) (-?[\d.]+(?:e[-+]?\d+)?)$} $line -> group key value]} {
-    dict set flat_results "$group $key" $value
+  if {[regexp "^(\\S+) (listed|setup|hold|output) ($number)\$" $line -> name figure value]} {
+    dict set flat_results $name $figure $value
   } else {
     close $file
     give_up "unparsed line in $figures: $line"
@@ -210,48 +217,97 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# rst_n is asynchronous at the pin, so the func mode cuts its hold check.
+# rst_n is asynchronous at the pin, so both modes cut its hold check. The
+# func mode holds scan_en and cuts the scan data ports.
 set expected_none {{rst hold}}
+if {$mode eq "func"} {
+  lappend expected_none {scan_en setup} {scan_en hold} {scan_in setup} {scan_in hold} \
+    {scan_out setup} {scan_out hold}
+}
+
+# A later value is worse for a clock-to-output at SS, an earlier one at FF
+# and for slack.
+proc worse {figure a b} {
+  if {$figure eq "output" && $::output_delay eq "max"} {
+    return [expr {$a > $b}]
+  }
+  expr {$a < $b}
+}
 
 set faults {}
-set groups [lsort -unique [lmap key [concat [dict keys $flat_results] [dict keys $results]] {lindex $key 0}]]
-puts ""
-puts "Timing model against flat timing at $corner_tag (limit $limit ps; ps, ports with a path)"
-puts [format "%-10s %-7s %10s %10s %10s %7s %7s" interface figure model flat difference model flat]
-foreach group $groups {
-  if {![dict exists $flat_results "$group ports"] || ![dict exists $results "$group ports"]} {
-    lappend faults "$group: the interface is missing on one side"
+set members {}
+foreach name [lsort -unique [concat [dict keys $flat_results] [dict keys $results]]] {
+  set group [port_group $name]
+  if {![dict exists $flat_results $name] || ![dict exists $results $name]} {
+    lappend faults "$group: port $name is missing on one side"
     continue
   }
+  dict lappend members $group $name
+}
+
+puts ""
+puts "Timing model against flat timing at $corner_tag in mode $mode (limit $limit ps for each port)"
+puts [format "%-10s %-7s %10s %10s %10s %7s %7s" interface figure model flat difference model flat]
+puts [format "%-10s %-7s %10s %10s %10s %7s %7s" "" "" worst worst "worst" ports ports]
+foreach group [lsort [dict keys $members]] {
   set figures_found 0
+  set figures_cut   0
   foreach figure {setup hold output} {
-    foreach from {model flat} table [list $results $flat_results] {
-      set $from [expr {[dict exists $table "$group $figure value"] ? [dict get $table "$group $figure value"] : ""}]
-      set ${from}_ports [expr {[dict exists $table "$group $figure ports"] ? [dict get $table "$group $figure ports"] : 0}]
+    set worst {model "" flat ""}
+    set count {model 0 flat 0}
+    set difference ""
+    set misses {}
+    foreach name [dict get $members $group] {
+      set pair {}
+      foreach from {model flat} table [list $results $flat_results] {
+        if {![dict exists $table $name $figure]} continue
+        set value [dict get $table $name $figure]
+        dict set pair $from $value
+        dict incr count $from
+        if {[dict get $worst $from] eq "" || [worse $figure $value [dict get $worst $from]]} {
+          dict set worst $from $value
+        }
+      }
+      if {[dict size $pair] == 1} {
+        lappend faults "$group $figure: $name has a path on one side only"
+      } elseif {[dict size $pair] == 2} {
+        set port_difference [expr {[dict get $pair model] - [dict get $pair flat]}]
+        if {$difference eq "" || abs($port_difference) > abs($difference)} {
+          set difference $port_difference
+        }
+        if {abs($port_difference) > $limit} {
+          lappend misses "$name by [format %.1f $port_difference] ps"
+        }
+      }
     }
-    if {$model eq "" && $flat eq ""} {
-      if {$figure eq "output" || [list $group $figure] in $expected_none} continue
+    if {[dict get $count model] == 0 && [dict get $count flat] == 0} {
+      if {$figure eq "output"} continue
+      if {[list $group $figure] in $expected_none} {
+        puts [format "%-10s %-7s %10s %10s %10s %7d %7d" $group $figure none none cut 0 0]
+        incr figures_cut
+        continue
+      }
       lappend faults "$group $figure: no path on either side"
       continue
     }
     incr figures_found
-    if {$model eq "" || $flat eq ""} {
-      puts [format "%-10s %-7s %10s %10s %10s %7d %7d" $group $figure \
-              [expr {$model eq "" ? "none" : [format %.1f $model]}] \
-              [expr {$flat eq "" ? "none" : [format %.1f $flat]}] - $model_ports $flat_ports]
-      lappend faults "$group $figure: a path on one side only"
-      continue
+    set shown {}
+    foreach from {model flat} {
+      set value [dict get $worst $from]
+      lappend shown [expr {$value eq "" ? "none" : [format %.1f $value]}]
     }
-    set difference [expr {$model - $flat}]
-    puts [format "%-10s %-7s %10.1f %10.1f %10.1f %7d %7d" $group $figure $model $flat $difference $model_ports $flat_ports]
-    if {abs($difference) > $limit} {
-      lappend faults "$group $figure: model and flat differ by [format %.1f $difference] ps"
-    }
-    if {$model_ports != $flat_ports} {
-      lappend faults "$group $figure: $model_ports ports with a path in the model, $flat_ports flat"
+    lappend shown [expr {$difference eq "" ? "-" : [format %.1f $difference]}]
+    puts [format "%-10s %-7s %10s %10s %10s %7d %7d" $group $figure {*}$shown \
+            [dict get $count model] [dict get $count flat]]
+    if {[llength $misses]} {
+      set listed [lrange $misses 0 2]
+      if {[llength $misses] > 3} {
+        lappend listed "and [expr {[llength $misses] - 3}] more"
+      }
+      lappend faults "$group $figure: model and flat differ at [join $listed {, }]"
     }
   }
-  if {$figures_found == 0} {
+  if {$figures_found == 0 && $figures_cut == 0} {
     lappend faults "$group: no path"
   }
 }

@@ -6,10 +6,11 @@
 import re
 import sys
 
-# The built SS model is damaged in place, so the clock-to-output of
-# rx_tready is 10% slower than flat timing gives.
-LIBERTY = sys.argv[1] if len(sys.argv) > 1 else "build/views/spur_canceller_slow.lib"
-PIN = "rx_tready"
+# A built model is damaged in place, so the clock-to-output of one pin is
+# 10% slower than flat timing gives.
+if len(sys.argv) != 3:
+    sys.exit("usage: scale_output_arc.py LIBERTY PIN")
+LIBERTY, PIN = sys.argv[1:]
 SCALE = 1.1
 
 
