@@ -130,7 +130,7 @@ The following table lists every finding.
      - minor
      - A coefficient load finds the write port busy in every slot of a filter frame.
      - The load replaces that slot's update, which is lost once (interface, section 4.4).
-     - Not covered bit exact. The model refuses a load that costs an update, because its frame depends on timing. Loads in ``gains`` and ``readback`` (runs 4 to 6) use the write slot without an update in flight.
+     - Testbench self-test in every run without stalls (verification plan, section 4.3). A load of coefficient 0 of lane 0 lands in a filter frame during adaptation with a constant update step. The frame comes from the ``ref_tready`` timing check, and a readback after adaptation stops shows the loaded value with the later updates and without the update of that frame.
    * - S3
      - minor
      - The kit's coefficient macro model has ports that differ from its LEF and Liberty.
@@ -140,7 +140,7 @@ The following table lists every finding.
      - minor
      - A gain switch during the readback of a state that is inactive before and after it costs one frame, against the promise of one word per frame.
      - None in the design. The interface datasheet states the one-frame delay after a gain switch or a load to the next index.
-     - Not covered by a committed case. The bench's readback pace check applies to runs without such a switch.
+     - Bench case ``readback`` (run 6), a switch from state 0 to state 1 while lane 4 returns state 3. The readback pace check allows one frame once after such a switch and no other delay (verification plan, section 4.1).
    * - S5
      - minor
      - The locked limits set 102,000 cells, twice the first estimate of 51,000, and the specification gave no size of its own, so the sign-off size check with its default margin of 1.5 had no stated bound to follow.

@@ -206,18 +206,22 @@ order         169      12        packets behind one or two reference samples    
                                  that wait for their receive beats, receive
                                  beats ahead of a packet, a LOAD that reaches
                                  the samples buffered before it
-readback      570      36        an inactive state of every lane read back        4.4, 4.5,
-                                 during traffic while state 0 filters and         spec 6
-                                 adapts, the active state of every lane, gain
+readback      655      43        an inactive state of every lane read back        4.4, 4.5,
+                                 during traffic while state 0 filters and         7, spec 6,
+                                 adapts, the active state of every lane, gain     S4
                                  switches to states 2 and 1 between readbacks,
                                  loads into every lane with the clock gates
                                  closed and their readback, a reset after a
-                                 readback and a fresh start
+                                 readback and a fresh start, a switch from
+                                 state 0 to 1 during the readback of state 3,
+                                 a stale bypass of lane 5 left by a readback
+                                 of lane 0, a load of coefficient 0 followed
+                                 by its readback
 ============  =======  ========  ===============================================  ===============
 
 The gains case returns 112 readback words, of which 16 are undefined (the
 active state while it adapts). The packets case returns 48 words and the
-reset case 64, all exact. The readback case returns 496 words, of which 128
+reset case 64, all exact. The readback case returns 560 words, of which 128
 are undefined. Its exact words include state 0 after it has adapted and
 become inactive, so they also check the adapted values bit exact.
 
@@ -239,7 +243,8 @@ Run   Case      Testbench timing        Purpose
 3     workload  stalls, seed 2          R3
 4     gains     no stalls               R5
 5     gains     stalls, seed 3          R3, R5
-6     readback  no stalls               readback bypass, readback pace
+6     readback  no stalls               readback bypass, readback pace,
+                                        S4, interface section 7
 7     burst     no stalls               R6
 8     drx       no stalls               R4
 9     order     no stalls               interface, section 3.5
@@ -252,6 +257,9 @@ Run 1 must show one admitted sample every 16 cycles over its 1,500 samples.
 Every stalled run must give exactly the outputs of the run without stalls,
 because the expect file is the same.
 
+4.1 Readback pace
+-----------------
+
 In every run without stalls the testbench also checks the readback pace of
 section 4.5 of the interface description. It follows each READBACK packet
 that the block serves. The first word must leave within two frames (32
@@ -261,6 +269,147 @@ The 18 cycles are one frame, one cycle because word k is read in lane slot
 k, and one cycle for a cleaned sample that leaves first. A readback that
 waits for an empty frame, because the lane cannot serve it from its bypass
 register during traffic, fails this check.
+
+A SET_GAIN applied during the readback of a state that is the active state
+neither before nor after it gives the readback one frame (16 cycles) of
+credit. The credit extends the deadline of the first word that would
+otherwise be late, and it lapses six frames after the packet, which covers
+the buffered samples ahead of the first sample with the new state. Exactly
+one word can use it. The readback case switches from state 0 to state 1
+while lane 4 returns state 3, and the lane loses one frame there (word 9 of
+that readback without the credit).
+
+4.2 Coefficient load timing
+---------------------------
+
+After every LOAD packet that the block applies, in every run, the testbench
+checks ``ref_tready`` to the cycle (interface, section 4.4). Let A be the
+application cycle, the cycle after the last beat. ``ref_tready`` must be low
+from A + 1 until the cycle after the write, and high in the next cycle. The
+write is placed in the first lane frame that starts at A + 2 or later, at
+lane slot k + 4 for address k mod 16. A reference sample accepted in cycle A
+can fill the reference buffer, so after one the rise may come later.
+
+The frame counter is numbered from the ports. It starts with the third cycle
+after ``rst_n`` rises, and a lane frame starts 7 cycles into each counter
+frame. These offsets and the 4-cycle write lag were measured on the RTL with
+the clocks of the lanes running. The interface fixes the frame and the slot
+but not the cycle offsets, so the check takes them as constants.
+
+4.3 Load that replaces an update
+--------------------------------
+
+The model refuses a LOAD that costs an update, because the frame that takes
+it depends on timing. The testbench therefore checks this case on its own in
+the self-test of every run without stalls (design review finding S2). Lane 0
+taps delay 0, every other tap reaches past the fill count, and all 36
+reference samples carry count 512 at phase 0, so the only nonzero operands
+are T1 to T4 of lane 0. Every receive part is 30,000, the step is 65,535 and
+the floor 0. Both scaled errors then stay at +127, and every applied update
+adds 8,322,564 to both parts of coefficients 0 and 8 of state 0.
+
+The LOAD of coefficient 0 follows 12 samples, adaptation is turned off after
+20 more, and a readback of state 0 follows a drain. The testbench takes the
+write frame from the load timing check and the filter frame of each sample
+from its cleaned sample, which leaves 26 cycles after that frame starts. The
+check requires the following.
+
+- The write frame is the filter frame of a sample whose update applies.
+- Coefficient 8 holds 30 updates, which confirms the constant step.
+- Coefficient 0 holds the loaded value plus one step for every applied
+  update written in a later filter frame. The update of the write frame is
+  lost.
+
+With the RTL the load lands in the filter frame of the ninth sample, after 6
+applied updates, and 23 updates follow it.
+
+4.4 Surviving mutants
+---------------------
+
+The mutant check of the sign-off command left four survivors before these
+checks. Their verdicts are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 0
+     - activity control, lane enable ignores a waiting load
+       (``load_lane == 3'(lane)`` stuck at 0)
+     - Caught by the load timing check. The gate of the load's lane opens
+       one cycle later, so a load into a closed lane whose next lane frame
+       starts at A + 3 is written one frame late (runs 4, 5, 6 and 10, for
+       example lane 5 address 22 in run 10).
+   * - 11
+     - lane 3 clock gate enable stuck at 1
+     - Not caught. The gate only saves power (interface, section 4.6). The
+       one port effect is the one-frame lag of a load into a closed lane
+       (section 4.6), which this mutant removes for lane 3, so the
+       mutant is more correct than the RTL there. Kept listed.
+   * - 17
+     - error unit writes the chain 0 half of its result register in every
+       cycle without a result (``valid_2`` stuck at 1)
+     - Not visible at any port. The stage 2 registers change only with a
+       new lane sum, so the extra writes repeat the chain 0 result already
+       written, and the output buffer takes the register only together with
+       the chain 1 result. Kept listed.
+   * - 108
+     - lane 5 keeps its bypass register valid when the readback index moves
+       on
+     - Caught by the readback case (run 6). A readback of lane 0 leaves the
+       bypass of lane 5 holding coefficient 0 after its one filter frame, a
+       load then changes that coefficient, and the next readback of lane 5
+       steals its first read slot from the stale copy. Cleaned sample 627
+       differs.
+
+4.5 Local checks of the new checks
+----------------------------------
+
+Each new check was seen to fail once on a bad input before it was kept. The
+inputs are listed in the following table.
+
+==========================  ====================================================
+Check                       Failing input
+==========================  ====================================================
+load timing                 mutant 0 (lane 5 address 22 in run 10)
+gain switch credit          credit removed, run 6 fails on word 9 of the lane 4
+                            readback
+load that replaces update   expectation of one more update on coefficient 0
+stale bypass of lane 5      mutant 108, run 6 fails on cleaned sample 627
+==========================  ====================================================
+
+4.6 Misses
+----------
+
+Two checks find the RTL at odds with the interface. They stay in, so runs 4,
+5, 6, 10 and 12 fail.
+
+A load into a lane whose clock gate is closed is written one frame later
+than a load into a running lane when the next lane frame starts at A + 2.
+The lane's gate opens at A + 2, too late for the lane slot 15 at A + 1 that
+arms the load. The interface states the write frame in section 4.4 and that
+idle is not visible at the ports in section 4.6. The load timing check
+reports it as ``ref_tready still low after its write slot``, first in run 4
+(gains, cycle 7029, lane 0 address 23) and in runs 5, 6, 10 and 12. A copy
+of the testbench that allows the extra frame at that phase passes these runs.
+
+``ref_tready`` stays high in the application cycle of a LOAD, so the next beat
+is accepted before the load is written. A READBACK of the same state that
+follows at once reads coefficient 0 before the write and returns its old
+value. Section 7 of the interface states that the READBACK is accepted only
+after the load is written and that the word holds the loaded value. The
+last section of the readback case does this in lane 2. Run 6 stops at the
+error limit on the first miss before it gets there. With the extra frame
+allowed it fails on readback word 544 (cycle 32485, expected
+``e82d62e7ee05a7dd``, returned 0).
+
+Run 6 passes in that copy except for word 544, and the other runs pass. The
+mutant check of the copy with that section removed caught 28 of 30 mutants
+over all modules and 20 of 20 in control logic, with 100% of lines and
+99.73% of branches covered.
 
 5 Reset bench
 =============
@@ -299,9 +448,10 @@ The cases leave the following open.
 - A reset that falls inside a transfer or in the two-cycle entry. Every ``X``
   line drains first, so the beat lost in those cycles is never predicted.
   The testbench has to check that case on its own, without the model.
-- A READBACK that arrives while another one runs and is ignored, and a LOAD
-  that costs an update once. Both depend on timing, and the model refuses
-  them.
+- A READBACK that arrives while another one runs and is ignored. It depends
+  on timing, and the model refuses it. A LOAD that costs an update is
+  checked by the testbench alone (section 4.3), in the runs without stalls
+  and only for one lane, slot and sample phase.
 - The values of readback words of coefficients that adapt during the
   readback, and the order between readback words and cleaned samples.
 - The fixed latencies of bank access and of the adaptation loop, the clock
@@ -310,11 +460,10 @@ The cases leave the following open.
   first. The testbench itself covers the case ahead of every run, with a
   reset in mid-traffic while a readback of lane 5 runs and the output is
   stalled, and the case then has to match bit exact.
-- A SET_GAIN that falls within a readback of a state that is inactive before
-  and after it. The RTL then loses one frame of the readback, which the pace
-  check would report, so no case does it.
-- Mutants that change no port. The error unit writes its chain 0 result
-  register again in cycles without a result, with the same value, and the
-  lane 3 clock gate enable only saves power. A LOAD into a gated lane 3 that
-  is written one frame later than it could be shows only in the timing of
-  ``ref_tready``, which the testbench does not check to the cycle.
+- A gain-state change or a load to the next coefficient index during a
+  readback of the active state. Only the SET_GAIN between two inactive
+  states of section 4.1 gets the one-frame credit.
+- Mutants 11 and 17 of section 4.4, which no port shows apart from the
+  lag of a load into a closed lane.
+- The mutant check itself, while runs 4, 5, 6, 10 and 12 fail on the misses
+  of section 4.6. It needs every run to pass with no mutant on.

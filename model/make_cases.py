@@ -670,6 +670,41 @@ def case_readback():
     case.traffic(source, 30)
     read_during_traffic(3, 1)
     read_during_traffic(5, 0)
+
+    case.note("gain switch from 0 to 1 during the readback of state 3")
+    for address in range(48, 64):
+        case.load(4, address, random_coefficient(rng, 24), random_coefficient(rng, 24))
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=4, argument=3)
+    case.traffic(source, 6)
+    case.packet(model.SET_GAIN, argument=1)
+    case.traffic(source, 24)
+    case.barrier()
+
+    case.note("bypass of lane 5 left from a readback of lane 0, then a readback of lane 5")
+    case.packet(model.SET_ADAPT, argument=0)
+    case.packet(model.SET_GAIN, argument=0)
+    case.set_taps(5, 0, taps[5][1])
+    case.traffic(source, 10)
+    case.barrier()
+    case.load(5, 0, 0x3000_0000, -0x2000_0000)
+    case.barrier()
+    case.traffic(source, 1)
+    case.load(1, 48 + 15, 0x0100_0000, 0x0200_0000)
+    case.load(1, 48, 0x0200_0000, 0x0100_0000)
+    case.packet(model.READBACK, lane=0, argument=1)
+    case.barrier()
+    case.load(5, 0, -0x1000_0000, 0x4000_0000)
+    case.barrier()
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=5, argument=1)
+    case.traffic(source, 24)
+    case.barrier()
+
+    case.note("load of coefficient 0 of state 3 followed by its readback")
+    case.load(2, 48, random_coefficient(rng, 30), random_coefficient(rng, 30))
+    case.packet(model.READBACK, lane=2, argument=3)
+    case.barrier()
     return case
 
 

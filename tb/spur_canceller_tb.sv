@@ -26,6 +26,18 @@ module spur_canceller_tb;
   localparam int FRAME_CYCLES   = 16;
   localparam int PACE_START     = 2 * FRAME_CYCLES;
   localparam int PACE_STEP      = FRAME_CYCLES + 2;
+  localparam int GAIN_WINDOW    = 6 * FRAME_CYCLES;
+
+  // Lane timing seen at the ports, counted in cycles since rst_n rose. The
+  // frame counter starts with the cycle after the release, and a lane frame
+  // starts 7 cycles into each counter frame. A load of slot k is written 4
+  // cycles after lane slot k, and ref_tready rises 2 cycles after the write.
+  // A cleaned sample leaves 26 cycles after its filter frame starts.
+  localparam int FRAME_ORIGIN   = SYNC_CYCLES + 1;
+  localparam int LANE_LAG       = 7;
+  localparam int WRITE_LAG      = 4;
+  localparam int READY_LAG      = 2;
+  localparam int CLEAN_LAG      = 26;
 
   // ==========================================================================
   // Clock, reset and ports
@@ -132,6 +144,17 @@ module spur_canceller_tb;
   longint  pace_deadline;
   longint  pace_start;
   int      pace_word;
+  int      pace_state;
+  int      pace_credit;
+  longint  pace_credit_end;
+  int      gain_state;
+
+  bit      load_watch;
+  longint  load_apply;
+  longint  load_write;
+  int      load_lane;
+  int      load_address;
+  bit      load_sample_taken;
 
   int      rx_segment_accepted;
   bit      rx_segment_done;
@@ -149,6 +172,11 @@ module spur_canceller_tb;
   logic [63:0] prologue_coef[LANES][64];
   int          prologue_clean_count;
   int          prologue_readback_count;
+
+  bit          replace_active;
+  longint      replace_clean[$];
+  logic [63:0] replace_words[$];
+  longint      replace_frame;
 
   real     idle_start_ns = -1.0;
   real     idle_end_ns   = -1.0;
@@ -377,6 +405,11 @@ module spur_canceller_tb;
 
   task automatic check_clean_beat();
     beat_t expected;
+    if (prologue && replace_active) begin
+      if (clean_tuser) replace_words.push_back(clean_tdata);
+      else replace_clean.push_back(cycle);
+      return;
+    end
     if (prologue) begin
       check_prologue_beat();
       return;
@@ -407,21 +440,65 @@ module spur_canceller_tb;
     end
   endtask
 
+  // A load is written at its write slot in the first lane frame that starts
+  // two or more cycles after the application, which is the cycle after the
+  // last beat.
+  task automatic watch_load();
+    int phase;
+    load_watch        = 1'b1;
+    load_apply        = cycle + 1;
+    load_lane         = packet_header[19:16];
+    load_address      = packet_header[5:0];
+    load_sample_taken = 1'b0;
+    phase             = int'((since_rise + 3 - FRAME_ORIGIN - LANE_LAG) % FRAME_CYCLES);
+    load_write        = cycle + 3 + (FRAME_CYCLES - phase) % FRAME_CYCLES + load_address % FRAME_CYCLES + WRITE_LAG;
+  endtask
+
   task automatic follow_packets();
+    bit marked;
     if (!ref_tuser) return;
     if (packet_beats == 0) packet_header = ref_tdata;
     packet_beats++;
     if (ref_tlast) begin
-      if (packet_beats == 1 && packet_header[31:24] == 8'hc5 && packet_header[23:20] == 4'd8)
+      marked = packet_header[31:24] == 8'hc5;
+      if (packet_beats == 1 && marked && packet_header[23:20] == 4'd8)
         synced = 1'b1;
-      if (packet_beats == 1 && packet_header[31:24] == 8'hc5 && packet_header[23:20] == 4'd7 &&
+      if (packet_beats == 1 && marked && packet_header[23:20] == 4'd2) begin
+        if (pace_active && pace_state != gain_state && pace_state != packet_header[1:0]) begin
+          pace_credit     = FRAME_CYCLES;
+          pace_credit_end = cycle + GAIN_WINDOW;
+        end
+        gain_state = packet_header[1:0];
+      end
+      if (packet_beats == 3 && marked && packet_header[23:20] == 4'd6 && packet_header[19:16] < LANES)
+        watch_load();
+      if (packet_beats == 1 && marked && packet_header[23:20] == 4'd7 &&
           packet_header[19:16] < LANES && stall == 0 && !pace_active) begin
         pace_active   = 1'b1;
         pace_word     = 0;
         pace_deadline = cycle + PACE_START;
         pace_start    = cycle;
+        pace_state    = packet_header[1:0];
+        pace_credit   = 0;
       end
       packet_beats = 0;
+    end
+  endtask
+
+  // ref_tready must fall in the cycle after the application and stay low
+  // until the load is written. It must rise right after the write unless a
+  // reference sample taken in the application cycle filled the buffer.
+  task automatic check_load_ready();
+    if (!load_watch) return;
+    if (cycle > load_apply && cycle < load_write + READY_LAG && ref_tready !== 1'b0) begin
+      fail($sformatf("LOAD lane %0d address %0d: ref_tready high %0d cycles before its write slot",
+                     load_lane, load_address, load_write + READY_LAG - cycle));
+      load_watch = 1'b0;
+    end else if (cycle == load_write + READY_LAG) begin
+      if (ref_tready !== 1'b1 && !load_sample_taken)
+        fail($sformatf("LOAD lane %0d address %0d: ref_tready still low after its write slot",
+                       load_lane, load_address));
+      load_watch = 1'b0;
     end
   endtask
 
@@ -430,7 +507,9 @@ module spur_canceller_tb;
   // the previous one or of the end of the start-up. The step allows one
   // cycle more because word k is read in lane slot k, and one more for a
   // cleaned sample that goes out first. Cycles in which the sink holds
-  // clean_tready low do not count.
+  // clean_tready low do not count. A SET_GAIN during the readback of a state
+  // that is inactive before and after it may delay one word by one frame,
+  // within six frames of the packet, because the lane refills its bypass.
   task automatic check_readback_pace(bit word_fire);
     if (!pace_active) return;
     if (word_fire) begin
@@ -439,6 +518,9 @@ module spur_canceller_tb;
       pace_word++;
       pace_deadline = ((cycle > pace_start + PACE_START) ? cycle : pace_start + PACE_START) + PACE_STEP;
       if (clean_tlast === 1'b1) pace_active = 1'b0;
+    end else if (cycle > pace_deadline && pace_credit > 0 && cycle <= pace_credit_end) begin
+      pace_deadline += pace_credit;
+      pace_credit    = 0;
     end else if (cycle > pace_deadline) begin
       fail($sformatf("readback word %0d not returned in time", pace_word));
       pace_active = 1'b0;
@@ -465,6 +547,8 @@ module spur_canceller_tb;
       synced = 1'b0;
       packet_beats = 0;
       pace_active = 1'b0;
+      load_watch = 1'b0;
+      gain_state = 0;
       if (low_edges > SYNC_CYCLES) reset_acted = 1'b1;
     end else begin
       low_edges = 0;
@@ -516,6 +600,8 @@ module spur_canceller_tb;
 
     // Accepted beats
     if (clean_fire) check_clean_beat();
+    if (rst_n) check_load_ready();
+    if (ref_fire && !ref_tuser && load_watch && cycle == load_apply) load_sample_taken = 1'b1;
     if (ref_fire) follow_packets();
     if (rst_n) check_readback_pace(clean_fire && clean_tuser === 1'b1);
     if (rx_fire && prologue && prologue_values && synced) prologue_clean.push_back(rx_tdata);
@@ -738,6 +824,89 @@ module spur_canceller_tb;
     traffic_reset_armed = 1'b0;
   end
 
+  // A load into the active state lands in a filter frame during adaptation.
+  // Only lane 0 tap 0 reads a sample, at count 512 and phase 0, and every
+  // receive part is 30,000, so both scaled errors stay at +127 and every
+  // applied update adds the same step to slots 0 and 8. Slot 8 shows the
+  // applied updates, and slot 0 must hold the load plus the updates written
+  // in later filter frames.
+  localparam int          REPLACE_BEFORE = 12;
+  localparam int          REPLACE_AFTER  = 20;
+  localparam logic [31:0] REPLACE_REAL   = 32'h0012_3456;
+  localparam logic [31:0] REPLACE_IMAG   = 32'hff9a_bcdf;
+  localparam logic [31:0] UPDATE_STEP    = 32'd8322564;
+
+  task automatic add_constant_samples(int count);
+    repeat (count) begin
+      segment_rx.push_back('{user: 1'b0, last: 1'b0, known: 1'b1, data: {4{16'sd30000}}});
+      segment_ref.push_back('{user: 1'b0, last: 1'b0, known: 1'b1, data: {32'h0, 6'h0, 10'd512, 16'h0}});
+    end
+  endtask
+
+  task automatic check_load_replace();
+    int          applied = REPLACE_BEFORE + REPLACE_AFTER - 2;
+    int          later   = 0;
+    bit          hit     = 1'b0;
+    longint      filter_start;
+    logic [31:0] expect_part;
+
+    // Samples 3 onwards apply an update, the first two follow the change flag
+    for (int n = 0; n < replace_clean.size(); n++) begin
+      filter_start = replace_clean[n] - CLEAN_LAG;
+      if (n < 2 || n >= REPLACE_BEFORE + REPLACE_AFTER) continue;
+      if (filter_start > replace_frame) later++;
+      if (filter_start == replace_frame) hit = 1'b1;
+    end
+    if (replace_clean.size() != REPLACE_BEFORE + REPLACE_AFTER + 4 || replace_words.size() != 16) begin
+      fail($sformatf("load replace: %0d cleaned samples and %0d readback words", replace_clean.size(),
+                     replace_words.size()));
+      return;
+    end
+    if (!hit)
+      fail("load replace: the load was not written in a filter frame with an applied update");
+    expect_part = 32'(applied) * UPDATE_STEP;
+    if (replace_words[8] !== {expect_part, expect_part})
+      fail($sformatf("load replace: slot 8 expected %08h%08h after %0d updates, got %016h",
+                     expect_part, expect_part, applied, replace_words[8]));
+    expect_part = 32'(later) * UPDATE_STEP;
+    if (replace_words[0] !== {REPLACE_IMAG + expect_part, REPLACE_REAL + expect_part})
+      fail($sformatf("load replace: slot 0 expected %08h%08h (load and %0d later updates), got %016h",
+                     REPLACE_IMAG + expect_part, REPLACE_REAL + expect_part, later, replace_words[0]));
+  endtask
+
+  task automatic run_load_replace();
+    drain();
+    replace_clean.delete();
+    replace_words.delete();
+    replace_active = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      segment_ref.push_back(config_beat(1'b0, header(1, lane, 0)));
+      segment_ref.push_back(config_beat(1'b1, {6'h0, 10'd1023, 6'h0, lane == 0 ? 10'd0 : 10'd1023}));
+    end
+    segment_ref.push_back(config_beat(1'b1, header(3, 0, 16'hffff)));
+    segment_ref.push_back(config_beat(1'b1, header(4, 0, 0)));
+    segment_ref.push_back(config_beat(1'b1, header(2, 0, 0)));
+    segment_ref.push_back(config_beat(1'b1, header(5, 0, 1)));
+    add_constant_samples(REPLACE_BEFORE);
+    segment_ref.push_back(config_beat(1'b0, header(6, 0, 0)));
+    segment_ref.push_back(config_beat(1'b0, REPLACE_REAL));
+    segment_ref.push_back(config_beat(1'b1, REPLACE_IMAG));
+    add_constant_samples(REPLACE_AFTER);
+    segment_ref.push_back(config_beat(1'b1, header(5, 0, 0)));
+    add_constant_samples(4);
+    run_segment();
+    replace_frame = load_write - WRITE_LAG;
+    drain();
+    segment_ref.push_back(config_beat(1'b1, header(7, 0, 0)));
+    run_segment();
+    waiting_on_dut = 1'b1;
+    while (replace_words.size() < 16) @(negedge clk);
+    waiting_on_dut = 1'b0;
+    drain();
+    replace_active = 1'b0;
+    check_load_replace();
+  endtask
+
   task automatic run_prologue();
     prologue        = 1'b1;
     prologue_values = 1'b1;
@@ -767,9 +936,12 @@ module spur_canceller_tb;
       repeat (100) @(negedge clk);
     end
 
-    // Adaptation on, then reset in mid-traffic with the output stalled
+    // Load replacing an update, without stalls
     drain();
     prologue_values = 1'b0;
+    if (stall == 0) run_load_replace();
+
+    // Adaptation on, then reset in mid-traffic with the output stalled
     segment_ref.push_back(config_beat(1'b1, header(3, 0, 16'h7fff)));
     segment_ref.push_back(config_beat(1'b1, header(5, 0, 1)));
     for (int lane = 0; lane < LANES; lane++) begin
