@@ -501,21 +501,26 @@ module lane (
   end
 
   // The bypass register follows every write of the coefficient index that
-  // readback fetches next, and is dropped when that index moves on.
-  logic [4:0] index_seen;
+  // readback fetches next, and is dropped when that index moves on. Between
+  // readbacks it follows index 0, so that a readback that starts just after
+  // the update of slot 0 can still take its first read slot in the next
+  // frame and keep the two-frame start-up.
+  logic [3:0] index_next;
+  logic [3:0] index_seen;
   logic       write_capture;
 
-  assign write_capture = write_d && !readback_index[4] && waddr_d[3:0] == readback_index[3:0];
+  assign index_next = readback_index[4] ? 4'd0 : readback_index[3:0];
+  assign write_capture = write_d && waddr_d[3:0] == index_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      index_seen   <= 5'd16;
+      index_seen   <= 4'd0;
       bypass_valid <= 1'b0;
     end else begin
-      index_seen <= readback_index;
+      index_seen <= index_next;
       if (write_capture || refresh_c) begin
         bypass_valid <= 1'b1;
-      end else if (readback_index != index_seen) begin
+      end else if (index_next != index_seen) begin
         bypass_valid <= 1'b0;
       end
     end

@@ -31,6 +31,8 @@ module ref_ingress #(
     output logic [15:0]         sample_step,
     output logic [15:0]         sample_floor,
 
+    output logic                load_apply,
+    output logic [2:0]          apply_lane,
     output logic                load_valid,
     output logic [2:0]          load_lane,
     output logic [5:0]          load_addr,
@@ -326,6 +328,10 @@ module ref_ingress #(
 
     assign load_data = {load_imag, load_real};
 
+    // The gate of the load's lane opens from the application cycle
+    assign load_apply = apply_load;
+    assign apply_lane = lane[2:0];
+
     // ------------------------------------------------------------------------
     // Readback request
     // ------------------------------------------------------------------------
@@ -359,17 +365,29 @@ module ref_ingress #(
 
     // A sample accepted now is written at the next edge, so it is counted
     // before the next acceptance is allowed.
-    logic arriving;
-    logic load_waits;
+    logic       arriving;
+    logic       load_waits;
+    logic [2:0] arriving_position;
+    logic       load_closing;
 
     assign arriving = ref_tvalid & ref_tready & ~ref_tuser;
     assign load_waits = (load_valid & ~load_done) | apply_load;
+
+    // A LOAD whose last beat is taken now is applied in the next cycle, when
+    // ref_tready must already be low, or a READBACK taken then would read the
+    // coefficient before the load writes it. The terms below are those of
+    // apply_load for the beat one cycle later.
+    assign arriving_position = packet_beat ? position + 3'd1 : position;
+    assign load_closing = ref_tvalid & ref_tready & ref_tuser & ref_tlast
+                        & (packet_beat ? ~beat_last : in_packet)
+                        & marker_ok & (opcode == LOAD) & (lane < 4'(LANES))
+                        & (arriving_position == 3'd3);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             ready <= 1'b0;
         end else begin
-            ready <= ~load_waits & ({1'b0, count_next} + {2'd0, arriving} < 3'd3);
+            ready <= ~load_waits & ~load_closing & ({1'b0, count_next} + {2'd0, arriving} < 3'd3);
         end
     end
 
@@ -377,6 +395,7 @@ module ref_ingress #(
         if (!rst) begin
             assert (!(write && remaining == 2'd3));
             assert (!(apply_load && load_valid));
+            assert (!(apply_load && ref_tready));
         end
     end
 

@@ -88,6 +88,8 @@ module spur_canceller #(
     logic                sample_restart;
     logic [15:0]         sample_step;
     logic [15:0]         sample_floor;
+    logic                load_apply;
+    logic [2:0]          apply_lane;
     logic                load_valid;
     logic [2:0]          load_lane;
     logic [5:0]          load_addr;
@@ -140,6 +142,8 @@ module spur_canceller #(
         .sample_restart (sample_restart),
         .sample_step    (sample_step),
         .sample_floor   (sample_floor),
+        .load_apply     (load_apply),
+        .apply_lane     (apply_lane),
         .load_valid     (load_valid),
         .load_lane      (load_lane),
         .load_addr      (load_addr),
@@ -176,6 +180,8 @@ module spur_canceller #(
         .sample_start (sample_start),
         .candidate    (candidate),
         .lane_busy    (lane_busy),
+        .load_apply   (load_apply),
+        .apply_lane   (apply_lane),
         .load_valid   (load_valid),
         .load_lane    (load_lane),
         .rb_pending   (rb_pending),
