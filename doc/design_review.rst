@@ -130,7 +130,7 @@ The following table lists every finding.
      - minor
      - A coefficient load finds the write port busy in every slot of a filter frame.
      - The load replaces that slot's update, which is lost once (interface, section 4.4).
-     - Testbench self-test in every run without stalls (verification plan, section 4.3). A load of coefficient 0 of lane 0 lands in a filter frame during adaptation with a constant update step. The frame comes from the ``ref_tready`` timing check, and a readback after adaptation stops shows the loaded value with the later updates and without the update of that frame.
+     - Testbench self-test in every run without stalls other than the workload run (verification plan, section 4.3). A load of coefficient 0 of lane 0 lands in a filter frame during adaptation with a constant update step. The frame comes from the ``ref_tready`` timing check, and a readback after adaptation stops shows the loaded value with the later updates and without the update of that frame.
    * - S3
      - minor
      - The kit's coefficient macro model has ports that differ from its LEF and Liberty.

@@ -195,9 +195,10 @@ drx           650      9         reference sample and then receive beat left    
 burst         900      3         600 samples at count 0 with floor 0, then 300    R6, 6.4
                                  at count 800 with a spur
 packets       306      14        bad marker, unknown opcodes 0, 9 and 15, short   R8, 3.4
-                                 and long packets, lane 6, 7 and 15, unnamed
-                                 bits set, samples inside packets, LOAD packets
-                                 cut by resets of 8 and 11 cycles
+                                 and long packets (a LOAD of seven beats among
+                                 them), lane 6, 7 and 15, unnamed bits set,
+                                 samples inside packets, LOAD packets cut by
+                                 resets of 8 and 11 cycles
 reset         500      23        resets of 8, 9, 40 and 200 cycles after          R7, 5, 4.3
                                  traffic, with an unpaired beat waiting. After
                                  each, traffic and packets while unsynchronized,
@@ -206,7 +207,7 @@ order         169      12        packets behind one or two reference samples    
                                  that wait for their receive beats, receive
                                  beats ahead of a packet, a LOAD that reaches
                                  the samples buffered before it
-readback      655      43        an inactive state of every lane read back        4.4, 4.5,
+readback      709      48        an inactive state of every lane read back        4.4, 4.5,
                                  during traffic while state 0 filters and         7, spec 6,
                                  adapts, the active state of every lane, gain     S4
                                  switches to states 2 and 1 between readbacks,
@@ -214,14 +215,18 @@ readback      655      43        an inactive state of every lane read back      
                                  closed and their readback, a reset after a
                                  readback and a fresh start, a switch from
                                  state 0 to 1 during the readback of state 3,
-                                 a stale bypass of lane 5 left by a readback
-                                 of lane 0, a load of coefficient 0 followed
-                                 by its readback
+                                 a load of lane 5 between readbacks of lanes 0
+                                 and 5, a load of coefficient 0 followed by its
+                                 readback, then two readbacks whose first read
+                                 slot is the first filter frame after a gap
+                                 (lane 5 after a load of its coefficient 0
+                                 during a readback of lane 0, lane 3 after a
+                                 readback of lane 0 while it was idle)
 ============  =======  ========  ===============================================  ===============
 
 The gains case returns 112 readback words, of which 16 are undefined (the
 active state while it adapts). The packets case returns 48 words and the
-reset case 64, all exact. The readback case returns 560 words, of which 128
+reset case 64, all exact. The readback case returns 624 words, of which 128
 are undefined. Its exact words include state 0 after it has adapted and
 become inactive, so they also check the adapted values bit exact.
 
@@ -238,13 +243,15 @@ twelve runs are listed in the following table.
 Run   Case      Testbench timing        Purpose
 ====  ========  ======================  ================================
 1     workload  no stalls               throughput, activity at full
-                                        load and in the gap
+                                        load and in the gap, no
+                                        self-test of section 4.3
 2     workload  stalls, seed 1          R3
 3     workload  stalls, seed 2          R3
 4     gains     no stalls               R5
 5     gains     stalls, seed 3          R3, R5
 6     readback  no stalls               readback bypass, readback pace,
-                                        S4, interface section 7
+                                        start-up after a gap, S4,
+                                        interface section 7
 7     burst     no stalls               R6
 8     drx       no stalls               R4
 9     order     no stalls               interface, section 3.5
@@ -256,6 +263,25 @@ Run   Case      Testbench timing        Purpose
 Run 1 must show one admitted sample every 16 cycles over its 1,500 samples.
 Every stalled run must give exactly the outputs of the run without stalls,
 because the expect file is the same.
+
+The power analysis takes the activity of run 1 from 1,000 ns to the start of
+the DRX gap, which the run prints. Run 1 leaves out the self-test of section
+4.3, so that its traffic is that of the throughput figure and the window
+does not grow by the self-test's 1.2 us. The following table gives the idle
+start of run 1 in the bench runs that bear on it.
+
+=============================================  ==============
+Bench run                                      Idle start
+=============================================  ==============
+commit 08b2645, before the self-test existed   30,438 ns
+commit c90b7b9, self-test in run 1             31,773 ns
+commit c90b7b9, self-test left out of run 1    30,552 ns
+=============================================  ==============
+
+The 112 cycles between the first and the last row all fall in the prologue,
+whose loads and readbacks follow the changed timing of commit c90b7b9. The
+prologue ends at cycle 5,556 at commit 08b2645 and at cycle 5,668 now, and
+the case itself takes the same number of cycles.
 
 4.1 Readback pace
 -----------------
@@ -283,12 +309,14 @@ that readback without the credit).
 ---------------------------
 
 After every LOAD packet that the block applies, in every run, the testbench
-checks ``ref_tready`` to the cycle (interface, section 4.4). Let A be the
-application cycle, the cycle after the last beat. ``ref_tready`` must be low
-from A + 1 until the cycle after the write, and high in the next cycle. The
-write is placed in the first lane frame that starts at A + 2 or later, at
-lane slot k + 4 for address k mod 16. A reference sample accepted in cycle A
-can fill the reference buffer, so after one the rise may come later.
+checks ``ref_tready`` to the cycle (interface, sections 4.4 and 7). Let A be
+the application cycle, the cycle after the last beat. ``ref_tready`` must be
+low from A until the cycle after the write, and high in the next cycle. Low
+in A means that no beat, a READBACK in particular, is taken before the
+write. The write is placed in the first lane frame that starts at A + 2 or
+later, at lane slot k + 4 for address k mod 16. The last beat of the LOAD
+found room in the reference buffer and no sample is taken while the load
+waits, so the rise is exact.
 
 The frame counter is numbered from the ports. It starts with the third cycle
 after ``rst_n`` rises, and a lane frame starts 7 cycles into each counter
@@ -301,7 +329,8 @@ but not the cycle offsets, so the check takes them as constants.
 
 The model refuses a LOAD that costs an update, because the frame that takes
 it depends on timing. The testbench therefore checks this case on its own in
-the self-test of every run without stalls (design review finding S2). Lane 0
+the self-test of every run without stalls other than run 1 (design review
+finding S2). Lane 0
 taps delay 0, every other tap reaches past the fill count, and all 36
 reference samples carry count 512 at phase 0, so the only nonzero operands
 are T1 to T4 of lane 0. Every receive part is 30,000, the step is 65,535 and
@@ -320,14 +349,22 @@ check requires the following.
   update written in a later filter frame. The update of the write frame is
   lost.
 
-With the RTL the load lands in the filter frame of the ninth sample, after 6
-applied updates, and 23 updates follow it.
+With the RTL of commit c90b7b9 the load lands in the filter frame of the
+ninth sample, after 6 applied updates, and 23 updates follow it.
 
-4.4 Surviving mutants
----------------------
+4.4 Mutant check
+----------------
 
-The mutant check of the sign-off command left four survivors before these
-checks. Their verdicts are listed in the following table.
+The mutant check on commit c90b7b9, with run 1 already without the
+self-test, drew 30 mutants over all modules and 20 in control logic, after
+mutants 4, 23 and 103 were proved equivalent and replaced. It caught 28 of
+the 30 and 19 of the 20, and the runs covered all 828 lines and 374 of 375
+branches (99.73%). The branch left open was the saturation of the beat
+counter of the reference ingress, which only a packet of four or more beats
+reaches, and the packets case now sends a LOAD of seven beats. The earlier mutant 0 of the activity control is no longer drawn,
+because commit c90b7b9 changed its line, and mutant 6 is the one mutant in
+the changed lines. The survivors and mutant 6 are listed in the following
+table with their verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -336,40 +373,70 @@ checks. Their verdicts are listed in the following table.
    * - Mutant
      - Change
      - Verdict
-   * - 0
-     - activity control, lane enable ignores a waiting load
-       (``load_lane == 3'(lane)`` stuck at 0)
-     - Caught by the load timing check. The gate of the load's lane opens
-       one cycle later, so a load into a closed lane whose next lane frame
-       starts at A + 3 is written one frame late (runs 4, 5, 6 and 10, for
-       example lane 5 address 22 in run 10).
+   * - 6
+     - reference ingress, the handshake term of ``load_closing`` inverted
+     - Caught. ``ref_tready`` no longer falls when the last beat of a LOAD
+       is taken, and a false closing can hold it low for good. The bench of
+       commit c90b7b9 caught it only in run 10, which stops on the watchdog.
+       The load timing check of section 4.2, which now starts in the
+       application cycle, catches it at the first LOAD of every run (cycle
+       176).
    * - 11
      - lane 3 clock gate enable stuck at 1
-     - Not caught. The gate only saves power (interface, section 4.6). The
-       one port effect is the one-frame lag of a load into a closed lane
-       (section 4.6), which this mutant removes for lane 3, so the
-       mutant is more correct than the RTL there. Kept listed.
+     - Survived, and is now caught by the readback case (run 6). Its earlier
+       port effect, a load into a closed lane written one frame late, is
+       gone with commit c90b7b9, and the port traces of all twelve runs are
+       equal cycle for cycle with and without it. A lane whose gate stays
+       open follows the readback index of another lane through a gap and
+       drops its bypass copy of coefficient 0, which a closed lane keeps.
+       The last section of the readback case reads lane 3 back from the
+       first filter frame after such a gap. With the mutant, word 0 of that
+       readback misses the two-frame start-up (cycle 34333).
    * - 17
      - error unit writes the chain 0 half of its result register in every
        cycle without a result (``valid_2`` stuck at 1)
      - Not visible at any port. The stage 2 registers change only with a
        new lane sum, so the extra writes repeat the chain 0 result already
        written, and the output buffer takes the register only together with
-       the chain 1 result. Kept listed.
+       the chain 1 result. The port traces of all twelve runs are equal
+       cycle for cycle with and without it. Kept listed.
    * - 108
      - lane 5 keeps its bypass register valid when the readback index moves
        on
-     - Caught by the readback case (run 6). A readback of lane 0 leaves the
-       bypass of lane 5 holding coefficient 0 after its one filter frame, a
-       load then changes that coefficient, and the next readback of lane 5
-       steals its first read slot from the stale copy. Cleaned sample 627
-       differs.
+     - Survived, and is now caught by the readback case (run 6). Since
+       commit c90b7b9 the bypass follows coefficient 0 between readbacks, so
+       it takes the load that made the copy stale in the earlier section. In
+       the new section, coefficient 0 of lane 5 is loaded while lane 0 reads
+       back in a gap, which the bypass does not follow, and lane 5 is then
+       read back from the first filter frame after the gap. The mutant
+       filters with the stale copy, and cleaned samples 655 to 662 differ.
+       The RTL fails the same run on the start-up of that readback (section
+       4.6), not on a cleaned sample.
+
+The check cannot run on the cases as they stand, because run 6 fails on the
+open miss of section 4.6. A copy of the readback case in which the READBACK
+of lane 5 follows 14 packets that restate the step instead of 4, ten cycles
+later, passes every run and still catches mutant 108. The mutant check of
+commit c90b7b9 with the testbench and cases of this plan and that copy gave
+the figures in the following table.
+
+=======================  ===========================  ===========================
+Figure                   Commit c90b7b9, run 1        With this plan's cases
+                         without self-test            (readback copy)
+=======================  ===========================  ===========================
+mutants, all modules     28 of 30                     29 of 30
+mutants, control logic   19 of 20                     20 of 20
+survivors                11, 17, 108                  17
+lines covered            828 of 828                   828 of 828
+branches covered         374 of 375 (99.73%)          375 of 375
+=======================  ===========================  ===========================
 
 4.5 Local checks of the new checks
 ----------------------------------
 
 Each new check was seen to fail once on a bad input before it was kept. The
-inputs are listed in the following table.
+inputs are listed in the following table. The first four rows belong to the
+checks of commit d259f58, with mutant numbers of the draw on that commit.
 
 ==========================  ====================================================
 Check                       Failing input
@@ -379,37 +446,75 @@ gain switch credit          credit removed, run 6 fails on word 9 of the lane 4
                             readback
 load that replaces update   expectation of one more update on coefficient 0
 stale bypass of lane 5      mutant 108, run 6 fails on cleaned sample 627
+ready low in the            RTL of commit d259f58 and mutant 6, every run fails
+application cycle           at the first LOAD of the self-test (cycle 176,
+                            ``ref_tready high 20 cycles before its write
+                            slot``)
+ready rise without          rise expected one cycle after the write, tried and
+exception                   removed, run 9 fails with ``ref_tready still low
+                            after its write slot`` (cycle 195)
+LOAD of seven beats         a copy of the RTL whose beat counter wraps instead
+                            of saturating applies it, run 10 fails on cleaned
+                            sample 72
+readback of lane 5 after    mutant 108, cleaned sample 655, and the RTL itself
+a gap                       (section 4.6)
+readback of lane 3 after    mutant 11, word 0 not returned in time (cycle
+a gap                       34333)
 ==========================  ====================================================
 
 4.6 Misses
 ----------
 
-Two checks find the RTL at odds with the interface. They stay in, so runs 4,
-5, 6, 10 and 12 fail.
+The bench of commit d259f58 found two misses against the interface, and the
+fix of the second exposed a third. Commit c90b7b9 fixed all three, and every
+run passed on it. They are listed in the following table.
 
-A load into a lane whose clock gate is closed is written one frame later
-than a load into a running lane when the next lane frame starts at A + 2.
-The lane's gate opens at A + 2, too late for the lane slot 15 at A + 1 that
-arms the load. The interface states the write frame in section 4.4 and that
-idle is not visible at the ports in section 4.6. The load timing check
-reports it as ``ref_tready still low after its write slot``, first in run 4
-(gains, cycle 7029, lane 0 address 23) and in runs 5, 6, 10 and 12. A copy
-of the testbench that allows the extra frame at that phase passes these runs.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
 
-``ref_tready`` stays high in the application cycle of a LOAD, so the next beat
-is accepted before the load is written. A READBACK of the same state that
-follows at once reads coefficient 0 before the write and returns its old
-value. Section 7 of the interface states that the READBACK is accepted only
-after the load is written and that the word holds the loaded value. The
-last section of the readback case does this in lane 2. Run 6 stops at the
-error limit on the first miss before it gets there. With the extra frame
-allowed it fails on readback word 544 (cycle 32485, expected
-``e82d62e7ee05a7dd``, returned 0).
+   * - Miss
+     - Seen as
+     - Fix
+   * - A load into a lane whose clock gate is closed was written one frame
+       late when the next lane frame started at A + 2. The gate opened at
+       A + 2, too late for the lane slot 15 at A + 1 that arms the load
+       (interface, sections 4.4 and 4.6).
+     - Load timing check, ``ref_tready still low after its write slot``,
+       first in run 4 (cycle 7029, lane 0 address 23) and in runs 5, 6, 10
+       and 12.
+     - Commit c90b7b9. The gate of the load's lane opens from the
+       application cycle.
+   * - ``ref_tready`` was high in the application cycle of a LOAD, so a
+       READBACK of the same state that followed at once read coefficient 0
+       before the write and returned its old value (interface, section 7).
+     - Run 6, readback word 544 (cycle 32485, expected
+       ``e82d62e7ee05a7dd``, returned 0).
+     - Commit c90b7b9. The ready register falls when the last beat of a
+       LOAD is taken.
+   * - With READBACKs taken after the write, a readback of an inactive
+       state during traffic that started just after the update of slot 0
+       missed the two-frame start-up (interface, section 4.5).
+     - Readback pace check, ``readback word 0 not returned in time``, in
+       the self-test of every run without stalls.
+     - Commit c90b7b9. The bypass register follows coefficient 0 between
+       readbacks.
 
-Run 6 passes in that copy except for word 544, and the other runs pass. The
-mutant check of the copy with that section removed caught 28 of 30 mutants
-over all modules and 20 of 20 in control logic, with 100% of lines and
-99.73% of branches covered.
+One miss is open, and its test stays in, so run 6 fails. A READBACK of an
+inactive state whose first read slot falls in the first filter frame after
+a gap returns word 0 one frame late when the lane's bypass register does
+not hold coefficient 0 of the active state. Before that frame the lane
+would read the word in an empty frame, and after it the update of slot 0
+has refilled the bypass, so only this frame is affected. The bypass lacks
+that copy after a reset, after a load of coefficient 0 of another state,
+and in a lane that was clocked while the readback of another lane moved the
+index, for example by a load. Section 4.5 of the interface allows a
+start-up of two frames. In the readback case, word 0 of the lane 5 readback
+leaves 41 cycles after the packet's last beat (run 6, cycle 33453,
+``readback word 0 not returned in time``). The READBACK falls in the window
+with 4 to 12 packets that restate the step ahead of it, a window of 9
+cycles. A local case that loads state 1 of lane 5 after a reset and reads
+it back at the same phase fails in the same way.
 
 5 Reset bench
 =============
@@ -451,7 +556,7 @@ The cases leave the following open.
 - A READBACK that arrives while another one runs and is ignored. It depends
   on timing, and the model refuses it. A LOAD that costs an update is
   checked by the testbench alone (section 4.3), in the runs without stalls
-  and only for one lane, slot and sample phase.
+  other than run 1 and only for one lane, slot and sample phase.
 - The values of readback words of coefficients that adapt during the
   readback, and the order between readback words and cleaned samples.
 - The fixed latencies of bank access and of the adaptation loop, the clock
@@ -463,7 +568,12 @@ The cases leave the following open.
 - A gain-state change or a load to the next coefficient index during a
   readback of the active state. Only the SET_GAIN between two inactive
   states of section 4.1 gets the one-frame credit.
-- Mutants 11 and 17 of section 4.4, which no port shows apart from the
-  lag of a load into a closed lane.
-- The mutant check itself, while runs 4, 5, 6, 10 and 12 fail on the misses
-  of section 4.6. It needs every run to pass with no mutant on.
+- A readback whose first read slot is the first filter frame after a gap,
+  other than in lanes 5 and 3 of the readback case. Those sections reach
+  that frame only at the frame phase of the RTL of commit c90b7b9. A change
+  of the frame offsets can move the READBACK out of the window without any
+  run failing, and mutants 11 and 108 would then survive again.
+- Mutant 17 of section 4.4, which no port shows.
+- The mutant check on the cases as they stand, while run 6 fails on the
+  open miss of section 4.6. The figures of section 4.4 come from the copy
+  of the readback case.

@@ -416,6 +416,7 @@ def case_packets():
     case.note("short and long packets")
     case.packet(model.SET_TAPS, lane=0, argument=0)
     case.packet(model.LOAD, lane=0, argument=0, data=[0x40000000])
+    case.packet(model.LOAD, lane=0, argument=0, data=[0x40000000] * 6)
     case.traffic(source, 4)
     case.packet(model.SET_STEP, argument=0xFFFF, data=[0x00000000])
     case.packet(model.SET_GAIN, argument=3, data=[0xC5200003])
@@ -705,6 +706,35 @@ def case_readback():
     case.load(2, 48, random_coefficient(rng, 30), random_coefficient(rng, 30))
     case.packet(model.READBACK, lane=2, argument=3)
     case.barrier()
+
+    # The READBACK follows three samples and four packets that restate the
+    # step. With the frame offsets of the RTL this places its first read slot
+    # in the first filter frame after the gap, where the lane can serve it
+    # only from its bypass register.
+    def read_after_gap(lane, state):
+        case.traffic(source, 3)
+        for _ in range(4):
+            case.packet(model.SET_STEP, argument=2048)
+        case.packet(model.READBACK, lane=lane, argument=state)
+        case.traffic(source, 24)
+        case.barrier()
+
+    case.note("coefficient 0 of lane 5 loaded while lane 0 reads back in a gap, "
+              "then a readback of lane 5 from the first filter frame")
+    case.load(5, 0, 0x2800_0000, -0x1800_0000)
+    case.barrier()
+    case.packet(model.READBACK, lane=0, argument=2)
+    case.load(1, 40, random_coefficient(rng, 24), random_coefficient(rng, 24))
+    case.load(1, 41, random_coefficient(rng, 24), random_coefficient(rng, 24))
+    case.load(5, 0, -0x3000_0000, 0x1000_0000)
+    case.barrier()
+    read_after_gap(5, 1)
+
+    case.note("lane 3 idle through a readback of lane 0 in a gap, "
+              "then a readback of lane 3 from the first filter frame")
+    case.packet(model.READBACK, lane=0, argument=3)
+    case.barrier()
+    read_after_gap(3, 1)
     return case
 
 

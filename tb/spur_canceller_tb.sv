@@ -154,7 +154,6 @@ module spur_canceller_tb;
   longint  load_write;
   int      load_lane;
   int      load_address;
-  bit      load_sample_taken;
 
   int      rx_segment_accepted;
   bit      rx_segment_done;
@@ -449,7 +448,6 @@ module spur_canceller_tb;
     load_apply        = cycle + 1;
     load_lane         = packet_header[19:16];
     load_address      = packet_header[5:0];
-    load_sample_taken = 1'b0;
     phase             = int'((since_rise + 3 - FRAME_ORIGIN - LANE_LAG) % FRAME_CYCLES);
     load_write        = cycle + 3 + (FRAME_CYCLES - phase) % FRAME_CYCLES + load_address % FRAME_CYCLES + WRITE_LAG;
   endtask
@@ -485,17 +483,18 @@ module spur_canceller_tb;
     end
   endtask
 
-  // ref_tready must fall in the cycle after the application and stay low
-  // until the load is written. It must rise right after the write unless a
-  // reference sample taken in the application cycle filled the buffer.
+  // ref_tready is already low in the application cycle, so that no beat is
+  // taken before the write, and stays low until the load is written. It
+  // rises right after the write, because the last beat of the LOAD found
+  // room in the reference buffer and no sample can arrive while it waits.
   task automatic check_load_ready();
     if (!load_watch) return;
-    if (cycle > load_apply && cycle < load_write + READY_LAG && ref_tready !== 1'b0) begin
+    if (cycle >= load_apply && cycle < load_write + READY_LAG && ref_tready !== 1'b0) begin
       fail($sformatf("LOAD lane %0d address %0d: ref_tready high %0d cycles before its write slot",
                      load_lane, load_address, load_write + READY_LAG - cycle));
       load_watch = 1'b0;
     end else if (cycle == load_write + READY_LAG) begin
-      if (ref_tready !== 1'b1 && !load_sample_taken)
+      if (ref_tready !== 1'b1)
         fail($sformatf("LOAD lane %0d address %0d: ref_tready still low after its write slot",
                        load_lane, load_address));
       load_watch = 1'b0;
@@ -601,7 +600,6 @@ module spur_canceller_tb;
     // Accepted beats
     if (clean_fire) check_clean_beat();
     if (rst_n) check_load_ready();
-    if (ref_fire && !ref_tuser && load_watch && cycle == load_apply) load_sample_taken = 1'b1;
     if (ref_fire) follow_packets();
     if (rst_n) check_readback_pace(clean_fire && clean_tuser === 1'b1);
     if (rx_fire && prologue && prologue_values && synced) prologue_clean.push_back(rx_tdata);
@@ -937,9 +935,11 @@ module spur_canceller_tb;
     end
 
     // Load replacing an update, without stalls
+    // The workload run leaves it out, so that its traffic and the idle start
+    // that closes its power window stay those of the throughput figure.
     drain();
     prologue_values = 1'b0;
-    if (stall == 0) run_load_replace();
+    if (stall == 0 && case_name != "workload") run_load_replace();
 
     // Adaptation on, then reset in mid-traffic with the output stalled
     segment_ref.push_back(config_beat(1'b1, header(3, 0, 16'h7fff)));
