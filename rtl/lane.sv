@@ -163,6 +163,7 @@ module lane (
   logic       steal_i;
   logic       spare_i;
   logic       fetch_i;
+  logic       keep_i;
   logic       refresh_i;
   logic       load_i;
   logic       read_i;
@@ -177,7 +178,11 @@ module lane (
 
   // In an empty frame the slot after a readback read refills the bypass
   // register from the coefficient that the next sample filters in that slot.
-  assign refresh_i   = readback_active && !filter_valid && fetch_a && !load_armed && lane_slot != 4'd0;
+  // Between readbacks slot 0 of an empty frame refills it with coefficient 0
+  // of the next sample whenever it holds another one.
+  assign keep_i      = !readback_active && !filter_valid && !sweep_busy && lane_slot == 4'd0
+                     && !(bypass_valid && bypass_addr == {next_gain, 4'd0});
+  assign refresh_i   = (readback_active && !filter_valid && fetch_a && !load_armed && lane_slot != 4'd0) || keep_i;
   assign load_i      = load_armed && load_addr[3:0] == lane_slot;
   assign read_i      = filter_valid || fetch_i || refresh_i;
   assign read_gain_i = (steal_i || spare_i) ? readback_state : refresh_i ? next_gain : filter_gain;
@@ -500,17 +505,20 @@ module lane (
     end
   end
 
-  // The bypass register follows every write of the coefficient index that
-  // readback fetches next, and is dropped when that index moves on. Between
-  // readbacks it follows index 0, so that a readback that starts just after
-  // the update of slot 0 can still take its first read slot in the next
-  // frame and keep the two-frame start-up.
+  // During a readback the bypass register follows every write of the
+  // coefficient index that readback fetches next, and is dropped when that
+  // index moves on. Between readbacks it holds coefficient 0 of the next
+  // sample, so a readback whose first read slot falls in a filter frame can
+  // take it at once. It then follows the writes of that coefficient and of
+  // the one it holds, so it is never stale. The reset sweep clears the store
+  // behind it.
   logic [3:0] index_next;
   logic [3:0] index_seen;
   logic       write_capture;
 
-  assign index_next = readback_index[4] ? 4'd0 : readback_index[3:0];
-  assign write_capture = write_d && waddr_d[3:0] == index_next;
+  assign index_next = readback_active ? readback_index[3:0] : 4'd0;
+  assign write_capture = write_d && (readback_active ? waddr_d[3:0] == readback_index[3:0]
+                                                     : waddr_d == {next_gain, 4'd0} || (bypass_valid && waddr_d == bypass_addr));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -518,7 +526,9 @@ module lane (
       bypass_valid <= 1'b0;
     end else begin
       index_seen <= index_next;
-      if (write_capture || refresh_c) begin
+      if (sweep_busy) begin
+        bypass_valid <= 1'b0;
+      end else if (write_capture || refresh_c) begin
         bypass_valid <= 1'b1;
       end else if (index_next != index_seen) begin
         bypass_valid <= 1'b0;
