@@ -207,7 +207,7 @@ order         169      12        packets behind one or two reference samples    
                                  that wait for their receive beats, receive
                                  beats ahead of a packet, a LOAD that reaches
                                  the samples buffered before it
-readback      709      48        an inactive state of every lane read back        4.4, 4.5,
+readback      734      49        an inactive state of every lane read back        4.4, 4.5,
                                  during traffic while state 0 filters and         7, spec 6,
                                  adapts, the active state of every lane, gain     S4
                                  switches to states 2 and 1 between readbacks,
@@ -217,16 +217,20 @@ readback      709      48        an inactive state of every lane read back      
                                  state 0 to 1 during the readback of state 3,
                                  a load of lane 5 between readbacks of lanes 0
                                  and 5, a load of coefficient 0 followed by its
-                                 readback, then two readbacks whose first read
+                                 readback, two readbacks whose first read
                                  slot is the first filter frame after a gap
                                  (lane 5 after a load of its coefficient 0
                                  during a readback of lane 0, lane 3 after a
-                                 readback of lane 0 while it was idle)
+                                 readback of lane 0 while it was idle), then a
+                                 readback of lane 5 in a gap whose next word
+                                 falls in the first filter frame, with a load
+                                 of state 3 of lane 5 written in the frame
+                                 before
 ============  =======  ========  ===============================================  ===============
 
 The gains case returns 112 readback words, of which 16 are undefined (the
 active state while it adapts). The packets case returns 48 words and the
-reset case 64, all exact. The readback case returns 624 words, of which 128
+reset case 64, all exact. The readback case returns 640 words, of which 128
 are undefined. Its exact words include state 0 after it has adapted and
 become inactive, so they also check the adapted values bit exact.
 
@@ -250,7 +254,8 @@ Run   Case      Testbench timing        Purpose
 4     gains     no stalls               R5
 5     gains     stalls, seed 3          R3, R5
 6     readback  no stalls               readback bypass, readback pace,
-                                        start-up after a gap, S4,
+                                        start-up after a gap, load
+                                        during a readback, S4,
                                         interface section 7
 7     burst     no stalls               R6
 8     drx       no stalls               R4
@@ -276,12 +281,14 @@ Bench run                                      Idle start
 commit 08b2645, before the self-test existed   30,438 ns
 commit c90b7b9, self-test in run 1             31,773 ns
 commit c90b7b9, self-test left out of run 1    30,552 ns
+commit d5fe12f, this plan's cases              30,552 ns
 =============================================  ==============
 
-The 112 cycles between the first and the last row all fall in the prologue,
-whose loads and readbacks follow the changed timing of commit c90b7b9. The
-prologue ends at cycle 5,556 at commit 08b2645 and at cycle 5,668 now, and
-the case itself takes the same number of cycles.
+The 112 cycles between the first row and the last two all fall in the
+prologue, whose loads and readbacks follow the changed timing of commit
+c90b7b9. The prologue ends at cycle 5,556 at commit 08b2645 and at cycle
+5,668 from commit c90b7b9 on, and the case itself takes the same number of
+cycles. The workload case is unchanged by this plan.
 
 4.1 Readback pace
 -----------------
@@ -355,16 +362,34 @@ ninth sample, after 6 applied updates, and 23 updates follow it.
 4.4 Mutant check
 ----------------
 
-The mutant check on commit c90b7b9, with run 1 already without the
-self-test, drew 30 mutants over all modules and 20 in control logic, after
-mutants 4, 23 and 103 were proved equivalent and replaced. It caught 28 of
-the 30 and 19 of the 20, and the runs covered all 828 lines and 374 of 375
-branches (99.73%). The branch left open was the saturation of the beat
-counter of the reference ingress, which only a packet of four or more beats
-reaches, and the packets case now sends a LOAD of seven beats. The earlier mutant 0 of the activity control is no longer drawn,
-because commit c90b7b9 changed its line, and mutant 6 is the one mutant in
-the changed lines. The survivors and mutant 6 are listed in the following
-table with their verdicts.
+The mutant check on commit d5fe12f draws 30 mutants over all modules and 20
+in control logic, after mutants 4, 23 and 103 were proved equivalent and
+replaced. The check needs every run to pass without a mutant, and run 6
+fails on the open miss of section 4.6, so the mutant and coverage checks on
+the cases as they stand stop with an error. They therefore ran on a copy of
+the cases in which the LOAD of the last readback section goes to lane 4
+instead of lane 5, which passes every run. The figures are given in the
+following table.
+
+=======================  ===========================  ===========================
+Figure                   Commit d5fe12f, cases of     Commit d5fe12f, this plan's
+                         commit 2370f77               cases (readback copy)
+=======================  ===========================  ===========================
+mutants, all modules     28 of 30                     28 of 30
+mutants, control logic   19 of 20                     19 of 20
+survivors                11, 17, 108                  11, 17, 108
+lines covered            830 of 830                   830 of 830
+branches covered         376 of 376                   376 of 376
+=======================  ===========================  ===========================
+
+Each survivor was also applied by hand to a copy of the RTL, and every port
+output was compared in every cycle of the twelve runs with and without it.
+Mutants 11 and 108 were compared in the same way in 200 generated cases
+outside the case set, each run without stalls and with the stalls of seed
+7. These cases mix readbacks of lanes 0, 3 and 5 in gaps and from the first
+filter frame after a gap, loads into lanes 3 and 5 during and between the
+readbacks, gain switches and gaps. No output differed in any cycle. The
+survivors are listed in the following table with their verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -373,63 +398,48 @@ table with their verdicts.
    * - Mutant
      - Change
      - Verdict
-   * - 6
-     - reference ingress, the handshake term of ``load_closing`` inverted
-     - Caught. ``ref_tready`` no longer falls when the last beat of a LOAD
-       is taken, and a false closing can hold it low for good. The bench of
-       commit c90b7b9 caught it only in run 10, which stops on the watchdog.
-       The load timing check of section 4.2, which now starts in the
-       application cycle, catches it at the first LOAD of every run (cycle
-       176).
    * - 11
      - lane 3 clock gate enable stuck at 1
-     - Survived, and is now caught by the readback case (run 6). Its earlier
-       port effect, a load into a closed lane written one frame late, is
-       gone with commit c90b7b9, and the port traces of all twelve runs are
-       equal cycle for cycle with and without it. A lane whose gate stays
-       open follows the readback index of another lane through a gap and
-       drops its bypass copy of coefficient 0, which a closed lane keeps.
-       The last section of the readback case reads lane 3 back from the
-       first filter frame after such a gap. With the mutant, word 0 of that
-       readback misses the two-frame start-up (cycle 34333).
+     - Not visible at any port. In a gap the open gate only lets the lane
+       refill its bypass register with coefficient 0 of the next sample in
+       slot 0 of an empty frame, and its pipeline registers carry no sample.
+       A lane with a working gate makes the same refill in slot 0 of the
+       first empty frame after its gate opens, before any read that needs
+       it. A sample opens every lane gate as soon as it is a candidate for
+       admission, so the operand frame ahead of its filter frame is an
+       empty frame with the gates open. A READBACK that opens the gate reads word
+       0 in the next slot 0, which in a gap is an empty frame served from
+       the store, and a LOAD opens it from its application, ahead of the
+       slot 0 of its write frame. Kept listed.
    * - 17
      - error unit writes the chain 0 half of its result register in every
        cycle without a result (``valid_2`` stuck at 1)
-     - Not visible at any port. The stage 2 registers change only with a
-       new lane sum, so the extra writes repeat the chain 0 result already
-       written, and the output buffer takes the register only together with
-       the chain 1 result. The port traces of all twelve runs are equal
-       cycle for cycle with and without it. Kept listed.
+     - Not visible at any port, checked again on commit d5fe12f. The stage 2
+       registers change only with a new lane sum, so the extra writes
+       repeat the chain 0 result already written, and the output buffer
+       takes the register only together with the chain 1 result. Kept
+       listed.
    * - 108
      - lane 5 keeps its bypass register valid when the readback index moves
        on
-     - Survived, and is now caught by the readback case (run 6). Since
-       commit c90b7b9 the bypass follows coefficient 0 between readbacks, so
-       it takes the load that made the copy stale in the earlier section. In
-       the new section, coefficient 0 of lane 5 is loaded while lane 0 reads
-       back in a gap, which the bypass does not follow, and lane 5 is then
-       read back from the first filter frame after the gap. The mutant
-       filters with the stale copy, and cleaned samples 655 to 662 differ.
-       The RTL fails the same run on the start-up of that readback (section
-       4.6), not on a cleaned sample.
-
-The check cannot run on the cases as they stand, because run 6 fails on the
-open miss of section 4.6. A copy of the readback case in which the READBACK
-of lane 5 follows 14 packets that restate the step instead of 4, ten cycles
-later, passes every run and still catches mutant 108. The mutant check of
-commit c90b7b9 with the testbench and cases of this plan and that copy gave
-the figures in the following table.
-
-=======================  ===========================  ===========================
-Figure                   Commit c90b7b9, run 1        With this plan's cases
-                         without self-test            (readback copy)
-=======================  ===========================  ===========================
-mutants, all modules     28 of 30                     29 of 30
-mutants, control logic   19 of 20                     20 of 20
-survivors                11, 17, 108                  17
-lines covered            828 of 828                   828 of 828
-branches covered         374 of 375 (99.73%)          375 of 375
-=======================  ===========================  ===========================
+     - Not visible at any port. A filter frame takes a readback word from
+       the bypass register only when the register's address equals the
+       filter's gain state and the current index, and within one readback
+       the index only rises. The copy that the mutant keeps holds an index
+       already passed, so the drop only matters if that copy is coefficient
+       0 of the active state when the index reaches 16 (low bits 0) and a
+       later readback of lane 5 starts in a filter frame before an empty
+       frame refreshes the register. The register would have to pass every
+       move of the index from 1 to 15 with neither a capture nor a refresh.
+       A filter frame always captures the write of the new index, and an
+       empty frame refreshes the register in the slot after its read unless
+       a load into the lane waits in that slot. A load covers the read of
+       index k only when it is written after slot k, and the next LOAD can
+       only start after that write and must be applied before lane slot 15
+       to wait in the next frame, which the late indices do not allow. Only
+       a sink that holds the readback word back, which stops the index,
+       could space the moves, and the runs with stalls draw their stalls at
+       random. Kept listed.
 
 4.5 Local checks of the new checks
 ----------------------------------
@@ -437,6 +447,7 @@ branches covered         374 of 375 (99.73%)          375 of 375
 Each new check was seen to fail once on a bad input before it was kept. The
 inputs are listed in the following table. The first four rows belong to the
 checks of commit d259f58, with mutant numbers of the draw on that commit.
+The rows for the readbacks after a gap were seen on commit c90b7b9.
 
 ==========================  ====================================================
 Check                       Failing input
@@ -456,18 +467,29 @@ exception                   removed, run 9 fails with ``ref_tready still low
 LOAD of seven beats         a copy of the RTL whose beat counter wraps instead
                             of saturating applies it, run 10 fails on cleaned
                             sample 72
-readback of lane 5 after    mutant 108, cleaned sample 655, and the RTL itself
-a gap                       (section 4.6)
-readback of lane 3 after    mutant 11, word 0 not returned in time (cycle
-a gap                       34333)
+readback of lane 5 after    the RTL of commit c90b7b9 (section 4.6), and
+a gap                       mutant 108 on that commit, cleaned sample 655
+readback of lane 3 after    mutant 11 on commit c90b7b9, word 0 not returned in
+a gap                       time (cycle 34333)
+load in the last empty      the RTL of commit d5fe12f, run 6, word 6 not
+frame of a readback         returned in time (cycle 34941). The same section
+                            with the LOAD in lane 4 passes
 ==========================  ====================================================
+
+Since commit d5fe12f the bypass register holds coefficient 0 of the next
+sample between readbacks, so neither readback after a gap fails with mutant
+11 or 108 any more (section 4.4). Both sections stay in the case, because
+they check the two-frame start-up of section 4.5 of the interface in the one
+frame where the lane can serve word 0 only from its bypass register.
 
 4.6 Misses
 ----------
 
 The bench of commit d259f58 found two misses against the interface, and the
-fix of the second exposed a third. Commit c90b7b9 fixed all three, and every
-run passed on it. They are listed in the following table.
+fix of the second exposed a third. Commit c90b7b9 fixed these three. The
+readbacks after a gap of commit 2370f77 then found a fourth, which commit
+d5fe12f fixed, and every run passed on that commit with the cases of commit
+2370f77. The four misses are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -499,22 +521,39 @@ run passed on it. They are listed in the following table.
        the self-test of every run without stalls.
      - Commit c90b7b9. The bypass register follows coefficient 0 between
        readbacks.
+   * - A READBACK whose first read slot fell in the first filter frame after
+       a gap returned word 0 one frame late when the lane's bypass register
+       did not hold coefficient 0 of the active state. It lacked that copy
+       after a reset, after a load of coefficient 0 of another state, and in
+       a lane that was clocked while the readback of another lane moved the
+       index (interface, section 4.5).
+     - Run 6 on commit c90b7b9, word 0 of the lane 5 readback 41 cycles
+       after the packet's last beat (cycle 33453, ``readback word 0 not
+       returned in time``).
+     - Commit d5fe12f. Between readbacks the bypass register holds
+       coefficient 0 of the next sample, follows the writes of that
+       address and of the address it holds, and slot 0 of an empty frame
+       reads it again when it holds another one.
 
-One miss is open, and its test stays in, so run 6 fails. A READBACK of an
-inactive state whose first read slot falls in the first filter frame after
-a gap returns word 0 one frame late when the lane's bypass register does
-not hold coefficient 0 of the active state. Before that frame the lane
-would read the word in an empty frame, and after it the update of slot 0
-has refilled the bypass, so only this frame is affected. The bypass lacks
-that copy after a reset, after a load of coefficient 0 of another state,
-and in a lane that was clocked while the readback of another lane moved the
-index, for example by a load. Section 4.5 of the interface allows a
-start-up of two frames. In the readback case, word 0 of the lane 5 readback
-leaves 41 cycles after the packet's last beat (run 6, cycle 33453,
-``readback word 0 not returned in time``). The READBACK falls in the window
-with 4 to 12 packets that restate the step ahead of it, a window of 9
-cycles. A local case that loads state 1 of lane 5 after a reset and reads
-it back at the same phase fails in the same way.
+One miss is open, and its test stays in, so run 6 fails on commit d5fe12f.
+A LOAD into a lane that reads back an inactive state delays the next word
+by one frame when the load waits in an empty frame that is followed by a
+filter frame. In an empty frame the lane refills its bypass register in the
+slot after each readback read, and it skips that refill while a load is
+armed. The filter frame that follows then cannot serve the next index from
+the bypass register, and the word waits for the next frame. Section 4.5 of
+the interface allows such a delay only after a gain-state change or a load
+to the coefficient index next in line. In the last section of the readback
+case, lane 5 reads state 2 back in a gap and reads word 5 in the operand
+frame of the first sample after the gap, while a load of address 55 (state
+3, coefficient 7) waits there. Word 6 then leaves one frame late (run 6,
+cycle 34941, ``readback word 6 not returned in time``). The section is
+otherwise exact, and it passes with the LOAD moved to lane 4 or left out.
+The same delay is expected after any empty frame with a waiting load ahead
+of a filter frame, as traffic below full rate gives, but only the frame
+after a gap is checked (section 6). In continuous traffic every frame is a
+filter frame, and a load of coefficient 12 of state 3 during the readback of
+state 2 of lane 5 delayed no word in generated cases outside the case set.
 
 5 Reset bench
 =============
@@ -568,12 +607,16 @@ The cases leave the following open.
 - A gain-state change or a load to the next coefficient index during a
   readback of the active state. Only the SET_GAIN between two inactive
   states of section 4.1 gets the one-frame credit.
-- A readback whose first read slot is the first filter frame after a gap,
-  other than in lanes 5 and 3 of the readback case. Those sections reach
-  that frame only at the frame phase of the RTL of commit c90b7b9. A change
-  of the frame offsets can move the READBACK out of the window without any
-  run failing, and mutants 11 and 108 would then survive again.
-- Mutant 17 of section 4.4, which no port shows.
+- A readback word that falls in the first filter frame after a gap, other
+  than in the last three sections of the readback case (word 0 of lanes 5
+  and 3, word 6 of lane 5). They reach that frame only at the frame phase of
+  the RTL of commits c90b7b9 and d5fe12f, which the packets that restate the
+  step set. A change of the frame offsets can move them out of their windows
+  without any run failing.
+- A load that waits in an empty frame ahead of a filter frame during a
+  readback in traffic below full rate, and the readback pace in the runs
+  with stalls, which do not check it (section 4.6).
+- Mutants 11, 17 and 108 of section 4.4, which no port shows.
 - The mutant check on the cases as they stand, while run 6 fails on the
-  open miss of section 4.6. The figures of section 4.4 come from the copy
-  of the readback case.
+  open miss of section 4.6. The figures of section 4.4 for this plan's
+  cases come from the copy of the readback case.

@@ -735,6 +735,22 @@ def case_readback():
     case.packet(model.READBACK, lane=0, argument=3)
     case.barrier()
     read_after_gap(3, 1)
+
+    # The 48 packets ahead of the sample place the seventh read (word 6) in
+    # the first filter frame after the gap. The 22 packets between the sample
+    # and the LOAD put its write in the frame before, the operand frame, at
+    # the middle of a window of 16 counts (15 to 30) that all do so.
+    case.note("readback of lane 5 in a gap, a load of state 3 of lane 5 in the "
+              "last empty frame, then the next word in the first filter frame")
+    case.packet(model.READBACK, lane=5, argument=2)
+    for _ in range(48):
+        case.packet(model.SET_STEP, argument=2048)
+    case.traffic(source, 1)
+    for _ in range(22):
+        case.packet(model.SET_STEP, argument=2048)
+    case.load(5, 48 + 7, 0x1234_0000, -0x0567_0000)
+    case.traffic(source, 24)
+    case.barrier()
     return case
 
 
