@@ -182,7 +182,7 @@ module lane (
   // of the next sample whenever it holds another one.
   assign keep_i      = !readback_active && !filter_valid && !sweep_busy && lane_slot == 4'd0
                      && !(bypass_valid && bypass_addr == {next_gain, 4'd0});
-  assign refresh_i   = (readback_active && !filter_valid && fetch_a && !load_armed && lane_slot != 4'd0) || keep_i;
+  assign refresh_i   = (readback_active && !filter_valid && fetch_a && lane_slot != 4'd0) || keep_i;
   assign load_i      = load_armed && load_addr[3:0] == lane_slot;
   assign read_i      = filter_valid || fetch_i || refresh_i;
   assign read_gain_i = (steal_i || spare_i) ? readback_state : refresh_i ? next_gain : filter_gain;
