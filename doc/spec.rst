@@ -75,9 +75,10 @@ the basis generator, the sequencer with the banks and the crossbar, and the
 error unit, and one for each lane with its coefficient macro. The receive,
 reference and output buffers, the configuration registers, the frame counter
 and the activity control stay on the free clock. The enable of every root
-gate is registered in the activity control (section 11.2). A waiting load or
-readback opens the gate of its lane, and an admitted sample opens every gate
-one frame before its basis frame ends.
+gate is registered in the activity control (section 11.2). A load opens the
+gate of its lane from the cycle that applies it until it is written, a
+waiting readback opens the gate of its lane, and an admitted sample opens
+every gate one frame before its basis frame ends.
 
 Every gate is an ``ICGx1_ASAP7_75t_L`` cell behind the ``clock_gate``
 wrapper, and its test enable is ``scan_en``, so shift forces every gate open.
@@ -192,7 +193,11 @@ quotient bit per cycle, and is ready before the error of sample n is scaled.
 For readback of a state that the filter does not read, the lane keeps the
 newest value written to the next active coefficient in a bypass register and
 filters from it, which frees that read slot for the readback read. In an
-empty frame every read slot is free.
+empty frame every read slot is free. Between readbacks of the lane, the
+bypass register holds coefficient 0 of the sample in its operand frame. It
+follows every write of that coefficient and of the one it holds, and slot 0
+of an empty frame reads it again when it holds another one, so the first read
+slot of a readback is free even in the first filter frame after a gap.
 
 7 Floorplan
 ===========
@@ -390,9 +395,11 @@ until the next one. The frame counter runs from the release of ``rst``, and
 
 The activity control opens every root gate while ``rst``, ``sweep_busy`` or
 ``pipe_busy`` is high, or a sample is in its basis frame or is about to be
-admitted. It opens the gate of lane l while ``lane_busy[l]`` is high, or a
-load or readback for that lane waits. Every enable is registered, and the ICG
-cell's test enable is ``scan_en``.
+admitted. It opens the gate of lane l while ``lane_busy[l]`` is high, while a
+readback for that lane waits, and from the cycle that applies a load for
+that lane until the load is written. The gate is then open by the lane slot
+15 that arms the load, as in a running lane. Every enable is registered, and
+the ICG cell's test enable is ``scan_en``.
 
 12 RTL freeze
 =============

@@ -282,9 +282,10 @@ commit 08b2645, before the self-test existed   30,438 ns
 commit c90b7b9, self-test in run 1             31,773 ns
 commit c90b7b9, self-test left out of run 1    30,552 ns
 commit d5fe12f, this plan's cases              30,552 ns
+commit 08f2bcb, this plan's cases              30,552 ns
 =============================================  ==============
 
-The 112 cycles between the first row and the last two all fall in the
+The 112 cycles between the first row and the last three all fall in the
 prologue, whose loads and readbacks follow the changed timing of commit
 c90b7b9. The prologue ends at cycle 5,556 at commit 08b2645 and at cycle
 5,668 from commit c90b7b9 on, and the case itself takes the same number of
@@ -362,18 +363,16 @@ ninth sample, after 6 applied updates, and 23 updates follow it.
 4.4 Mutant check
 ----------------
 
-The mutant check on commit d5fe12f draws 30 mutants over all modules and 20
-in control logic, after mutants 4, 23 and 103 were proved equivalent and
-replaced. The check needs every run to pass without a mutant, and run 6
-fails on the open miss of section 4.6, so the mutant and coverage checks on
-the cases as they stand stop with an error. They therefore ran on a copy of
-the cases in which the LOAD of the last readback section goes to lane 4
-instead of lane 5, which passes every run. The figures are given in the
-following table.
+The mutant check on commit 08f2bcb, with the testbench and cases of this
+plan, draws 30 mutants over all modules and 20 in control logic, after
+mutants 4, 23 and 103 were proved equivalent and replaced. Its figures are
+given in the following table, beside those of commit d5fe12f, on which run 6
+failed on the fifth miss of section 4.6 and the check therefore ran on a
+copy of the readback case with the LOAD of its last section in lane 4.
 
 =======================  ===========================  ===========================
-Figure                   Commit d5fe12f, cases of     Commit d5fe12f, this plan's
-                         commit 2370f77               cases (readback copy)
+Figure                   Commit d5fe12f, readback     Commit 08f2bcb, this plan's
+                         case copy                    cases
 =======================  ===========================  ===========================
 mutants, all modules     28 of 30                     28 of 30
 mutants, control logic   19 of 20                     19 of 20
@@ -382,8 +381,9 @@ lines covered            830 of 830                   830 of 830
 branches covered         376 of 376                   376 of 376
 =======================  ===========================  ===========================
 
-Each survivor was also applied by hand to a copy of the RTL, and every port
-output was compared in every cycle of the twelve runs with and without it.
+On commit d5fe12f each survivor was also applied by hand to a copy of the
+RTL, and every port output was compared in every cycle of the twelve runs
+with and without it.
 Mutants 11 and 108 were compared in the same way in 200 generated cases
 outside the case set, each run without stalls and with the stalls of seed
 7. These cases mix readbacks of lanes 0, 3 and 5 in gaps and from the first
@@ -431,15 +431,12 @@ survivors are listed in the following table with their verdicts.
        later readback of lane 5 starts in a filter frame before an empty
        frame refreshes the register. The register would have to pass every
        move of the index from 1 to 15 with neither a capture nor a refresh.
-       A filter frame always captures the write of the new index, and an
-       empty frame refreshes the register in the slot after its read unless
-       a load into the lane waits in that slot. A load covers the read of
-       index k only when it is written after slot k, and the next LOAD can
-       only start after that write and must be applied before lane slot 15
-       to wait in the next frame, which the late indices do not allow. Only
-       a sink that holds the readback word back, which stops the index,
-       could space the moves, and the runs with stalls draw their stalls at
-       random. Kept listed.
+       A filter frame always captures the write of the new index, and since
+       commit 08f2bcb an empty frame refreshes the register in the slot
+       after every read, a waiting load included. Only a sink that holds
+       the readback word back, which stops the index, could space the
+       moves, and the runs with stalls draw their stalls at random. Kept
+       listed.
 
 4.5 Local checks of the new checks
 ----------------------------------
@@ -473,7 +470,8 @@ readback of lane 3 after    mutant 11 on commit c90b7b9, word 0 not returned in
 a gap                       time (cycle 34333)
 load in the last empty      the RTL of commit d5fe12f, run 6, word 6 not
 frame of a readback         returned in time (cycle 34941). The same section
-                            with the LOAD in lane 4 passes
+                            with the LOAD in lane 4 passes, and so does the
+                            RTL of commit 08f2bcb
 ==========================  ====================================================
 
 Since commit d5fe12f the bypass register holds coefficient 0 of the next
@@ -488,8 +486,9 @@ frame where the lane can serve word 0 only from its bypass register.
 The bench of commit d259f58 found two misses against the interface, and the
 fix of the second exposed a third. Commit c90b7b9 fixed these three. The
 readbacks after a gap of commit 2370f77 then found a fourth, which commit
-d5fe12f fixed, and every run passed on that commit with the cases of commit
-2370f77. The four misses are listed in the following table.
+d5fe12f fixed, and the last section of the readback case found a fifth,
+which commit 08f2bcb fixed. Every run passes on commit 08f2bcb. The five
+misses are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -535,25 +534,23 @@ d5fe12f fixed, and every run passed on that commit with the cases of commit
        address and of the address it holds, and slot 0 of an empty frame
        reads it again when it holds another one.
 
-One miss is open, and its test stays in, so run 6 fails on commit d5fe12f.
-A LOAD into a lane that reads back an inactive state delays the next word
-by one frame when the load waits in an empty frame that is followed by a
-filter frame. In an empty frame the lane refills its bypass register in the
-slot after each readback read, and it skips that refill while a load is
-armed. The filter frame that follows then cannot serve the next index from
-the bypass register, and the word waits for the next frame. Section 4.5 of
-the interface allows such a delay only after a gain-state change or a load
-to the coefficient index next in line. In the last section of the readback
-case, lane 5 reads state 2 back in a gap and reads word 5 in the operand
-frame of the first sample after the gap, while a load of address 55 (state
-3, coefficient 7) waits there. Word 6 then leaves one frame late (run 6,
-cycle 34941, ``readback word 6 not returned in time``). The section is
-otherwise exact, and it passes with the LOAD moved to lane 4 or left out.
-The same delay is expected after any empty frame with a waiting load ahead
-of a filter frame, as traffic below full rate gives, but only the frame
-after a gap is checked (section 6). In continuous traffic every frame is a
-filter frame, and a load of coefficient 12 of state 3 during the readback of
-state 2 of lane 5 delayed no word in generated cases outside the case set.
+   * - A LOAD into a lane that read back an inactive state delayed the next
+       word by one frame when the load waited in an empty frame followed by
+       a filter frame. The lane skipped the refill of its bypass register
+       after a readback read while a load was armed (interface, section
+       4.5, which allows the delay only after a gain-state change or a load
+       to the next coefficient index).
+     - Run 6 on commit d5fe12f, last section of the readback case, word 6
+       of the lane 5 readback (cycle 34941, ``readback word 6 not returned
+       in time``).
+     - Commit 08f2bcb. The refill no longer waits for the load, whose write
+       comes after the refill and is followed by the bypass register.
+
+The last section of the readback case reads state 2 of lane 5 back in a gap
+and reads word 5 in the operand frame of the first sample after the gap,
+while a load of address 55 (state 3, coefficient 7) waits there. The fix
+removes the condition on the load in every empty frame, but the case checks
+only the frame after a gap (section 6).
 
 5 Reset bench
 =============
@@ -610,13 +607,10 @@ The cases leave the following open.
 - A readback word that falls in the first filter frame after a gap, other
   than in the last three sections of the readback case (word 0 of lanes 5
   and 3, word 6 of lane 5). They reach that frame only at the frame phase of
-  the RTL of commits c90b7b9 and d5fe12f, which the packets that restate the
+  the RTL of commits c90b7b9 to 08f2bcb, which the packets that restate the
   step set. A change of the frame offsets can move them out of their windows
   without any run failing.
 - A load that waits in an empty frame ahead of a filter frame during a
   readback in traffic below full rate, and the readback pace in the runs
   with stalls, which do not check it (section 4.6).
 - Mutants 11, 17 and 108 of section 4.4, which no port shows.
-- The mutant check on the cases as they stand, while run 6 fails on the
-  open miss of section 4.6. The figures of section 4.4 for this plan's
-  cases come from the copy of the readback case.
