@@ -278,7 +278,7 @@ timing-model:
 	    for side in flat model; do \
 	      log=$(MODEL_CHECK)/$${mode}_$${corner}_$$side.log; \
 	      SIDE=$$side MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS) SDC=constraints/$(DESIGN).$$mode.sdc \
-	        OUT_DIR=$(MODEL_CHECK) timeout 1800 \
+	        OUT_DIR=$(MODEL_CHECK) $(VIEW_TOOL_VARS) timeout 1800 \
 	        $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/check_timing_model.tcl \
 	        > $$log 2>&1 || status=1; \
 	      grep -h '^timing model: cannot run' $$log || true; \

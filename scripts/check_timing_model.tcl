@@ -133,6 +133,12 @@ foreach command {set_max_delay set_case_analysis} {
 if {$side eq "flat"} {
   read_spef $views/${design}_$corner.spef
 }
+
+# Both sides are timed with the timer settings of the session that wrote the
+# models, which time the inputs of a gate one by one, as sign-off does.
+if {[info exists ::env(VIEW_TIMER_TCL)]} {
+  source $::env(VIEW_TIMER_TCL)
+}
 puts "timing model: $side side at $corner_tag in mode $mode, $left_out commands of $sdc left out"
 
 # ----------------------------------------------------------------------------
