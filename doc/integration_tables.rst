@@ -1,19 +1,19 @@
 .. ==========================================================================
 .. integration_tables.rst -- layout figures of the integration notes
 .. ==========================================================================
-.. Generated from run r07 by scripts/integration_tables.py
+.. Generated from run r08 by scripts/integration_tables.py
 .. (make integration-tables). Edit the script, not this file.
 .. Inputs and the first 16 digits of their SHA-256:
-..   abstract       build/views/spur_canceller.lef af57091478db5a61
-..   Liberty, slow  build/views/spur_canceller_func_slow.lib bf75f1c2ebe803d7
-..   Liberty, fast  build/views/spur_canceller_func_fast.lib 55c236fa05454680
-..   netlist        build/flow/orfs/results/asap7/spur_canceller/base/6_final.v 78406319430b0b6a
-..   parasitics     build/flow/orfs/results/asap7/spur_canceller/base/6_final.spef 252506c9b53e9ae7
+..   abstract       build/views/spur_canceller.lef fecd4aa63b586c61
+..   Liberty, slow  build/views/spur_canceller_func_slow.lib 22f456b079e46706
+..   Liberty, fast  build/views/spur_canceller_func_fast.lib 9cbb5eca8150e720
+..   netlist        build/flow/orfs/results/asap7/spur_canceller/base/6_final.v 4310f2fc866c32fc
+..   parasitics     build/flow/orfs/results/asap7/spur_canceller/base/6_final.spef 49f318eb78789ba8
 ..   constraints    constraints/spur_canceller.func.sdc 506e0760bd252ef4
 
 .. run-begin
 
-.. |layout_run| replace:: r07
+.. |layout_run| replace:: r08
 
 .. run-end
 
@@ -91,18 +91,18 @@ Obstruction layers  M1 to M9
 Figure                                  SS             FF
 ======================================  =============  ===========
 Liberty conditions                      0.63 V, 100 C  0.77 V, 0 C
-``clk`` capacitance, fF                 13.842         14.299
-``clk`` rise capacitance, fF            13.839         14.294
-``clk`` fall capacitance, fF            13.842         14.299
-arrival at the root clock buffer, ps    28.0           16.7
-flops, count                            16,441         16,441
-insertion to flops, min, ps             261.5          155.8
-insertion to flops, mean, ps            278.3          166.3
-insertion to flops, max, ps             294.3          176.6
+``clk`` capacitance, fF                 9.927          10.384
+``clk`` rise capacitance, fF            9.924          10.380
+``clk`` fall capacitance, fF            9.927          10.384
+arrival at the root clock buffer, ps    19.7           11.5
+flops, count                            16,435         16,435
+insertion to flops, min, ps             254.1          153.0
+insertion to flops, mean, ps            270.3          162.1
+insertion to flops, max, ps             287.9          174.9
 SRAM clock pins, count                  20             20
-insertion to SRAM clock pins, min, ps   285.5          170.2
-insertion to SRAM clock pins, mean, ps  297.6          177.0
-insertion to SRAM clock pins, max, ps   305.9          183.6
+insertion to SRAM clock pins, min, ps   280.5          166.9
+insertion to SRAM clock pins, mean, ps  289.9          173.0
+insertion to SRAM clock pins, max, ps   301.6          181.9
 ======================================  =============  ===========
 
 .. clock-end
