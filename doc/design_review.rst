@@ -19,7 +19,7 @@ the work on the specification itself.
 A section cited as "interface" is one of the Spur canceller interface
 datasheet, and one cited as "specification" is one of the Spur canceller
 block specification. Bench runs are numbered as in the Spur canceller
-verification plan, section 4, and runs r01 to r07 are the implementation
+verification plan, section 4, and runs r01 to r08 are the implementation
 runs.
 
 2 Findings
@@ -85,12 +85,12 @@ The following table lists every finding.
      - serious
      - Case analysis on ``scan_en`` in the flow stops the clock at every ICG and hides shift-mode hold.
      - The flow's constraints leave ``scan_en`` free, and only the sign-off mode files set it.
-     - Run r07, mode shift, with hold +8.9 ps at FF and setup +129.9 ps at SS.
+     - Run r08, mode shift, with hold +9.6 ps at FF and setup +135.5 ps at SS.
    * - R11
      - minor
      - The stated macro power is below the macros' Liberty power, and the tree has 20 macro clock pins, not 14.
      - No change. The stated power is added to Liberty, which makes the drop case conservative.
-     - Run r07, static drop 1.11% on ``VDD`` and 1.37% on ``VSS`` with the allowance added, and the 20 SRAM clock pins on the register tree.
+     - Run r08, static drop 1.11% on ``VDD`` and 1.37% on ``VSS`` with the allowance added, and the 20 SRAM clock pins on the register tree.
    * - C1
      - serious
      - The last sample before a gap is never filtered, since stages advance only with a successor, so the root gates never close.
@@ -145,4 +145,4 @@ The following table lists every finding.
      - minor
      - The locked limits set 102,000 cells, twice the first estimate of 51,000, and the specification gave no size of its own, so the sign-off size check with its default margin of 1.5 had no stated bound to follow.
      - The specification states the size: about 65,000 cells with six lanes, and a ceiling of 102,000 synthesized cells, because the synthesis settings alone move the count by about half (specification, section 4). The sign-off configuration sets the size margin to 1.0, so the size check holds that ceiling.
-     - Sign-off check ``size`` on the synthesized netlist of run r07 (65,047 cells, at most 102,000).
+     - Sign-off check ``size`` on the synthesized netlist of run r08 (65,771 cells, at most 102,000).

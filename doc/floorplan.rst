@@ -291,7 +291,7 @@ M8 and M9 at 10.8 um, macro straps at 1.08 um        1.58%      1.66%
 
 The worst drop lies at the coefficient macros in both cases. With the grid
 of the table in section 6.1 and the activity of the sign-off workload, run
-r07 gave 7.78 mV (1.11%) on ``VDD`` and 9.58 mV (1.37%) on ``VSS``, which
+r08 gave 7.74 mV (1.11%) on ``VDD`` and 9.57 mV (1.37%) on ``VSS``, which
 leaves 11.4 mV to the top on the worse rail. The figure rests on the
 typical-only SRAM views and is an estimate.
 

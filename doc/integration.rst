@@ -258,13 +258,13 @@ given in the following table.
 =====================================  ================  ================
 Share of the 3% budget                 ``VDD``           ``VSS``
 =====================================  ================  ================
-Block's own drop (r07, estimate)       1.11% (7.78 mV)   1.37% (9.58 mV)
-Left for the top                       1.89% (13.22 mV)  1.63% (11.42 mV)
+Block's own drop (r08, estimate)       1.11% (7.74 mV)   1.37% (9.57 mV)
+Left for the top                       1.89% (13.26 mV)  1.63% (11.43 mV)
 =====================================  ================  ================
 
 The block's drop was computed by the sign-off command's IR check on the
-layout of run r07, at the sustained workload's power of 114.3 mW, of which
-85.5 mW are in the SRAMs with the specification's allowance of 3 mW for each
+layout of run r08, at the sustained workload's power of 114.0 mW, of which
+85.3 mW are in the SRAMs with the specification's allowance of 3 mW for each
 256x64 bank and 2 mW for each 64x64 coefficient macro. The worst drop lies at
 the coefficient macros. The figure assumes no bump pitch. Each rail was fed
 as an ideal supply along the full length of every one of its M9 straps
@@ -286,9 +286,9 @@ activity of each window with the timing libraries.
 =====================  =========================================================
 Item                   Value
 =====================  =========================================================
-Idle over full load    5.57% (run r07)
-Full load              31.92 mW (run r07)
-Idle                   1.78 mW (run r07)
+Idle over full load    6.16% (run r08)
+Full load              31.16 mW (run r08)
+Idle                   1.92 mW (run r08)
 Corner                 TT, standard cells only, SRAM macros left out
 Loads                  pin capacitance and the extracted wires of the final
                        SPEF, read with the routed netlist
@@ -356,7 +356,7 @@ The project's timing model check compares every port's worst setup and hold
 slack and clock-to-output of each model, placed in a one-instance wrapper,
 with flat timing of the routed netlist and its SPEF under the same mode's
 constraints, and requires agreement within 10 ps at each port. On the views
-of run r08 the largest difference over both modes and corners was 3.7 ps.
+of run r08 the largest difference over both modes and corners was 3.3 ps.
 
 The SRAM views of the kit exist at the typical corner only. The figures that
 rest on them are estimates, as listed in the following table.

@@ -143,8 +143,8 @@ The planned size of the block is therefore about 65,000 cells with six
 lanes. The ceiling is 102,000 synthesized cells, twice the first estimate,
 because the synthesis settings alone move the count by about half. The
 sign-off size check holds the synthesized netlist to that ceiling with no
-further margin. Synthesis of the frozen RTL for run r04 gave 65,047 cells
-and 16,441 flops.
+further margin. Synthesis of the RTL for run r08 gave 65,771 cells and
+16,435 flops.
 
 5 Delay line and schedule
 =========================
@@ -236,7 +236,7 @@ Margin to the die edge                         2.16 um
 Die                                            221.400 x 185.220 um
 Die area                                       41,007.7 um2
 Utilization at the floorplan                   48.0%
-Utilization after routing (run r07)            51.2%
+Utilization after routing (run r08)            51.4%
 =============================================  ==========================
 
 The plan had estimated 8,600 um2 of cells and a core of about 200 by 167 um.
@@ -255,17 +255,17 @@ for pin access.
 The static IR drop limit is 3% of the 0.7 V supply on each rail (21 mV),
 shared between the block and the top. The drop is computed with each macro
 carrying its Liberty power plus the allowance of 3 mW for each bank and
-2 mW for each coefficient macro. Run r07 gave the figures in the following
+2 mW for each coefficient macro. Run r08 gave the figures in the following
 table, with the power of the sustained workload run. The macro power rests
 on typical-only views, so every figure of the table is an estimate.
 
 =================================  ====================
-Figure                             Run r07
+Figure                             Run r08
 =================================  ====================
-Power at full load                 114.3 mW
-of which the SRAMs                 85.5 mW
-Static drop, ``VDD``               1.11% (7.78 mV)
-Static drop, ``VSS``               1.37% (9.58 mV)
+Power at full load                 114.0 mW
+of which the SRAMs                 85.3 mW
+Static drop, ``VDD``               1.11% (7.74 mV)
+Static drop, ``VSS``               1.37% (9.57 mV)
 =================================  ====================
 
 The worst drop lies at the coefficient macros. The drop was computed with
@@ -292,21 +292,21 @@ Item                                                 ps
 ===================================================  ==========
 Period                                               1017.25
 Setup uncertainty                                    -30
-OCV on the clock, 10% of the 278 ps insertion        -28
-Skew between registers (run r07)                     -28
-Left for a derated register-to-register path         931
-Left before the 5% data derate                       887
+OCV on the clock, 10% of the 270 ps insertion        -27
+Skew between registers (run r08)                     -31
+Left for a derated register-to-register path         929
+Left before the 5% data derate                       885
 ===================================================  ==========
 
-The 887 ps cover clock-to-output, logic, wires and setup. The plan expected
-about 300 ps of insertion delay, and run r07 has 278 ps (mean at SS). A 16 by
+The 885 ps cover clock-to-output, logic, wires and setup. The plan expected
+about 300 ps of insertion delay, and run r08 has 270 ps (mean at SS). A 16 by
 16 and an 8 by 16 multiplier each take two stages, and the SRAM read (218 ps
 clock to output at typical, 10% derate) ends in a register beside the bank.
-Run r07 meets setup by 19.2 ps at SS on the lane update products and hold by
-8.9 ps at FF on a reference ingress path.
+Run r08 meets setup by 23.6 ps at SS on the lane update products and hold by
+9.6 ps at FF on a scan hop in the crossbar.
 
 Hold has 8 ps of uncertainty and the OCV of the uncommon clock path, at most
-17 ps at FF (10% of 166 ps). The layout flow repairs hold to a further 10 ps,
+17 ps at FF (10% of 162 ps). The layout flow repairs hold to a further 10 ps,
 because its estimates before routing differ from extraction at FF.
 
 No false or multicycle path lies inside ``clk``. ``rst_n`` is bounded by a
