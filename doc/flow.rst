@@ -364,7 +364,9 @@ and corner, one session times the final netlist with its SPEF under the
 mode's constraints, and another times the model in a wrapper with one
 instance of the block under the same constraints. The worst setup and hold
 slack and the clock-to-output of every port must agree within 10 ps, 1% of
-the functional period. The bound on ``rst_n``, which no Liberty arc can
+the functional period. Both sides are timed with the timer settings of the
+sessions that write the models, which time the inputs of a gate one by one,
+as sign-off does. The bound on ``rst_n``, which no Liberty arc can
 carry, is left out on both sides, and so is the case analysis on
 ``scan_en`` in mode shift, as in the model. The func mode's cut scan ports
 must have no path on either side. The check fails on a larger difference,
