@@ -26,6 +26,7 @@ r04  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      202
 r05  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-23  ``af5025d``
 r06  sign-off, PASS  +21.4     0      +9.0      0         0      19,975      2026-12-23  ``23a208e``
 r07  sign-off, PASS  +19.2     0      +8.9      0         0      19,928      2026-12-23  ``ef4c100``
+r08  sign-off, PASS  +23.6     0      +9.6      0         0      20,026      2026-12-23  ``8760b3f``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -44,3 +45,4 @@ The records are the following:
 - ``r05_release_rebuild.rst``, whole rebuild and sign-off from a clean checkout, with the own checks
 - ``r06_scan_order.rst``, scan chains ordered by clock leaf after the tree
 - ``r07_release.rst``, chains formed along the clock tree, spread pins, and release 1.0
+- ``r08_release.rst``, load and readback fixes, models for both modes, and release 1.0.1
