@@ -9,6 +9,7 @@ FLOW_OUT  := $(BUILD)/flow
 STAMPS    := $(FLOW_OUT)/stamps
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
