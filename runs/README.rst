@@ -26,6 +26,8 @@ r04  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      202
 r05  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-23  ``af5025d``
 r06  sign-off, PASS  +21.4     0      +9.0      0         0      19,975      2026-12-23  ``23a208e``
 r07  sign-off, PASS  +19.2     0      +8.9      0         0      19,928      2026-12-23  ``ef4c100``
+r08a sign-off, FAIL  +29.2     0      +9.6      0         0      19,952      2026-12-23  ``c90b7b9``
+r08b sign-off, PASS  +26.1     0      +5.9      0         0      19,997      2026-12-23  ``d5fe12f``
 r08  sign-off, PASS  +23.6     0      +9.6      0         0      20,026      2026-12-23  ``8760b3f``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
@@ -33,8 +35,10 @@ r08  sign-off, PASS  +23.6     0      +9.6      0         0      20,026      202
 hold figure of r02 is before hold repair. Runs r03 and r04 were made with
 the flow scripts of their record on top of the listed commit. The first
 sign-off of r07 failed only the record check on the wire length, and the
-run was repeated with ``--record`` on the same layout. Hold is at FF, the
-worse of FF and SS, in both modes.
+run was repeated with ``--record`` on the same layout. Runs r08a and r08b
+are the layouts of two intermediate RTL fixes, built in the working tree and
+recorded in the r08 record, section 7. Hold is at FF, the worse of FF and
+SS, in both modes.
 
 The records are the following:
 

@@ -205,6 +205,30 @@ RTL, and the runs with stalls do not check the readback pace. The power
 simulation has no cell delays, so glitch power is left out. No flipped copy
 of the block was checked.
 
+7 Intermediate layouts
+======================
+
+Two layouts of intermediate RTL were signed off in the working tree, each
+after a full rebuild from synthesis. Run r08a, the RTL of ``c90b7b9`` with
+the bench of that commit, passed every check but the record:
+
+.. code-block:: text
+
+   FAIL  record       15 of 18 items passed, 0 s
+           fail bench_idle_end_ns: 33807, recorded as 32473 (within 649)
+           fail bench_idle_start_ns: 31773, recorded as 30438 (within 609)
+           fail wire_length_um: 6.7125e+05, recorded as 6.8553e+05 (within 1.37e+04)
+   SIGNOFF FAIL spur_canceller (not signed off): 30 passed; failed: record
+
+Setup was +29.2 ps and hold +9.6 ps. The S2 self-test inside the workload
+run had moved its idle window by 1.3 us and its fixed full-load window, and
+the own idle power check read 8.11% (23.1 mW full load). The self-test was
+then left out of the workload run (commit ``2370f77``). Run r08b, the RTL of
+``d5fe12f``, gave SIGNOFF PASS with 31 checks and the record of r07 within
+2% (setup +26.1 ps, hold +5.9 ps at FF, wire 674,670 um, power 113.92 mW,
+idle ratio 6.23%), and its bench found the fifth miss, so its layout was
+not kept.
+
 The picture ``r08_routed.png`` was drawn from the run's ``6_final.def`` by
 ``scripts/layout_picture.tcl`` at 0.25 um a pixel with the supply nets
 hidden, and reduced to 560 pixels wide and 64 colours with ImageMagick.
