@@ -37,7 +37,7 @@ the flow scripts of their record on top of the listed commit. The first
 sign-off of r07 failed only the record check on the wire length, and the
 run was repeated with ``--record`` on the same layout. Runs r08a and r08b
 are the layouts of two intermediate RTL fixes, built in the working tree and
-recorded in the r08 record, section 7. Hold is at FF, the worse of FF and
+recorded in the r08 record, section 6. Hold is at FF, the worse of FF and
 SS, in both modes.
 
 The records are the following:

@@ -191,21 +191,7 @@ Timing model                   pass     every port within 3.3 ps of flat timing,
 Worst paths                    pass     section 3
 =============================  =======  ===========================================================
 
-6 Not covered
-=============
-
-Paths, power and IR drop that involve the SRAMs rest on typical-only views
-and are estimates. The IR drop feeds each supply over all 20 of its M9 pin
-shapes, since the modem top's bumps are not known. The DRC deck ran on 88
-of the die's 437 windows, and the markers in rules that stock blocks also
-break were not judged. Mutants 11, 17 and 108 survive and are listed in the
-test plan as not visible at any port. The readbacks that start in the first
-filter frame after a gap reach that frame only at the frame phase of this
-RTL, and the runs with stalls do not check the readback pace. The power
-simulation has no cell delays, so glitch power is left out. No flipped copy
-of the block was checked.
-
-7 Intermediate layouts
+6 Intermediate layouts
 ======================
 
 Two layouts of intermediate RTL were signed off in the working tree, each
@@ -228,6 +214,20 @@ then left out of the workload run (commit ``2370f77``). Run r08b, the RTL of
 2% (setup +26.1 ps, hold +5.9 ps at FF, wire 674,670 um, power 113.92 mW,
 idle ratio 6.23%), and its bench found the fifth miss, so its layout was
 not kept.
+
+7 Not covered
+=============
+
+Paths, power and IR drop that involve the SRAMs rest on typical-only views
+and are estimates. The IR drop feeds each supply over all 20 of its M9 pin
+shapes, since the modem top's bumps are not known. The DRC deck ran on 88
+of the die's 437 windows, and the markers in rules that stock blocks also
+break were not judged. Mutants 11, 17 and 108 survive and are listed in the
+test plan as not visible at any port. The readbacks that start in the first
+filter frame after a gap reach that frame only at the frame phase of this
+RTL, and the runs with stalls do not check the readback pace. The power
+simulation has no cell delays, so glitch power is left out. No flipped copy
+of the block was checked.
 
 The picture ``r08_routed.png`` was drawn from the run's ``6_final.def`` by
 ``scripts/layout_picture.tcl`` at 0.25 um a pixel with the supply nets
