@@ -28,8 +28,10 @@ cell_models = $(SYNTH_TOOL) models $(addprefix --lib ,$(2)) -o $(1)
 CTS_TOOL_ARGS  = -max_skew 30
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
-# Timer settings of the session that writes the block's timing models.
+# Timer settings of the session that writes the block's timing models. The
+# ECO's timing sessions take the same ones.
 VIEW_TOOL_VARS = VIEW_TIMER_TCL=$(CURDIR)/tools/views_timer.tcl
+ECO_TOOL_VARS  = ECO_TIMER_TCL=$(CURDIR)/tools/views_timer.tcl
 
 # The mode constraints of the views are written by OpenROAD. laypnr's
 # write_sdc took a reference pin behind a clock gate for the shift mode's
