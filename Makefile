@@ -80,7 +80,7 @@ HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/netli
 HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
 
-.PHONY: all synth floorplan place cts route final signoff early equivalence placed \
+.PHONY: all synth floorplan place cts route final eco signoff early equivalence placed \
         bench sim cases check-cases views check-views timing-model integration-tables clean \
         test landing-checks check-tools
 
@@ -117,6 +117,55 @@ final: route
 	$(call stage,final,$(STAMPS)/route $(call settings,final) $(HOOKS_final), \
 	  rm -rf $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*; \
 	  $(call flow,finish,finish))
+
+# ---- ECO ----
+# Leakage recovery on the routed base layout, which stays as the flow
+# writes it. Each round moves cells one flavour up where setup allows and is
+# then timed in both modes at SS and FF. The stage reruns when the base
+# database or a file of the ECO changes.
+ECO_DIR     := $(BUILD)/eco
+ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
+ECO_BASE    := $(ORFS_RESULTS)/6_final.odb
+ECO_SPEF    := $(ECO_DIR)/6_final.spef
+ECO_MARGIN  := 10
+ECO_VARS    := RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports \
+               OBJECTS_DIR=$(ECO_DIR)/objects ECO_SPEF=$(ECO_SPEF) ECO_SETUP_MARGIN=$(ECO_MARGIN) \
+               $(ECO_TOOL_VARS)
+
+# $(call eco_session,SCRIPT,LOG,VARIABLES)
+eco_session = $(call flow,run,finish) $(ECO_VARS) RUN_SCRIPT=$(CURDIR)/eco/$(1) RUN_LOG_NAME_STEM=$(2) \
+                $(3) > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/logs/$(2).log; exit 1; }
+
+# $(call eco_checks,DATABASE,LOG_PREFIX): both modes at SS and FF, side by side
+define eco_checks
+	status=0; pids=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    ( $(call eco_session,check.tcl,$(2)_$${mode}_$$corner,NUM_CORES=3 ECO_DB=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner) ) & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^ECO timing .*:' $(ECO_DIR)/logs/$(2)_*.log; \
+	[ $$status -eq 0 ]
+endef
+
+# $(call eco_round,NUMBER,FROM,TO,DATABASE)
+define eco_round
+	$(call eco_session,vt_round.tcl,round_$(1),ECO_DB=$(4) ECO_OUT=$(ECO_DIR)/round_$(1).odb ECO_FROM=$(2) ECO_TO=$(3)); \
+	grep -h '^ECO ' $(ECO_DIR)/logs/round_$(1).log; \
+	$(call eco_checks,$(ECO_DIR)/round_$(1).odb,round_$(1))
+endef
+
+eco: final
+	$(call stage,eco,$(ECO_BASE) $(ECO_SCRIPTS) $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl, \
+	  rm -rf $(ECO_DIR); mkdir -p $(ECO_DIR)/logs; \
+	  $(call eco_session,extract.tcl,extract,ECO_BASE=$(ECO_BASE)); \
+	  $(call eco_round,1,SL,L,$(ECO_BASE)); \
+	  $(call eco_round,2,L,R,$(ECO_DIR)/round_1.odb); \
+	  $(call eco_session,finish.tcl,finish,ECO_DB=$(ECO_DIR)/round_2.odb); \
+	  grep -h '^ECO ' $(ECO_DIR)/logs/finish.log; \
+	  $(call flow,do-gds,finish) $(ECO_VARS) > $(ECO_DIR)/logs/gds.out 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.out; exit 1; })
 
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
