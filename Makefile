@@ -36,6 +36,7 @@ endif
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 FLOW_SDC    := constraints/$(DESIGN).flow.sdc
 SIGNOFF     := signoff/$(DESIGN).toml
+SIGNOFF_ECO := signoff/$(DESIGN)_eco.toml
 
 # ---- stage bookkeeping ----
 # A stage is redone only when the hash of its inputs differs from the one in
@@ -213,10 +214,15 @@ check-cases:
 	python3 model/make_cases.py --check
 
 # ---- sign-off ----
-# The project's own checks run after the sign-off command, whatever its
-# verdict, and either failing fails the target.
-signoff: final views
-	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) --no-print-directory own || status=1; exit $$status
+# The base layout and the ECO's are signed off in turn, and the project's
+# own checks then run on the ECO's layout, whatever the verdicts. Any of
+# them failing fails the target.
+signoff: final eco views
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF_ECO) || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	exit $$status
 
 all: views
 
@@ -228,6 +234,7 @@ TEST_STEPS        := check-cases landing-checks placed equivalence early own-flo
 TEST_AFTER_PLACED := equivalence early own-floorplan
 
 landing-checks:
+	signoff validate $(SIGNOFF_ECO)
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench,coverage,mutants
 
 test:
@@ -282,21 +289,22 @@ LARGE_VIEWS  := $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spe
 VIEW_RULE    := ============================================================================
 
 # $(call write_views,CORNER,MODE)
-write_views = $(call flow,run,finish) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2)_$(1) \
+write_views = $(call flow,run,finish) RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs \
+                RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2)_$(1) \
                 VIEWS_DIR=$(VIEWS) $(VIEW_TOOL_VARS) CORNERS=$(1) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
                 VIEW_SDC=constraints/$(DESIGN).$(2).sdc
 
-views: final
-	$(call stage,views,$(STAMPS)/final $(VIEW_SCRIPTS) $(CONSTRAINTS), \
+views: eco
+	$(call stage,views,$(STAMPS)/eco $(VIEW_SCRIPTS) $(CONSTRAINTS), \
 	  rm -rf $(VIEWS); mkdir -p $(VIEWS); \
 	  $(foreach mode,$(VIEW_MODES),$(call write_views,slow,$(mode));) \
 	  for mode in $(VIEW_MODES); do \
 	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) DESIGN=$(DESIGN) MODE_SDC=constraints/$(DESIGN).$$mode.sdc \
 	      $(VIEW_SDC_TOOL) -no_init -no_splash -threads 4 -exit flow/view_constraints.tcl \
-	      > $(ORFS_LOGS)/views_$$mode.log 2>&1 || { tail -20 $(ORFS_LOGS)/views_$$mode.log; exit 1; }; \
+	      > $(ECO_DIR)/logs/views_$$mode.log 2>&1 || { tail -20 $(ECO_DIR)/logs/views_$$mode.log; exit 1; }; \
 	  done; \
 	  $(foreach mode,$(VIEW_MODES),$(call write_views,fast,$(mode));) \
-	  python3 scripts/clear_gds_dates.py $(ORFS_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds)
+	  python3 scripts/clear_gds_dates.py $(ECO_DIR)/6_final.gds $(VIEWS)/$(DESIGN).gds)
 	@$(MAKE) --no-print-directory check-views
 
 # The GDS carries no dates and the other large views no stamp that changes
@@ -349,8 +357,8 @@ integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
 	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \
 	  --lef $(VIEWS)/$(DESIGN).lef --liberty-slow $(VIEWS)/$(DESIGN)_func_slow.lib \
-	  --liberty-fast $(VIEWS)/$(DESIGN)_func_fast.lib --netlist $(ORFS_RESULTS)/6_final.v \
-	  --spef $(ORFS_RESULTS)/6_final.spef --sdc constraints/$(DESIGN).func.sdc \
+	  --liberty-fast $(VIEWS)/$(DESIGN)_func_fast.lib --netlist $(ECO_DIR)/6_final.v \
+	  --spef $(ECO_DIR)/6_final.spef --sdc constraints/$(DESIGN).func.sdc \
 	  --work $(BUILD)/integration --out $(INTEGRATION_TABLES)
 
 clean:
@@ -360,11 +368,15 @@ clean:
 # Own checks
 # ============================================================================
 # Figures that the sign-off command does not measure, each run by a script
-# that prints FIGURE lines and PASS or FAIL. They read the final layout when
-# it exists and the placed design otherwise. The parasitics are extracted
-# only for the final one.
+# that prints FIGURE lines and PASS or FAIL. They read the ECO's layout when
+# it exists, then the final base layout, and the placed design otherwise.
+# The parasitics are extracted only for the routed ones.
 OWN := $(BUILD)/own
-ifneq ($(wildcard $(ORFS_RESULTS)/6_final.def),)
+ifneq ($(wildcard $(ECO_DIR)/6_final.def),)
+OWN_DEF     ?= $(ECO_DIR)/6_final.def
+OWN_NETLIST ?= $(ECO_DIR)/6_final.v
+OWN_SPEF    ?= $(wildcard $(ECO_DIR)/6_final.spef)
+else ifneq ($(wildcard $(ORFS_RESULTS)/6_final.def),)
 OWN_DEF     ?= $(ORFS_RESULTS)/6_final.def
 OWN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
 OWN_SPEF    ?= $(wildcard $(ORFS_RESULTS)/6_final.spef)
@@ -374,10 +386,10 @@ OWN_NETLIST ?= $(FLOW_OUT)/placed/placed.v
 OWN_SPEF    ?=
 endif
 
-OWN_CHECKS      := scan timing power latency floorplan reset model paths
+OWN_CHECKS      := scan timing power recovery latency floorplan reset model paths
 OWN_KEYS_scan    := scan_bit_errors scan_chain_length_max
 OWN_KEYS_timing  := slvt_pct utilization_pct skew_ports_slow_ps
-OWN_KEYS_power   := idle_power_ratio_pct
+OWN_KEYS_power   := idle_power_ratio_pct leakage_cut_SS_pct
 OWN_KEYS_latency := bank_access_cycles adaptation_loop_cycles
 LATENCY_BENCHES  := bank_access adaptation_loop
 
@@ -415,6 +427,32 @@ own-power:
 	python3 scripts/idle_power.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) \
 	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --cell-models $(OWN)/power/cells.v \
 	  --verilate '$(VERILATE)' --timing-tool '$(TIMING_TOOL)' --out $(OWN)/power
+
+# Leakage by flavour at SS, TT and FF and the cell power at TT, of the base
+# layout and of the ECO's, against the ECO's targets
+RECOVERY        := $(OWN)/recovery
+own-recovery:
+	@mkdir -p $(RECOVERY)
+	@test -f $(ECO_DIR)/6_final.def || { echo "recovery: no ECO layout in $(ECO_DIR)"; echo FAIL; exit 1; }
+	$(call cell_models,$(RECOVERY)/cells.v,$(MODEL_LIBS)) > $(RECOVERY)/cells.log 2>&1 || { cat $(RECOVERY)/cells.log; exit 1; }
+	@pids=""; \
+	for side in base eco; do \
+	  layout=$$([ $$side = base ] && echo $(ORFS_RESULTS) || echo $(ECO_DIR)); \
+	  for corner in SS TT FF; do \
+	    LAYOUT_DEF=$$layout/6_final.def KIT_CORNER=$$corner timeout 900 \
+	      $(TIMING_TOOL) -no_init -no_splash -threads 2 -exit scripts/leakage.tcl \
+	      > $(RECOVERY)/leakage_$${side}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  mkdir -p $(RECOVERY)/power_$$side; \
+	  python3 scripts/idle_power.py --netlist $$layout/6_final.v --def $$layout/6_final.def \
+	    --spef $$layout/6_final.spef --cell-models $(RECOVERY)/cells.v \
+	    --verilate '$(VERILATE)' --timing-tool '$(TIMING_TOOL)' --out $(RECOVERY)/power_$$side \
+	    > $(RECOVERY)/power_$$side.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done
+	python3 scripts/recovery.py \
+	  --base $(RECOVERY)/leakage_base_{SS,TT,FF}.log $(RECOVERY)/power_base.log \
+	  --eco $(RECOVERY)/leakage_eco_{SS,TT,FF}.log $(RECOVERY)/power_eco.log
 
 own-latency:
 	@mkdir -p $(OWN)/latency

@@ -56,24 +56,6 @@ workload = "case=workload"
 from_ns  = 1000
 to_ns    = "idle_start_ns"
 
-# ---- hand-off views ----
-# make views writes these. The large views are held by their checksums.
-[[rebuilt]]
-committed = "views/*.lef"
-built     = "build/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built     = "build/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
-
-[[rebuilt]]
-committed = "views/SHA256SUMS"
-built     = "build/views/SHA256SUMS"
-
 # ---- faults ----
 # An expected output edited by hand, which the cases check must report
 [[fault]]
@@ -81,25 +63,3 @@ name    = "stale_case"
 patch   = "tests/faults/stale_case.patch"
 command = "make check-cases"
 says    = "order.expect: differs from a fresh run"
-
-# One clock-to-output arc of the SS func model made 10% slower must fail the
-# timing model check on the receive interface.
-[[fault]]
-name    = "slow_model_arc"
-build   = "python3 tests/faults/scale_output_arc.py build/views/spur_canceller_func_slow.lib rx_tready"
-command = "make timing-model"
-says    = "FAULT rx output"
-needs   = ["build/views/spur_canceller.v", "build/views/spur_canceller_slow.spef",
-           "build/views/spur_canceller_fast.spef", "build/views/spur_canceller.lef"]
-release = true
-
-# The same on one scan output arc of the SS shift model, which must fail the
-# check on the scan_out interface.
-[[fault]]
-name    = "slow_scan_arc"
-build   = "python3 tests/faults/scale_output_arc.py build/views/spur_canceller_shift_slow.lib 'scan_out[0]'"
-command = "make timing-model"
-says    = "FAULT scan_out output"
-needs   = ["build/views/spur_canceller.v", "build/views/spur_canceller_slow.spef",
-           "build/views/spur_canceller_fast.spef", "build/views/spur_canceller.lef"]
-release = true
