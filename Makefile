@@ -494,7 +494,7 @@ worst-paths:
 	  IFS=, read -r check mode corner <<< "$$item"; \
 	  log=$(PATHS)/$${check}_$${mode}_$$corner.log; \
 	  LAYOUT_DEF=$(OWN_DEF) LAYOUT_NETLIST=$(OWN_NETLIST) LAYOUT_SPEF=$(OWN_SPEF) \
-	    CLOCKS=$(PATH_CLOCKS) CHECK=$$check \
+	    CLOCKS=$(PATH_CLOCKS) CHECK=$$check $(VIEW_TOOL_VARS) \
 	    MODE=$$mode MODE_SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner PATHS_OUT=$(PATHS) \
 	    timeout 1800 $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl \
 	    > $$log 2>&1 || status=1; \

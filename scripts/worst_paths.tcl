@@ -84,6 +84,12 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# The timer times the inputs of a gate one by one, as sign-off does, when
+# the tool's settings file asks for it.
+if {[info exists ::env(VIEW_TIMER_TCL)]} {
+  source $::env(VIEW_TIMER_TCL)
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
