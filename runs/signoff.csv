@@ -15,3 +15,19 @@ spur_canceller,setup_slack_ns,0.023581
 spur_canceller,synth_cells,65771
 spur_canceller,timed_endpoints,69480
 spur_canceller,wire_length_um,692564
+spur_canceller_eco,bench_cycles_per_sample,16
+spur_canceller_eco,bench_idle_end_ns,32586.6
+spur_canceller_eco,bench_idle_start_ns,30552.1
+spur_canceller_eco,cell_area_um2,13003.5
+spur_canceller_eco,core_area_um2,39269.8
+spur_canceller_eco,die_area_um2,41007.7
+spur_canceller_eco,excepted_endpoints,132
+spur_canceller_eco,exceptions,8
+spur_canceller_eco,hold_slack_ns,0.009543
+spur_canceller_eco,max_delays_ns,1.01725
+spur_canceller_eco,period_ns,1.01725
+spur_canceller_eco,power_mw,113.655
+spur_canceller_eco,setup_slack_ns,0.01549
+spur_canceller_eco,synth_cells,65771
+spur_canceller_eco,timed_endpoints,69480
+spur_canceller_eco,wire_length_um,692564
