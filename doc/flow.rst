@@ -17,7 +17,8 @@ stage starts from the saved database of the one before. A stage is redone
 only when the hash of its inputs (sources, constraints, settings, hooks and
 the stamp of the stage before) differs from the one kept in its stamp under
 ``build/flow/stamps``. The tools behind each step and their versions are
-listed in the tools folder.
+listed in the tools folder. A leakage ECO then changes cell flavours on the
+routed layout without touching the flow's own result (section 7).
 
 The make targets are listed in the following table.
 
@@ -33,7 +34,10 @@ Target                    Result
 ``cts``                   clock tree, then timing repair on the built tree
 ``route``                 global and detailed routing
 ``final``                 ``6_final.def``, ``6_final.gds`` and the final netlist
-``views``                 GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, then
+``eco``                   the leakage ECO on the final layout, into ``build/eco``
+                          (section 7)
+``views``                 GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off from
+                          the ECO's layout, then
                           ``check-views`` (section 6.5)
 ``check-views``           the large views against ``views/SHA256SUMS``
 ``timing-model``          the timing models against flat timing (section 6.5)
@@ -41,7 +45,8 @@ Target                    Result
 ``integration-tables``    the layout tables of the integration notes (``RUN=``)
 ``bench``                 the testbench through the sign-off command
 ``sim``                   one testbench case in the four-state simulator
-``signoff``               every sign-off check after ``final`` and ``views``
+``signoff``               every sign-off check of the base layout and of the ECO's,
+                          after ``final``, ``eco`` and ``views``, then ``own``
 ``own``                   the project's own checks (section 6.4)
 ``test``                  the checks of every landing (section 6.2)
 ``landing-checks``        the sign-off checks of every landing
@@ -318,6 +323,9 @@ check-tools``), and then runs ``make test``.
 6.3 Sign-off
 ------------
 
+Two configurations are signed off. ``signoff/spur_canceller.toml`` judges
+the base layout of the flow and ``signoff/spur_canceller_eco.toml`` the
+ECO's, which section 7.3 describes. Both include the same locked limits.
 ``signoff/spur_canceller.toml`` names the two modes, the macros with their
 simulation models, and the scan ports as inserted at layout with ``scan_en``
 held at 0. It lists ``rst_n`` as a crossing into the two-flop synchronizer
@@ -329,10 +337,12 @@ workload run of the testbench, from 1,000 ns to the start of its idle gap.
 --------------
 
 ``make own`` runs the checks that the sign-off command does not make, on the
-final layout when it exists and on the placed design otherwise. They are the
-scan shift simulation through every chain, the SLVT share, utilization and
-port register clocks at both corners, the idle-to-full power ratio of the
-standard cells, the two fixed latencies, the floorplan and scan check, the
+ECO's layout when it exists, then on the final base layout, and on the
+placed design otherwise. They are the scan shift simulation through every
+chain, the SLVT share, utilization and port register clocks at both
+corners, the idle-to-full power ratio of the standard cells, the ECO's
+leakage and power against the base layout (section 7.3), the two fixed
+latencies, the floorplan and scan check, the
 four-state reset runs, the timing model check and the worst-path excerpts.
 Every check runs whatever the one before gave, and the target fails when
 any of them fails. The timing scripts read the final netlist with its SPEF
@@ -341,7 +351,8 @@ and fail when more than 1% of the drivers have no parasitics.
 6.5 Hand-off views
 ------------------
 
-``make views`` writes the timing models in one session a corner and mode,
+``make views`` writes the views from the ECO's database. It writes the
+timing models in one session a corner and mode,
 after the SPEF of that corner has been read back, because the extraction
 reaches the timer only through it. The func session of a corner extracts
 and writes the SPEF, and the shift session reads it. Each model is written
@@ -377,7 +388,103 @@ configuration, planted at a release, must make it fail: ``slow_model_arc``
 slows the ``rx_tready`` arcs of the SS func model by 10%, and
 ``slow_scan_arc`` those of ``scan_out[0]`` in the SS shift model.
 
-7 Results
+7 Leakage ECO
+=============
+
+7.1 Start and scope
+-------------------
+
+The ECO recovers leakage on the routed database of release 1.0.1, which the
+flow still writes byte for byte (``6_final.odb`` of the final stage). The
+handset's standby budget is its reason, and leakage is counted at SS
+(0.63 V, 100 C), the hot corner of the specification, where it is about
+seven times that at TT. The ECO may change the master of a combinational
+cell between the flavours of one footprint (SLVT, LVT, RVT) and the flavour
+of a filler or decap cell. It must not change a register, a clock gate, a
+cell on a clock net, a cell on a port net, a cell's place, a wire, a pin or
+a scan connection. The ASAP7 cells of one function have the same size, pins
+and metal in every flavour and differ only in their Vt layers, so no cell
+moves and no net is routed again.
+
+The scripts are in ``eco/``. ``make eco`` runs them in the order of the
+following table into ``build/eco``, and reruns them only when the base
+database or a file of ``eco/`` changes in content.
+
+=================  ================================================================
+Script             Step
+=================  ================================================================
+``extract.tcl``    parasitics of the base layout, which hold for every round
+``vt_round.tcl``   round 1, SLVT to LVT, then round 2, LVT to RVT
+``check.tcl``      after each round, setup and hold in both modes at SS and FF
+                   in four sessions side by side, and the slew, capacitance
+                   and fanout limits
+``finish.tcl``     fill flavours, then the database, DEF and netlist
+flow ``do-gds``    the GDS merge of the ECO's DEF
+=================  ================================================================
+
+7.2 Method
+----------
+
+Each round times the layout at SS in mode func with the sign-off
+constraints (5% derates, 30 ps of setup uncertainty) and the ECO's
+extracted parasitics. The candidates are taken in order of their leakage,
+largest first. A candidate is swapped one flavour up and kept only if the
+worst setup slack stays at or above 11 ps at its outputs, at the drivers of
+its inputs (whose other loads see the new input capacitance) and at the
+outputs of its loads (whose slew is the worst of all their inputs).
+Otherwise it goes back. Slew can carry a change beyond those pins, so the
+swap keeps 1 ps over the margin of 10 ps. Where a path still falls under
+10 ps, the swapped cells on it and beside it go back, the slowest stage
+first. A swapped cell that drives a pin over a slew, capacitance or fanout
+limit also goes back. The round fails when the worst setup slack ends under
+10 ps or a limit is still broken, and each round's timing check fails on
+setup under 10 ps in func at SS, on negative setup elsewhere, on negative
+hold and on any limit violation.
+
+The margin of 10 ps is 1% of the period. The ECO's timer read the worst
+setup path of release 1.0.1 7.3 ps under sign-off (+16.2 against +23.6 ps),
+so 10 ps in the ECO leaves sign-off above its own goal of +10 ps. A slower
+cell only delays its paths, which helps hold. Hold is still timed after
+every round, because a changed input capacitance also changes the delay of
+the driving cell.
+
+The fillers and decaps then take the flavour of the nearest logic cell to
+their left in the row, as the flow's filler placement gave them, so that a
+gap carries the implant of its neighbours. Only the master of a fill cell
+changes, and its name and place stay, since the frozen check counts a
+removed cell. No cell is resized and no hold buffer is removed, because
+either would need placement and routing again, and the swap alone met the
+leakage target (section 7.4).
+
+7.3 Sign-off and own checks
+---------------------------
+
+``signoff/spur_canceller_eco.toml`` signs the ECO's DEF and GDS off against
+the same locked limits. Its ``[frozen]`` table starts from the base DEF and
+keeps the ports, pins, pin order, outline, logic, clock tree and placement,
+and every wire and via on M1 to M9. It needs no exception, because no cell
+moves. Its goals are the ECO's targets that the sign-off command measures:
+setup at SS in mode func of at least +10 ps, hold of at least 0, the power
+of the workload not above the 113.973 mW of release 1.0.1 and the cell area
+not above its 13,003.5 um2. The leakage at TT is recorded as a figure
+without a bound, because it includes the SRAMs.
+
+The own check ``own-recovery`` covers the targets that the command does not
+measure. It sums the leakage of the standard cells by flavour at SS, TT and
+FF on the base layout and on the ECO's, and simulates both netlists for
+their cell power at full load and idle at TT. It fails when the leakage at
+SS is cut by less than 30%, when the full-load or idle cell power exceeds
+the base's, when the idle ratio exceeds 15% or when the SLVT share exceeds
+the base's.
+
+7.4 Result
+----------
+
+The ECO's figures against release 1.0.1 are given in the run record of
+run r09, whose layout is release 1.1. The leakage at SS fell by 32.2%, from
+820.3 to 556.5 uW.
+
+8 Results
 =========
 
 Every run that decided something has a record in the run folder, and the

@@ -36,7 +36,11 @@ figure names its run.
 2 Hand-off views
 ================
 
-The views are listed in the following table. The abstract, the timing
+The views describe release 1.1, the layout of the leakage ECO. Its cells,
+places and wires are those of release 1.0.1, and only the threshold-voltage
+flavour of some combinational cells and of the fill cells differs, so the
+metal of the abstract is unchanged. The views are listed in the following
+table. The abstract, the timing
 models and the constraints are committed under ``views/``. The layout, the
 netlist and the parasitics are only built, into ``build/views``, and their
 checksums are committed in ``views/SHA256SUMS``.
@@ -286,9 +290,9 @@ activity of each window with the timing libraries.
 =====================  =========================================================
 Item                   Value
 =====================  =========================================================
-Idle over full load    6.16% (run r08)
-Full load              31.16 mW (run r08)
-Idle                   1.92 mW (run r08)
+Idle over full load    5.97% (run r09)
+Full load              30.83 mW (run r09)
+Idle                   1.84 mW (run r09)
 Corner                 TT, standard cells only, SRAM macros left out
 Loads                  pin capacitance and the extracted wires of the final
                        SPEF, read with the routed netlist
@@ -302,6 +306,29 @@ Gating state in idle   the nine root clock gates closed by the activity
                        frame counter and activity control stay on the free
                        clock
 =====================  =========================================================
+
+8.4 Leakage
+-----------
+
+In a DRX gap the clocks are gated, and the leakage of the cells is a large
+part of what remains. The leakage of the standard cells of release 1.1 is
+given in the following table by flavour and corner, against release 1.0.1.
+It is summed from the timing libraries by the project's own recovery check
+(``make own``) and excludes the SRAM macros. At SS (0.63 V, 100 C) it is
+about seven times that at TT.
+
+==========  ===========  ==============  ==============  ==============
+Flavour     Cells        SS (uW)         TT (uW)         FF (uW)
+==========  ===========  ==============  ==============  ==============
+SLVT        2,810        280.8 (531.4)   46.6 (87.7)     30.0 (56.3)
+LVT         12,678       160.5 (182.7)   16.5 (18.8)     8.9 (10.2)
+RVT         59,171       115.2 (106.2)   8.3 (7.7)       5.9 (5.4)
+Total       74,659       556.5 (820.3)   71.4 (114.1)    44.9 (71.8)
+==========  ===========  ==============  ==============  ==============
+
+The figures are those of run r09, with those of release 1.0.1 (run r08) in
+parentheses. The ECO moved 5,718 cells from SLVT to LVT and then 8,511
+cells from LVT to RVT, and the leakage at SS fell by 32.2%.
 
 9 Scan
 ======
