@@ -1,19 +1,19 @@
 .. ==========================================================================
 .. integration_tables.rst -- layout figures of the integration notes
 .. ==========================================================================
-.. Generated from run r08 by scripts/integration_tables.py
+.. Generated from run r09 by scripts/integration_tables.py
 .. (make integration-tables). Edit the script, not this file.
 .. Inputs and the first 16 digits of their SHA-256:
-..   abstract       build/views/spur_canceller.lef fecd4aa63b586c61
-..   Liberty, slow  build/views/spur_canceller_func_slow.lib 22f456b079e46706
-..   Liberty, fast  build/views/spur_canceller_func_fast.lib 9cbb5eca8150e720
-..   netlist        build/flow/orfs/results/asap7/spur_canceller/base/6_final.v 4310f2fc866c32fc
-..   parasitics     build/flow/orfs/results/asap7/spur_canceller/base/6_final.spef 49f318eb78789ba8
+..   abstract       build/views/spur_canceller.lef 9dc378f146cd03d8
+..   Liberty, slow  build/views/spur_canceller_func_slow.lib 6f6f41d79c24e938
+..   Liberty, fast  build/views/spur_canceller_func_fast.lib 10fcaeba15614658
+..   netlist        build/eco/6_final.v ffdc25284d78f632
+..   parasitics     build/eco/6_final.spef 1dd9ac5b603f65ba
 ..   constraints    constraints/spur_canceller.func.sdc 506e0760bd252ef4
 
 .. run-begin
 
-.. |layout_run| replace:: r08
+.. |layout_run| replace:: r09
 
 .. run-end
 

@@ -271,6 +271,8 @@ Static drop, ``VSS``               1.37% (9.57 mV)
 The worst drop lies at the coefficient macros. The drop was computed with
 every M9 pin shape as an ideal supply, and it will rise once the top's bump
 positions are known.
+The leakage ECO of release 1.1 (run r09) lowers the workload's power to
+113.7 mW and leaves both drops unchanged at the figures above.
 
 9 Timing plan
 =============
@@ -304,6 +306,9 @@ about 300 ps of insertion delay, and run r08 has 270 ps (mean at SS). A 16 by
 clock to output at typical, 10% derate) ends in a register beside the bank.
 Run r08 meets setup by 23.6 ps at SS on the lane update products and hold by
 9.6 ps at FF on a scan hop in the crossbar.
+The leakage ECO of release 1.1 (run r09) then moves cells with setup slack
+to slower, less leaky flavours on the same layout, down to 3.76% SLVT, and
+meets setup by 15.5 ps and hold by 9.5 ps at FF.
 
 Hold has 8 ps of uncertainty and the OCV of the uncommon clock path, at most
 17 ps at FF (10% of 162 ps). The layout flow repairs hold to a further 10 ps,
