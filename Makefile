@@ -348,6 +348,17 @@ timing-model:
 	if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; \
 	exit $$status
 
+# ---- Vt maps ----
+# Placed cells coloured by flavour, of the base layout and of the ECO's
+VT_MAP_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+.PHONY: vt-maps
+vt-maps:
+	python3 scripts/vt_map.py --def $(ORFS_RESULTS)/6_final.def $(addprefix --lef ,$(VT_MAP_LEFS)) \
+	  --out $(BUILD)/vt_map_base.png
+	python3 scripts/vt_map.py --def $(ECO_DIR)/6_final.def $(addprefix --lef ,$(VT_MAP_LEFS)) \
+	  --out $(BUILD)/vt_map_eco.png
+
 # ---- integration tables ----
 # Tables of the integration notes from the final layout and its views. The
 # run that made the layout is named on the command line, because nothing in

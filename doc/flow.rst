@@ -43,6 +43,7 @@ Target                    Result
 ``timing-model``          the timing models against flat timing (section 6.5)
 ``worst-paths``           the five worst setup and hold paths for the run records
 ``integration-tables``    the layout tables of the integration notes (``RUN=``)
+``vt-maps``               pictures of the placed cells by flavour, base and ECO
 ``bench``                 the testbench through the sign-off command
 ``sim``                   one testbench case in the four-state simulator
 ``signoff``               every sign-off check of the base layout and of the ECO's,
@@ -408,7 +409,9 @@ moves and no net is routed again.
 
 The scripts are in ``eco/``. ``make eco`` runs them in the order of the
 following table into ``build/eco``, and reruns them only when the base
-database or a file of ``eco/`` changes in content.
+database or a file of ``eco/`` changes in content. After a change to a
+script, ``make eco`` redoes the ECO from the base, and ``make views`` and
+``make signoff`` then follow from its result.
 
 =================  ================================================================
 Script             Step
