@@ -29,6 +29,7 @@ r07  sign-off, PASS  +19.2     0      +8.9      0         0      19,928      202
 r08a sign-off, FAIL  +29.2     0      +9.6      0         0      19,952      2026-12-23  ``c90b7b9``
 r08b sign-off, PASS  +26.1     0      +5.9      0         0      19,997      2026-12-23  ``d5fe12f``
 r08  sign-off, PASS  +23.6     0      +9.6      0         0      20,026      2026-12-23  ``8760b3f``
+r09  sign-off, PASS  +15.5     0      +9.5      0         0      20,026      2026-12-23  ``e4a7d3c``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -37,8 +38,9 @@ the flow scripts of their record on top of the listed commit. The first
 sign-off of r07 failed only the record check on the wire length, and the
 run was repeated with ``--record`` on the same layout. Runs r08a and r08b
 are the layouts of two intermediate RTL fixes, built in the working tree and
-recorded in the r08 record, section 6. Hold is at FF, the worse of FF and
-SS, in both modes.
+recorded in the r08 record, section 6. Run r09 is the leakage ECO on the
+layout of r08, and its figures are those of the ECO's layout. Hold is at
+FF, the worse of FF and SS, in both modes.
 
 The records are the following:
 
@@ -50,3 +52,4 @@ The records are the following:
 - ``r06_scan_order.rst``, scan chains ordered by clock leaf after the tree
 - ``r07_release.rst``, chains formed along the clock tree, spread pins, and release 1.0
 - ``r08_release.rst``, load and readback fixes, models for both modes, and release 1.0.1
+- ``r09_eco.rst``, leakage ECO by Vt swap on the layout of r08, and release 1.1
