@@ -262,12 +262,12 @@ given in the following table.
 =====================================  ================  ================
 Share of the 3% budget                 ``VDD``           ``VSS``
 =====================================  ================  ================
-Block's own drop (r08, estimate)       1.11% (7.74 mV)   1.37% (9.57 mV)
+Block's own drop (r09, estimate)       1.11% (7.74 mV)   1.37% (9.57 mV)
 Left for the top                       1.89% (13.26 mV)  1.63% (11.43 mV)
 =====================================  ================  ================
 
 The block's drop was computed by the sign-off command's IR check on the
-layout of run r08, at the sustained workload's power of 114.0 mW, of which
+layout of run r09, at the sustained workload's power of 113.7 mW, of which
 85.3 mW are in the SRAMs with the specification's allowance of 3 mW for each
 256x64 bank and 2 mW for each 64x64 coefficient macro. The worst drop lies at
 the coefficient macros. The figure assumes no bump pitch. Each rail was fed
@@ -383,7 +383,7 @@ The project's timing model check compares every port's worst setup and hold
 slack and clock-to-output of each model, placed in a one-instance wrapper,
 with flat timing of the routed netlist and its SPEF under the same mode's
 constraints, and requires agreement within 10 ps at each port. On the views
-of run r08 the largest difference over both modes and corners was 3.3 ps.
+of run r09 the largest difference over both modes and corners was 3.3 ps.
 
 The SRAM views of the kit exist at the typical corner only. The figures that
 rest on them are estimates, as listed in the following table.
