@@ -1,10 +1,8 @@
 # ============================================================================
 # vt_round.tcl -- one threshold-voltage step on cells with setup slack
 # ============================================================================
-# Moves combinational cells off the clock tree one flavour up (ECO_FROM to
-# ECO_TO, such as SL to L), largest leakage first, wherever the setup slack
-# at SS in mode func stays at or above ECO_SETUP_MARGIN (ps) on every path
-# through the cell and through the drivers of its inputs.
+# Cells go one flavour up, from ECO_FROM to ECO_TO, wherever setup at SS in
+# mode func keeps ECO_SETUP_MARGIN (ps) around them.
 
 set env(ECO_CORNER) slow
 set env(ECO_MODE)   func
