@@ -29,6 +29,8 @@ r07  sign-off, PASS  +19.2     0      +8.9      0         0      19,928      202
 r08a sign-off, FAIL  +29.2     0      +9.6      0         0      19,952      2026-12-23  ``c90b7b9``
 r08b sign-off, PASS  +26.1     0      +5.9      0         0      19,997      2026-12-23  ``d5fe12f``
 r08  sign-off, PASS  +23.6     0      +9.6      0         0      20,026      2026-12-23  ``8760b3f``
+r09a ECO, FAIL       +8.4 (2)  --     +25.7     --        --     20,026      2026-12-23  ``e61a4a2``
+r09b ECO, FAIL       +9.6 (2)  --     +25.5     --        --     20,026      2026-12-23  ``e61a4a2``
 r09  sign-off, PASS  +15.5     0      +9.5      0         0      20,026      2026-12-23  ``e4a7d3c``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
@@ -41,6 +43,12 @@ are the layouts of two intermediate RTL fixes, built in the working tree and
 recorded in the r08 record, section 6. Run r09 is the leakage ECO on the
 layout of r08, and its figures are those of the ECO's layout. Hold is at
 FF, the worse of FF and SS, in both modes.
+
+(2) The ECO's own timer at SS in mode func, against its margin of 10 ps,
+with hold at SS. Runs r09a and r09b are two earlier versions of the ECO's
+round script, run in the working tree on the layout of r08 and recorded in
+the r09 record, section 1. Each failed its round and decided a check of
+the final script.
 
 The records are the following:
 

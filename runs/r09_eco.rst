@@ -29,14 +29,30 @@ Registers, clock gates, clock buffers and port cells were not changed. The
 flow document, section 7, gives the rules.
 
 Two earlier versions of the round script were run in the working tree on
-the same base, and decided the checks above. The first judged a swap only
-at the swapped cell's outputs and the drivers of its inputs. Round 1 then
-ended at +8.4 ps in the ECO's timer, because a slower edge into one input
-of a load raises the slew of the load's output for every path through it,
-so the outputs of the loads were added, with a pass that takes swaps back
-on any path under the margin. The second ended round 2 at +9.6 ps on a
-path with no swapped cell on it or beside it, where the pass could take
-nothing back, so a swap now has to leave 1 ps over the margin.
+the same base, as runs r09a and r09b, and decided the checks above. The
+first (r09a) judged a swap only at the swapped cell's outputs and the
+drivers of its inputs. Round 1 then ended under the margin in the ECO's
+timer:
+
+.. code-block:: text
+
+   ECO step SL to L: 5734 swapped, 1872 kept
+   ECO after   total             608.267 uW at SS
+   ECO step SL to L: FAIL, worst setup slack 8.42 ps under the margin
+
+A slower edge into one input of a load raises the slew of the load's
+output for every path through it, so the outputs of the loads were added,
+with a pass that takes swaps back on any path under the margin. The second
+(r09b) ended round 2 on a path with no swapped cell on it or beside it,
+where the pass could take nothing back:
+
+.. code-block:: text
+
+   ECO step L to R: 8444 swapped, 10979 kept
+   ECO step L to R: 4 swaps taken back on paths under the margin
+   ECO step L to R: FAIL, worst setup slack 9.57 ps under the margin
+
+A swap now has to leave 1 ps over the margin.
 
 2 Before and after
 ==================
