@@ -2,8 +2,13 @@
 // spur_canceller.sv -- clock-coupling spur canceller, block top
 // ============================================================================
 
+// Lane count of the build, six unless the design description sets it
+`ifndef SPUR_LANES
+`define SPUR_LANES 6
+`endif
+
 module spur_canceller #(
-    parameter int LANES       = 6,
+    parameter int LANES       = `SPUR_LANES,
     parameter int SCAN_CHAINS = 64
 ) (
     input  logic                   clk,
