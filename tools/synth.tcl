@@ -54,7 +54,14 @@ set_flatten_separator .
 set_keep_hierarchy -all -across
 
 # ---- design ----
-read_rtl -top spur_canceller -ignore_assertions {*}$rtl_files
+# SYNTH_DEFINES holds the design description's defines, as NAME=VALUE words
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top spur_canceller -ignore_assertions {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ---- build ----

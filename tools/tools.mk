@@ -13,8 +13,8 @@ EQUIV_TOOL  ?= eqcheck
 TOOL_COMMANDS = $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(TIMING_TOOL)
 
 # ---- synthesis ----
-# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
-synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
+# $(call synthesize,OUT_DIR,SDC,RTL_FILES), with the defines of RTL_DEFINES
+synthesize = SYNTH_DEFINES='$(RTL_DEFINES)' $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 
 # Simulation models of the library cells, without delays. Clock gates get
 # none and are modelled by the own checks from their Liberty pin roles.
@@ -67,7 +67,7 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE, \
 # $(call write_reference,OUT_FILE,RTL_FILES)
 # The scan outputs are tied low in the RTL and driven by the chains in the
 # netlist, so they are left out of the comparison.
-write_reference = $(SYNTH_TOOL) ref --top $(DESIGN) --remove-port scan_out \
+write_reference = $(SYNTH_TOOL) ref --top $(DESIGN) --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
                     $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(1) $(2)
 
 # $(call write_equivalence_job,JOB,REFERENCE,NETLIST,HINTS)
