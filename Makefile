@@ -4,7 +4,28 @@
 
 DESIGN    := spur_canceller
 NUM_CORES := 8
-BUILD     := $(CURDIR)/build
+
+# ---- design choice ----
+# The six-lane block is the default. LANES=7 builds the seven-lane
+# derivative from the same RTL and scripts, with its own design description,
+# flow settings and sign-off configuration, in a build folder of its own.
+LANES ?= 6
+ifeq ($(LANES),6)
+CONFIG_NAME  := $(DESIGN)
+DESIGN_JSON  := design.json
+FLOW_CONFIG  := flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk
+BUILD        := $(CURDIR)/build
+else ifeq ($(LANES),7)
+CONFIG_NAME  := $(DESIGN)_7lanes
+DESIGN_JSON  := designs/$(CONFIG_NAME).json
+FLOW_CONFIG  := flow/$(CONFIG_NAME).mk
+FLOW_CONFIG_FILES := flow/config.mk $(FLOW_CONFIG)
+BUILD        := $(CURDIR)/build/7lanes
+else
+$(error LANES must be 6 or 7)
+endif
+
 FLOW_OUT  := $(BUILD)/flow
 STAMPS    := $(FLOW_OUT)/stamps
 
@@ -28,14 +49,20 @@ include tools/tools.mk
 
 # ---- sources ----
 # The RTL order is the one the testbench configuration gives.
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
+# Defines of the RTL and of the testbench, as NAME=VALUE words
+defines_of = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d = d["bench"] if sys.argv[2] == "bench" else d; \
+               print(" ".join("%s=%s" % item for item in (d.get("defines") or {}).items()))' $(DESIGN_JSON)
+RTL_DEFINES   := $(shell $(defines_of) design 2>/dev/null)
+BENCH_DEFINES := $(shell $(defines_of) bench 2>/dev/null)
+
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 FLOW_SDC    := constraints/$(DESIGN).flow.sdc
-SIGNOFF     := signoff/$(DESIGN).toml
+SIGNOFF     := signoff/$(CONFIG_NAME).toml
 SIGNOFF_ECO := signoff/$(DESIGN)_eco.toml
 
 # ---- stage bookkeeping ----
@@ -57,7 +84,7 @@ endef
 # ---- layout flow ----
 ORFS_RESULTS := $(FLOW_OUT)/orfs/results/asap7/$(DESIGN)/base
 ORFS_LOGS    := $(FLOW_OUT)/orfs/logs/asap7/$(DESIGN)/base
-FLOW_VARS    := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_OUT)/orfs \
+FLOW_VARS    := DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_OUT)/orfs \
                 BUILD_DIR=$(FLOW_OUT) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
 
 # Earlier stages are passed with -o, so the flow's make takes their saved
@@ -74,7 +101,7 @@ flow = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_VARS) $(addprefix -o $(ORFS_RESUL
 
 # A stage depends on the common settings and its own section of the flow
 # configuration, so a routing setting does not redo the placement.
-settings = tools/tools.mk <(python3 scripts/stage_settings.py $(1) flow/config.mk || echo missing)
+settings = tools/tools.mk <(python3 scripts/stage_settings.py $(1) $(FLOW_CONFIG_FILES) || echo missing)
 HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl netlist_edits.tcl)
 HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl flow/netlist_edits.tcl
 HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/netlist_edits.tcl
@@ -87,7 +114,7 @@ HOOKS_final     := flow/final.tcl
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL found"; exit 1; }
-	$(call stage,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
+	$(call stage,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl <(echo $(RTL_DEFINES)), \
 	  $(call synthesize,$(FLOW_OUT)/synth,$(FLOW_SDC),$(RTL_FILES)) > $(FLOW_OUT)/synth.log 2>&1 || { tail -30 $(FLOW_OUT)/synth.log; exit 1; }; \
 	  cat $(FLOW_OUT)/synth/reports/units.txt)
 
@@ -197,8 +224,8 @@ bench:
 
 # Four-state run of one testbench case in the simulator: make sim CASE=drx
 CASE        ?= workload
-BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_TOP   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON) 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 sim:
 	@mkdir -p $(BUILD)/sim
 	printf '%s\n' --timescale 1ns/1ps $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_FILES) > $(BUILD)/sim/files.f

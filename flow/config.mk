@@ -41,8 +41,10 @@ export override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
 
 # ---- floorplan ----
 # The outline is worked out from the synthesized area before the floorplan
-# is initialized, so the floorplan script runs ahead of it.
+# is initialized, so the floorplan script runs ahead of it. The core size
+# (um) was fixed at RTL freeze.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export FIXED_CORE_UM       = 217.080 180.900
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # Pins are placed once the macros stand, so that none lands beside one.
@@ -51,6 +53,10 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+
+# Gaps of the bank block (um): the crossbar's centre gap and the row gap
+export BANK_CENTRE_GAP = 10.8
+export BANK_ROW_GAP    = 10.8
 
 # Must equal the width of scan_in and scan_out in the RTL.
 export SCAN_CHAINS = 64

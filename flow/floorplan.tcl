@@ -13,8 +13,9 @@ set aspect_ratio 1.2
 set core_margin  2.16
 
 # Core width and height in um, fixed at RTL freeze: the frozen netlist's
-# cells (as scan twins) and macros over 0.48, at 1.2:1, on the site grid
-set fixed_core_um {217.080 180.900}
+# cells (as scan twins) and macros over 0.48, at 1.2:1, on the site grid.
+# An empty setting derives them from the netlist.
+set fixed_core_um $::env(FIXED_CORE_UM)
 
 # ----------------------------------------------------------------------------
 # Netlist area

@@ -19,8 +19,8 @@ set row_h   [ord::dbu_to_microns [$site getHeight]]
 # Gaps and halos (um)
 # ----------------------------------------------------------------------------
 set pin_channel  10.8
-set centre_gap   10.8
-set row_gap      10.8
+set centre_gap   $::env(BANK_CENTRE_GAP)
+set row_gap      $::env(BANK_ROW_GAP)
 set north_share  0.6
 
 # The halo is the distance at which the tap step cuts the rows

@@ -13,8 +13,8 @@ STAGE_SECTIONS = {
     "final": "final",
 }
 
-if len(sys.argv) != 3 or sys.argv[1] not in STAGE_SECTIONS:
-    sys.exit("usage: stage_settings.py STAGE CONFIG (STAGE: %s)" % " ".join(STAGE_SECTIONS))
+if len(sys.argv) < 3 or sys.argv[1] not in STAGE_SECTIONS:
+    sys.exit("usage: stage_settings.py STAGE CONFIG.. (STAGE: %s)" % " ".join(STAGE_SECTIONS))
 
 stage = sys.argv[1]
 own = STAGE_SECTIONS[stage]
@@ -22,14 +22,18 @@ others = set(STAGE_SECTIONS.values()) - {own}
 
 # Sections that belong to another stage are left out. Every other section
 # (design, libraries, repair and any new one) is an input of every stage.
-section = None
+# A derivative's file follows the common one, and each file needs the
+# stage's own section.
 kept = []
-for line in open(sys.argv[2]):
-    if line.startswith("# ---- ") and line.rstrip().endswith(" ----"):
-        section = line.strip()[7:-5]
-    if section not in others:
-        kept.append(line)
-
-if not any(line.startswith("# ---- %s ----" % own) for line in kept):
-    sys.exit("stage_settings.py: no section '%s' in %s" % (own, sys.argv[2]))
+for path in sys.argv[2:]:
+    section = None
+    lines = []
+    for line in open(path):
+        if line.startswith("# ---- ") and line.rstrip().endswith(" ----"):
+            section = line.strip()[7:-5]
+        if section not in others:
+            lines.append(line)
+    if not any(line.startswith("# ---- %s ----" % own) for line in lines):
+        sys.exit("stage_settings.py: no section '%s' in %s" % (own, path))
+    kept += lines
 sys.stdout.write("".join(kept))
