@@ -9,10 +9,19 @@
 set_wire_rc -clock -layer M5
 
 # ---- root clock gates ----
-# The nine gates of the RTL (unit and lane enables) are moved to the centre
+# The gates of the RTL (three units and one a lane) are moved to the centre
 # of the clocked cells, where the tree first splits. Each gated branch then
 # starts where the free branch does and the two balance at a short insertion.
 set block [ord::get_db_block]
+set banks 0
+set lanes 0
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64    {incr banks}
+    fakeregfile_64x64 {incr lanes}
+  }
+}
+
 set sum_x 0
 set sum_y 0
 set sinks 0
@@ -37,8 +46,8 @@ foreach inst [$block getInsts] {
     incr offset
   }
 }
-if {$offset != 9} {
-  error "expected 9 root clock gates, found $offset"
+if {$offset != $lanes + 3} {
+  error "expected [expr {$lanes + 3}] root clock gates, found $offset"
 }
 detailed_placement
 
@@ -61,7 +70,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $::sram_clock_pins] != 20} {
-  error "expected 20 SRAM clock pins, found [llength $::sram_clock_pins]"
+# One clock pin a bank, rclk and wclk a coefficient macro
+set expected_pins [expr {$banks + 2 * $lanes}]
+if {[llength $::sram_clock_pins] != $expected_pins} {
+  error "expected $expected_pins SRAM clock pins, found [llength $::sram_clock_pins]"
 }
 puts "SRAM clock pins held off the tree: [llength $::sram_clock_pins]"

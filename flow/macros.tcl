@@ -119,20 +119,44 @@ set coef_w [ord::dbu_to_microns [$coef_master getWidth]]
 set coef_h [ord::dbu_to_microns [$coef_master getHeight]]
 set west_lanes [expr {($lanes + 1) / 2}]
 
+# Rows shorter than this beside a macro get no tap (um)
+set edge_clearance 14.0
+
+# Bottom edges of a column's macros, top first. With four in a column the
+# centred outer ones would stand within the tap clearance of the north and
+# south edges, so those two keep the clearance and the inner ones are
+# spaced evenly between them.
+proc column_rows {count} {
+  upvar core_ly core_ly core_uy core_uy core_h core_h coef_h coef_h row_h row_h edge_clearance clearance
+  set rows {}
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set centre [expr {$core_uy - ($slot + 0.5) * $core_h / $count}]
+    lappend rows [snap [expr {$centre - $coef_h / 2}] $core_ly $row_h]
+  }
+  if {$core_uy - [lindex $rows 0] - $coef_h >= $clearance} {
+    return $rows
+  }
+  set top    [expr {$core_ly + floor(($core_uy - $clearance - $coef_h - $core_ly) / $row_h) * $row_h}]
+  set bottom [expr {$core_ly + ceil($clearance / $row_h) * $row_h}]
+  set rows {}
+  for {set slot 0} {$slot < $count} {incr slot} {
+    lappend rows [snap [expr {$top - $slot * ($top - $bottom) / ($count - 1)}] $core_ly $row_h]
+  }
+  return $rows
+}
+set west_rows [column_rows $west_lanes]
+set east_rows [column_rows [expr {$lanes - $west_lanes}]]
+
 foreach entry $coefs {
   lassign $entry lane inst
   if {$lane < $west_lanes} {
-    set slot $lane
-    set count $west_lanes
+    set y [lindex $west_rows $lane]
     set x $core_lx
     set orient MY
   } else {
-    set slot [expr {$lane - $west_lanes}]
-    set count [expr {$lanes - $west_lanes}]
+    set y [lindex $east_rows [expr {$lane - $west_lanes}]]
     set x [expr {$core_ux - $coef_w}]
     set orient R0
   }
-  set centre [expr {$core_uy - ($slot + 0.5) * $core_h / $count}]
-  set y [snap [expr {$centre - $coef_h / 2}] $core_ly $row_h]
   place_locked $inst $x $y $orient $halo_x $halo_y
 }
