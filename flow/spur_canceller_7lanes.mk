@@ -9,8 +9,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The lane count of the RTL comes from the design description's define.
 
 # ---- floorplan ----
-# Empty until the first synthesis fixes it
-export FIXED_CORE_UM   =
+# Fixed from the first seven-lane synthesis: 13,561.8 um2 of cells (flops
+# as scan twins) and 7,256.5 um2 of macros over 0.48, at 1.2:1
+export FIXED_CORE_UM   = 228.150 190.080
 
 # A seventh crossbar output meets the junction of the two gaps
 export BANK_CENTRE_GAP = 12.96
