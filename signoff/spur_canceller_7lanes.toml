@@ -55,3 +55,11 @@ reason = "asynchronous reset pin, taken by the two-flop reset synchronizer and u
 workload = "case=workload"
 from_ns  = 1000
 to_ns    = "idle_start_ns"
+
+# ---- outline ----
+# Fixed from the first seven-lane synthesis: die 232.470 x 194.400 um,
+# held to within 1 um2 until it joins the locked limits.
+[[goal]]
+figure = "die_area_um2"
+min    = 45191.7
+max    = 45192.7
