@@ -12,7 +12,7 @@ from collections import deque
 # Block constants
 # ----------------------------------------------------------------------------
 
-LANES = 6
+DEFAULT_LANES = 6
 OPERANDS = 8
 WINDOW = 1024
 MARKER = 0xC5
@@ -101,15 +101,15 @@ def basis_terms(phase, count):
 # ----------------------------------------------------------------------------
 
 class Config:
-    def __init__(self):
-        self.taps = [(0, 0)] * LANES
+    def __init__(self, lanes):
+        self.taps = [(0, 0)] * lanes
         self.gain = 0
         self.step = 0
         self.floor = 0
         self.adapt = 0
 
     def copy(self):
-        other = Config()
+        other = Config(len(self.taps))
         other.taps = list(self.taps)
         other.gain = self.gain
         other.step = self.step
@@ -131,7 +131,8 @@ class Readback:
 # ----------------------------------------------------------------------------
 
 class SpurModel:
-    def __init__(self):
+    def __init__(self, lanes=DEFAULT_LANES):
+        self.lanes = lanes
         self.expect = []
         self.records = []
         self.trace = []
@@ -142,8 +143,8 @@ class SpurModel:
         self.reset()
 
     def reset(self):
-        self.coef = [[[0, 0] for _ in range(64)] for _ in range(LANES)]
-        self.config = Config()
+        self.coef = [[[0, 0] for _ in range(64)] for _ in range(self.lanes)]
+        self.config = Config(self.lanes)
         self.change_pending = True
         self.synchronized = False
         self.rx_queue = deque()
@@ -238,7 +239,7 @@ class SpurModel:
             return
         if len(beats) != PACKET_BEATS[opcode]:
             return
-        if opcode in LANE_CHECKED and lane >= LANES:
+        if opcode in LANE_CHECKED and lane >= self.lanes:
             return
         if opcode in CHANGE_OPCODES:
             self.change_pending = True
@@ -342,7 +343,7 @@ class SpurModel:
         fill = len(self.history)
 
         operands = []
-        for lane in range(LANES):
+        for lane in range(self.lanes):
             lane_operands = []
             for delay in config.taps[lane]:
                 if delay < fill:
@@ -366,7 +367,7 @@ class SpurModel:
         for chain in range(2):
             sum_i = 0
             sum_q = 0
-            for lane in range(LANES):
+            for lane in range(self.lanes):
                 base = config.gain * 16 + chain * 8
                 for t in range(OPERANDS):
                     c_i, c_q = self.coef[lane][base + t]
@@ -393,7 +394,7 @@ class SpurModel:
             for chain in range(2):
                 e_i, e_q = older.scaled[chain]
                 base = config.gain * 16 + chain * 8
-                for lane in range(LANES):
+                for lane in range(self.lanes):
                     for t in range(OPERANDS):
                         x_i, x_q = older.operands[lane][t]
                         d_i = e_i * x_i + e_q * x_q
@@ -424,8 +425,8 @@ class SpurModel:
             f"E0 {scaled[0][0]:4d} {scaled[0][1]:4d} E1 {scaled[1][0]:4d} {scaled[1][1]:4d}")
 
 
-def run(lines):
-    model = SpurModel()
+def run(lines, lanes=DEFAULT_LANES):
+    model = SpurModel(lanes)
     for line in lines:
         model.feed(line)
     model.finish()
@@ -439,6 +440,8 @@ def run(lines):
 def main():
     parser = argparse.ArgumentParser(description="Expected outputs of a stimulus file.")
     parser.add_argument("stim")
+    parser.add_argument("--lanes", type=int, choices=(6, 7), default=DEFAULT_LANES,
+                        help="lane count of the block (default 6)")
     parser.add_argument("-o", "--output", help="expect file to write (default stdout)")
     parser.add_argument("--compare", help="expect file to compare against")
     parser.add_argument("--trace", action="store_true",
@@ -447,7 +450,7 @@ def main():
 
     with open(args.stim) as handle:
         try:
-            model = run(handle)
+            model = run(handle, args.lanes)
         except ModelError as error:
             print(f"{args.stim}: {error}", file=sys.stderr)
             return 1
