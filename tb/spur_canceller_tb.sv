@@ -9,12 +9,18 @@ module spur_canceller_tb;
   // ==========================================================================
 
   string       case_name;
-  string       case_dir     = "tests/cases";
+`ifndef SPUR_CASE_DIR
+`define SPUR_CASE_DIR "tests/cases"
+`endif
+  string       case_dir     = `SPUR_CASE_DIR;
   int unsigned stall        = 0;
   int unsigned seed         = 1;
   real         period_ns    = 1.01725;
 
-  localparam int LANES          = 6;
+`ifndef SPUR_LANES
+`define SPUR_LANES 6
+`endif
+  localparam int LANES          = `SPUR_LANES;
   localparam int SWEEP_CYCLES   = 64;
   localparam int SYNC_CYCLES    = 2;
   localparam int BARRIER_WAIT   = 64;
