@@ -4,7 +4,10 @@
 
 module adaptation_loop_tb;
 
-  localparam int LANES   = 6;
+`ifndef SPUR_LANES
+`define SPUR_LANES 6
+`endif
+  localparam int LANES   = `SPUR_LANES;
   localparam int SAMPLES = 420;
   localparam int LOOP    = 8;
 
@@ -290,26 +293,26 @@ module adaptation_loop_tb;
   // Lane sums, loop latency and scaled errors
   // ==========================================================================
 
+  logic [35:0] sum_i_view [LANES];
+  logic [35:0] sum_q_view [LANES];
+  logic [15:0] error_view [LANES][2][2];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_view
+    assign sum_i_view[l] = dut.g_lane[l].u_lane.sum_i;
+    assign sum_q_view[l] = dut.g_lane[l].u_lane.sum_q;
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      for (genvar c = 0; c < 2; c++) begin : g_chain
+        assign error_view[l][p][c] = dut.g_lane[l].u_lane.error_hold[p][c];
+      end
+    end
+  end
+
   function automatic logic [35:0] lane_sum(input int l, input int part_q);
-    case (l)
-      0: return part_q != 0 ? dut.g_lane[0].u_lane.sum_q : dut.g_lane[0].u_lane.sum_i;
-      1: return part_q != 0 ? dut.g_lane[1].u_lane.sum_q : dut.g_lane[1].u_lane.sum_i;
-      2: return part_q != 0 ? dut.g_lane[2].u_lane.sum_q : dut.g_lane[2].u_lane.sum_i;
-      3: return part_q != 0 ? dut.g_lane[3].u_lane.sum_q : dut.g_lane[3].u_lane.sum_i;
-      4: return part_q != 0 ? dut.g_lane[4].u_lane.sum_q : dut.g_lane[4].u_lane.sum_i;
-      default: return part_q != 0 ? dut.g_lane[5].u_lane.sum_q : dut.g_lane[5].u_lane.sum_i;
-    endcase
+    return part_q != 0 ? sum_q_view[l] : sum_i_view[l];
   endfunction
 
   function automatic logic [15:0] held_error(input int l, input int parity, input int ch);
-    case (l)
-      0: return dut.g_lane[0].u_lane.error_hold[parity][ch];
-      1: return dut.g_lane[1].u_lane.error_hold[parity][ch];
-      2: return dut.g_lane[2].u_lane.error_hold[parity][ch];
-      3: return dut.g_lane[3].u_lane.error_hold[parity][ch];
-      4: return dut.g_lane[4].u_lane.error_hold[parity][ch];
-      default: return dut.g_lane[5].u_lane.error_hold[parity][ch];
-    endcase
+    return error_view[l][parity][ch];
   endfunction
 
   int   sum_events = 0;
@@ -495,7 +498,7 @@ module adaptation_loop_tb;
 
     // Coefficients at the limits of the active state, loaded in a gap
     for (int l = 0; l < LANES; l++) begin
-      load_coefficient(l, 2 * 16 + 3 * l, 64'sh7FFF_FF00, -64'sh7FFF_FF00);
+      load_coefficient(l, 2 * 16 + (3 * l) % 16, 64'sh7FFF_FF00, -64'sh7FFF_FF00);
       load_coefficient(l, 2 * 16 + 8 + l, -64'sh7FFF_FFF0, 64'sh7FFF_FFF0);
     end
     drain(300);

@@ -4,7 +4,10 @@
 
 module bank_access_tb;
 
-  localparam int LANES   = 6;
+`ifndef SPUR_LANES
+`define SPUR_LANES 6
+`endif
+  localparam int LANES   = `SPUR_LANES;
   localparam int SAMPLES = 1400;
   localparam int LATENCY = 5;
 
@@ -108,7 +111,7 @@ module bank_access_tb;
 
   // Tap settings: fixed corners first, then random delays
   function automatic int pick(input int n, input int l, input int tap);
-    int corner [LANES][2] = '{'{0, 1}, '{0, 4}, '{8, 0}, '{1023, 3}, '{5, 5}, '{2, 6}};
+    int corner [7][2] = '{'{0, 1}, '{0, 4}, '{8, 0}, '{1023, 3}, '{5, 5}, '{2, 6}, '{0, 1023}};
     int base;
     if (n < 1100) begin
       return corner[l][tap];
@@ -172,15 +175,18 @@ module bank_access_tb;
 
   pending_t pending [$];
 
+  logic [31:0] operand_view [LANES][4][8];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_operand_view
+    for (genvar s = 0; s < 4; s++) begin : g_set
+      for (genvar t = 0; t < 8; t++) begin : g_entry
+        assign operand_view[l][s][t] = dut.g_lane[l].u_lane.operand[s][t];
+      end
+    end
+  end
+
   function automatic logic [31:0] operand_value(input int l, input int set, input int entry);
-    case (l)
-      0: return dut.g_lane[0].u_lane.operand[set][entry];
-      1: return dut.g_lane[1].u_lane.operand[set][entry];
-      2: return dut.g_lane[2].u_lane.operand[set][entry];
-      3: return dut.g_lane[3].u_lane.operand[set][entry];
-      4: return dut.g_lane[4].u_lane.operand[set][entry];
-      default: return dut.g_lane[5].u_lane.operand[set][entry];
-    endcase
+    return operand_view[l][set][entry];
   endfunction
 
   // A read found in a lane's address register names a bank and an address,
