@@ -19,7 +19,15 @@ and restart. Readback words leave on the cleaned stream, marked by
 ``clean_tuser``.
 
 The block runs on one clock, ``clk``, at 983.04 MHz, and takes one sample per
-frame of 16 cycles, which gives 61.44 Msps at full rate. Every result at the
+frame of 16 cycles, which gives 61.44 Msps at full rate.
+
+The block is built with six lanes (``LANES`` = 6), and a derivative with
+seven. Both have the same ports, streams, packets, timing and arithmetic. The
+lane count changes only the range of the lane field (section 3.4), the
+number of tap registers and coefficient words (section 3.5) and the number of
+operands in the operand power (section 6.3). Lane 6 of the seven-lane block
+loads and reads back with the timing of every other lane (sections 4.4 and
+4.5). Every result at the
 ports is defined per sample by the arithmetic of section 6 and does not
 depend on when beats arrive or how long a stream stalls. The exceptions are
 the frame in which a coefficient load is written and the value of a readback
@@ -274,7 +282,8 @@ following hold. Any other packet is dropped whole and has no effect.
 - The marker is correct.
 - The opcode is one of 1 to 8.
 - The number of configuration beats equals the opcode's.
-- For SET_TAPS, LOAD and READBACK, the lane is 0 to 5.
+- For SET_TAPS, LOAD and READBACK, the lane is below ``LANES``, which is 0
+  to 5 with six lanes and 0 to 6 with seven.
 
 Packets are decoded and applied in the same way whether or not the block is
 synchronized (section 4.3).
@@ -294,12 +303,12 @@ value on every reset.
      - Set by
      - Reset
      - Use
-   * - tap 0 delay, lanes 0 to 5
+   * - tap 0 delay, lanes 0 to 5 (0 to 6 with seven lanes)
      - 10
      - SET_TAPS
      - 0
      - delay ``d0`` of operands 0 to 3, in samples
-   * - tap 1 delay, lanes 0 to 5
+   * - tap 1 delay, lanes 0 to 5 (0 to 6 with seven lanes)
      - 10
      - SET_TAPS
      - 0
@@ -342,7 +351,8 @@ reach indirectly.
      - Reset
      - Changed by
    * - coefficient store
-     - 64 words of 64 bits in each of the 6 lanes
+     - 64 words of 64 bits in each lane, 384 words with six lanes and
+       448 with seven
      - all zero
      - LOAD, the update (section 6.6)
    * - synchronized
@@ -440,6 +450,10 @@ accepted after the packet. A test that needs the value exactly for earlier
 samples loads with adaptation off and into a gain state that they do not use,
 or loads during a gap.
 
+These rules hold for every lane. A LOAD of lane 6 in the seven-lane block is
+written in the same frame and write slot as a LOAD of the same address into
+any other lane, and ``ref_tready`` stays low for the same cycles.
+
 4.5 Readback
 ------------
 
@@ -458,6 +472,9 @@ coefficient that no load or update changes in that time is returned exactly.
 While a readback is in progress, a further READBACK packet for any lane is
 ignored. One that is applied after the last word of the previous readback
 has left the block is always served.
+
+Lane 6 of the seven-lane block returns its words with the same start-up and
+pace as every other lane.
 
 4.6 Idle
 --------
@@ -566,9 +583,17 @@ d0 and d1 in the configuration copy of sample n, has eight complex operands:
 - ``x4`` to ``x7`` are T1 to T4 of sample ``n - d1``,
 - an operand whose delay is not below ``f(n)`` is zero.
 
-The operand power of sample n sums over the 6 lanes and their 8 operands:
+The operand power of sample n sums over every lane and its 8 operands, which
+are 48 operands with six lanes and 56 with seven:
 
 ``P(n) = sum of (x.I >> 8)^2 + (x.Q >> 8)^2``
+
+Each squared part is at most 128\ :sup:`2`. ``P(n)`` is therefore at most
+48 x 2 x 128\ :sup:`2` = 1,572,864 with six lanes and 56 x 2 x 128\ :sup:`2`
+= 1,835,008 with seven, and ``P(n) + floor + 1`` is below 2\ :sup:`21` in
+both. Because the power sums over every lane, the step factor scales with
+the lane count, and one step gives the same normalized step size with six or
+seven lanes.
 
 6.4 Step factor
 ---------------

@@ -29,6 +29,11 @@ only which outputs appear and in what order within each kind. Latencies,
 handshakes, clock gating and the two-cycle reset entry belong to the
 testbench and the unit benches.
 
+The model takes the lane count as an option (``--lanes``), 6 by default and
+7 for the seven-lane derivative. It sets the lanes over which the filter, the
+operand power and the update sum, the number of tap and coefficient
+registers, and the range of the lane field that the packet checks accept.
+
 The model also prints the arithmetic of every sample on request (fill count,
 change flag, update applied, operand power, step factor, error and scaled
 error), which is the first thing to compare when a run disagrees.
@@ -97,16 +102,17 @@ acts three samples after its error.
 The workload case shows the loop adapting. Its spur is made from the basis
 terms through fixed coefficients on every lane and both taps, so the
 canceller can match it exactly. Its figures, per I or Q part, are given in
-the following table.
+the following table for both lane counts. With seven lanes the step is
+normalized by the power of 56 operands, and the loop converges as with six.
 
-==========================================  ==========
-Quantity                                    Power
-==========================================  ==========
-Spur without cancellation, last 300         64.6 dB
-Residual spur, samples 300 to 599           50.0 dB
-Residual spur, last 300 samples             42.3 dB
-Added noise                                 36.8 dB
-==========================================  ==========
+==========================================  ==========  ===========
+Quantity                                    Six lanes   Seven lanes
+==========================================  ==========  ===========
+Spur without cancellation, last 300         64.6 dB     64.4 dB
+Residual spur, samples 300 to 599           50.0 dB     50.2 dB
+Residual spur, last 300 samples             42.3 dB     42.6 dB
+Added noise                                 36.8 dB     36.8 dB
+==========================================  ==========  ===========
 
 The residual is still falling at the end of the case. The four orders of one
 tap are strongly correlated, and their weak modes adapt slowly. The generator
@@ -115,12 +121,14 @@ prints these figures whenever it writes the cases.
 2 Case format
 =============
 
-A case NAME consists of ``NAME.stim`` and ``NAME.expect`` in ``tests/cases``.
+A case NAME consists of ``NAME.stim`` and ``NAME.expect`` in ``tests/cases``
+for the six-lane block and in ``tests/cases/seven_lanes`` for the seven-lane
+derivative.
 Both are text with one item per line, tokens separated by white space and
 hexadecimal numbers written without a prefix. A line that starts with ``#``
 is a comment, and the first line of each file is a comment that names the
-script that generated it. The stimulus lines, in stream order, are listed in
-the following table.
+script that generated it, and in the seven-lane set also the lane count.
+The stimulus lines, in stream order, are listed in the following table.
 
 =================  ===========================================================
 Line               Meaning
@@ -165,10 +173,12 @@ of a case and come from the testbench timing options.
 3 Cases
 =======
 
-``model/make_cases.py`` writes every case from a fixed seed (``make
-cases``), and ``model/make_cases.py --check`` regenerates them into a
-temporary folder and fails on any difference (``make check-cases``, one of
-the checks of every landing). The cases are listed in the following table
+``model/make_cases.py`` writes every case of both sets from a fixed seed
+(``make cases``), and ``model/make_cases.py --check`` regenerates both sets
+into a temporary folder and fails on any difference, a missing file or an
+extra one in either folder (``make check-cases``, one of the checks of every
+landing). The six-lane files are unchanged by the seven-lane set, byte for
+byte. The cases are listed in the following table
 with the design review findings and the sections of the Spur canceller
 interface that they cover. A section marked "spec" is one of the Spur
 canceller block specification.
@@ -233,6 +243,53 @@ active state while it adapts). The packets case returns 48 words and the
 reset case 64, all exact. The readback case returns 640 words, of which 128
 are undefined. Its exact words include state 0 after it has adapted and
 become inactive, so they also check the adapted values bit exact.
+
+3.1 Seven-lane cases
+--------------------
+
+The seven-lane set has the same nine cases, names and seeds, generated with
+seven lanes. Every loop over the lanes takes in lane 6, and lane 6 takes the
+parts that the six-lane set gives to the last lane, lane 5. The writer is on
+sequencer port 7, so the reads at delay 0 of every lane check that it writes
+first. The differences are listed in the following table.
+
+============  =======  ========  ===============================================
+Case          Samples  Barriers  Change with seven lanes
+============  =======  ========  ===============================================
+workload      1,500    3         random taps and spur coupling on all seven
+                                 lanes
+taps          1,214    3         a seventh delay pair (1022, 2) on one bank
+                                 pair, rotations by 1 to 6 over all seven
+                                 lanes, lane 6 at delays 24 and 996 on the
+                                 shared pair and at 6 and 1022 on its own,
+                                 equal taps at delay 3, equal taps at 0 on
+                                 lanes 3 to 6. The tap changes fall at
+                                 samples 1,040, 1,057, 1,074, 1,091, 1,108,
+                                 1,125, 1,142, 1,160, 1,179 and 1,196, at every
+                                 sample phase mod 4
+gains         665      14        lane 6 takes the load into state 3 and the
+                                 readback of state 3 with adaptation off, and
+                                 state 3 is loaded at full scale in all seven
+drx           650      9         lanes 3 to 6 with long taps
+burst         900      3         seven lanes
+packets       306      14        lane 6 takes the loads of state 1 and their
+                                 readback. The lane checks use lane fields 7
+                                 and 15 (SET_TAPS), 7 (READBACK) and 8 (LOAD)
+reset         500      23        readbacks of lanes 1, 2, 5 and 4 after the
+                                 resets (length mod 7)
+order         169      12        seven lanes
+readback      794      53        inactive and active readbacks of all seven
+                                 lanes, lane 6 first among the readbacks of
+                                 the adapted state 2, a load into lane 6 with
+                                 its clock gate closed and its readback in the
+                                 gap, and lane 6 in every part of lane 5 in the
+                                 six-lane case, the readbacks after a gap
+                                 included
+============  =======  ========  ===============================================
+
+The gains case returns 112 readback words, of which 16 are undefined, the
+packets case 48 and the reset case 64, all exact. The readback case returns
+704 words, of which 144 are undefined.
 
 4 Bench runs
 ============
@@ -552,6 +609,107 @@ while a load of address 55 (state 3, coefficient 7) waits there. The fix
 removes the condition on the load in every empty frame, but the case checks
 only the frame after a gap (section 6).
 
+4.7 Seven-lane runs
+-------------------
+
+The seven-lane testbench is the same file built with the defines of the
+seven-lane design description (``SPUR_LANES`` = 7 and the case folder
+``tests/cases/seven_lanes``), and runs the twelve runs of section 4 on the
+seven-lane cases. Its self-test then loads and reads back every lane, lane 6
+included, in traffic and with the clock gates closed. The runs were made
+with ``signoff run signoff/spur_canceller_7lanes.toml --only design,bench
+-j 4`` on commit 4fcf577 with the seven-lane cases and benches of this plan.
+The RTL is that of commit 3295c52, unchanged at 4fcf577. Their results are
+given in the following table.
+
+====  ========  ======================  ======  ==============  ==========
+Run   Case      Testbench timing        Result  Cycles/sample   Idle start
+====  ========  ======================  ======  ==============  ==========
+1     workload  no stalls               pass    16.000          31,268 ns
+2     workload  stalls, seed 1          pass    n/a             51,434 ns
+3     workload  stalls, seed 2          pass    n/a             52,183 ns
+4     gains     no stalls               pass    16.000          26,283 ns
+5     gains     stalls, seed 3          pass    n/a             42,429 ns
+6     readback  no stalls               pass    16.000          29,299 ns
+7     burst     no stalls               pass    16.000          n/a
+8     drx       no stalls               pass    16.000          19,745 ns
+9     order     no stalls               pass    16.000          n/a
+10    packets   no stalls               pass    16.000          n/a
+11    reset     no stalls               pass    16.000          n/a
+12    taps      no stalls               pass    16.000          n/a
+====  ========  ======================  ======  ==============  ==========
+
+Every run checks 147 cleaned samples and 240 readback words in its
+self-test, against 126 and 208 with six lanes. Run 1 measures one admitted
+sample every 16 cycles over its 1,500 samples. The load timing check of
+section 4.2 and the readback pace check of section 4.1 pass in every run with
+the same cycle offsets as with six lanes, lane 6 included. The twelve runs
+take 2.3 s of simulation together.
+
+The unit benches take their lane count from the define ``SPUR_LANES``, 6 by
+default. They were run with ``make LANES=7 own-latency``, whose file list
+carries the defines of the seven-lane design description, on the same tree
+as the bench runs. Their figures are given in the following table.
+
+=================  ==========  ===========  ========================================
+Bench              Six lanes   Seven lanes  Checks with seven lanes
+=================  ==========  ===========  ========================================
+bank access        5 cycles    5 cycles     28,394 reads, 78,400 operands, 0 errors
+adaptation loop    7 cycles    7 cycles     840 loop checks, 420 cleaned samples,
+                                            80 readback words, 0 errors
+=================  ==========  ===========  ========================================
+
+The seventh lane sum therefore adds no cycle to the adaptation loop, whose
+limit is 8 cycles.
+
+The readback sections that depend on the frame phase (sections 4.5 and 4.6)
+were checked once against the RTL that they were written to catch. With
+seven lanes the readback case fails as in the table below, at the same three
+words as the six-lane case, 3,680 cycles later.
+
+==============================  ==============================================
+RTL of run 6, seven lanes       Failing words of the readback case
+==============================  ==============================================
+lane of commit c90b7b9          word 0 of the lane 6 readback after a gap
+                                (cycle 37133), word 6 of the lane 6 readback
+                                in a gap (cycle 38621)
+lane of commit d5fe12f          word 6 of the lane 6 readback (cycle 38621)
+commit c90b7b9 with the lane 3  as for c90b7b9, and word 0 of the lane 3
+clock gate held open            readback after a gap (cycle 38013)
+==============================  ==============================================
+
+4.8 Seven-lane mutant check and coverage
+----------------------------------------
+
+The mutant check and coverage were run with ``signoff run
+signoff/spur_canceller_7lanes.toml --only coverage,mutants -j 4`` on the
+same tree as section 4.7. Their figures are given in the following table.
+
+=======================  ====================  ==========
+Figure                   Seven lanes           Bar
+=======================  ====================  ==========
+mutants, all modules     28 of 30              26 of 30
+mutants, control logic   19 of 20              14 of 20
+proved equivalent        4, 24 and 103         n/a
+survivors                11, 18 and 108        n/a
+lines covered            830 of 830 (100%)     90%
+branches covered         376 of 376 (100%)     90%
+=======================  ====================  ==========
+
+Two mutants of the draw lie in lane 6, 2 (a saturation constant of the
+update, caught by run 5) and 13 (a read address bit of its coefficient
+macro), and both are caught. The survivors are the three of section 4.4.
+Mutant 18 of this draw is mutant 17 of the six-lane draw (error unit
+``valid_2`` stuck at 1 in the write of the chain 0 half), and mutant 108
+still sits in lane 5. Each was applied by hand to a copy of the RTL, and
+every port output was compared in every cycle of the twelve seven-lane runs
+and of 120 generated seven-lane cases outside the case set, each run without
+stalls and with the stalls of seed 7. These cases mix readbacks of lanes 0,
+3, 5 and 6 in gaps, in traffic and from the first filter frame after a gap,
+loads into lanes 3, 5 and 6, gain switches, adaptation on and off and gaps
+with restarts. They return 16,768 readback words. No output differed in any
+cycle, and the verdicts of section 4.4 stand for seven lanes.
+
 5 Reset bench
 =============
 
@@ -613,4 +771,16 @@ The cases leave the following open.
 - A load that waits in an empty frame ahead of a filter frame during a
   readback in traffic below full rate, and the readback pace in the runs
   with stalls, which do not check it (section 4.6).
-- Mutants 11, 17 and 108 of section 4.4, which no port shows.
+- Mutants 11, 17 and 108 of section 4.4, which no port shows, and mutants
+  11, 18 and 108 of the seven-lane draw (section 4.8).
+
+The seven-lane derivative also leaves the following open.
+
+- The readbacks after a gap of the seven-lane readback case use lane 6 and
+  lane 3 (word 0 of both, word 6 of lane 6). They were seen in their windows
+  only through the failures of section 4.7, so a change of the frame
+  offsets can move them out as with six lanes.
+- The reset in mid-traffic of the self-test reads back lane 5, not lane 6.
+- The reset bench of section 5, the runs on the synthesized and final
+  netlists, and the scan shift simulation were not run with seven lanes for
+  this plan.
