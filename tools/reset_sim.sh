@@ -11,14 +11,26 @@ BENCH="${BENCH:-tests/reset/reset_tb.sv}"
 OUT="${1:-build/reset}"
 LIMIT_S=300
 
+# The design description and the RTL defines (NAME=VALUE words) come from
+# the Makefile, which picks them for the lane count.
+DESIGN_JSON="${DESIGN_JSON:-}"
+RTL_DEFINES="${RTL_DEFINES:-}"
+
 command -v "$SIM_TOOL" > /dev/null || { echo "reset: $SIM_TOOL is missing"; exit 1; }
 [ -f "$BENCH" ] || { echo "reset: $BENCH is missing"; exit 1; }
+[ -n "$DESIGN_JSON" ] || { echo "reset: DESIGN_JSON is not set"; exit 1; }
+[ -f "$DESIGN_JSON" ] || { echo "reset: $DESIGN_JSON is missing"; exit 1; }
 mkdir -p "$OUT"
 
 # ---- file list ----
-# The time precision is 1 ps, so the simulator reports times in ps.
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
-printf '%s\n' --timescale 1ns/1ps $rtl tb/models/*.v "$BENCH" > "$OUT/files.f"
+# The time precision is 1 ps, so the simulator reports times in ps. The
+# file list takes quotes away unless they are escaped.
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_JSON") || exit 1
+defines=()
+for define in $RTL_DEFINES; do
+  defines+=("+define+${define//\"/\\\"}")
+done
+printf '%s\n' --timescale 1ns/1ps "${defines[@]}" $rtl tb/models/*.v "$BENCH" > "$OUT/files.f"
 
 # ---- one start state ----
 # A run passes when the bench ends with BENCH PASS and no message of the
