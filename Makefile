@@ -222,13 +222,19 @@ early: placed
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
+# File list lines for the defines of NAME=VALUE words. The simulator's file
+# list takes quotes away unless they are escaped, so a string define keeps
+# them as \".
+file_list_defines = $(foreach define,$(1),'+define+$(subst ",\",$(define))')
+
 # Four-state run of one testbench case in the simulator: make sim CASE=drx
 CASE        ?= workload
 BENCH_TOP   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON) 2>/dev/null)
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 sim:
 	@mkdir -p $(BUILD)/sim
-	printf '%s\n' --timescale 1ns/1ps $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_FILES) > $(BUILD)/sim/files.f
+	printf '%s\n' --timescale 1ns/1ps $(call file_list_defines,$(RTL_DEFINES) $(BENCH_DEFINES)) \
+	  $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_FILES) > $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,$(BENCH_TOP),1) +case=$(CASE)
 
 # ---- test vectors ----
@@ -244,37 +250,63 @@ check-cases:
 # The base layout and the ECO's are signed off in turn, and the project's
 # own checks then run on the ECO's layout, whatever the verdicts. Any of
 # them failing fails the target.
+# The seven-lane derivative follows in the same way, on its final layout.
+ifeq ($(LANES),6)
 signoff: final eco views
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	signoff run $(SIGNOFF_ECO) || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
+	$(MAKE) --no-print-directory LANES=7 signoff || status=1; \
 	exit $$status
 
 all: views
+	$(MAKE) --no-print-directory LANES=7 all
+else
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	exit $$status
+
+all: views
+endif
 
 # ---- tests of every landing ----
 # Every step runs, whatever the one before gave. The steps that read the
-# placed design fail at once when the placement failed, since each of them
-# would start the placement again.
-TEST_STEPS        := check-cases landing-checks placed equivalence early own-floorplan
+# placed design fail at once when its placement failed, since each of them
+# would start the placement again. A step named 7lanes-TARGET runs TARGET
+# on the seven-lane derivative.
+TEST_DESIGN_STEPS := placed equivalence early own-floorplan
+TEST_STEPS        := check-cases landing-checks $(TEST_DESIGN_STEPS) \
+                     7lanes-landing-checks $(addprefix 7lanes-,$(TEST_DESIGN_STEPS))
 TEST_AFTER_PLACED := equivalence early own-floorplan
 
+ifeq ($(LANES),6)
 landing-checks:
 	signoff validate $(SIGNOFF_ECO)
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench,coverage,mutants
+else
+landing-checks:
+	signoff validate $(SIGNOFF)
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench
+endif
 
 test:
-	@passed=0; failed=0; failures=""; placed=yes; \
+	@passed=0; failed=0; failures=""; unplaced=""; \
 	for step in $(TEST_STEPS); do \
 	  echo "==== $$step ===="; \
 	  start=$$SECONDS; \
 	  status=0; \
-	  if [ $$placed = no ] && [[ " $(TEST_AFTER_PLACED) " == *" $$step "* ]]; then \
+	  case $$step in \
+	    7lanes-*) design=7lanes; target=$${step#7lanes-}; lanes=7 ;; \
+	    *) design=base; target=$$step; lanes=6 ;; \
+	  esac; \
+	  if [[ " $$unplaced " == *" $$design "* ]] && [[ " $(TEST_AFTER_PLACED) " == *" $$target "* ]]; then \
 	    echo "no placed design to check"; \
 	    status=1; \
 	  else \
-	    $(MAKE) --no-print-directory $$step || status=1; \
+	    $(MAKE) --no-print-directory LANES=$$lanes $$target || status=1; \
 	  fi; \
 	  if [ $$status -eq 0 ]; then \
 	    passed=$$((passed + 1)); \
@@ -283,7 +315,7 @@ test:
 	    failed=$$((failed + 1)); \
 	    verdict=FAIL; \
 	    failures="$$failures $$step"; \
-	    if [ $$step = placed ]; then placed=no; fi; \
+	    if [ $$target = placed ]; then unplaced="$$unplaced $$design"; fi; \
 	  fi; \
 	  echo "==== $$step: $$verdict ($$((SECONDS - start)) s) ===="; \
 	done; \
@@ -312,26 +344,44 @@ VIEWS        := $(BUILD)/views
 VIEW_MODES   := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/view_banner.tcl flow/view_constraints.tcl tools/views_timer.tcl \
                 scripts/kit_views.tcl scripts/clear_gds_dates.py
-LARGE_VIEWS  := $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef
 VIEW_RULE    := ============================================================================
 
-# $(call write_views,CORNER,MODE)
-write_views = $(call flow,run,finish) RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs \
-                RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2)_$(1) \
-                VIEWS_DIR=$(VIEWS) $(VIEW_TOOL_VARS) CORNERS=$(1) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
-                VIEW_SDC=constraints/$(DESIGN).$(2).sdc
+# The released block hands off its ECO's layout. The derivative has no ECO,
+# so its views come from its final base layout, and their file and library
+# names carry its configuration name around the same cell name.
+ifeq ($(LANES),6)
+VIEW_LAYOUT     := $(ECO_DIR)
+VIEW_STAGE      := eco
+VIEW_LOGS       := $(ECO_DIR)/logs
+VIEW_NAME       := $(DESIGN)
+COMMITTED_VIEWS := views
+else
+VIEW_LAYOUT     := $(ORFS_RESULTS)
+VIEW_STAGE      := final
+VIEW_LOGS       := $(ORFS_LOGS)
+VIEW_NAME       := $(CONFIG_NAME)
+COMMITTED_VIEWS := views/$(LANES)lanes
+endif
+LARGE_VIEWS := $(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_NAME)_slow.spef $(VIEW_NAME)_fast.spef
 
-views: eco
-	$(call stage,views,$(STAMPS)/eco $(VIEW_SCRIPTS) $(CONSTRAINTS), \
+# $(call write_views,CORNER,MODE)
+write_views = $(call flow,run,finish) RESULTS_DIR=$(VIEW_LAYOUT) LOG_DIR=$(VIEW_LOGS) \
+                RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2)_$(1) \
+                VIEWS_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) $(VIEW_TOOL_VARS) CORNERS=$(1) VIEW_CORNER=$(1) \
+                VIEW_MODE=$(2) VIEW_SDC=constraints/$(DESIGN).$(2).sdc
+
+views: $(VIEW_STAGE)
+	$(call stage,views,$(STAMPS)/$(VIEW_STAGE) $(VIEW_SCRIPTS) $(CONSTRAINTS), \
 	  rm -rf $(VIEWS); mkdir -p $(VIEWS); \
 	  $(foreach mode,$(VIEW_MODES),$(call write_views,slow,$(mode));) \
 	  for mode in $(VIEW_MODES); do \
-	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) DESIGN=$(DESIGN) MODE_SDC=constraints/$(DESIGN).$$mode.sdc \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) DESIGN=$(DESIGN) \
+	      MODE_SDC=constraints/$(DESIGN).$$mode.sdc \
 	      $(VIEW_SDC_TOOL) -no_init -no_splash -threads 4 -exit flow/view_constraints.tcl \
-	      > $(ECO_DIR)/logs/views_$$mode.log 2>&1 || { tail -20 $(ECO_DIR)/logs/views_$$mode.log; exit 1; }; \
+	      > $(VIEW_LOGS)/views_$$mode.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
 	  done; \
 	  $(foreach mode,$(VIEW_MODES),$(call write_views,fast,$(mode));) \
-	  python3 scripts/clear_gds_dates.py $(ECO_DIR)/6_final.gds $(VIEWS)/$(DESIGN).gds)
+	  python3 scripts/clear_gds_dates.py $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/$(VIEW_NAME).gds)
 	@$(MAKE) --no-print-directory check-views
 
 # The GDS carries no dates and the other large views no stamp that changes
@@ -342,9 +392,9 @@ check-views:
 	    "# SHA256SUMS -- checksums of the large views, written by make views" \
 	    "# $(VIEW_RULE)"; \
 	  sha256sum $(LARGE_VIEWS); } > SHA256SUMS
-	@diff views/SHA256SUMS $(VIEWS)/SHA256SUMS || { \
-	  echo "check-views: the rebuilt large views differ from views/SHA256SUMS (lines above)."; \
-	  echo "check-views: if the change is intended, copy $(VIEWS)/SHA256SUMS and the small views to views/."; \
+	@diff $(COMMITTED_VIEWS)/SHA256SUMS $(VIEWS)/SHA256SUMS || { \
+	  echo "check-views: the rebuilt large views differ from $(COMMITTED_VIEWS)/SHA256SUMS (lines above)."; \
+	  echo "check-views: if the change is intended, copy $(VIEWS)/SHA256SUMS and the small views to $(COMMITTED_VIEWS)/."; \
 	  exit 1; }
 	@echo "check-views: $(words $(LARGE_VIEWS)) large views equal their committed checksums"
 
@@ -362,7 +412,8 @@ timing-model:
 	  for corner in slow fast; do \
 	    for side in flat model; do \
 	      log=$(MODEL_CHECK)/$${mode}_$${corner}_$$side.log; \
-	      SIDE=$$side MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS) SDC=constraints/$(DESIGN).$$mode.sdc \
+	      SIDE=$$side MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) \
+	        SDC=constraints/$(DESIGN).$$mode.sdc \
 	        OUT_DIR=$(MODEL_CHECK) $(VIEW_TOOL_VARS) timeout 1800 \
 	        $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit scripts/check_timing_model.tcl \
 	        > $$log 2>&1 || status=1; \
@@ -408,9 +459,15 @@ clean:
 # Figures that the sign-off command does not measure, each run by a script
 # that prints FIGURE lines and PASS or FAIL. They read the ECO's layout when
 # it exists, then the final base layout, and the placed design otherwise.
-# The parasitics are extracted only for the routed ones.
+# The parasitics are extracted only for the routed ones. The derivative has
+# no ECO, so it reads its final base layout and leaves out own-recovery,
+# which judges the ECO against that layout.
 OWN := $(BUILD)/own
-ifneq ($(wildcard $(ECO_DIR)/6_final.def),)
+ifeq ($(LANES),6)
+OWN_ECO_DEF    := $(wildcard $(ECO_DIR)/6_final.def)
+OWN_ECO_CHECKS := recovery
+endif
+ifneq ($(OWN_ECO_DEF),)
 OWN_DEF     ?= $(ECO_DIR)/6_final.def
 OWN_NETLIST ?= $(ECO_DIR)/6_final.v
 OWN_SPEF    ?= $(wildcard $(ECO_DIR)/6_final.spef)
@@ -424,14 +481,15 @@ OWN_NETLIST ?= $(FLOW_OUT)/placed/placed.v
 OWN_SPEF    ?=
 endif
 
-OWN_CHECKS      := scan timing power recovery latency floorplan reset model paths
-OWN_KEYS_scan    := scan_bit_errors scan_chain_length_max
-OWN_KEYS_timing  := slvt_pct utilization_pct skew_ports_slow_ps
-OWN_KEYS_power   := idle_power_ratio_pct leakage_cut_SS_pct
-OWN_KEYS_latency := bank_access_cycles adaptation_loop_cycles
-LATENCY_BENCHES  := bank_access adaptation_loop
+OWN_CHECKS         := scan timing power $(OWN_ECO_CHECKS) latency floorplan reset model paths
+OWN_KEYS_scan      := scan_bit_errors scan_chain_length_max
+OWN_KEYS_timing    := slvt_pct utilization_pct skew_ports_slow_ps
+OWN_KEYS_power     := idle_power_ratio_pct leakage_cut_SS_pct
+OWN_KEYS_latency   := bank_access_cycles adaptation_loop_cycles
+OWN_KEYS_floorplan := density_west_lanes_pct density_gap_junction_pct
+LATENCY_BENCHES    := bank_access adaptation_loop
 
-.PHONY: own $(addprefix own-,$(OWN_CHECKS))
+.PHONY: own own-recovery $(addprefix own-,$(OWN_CHECKS))
 
 # Delay-free models of the typical-corner cells for the netlist simulations
 MODEL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF, \
@@ -464,6 +522,7 @@ own-power:
 	$(call cell_models,$(OWN)/power/cells.v,$(MODEL_LIBS)) > $(OWN)/power/cells.log 2>&1 || { cat $(OWN)/power/cells.log; exit 1; }
 	python3 scripts/idle_power.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) \
 	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --cell-models $(OWN)/power/cells.v \
+	  $(foreach define,$(RTL_DEFINES) $(BENCH_DEFINES),--define '$(define)') \
 	  --verilate '$(VERILATE)' --timing-tool '$(TIMING_TOOL)' --out $(OWN)/power
 
 # Leakage by flavour at SS, TT and FF and the cell power at TT, of the base
@@ -495,8 +554,8 @@ own-recovery:
 own-latency:
 	@mkdir -p $(OWN)/latency
 	@for bench in $(LATENCY_BENCHES); do \
-	  printf '%s\n' --timescale 1ns/1ps $(RTL_FILES) $(wildcard tb/models/*.v) \
-	    tests/unit/$${bench}_tb.sv > $(OWN)/latency/$$bench.f; \
+	  printf '%s\n' --timescale 1ns/1ps $(call file_list_defines,$(RTL_DEFINES)) \
+	    $(RTL_FILES) $(wildcard tb/models/*.v) tests/unit/$${bench}_tb.sv > $(OWN)/latency/$$bench.f; \
 	  status=0; \
 	  timeout 900 $(call simulate,$(OWN)/latency/$$bench.f,$${bench}_tb,1) \
 	    > $(OWN)/latency/$$bench.log 2>&1 || status=$$?; \
@@ -505,10 +564,11 @@ own-latency:
 	python3 scripts/fixed_latencies.py $(foreach bench,$(LATENCY_BENCHES),$(OWN)/latency/$(bench).log)
 
 own-floorplan: placed
-	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed/placed.def flow/config.mk
+	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed/placed.def $(FLOW_CONFIG)
 
 own-reset:
-	SIM_TOOL='$(SIM_TOOL)' bash tools/reset_sim.sh
+	SIM_TOOL='$(SIM_TOOL)' DESIGN_JSON=$(DESIGN_JSON) RTL_DEFINES='$(RTL_DEFINES)' \
+	  bash tools/reset_sim.sh $(BUILD)/reset
 
 own-model:
 	@$(MAKE) --no-print-directory timing-model
@@ -551,7 +611,8 @@ own:
 	  start=$$SECONDS; verdict=pass; \
 	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || { verdict=FAIL; failed=$$((failed + 1)); }; \
 	  figures=""; \
-	  for key in $(OWN_KEYS_scan) $(OWN_KEYS_timing) $(OWN_KEYS_power) $(OWN_KEYS_latency); do \
+	  for key in $(OWN_KEYS_scan) $(OWN_KEYS_timing) $(OWN_KEYS_power) $(OWN_KEYS_latency) \
+	             $(OWN_KEYS_floorplan); do \
 	    value=$$(awk -v key=$$key '$$1 == "FIGURE" && $$2 == key {print $$3; exit}' $(OWN)/$$check.log); \
 	    if [ -n "$$value" ]; then figures="$$figures $$key=$$value"; fi; \
 	  done; \

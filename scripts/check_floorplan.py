@@ -17,6 +17,7 @@ SCAN_CHAINS = 64
 SCAN_CHAIN_MAX = 300
 EDGE_CLEARANCE_MIN = 14.0
 PIN_CHANNEL = (9.0, 14.0)
+ROW_HEIGHT = 0.27
 CLOCK_CENTRE_SHARE = 0.1
 REGION_DENSITY_MAX = 0.60
 SIGNAL_LAYERS = ("M1", "M7")
@@ -45,15 +46,36 @@ def ok(message):
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-def read_config(path):
-    values = {}
-    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?+]?=\s*(.*?)\s*$")
+def read_config(path, values=None, depth=0):
+    """Assignments of a flow settings file and of the files it includes.
+
+    A later assignment wins, as in make, except that ?= keeps an earlier one.
+    """
+    values = {} if values is None else values
+    folder = os.path.dirname(os.path.abspath(path))
+    assignment = re.compile(r"^\s*(?:export\s+)?(?:override\s+)?([A-Z0-9_]+)\s*([:?+]?=)\s*(.*?)\s*$")
+    include = re.compile(r"^\s*include\s+(.*?)\s*$")
     with open(path) as handle:
-        for line in handle:
-            line = line.split("#", 1)[0]
-            match = pattern.match(line)
-            if match:
-                values[match.group(1)] = match.group(2)
+        lines = handle.read().replace("\\\n", " ").splitlines()
+    for line in lines:
+        line = line.split("#", 1)[0]
+        match = include.match(line)
+        if match:
+            # The derivative's file names the common one by its own folder.
+            target = match.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", folder + os.sep)
+            if "$" in target or depth > 4 or not os.path.isfile(target):
+                raise ValueError("%s: cannot follow include %s" % (path, match.group(1)))
+            read_config(target, values, depth + 1)
+            continue
+        match = assignment.match(line)
+        if not match:
+            continue
+        name, operator, value = match.groups()
+        if operator == "?=" and name in values:
+            continue
+        if operator == "+=" and name in values:
+            value = (values[name] + " " + value).strip()
+        values[name] = value
     return values
 
 
@@ -218,9 +240,21 @@ def check_utilization(layout, masters, core, macros):
     (ok if UTILIZATION_BAND[0] <= percent <= UTILIZATION_BAND[1] else fail)(message)
 
 
+def check_outline(core, config):
+    width, height = core[2] - core[0], core[3] - core[1]
+    fixed = config.get("FIXED_CORE_UM", "").split()
+    if len(fixed) != 2:
+        fail("core %.3f x %.3f um, but FIXED_CORE_UM holds no outline" % (width, height))
+        return
+    good = abs(width - float(fixed[0])) < 1e-3 and abs(height - float(fixed[1])) < 1e-3
+    (ok if good else fail)("core %.3f x %.3f um, FIXED_CORE_UM %s x %s um" % (width, height, *fixed))
+
+
 def check_macros(layout, masters, core, macros):
     boxes = {name: box_of(layout["components"][name], masters) for name in macros}
     keep_outs = []
+    short_edges = 0
+    nearest = None
 
     for name in macros:
         component = layout["components"][name]
@@ -230,15 +264,25 @@ def check_macros(layout, masters, core, macros):
             continue
         if box[0] < core[0] - 1e-6 or box[2] > core[2] + 1e-6 or box[1] < core[1] - 1e-6 or box[3] > core[3] + 1e-6:
             fail("macro %s lies outside the core" % name)
-        for edge in (box[0] - core[0], core[2] - box[2]):
+        edges = {"west": box[0] - core[0], "east": core[2] - box[2],
+                 "south": box[1] - core[1], "north": core[3] - box[3]}
+        for side, edge in edges.items():
             if 1e-3 < edge < EDGE_CLEARANCE_MIN:
-                fail("macro %s stands %.2f um from a core side, neither flush nor %.0f um clear" % (
-                    name, edge, EDGE_CLEARANCE_MIN))
+                fail("macro %s stands %.2f um from the %s core edge, neither flush nor %.0f um clear" % (
+                    name, edge, side, EDGE_CLEARANCE_MIN))
+                short_edges += 1
+            elif edge > 1e-3 and (nearest is None or edge < nearest[0]):
+                nearest = (edge, side, name)
         if component["halo"] is None or min(component["halo"]) <= 0:
             fail("macro %s has no halo" % name)
             continue
         left, bottom, right, top = component["halo"]
         keep_outs.append((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top))
+    if short_edges == 0 and nearest:
+        ok("%d macros flush with each core edge or at least %.0f um from it, nearest %.2f um (%s edge, %s)" % (
+            len(macros), EDGE_CLEARANCE_MIN, nearest[0], nearest[1], nearest[2]))
+    elif short_edges == 0:
+        fail("no macro found to hold against the core edges")
     names = sorted(macros)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
@@ -259,7 +303,7 @@ def check_macros(layout, masters, core, macros):
     return boxes
 
 
-def check_orientations(layout, masters, core, macros, boxes):
+def check_orientations(layout, masters, core, macros, boxes, config):
     banks = {}
     coefs = {}
     for name in macros:
@@ -292,6 +336,21 @@ def check_orientations(layout, masters, core, macros, boxes):
                 and boxes[banks[upper]][1] > boxes[banks[lower]][3])
         message = "bank %d stands above bank %d in one column" % (upper, lower)
         (ok if good else fail)(message)
+
+    # The upper bank row is snapped to the rows, so a gap may exceed its
+    # setting by up to one row height.
+    gaps = [
+        ("centre gap", "BANK_CENTRE_GAP", boxes[banks[4]][0] - boxes[banks[1]][2]),
+        ("row gap", "BANK_ROW_GAP", boxes[banks[0]][1] - boxes[banks[2]][3]),
+    ]
+    for label, setting, width in gaps:
+        try:
+            wanted = float(config.get(setting, ""))
+        except ValueError:
+            fail("%s of %.3f um, and no %s in the flow settings" % (label, width, setting))
+            continue
+        good = -1e-3 <= width - wanted < ROW_HEIGHT
+        (ok if good else fail)("%s of the bank block %.3f um, %s %.3f um" % (label, width, setting, wanted))
 
     lanes = len(coefs)
     west_lanes = (lanes + 1) // 2
@@ -452,6 +511,7 @@ def check_regions(layout, masters, core, macros, boxes):
     banks = [boxes[n] for n in macros if layout["components"][n]["master"] == BANK]
     coefs = [boxes[n] for n in macros if layout["components"][n]["master"] == COEF]
     if len(banks) != 8:
+        fail("regions not judged, %d banks found in place of 8" % len(banks))
         return
     left = min(b[0] for b in banks)
     right = max(b[2] for b in banks)
@@ -471,8 +531,9 @@ def check_regions(layout, masters, core, macros, boxes):
         ("centre gap", (edges[1], bottom, columns[2], top)),
         ("east pin channel", (edges[2], bottom, columns[3], top)),
         ("row gap", (left, low_row_top, right, high_row_bottom)),
+        ("gap junction", (edges[1], low_row_top, columns[2], high_row_bottom)),
     ]
-    print("      %-18s %10s %10s %8s" % ("region", "free um2", "cells um2", "density"))
+    print("      %-18s %10s %10s %8s %6s" % ("region", "free um2", "cells um2", "density", "limit"))
     for label, region in regions:
         free = (region[2] - region[0]) * (region[3] - region[1])
         free -= sum(area_in(b, region) for b in banks + coefs)
@@ -483,10 +544,13 @@ def check_regions(layout, masters, core, macros, boxes):
             if NOT_CELL_AREA.match(component["master"]):
                 continue
             used += area_in(box_of(component, masters), region)
-        density = used / free if free > 0 else 0.0
-        print("      %-18s %10.0f %10.0f %7.1f%%" % (label, free, used, 100 * density))
-        if density > REGION_DENSITY_MAX:
-            fail("%s is %.0f%% dense, over %.0f%%" % (label, 100 * density, 100 * REGION_DENSITY_MAX))
+        if free <= 0:
+            fail("%-18s has no free area" % label)
+            continue
+        density = used / free
+        (ok if density <= REGION_DENSITY_MAX else fail)("%-18s %10.0f %10.0f %7.1f%% %5.0f%%" % (
+            label, free, used, 100 * density, 100 * REGION_DENSITY_MAX))
+        print("FIGURE density_%s_pct %.1f" % (label.replace(" ", "_"), 100 * density))
 
 
 # ----------------------------------------------------------------------------
@@ -507,7 +571,11 @@ def main(argv):
             print("FAIL  missing input %s" % path)
             return 1
 
-    config = read_config(config_path)
+    try:
+        config = read_config(config_path)
+    except (OSError, ValueError) as error:
+        print("FAIL  flow settings unread: %s" % error)
+        return 1
     masters = read_lefs(lefs)
     layout = read_def(def_path)
     unknown = {c["master"] for c in layout["components"].values()} - set(masters)
@@ -518,12 +586,13 @@ def main(argv):
         return 1
 
     core = (min(r[0] for r in layout["rows"]), min(r[1] for r in layout["rows"]),
-            max(r[0] + r[2] for r in layout["rows"]), max(r[1] for r in layout["rows"]) + 0.27)
+            max(r[0] + r[2] for r in layout["rows"]), max(r[1] for r in layout["rows"]) + ROW_HEIGHT)
     macros = {name for name, c in layout["components"].items() if c["master"] in (BANK, COEF)}
 
+    check_outline(core, config)
     check_utilization(layout, masters, core, macros)
     boxes = check_macros(layout, masters, core, macros)
-    check_orientations(layout, masters, core, macros, boxes)
+    check_orientations(layout, masters, core, macros, boxes, config)
     check_pins(layout, core, boxes)
     check_scan(layout, config)
     check_layers(layout, config)

@@ -19,11 +19,15 @@ set corner $::env(CORNER)
 set views  $::env(VIEWS_DIR)
 set sdc    $::env(SDC)
 set design spur_canceller
+set name   $design
+if {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne ""} {
+  set name $::env(VIEW_NAME)
+}
 if {$side ni {flat model} || $mode ni {func shift} || $corner ni {slow fast}} {
   give_up "SIDE must be flat or model, MODE func or shift, and CORNER slow or fast"
 }
 set corner_tag [dict get {slow SS fast FF} $corner]
-set library    ${design}_${mode}_$corner
+set library    ${name}_${mode}_$corner
 set figures    $::env(OUT_DIR)/${mode}_${corner}_flat.txt
 
 # Both figures must agree within 10 ps, 1% of the functional period.
@@ -36,17 +40,17 @@ set kit_corner $corner_tag
 source [file join [file dirname [info script]] kit_views.tcl]
 
 if {$side eq "flat"} {
-  foreach view [list $views/$design.v $views/${design}_$corner.spef] {
+  foreach view [list $views/$name.v $views/${name}_$corner.spef] {
     if {![file exists $view]} { give_up "no $view" }
   }
-  read_verilog $views/$design.v
+  read_verilog $views/$name.v
   link_design $design
 } else {
   set model_lib $views/$library.lib
-  foreach view [list $model_lib $views/$design.lef $figures] {
+  foreach view [list $model_lib $views/$name.lef $figures] {
     if {![file exists $view]} { give_up "no $view" }
   }
-  read_lef $views/$design.lef
+  read_lef $views/$name.lef
   read_liberty $model_lib
   set cell [get_lib_cells -quiet $library/$design]
   if {$cell eq ""} { give_up "$model_lib holds no cell $design" }
@@ -131,7 +135,7 @@ foreach command {set_max_delay set_case_analysis} {
   rename ::sdc_$command $command
 }
 if {$side eq "flat"} {
-  read_spef $views/${design}_$corner.spef
+  read_spef $views/${name}_$corner.spef
 }
 
 # Both sides are timed with the timer settings of the session that wrote the

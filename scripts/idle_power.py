@@ -30,13 +30,14 @@ def figure(name, value):
 # Simulation of the netlist
 # ----------------------------------------------------------------------------
 
-def build(verilate, netlist_path, models, out_dir, timeout):
+def build(verilate, netlist_path, models, out_dir, defines, timeout):
     objects = os.path.join(out_dir, "obj")
     binary = os.path.join(objects, "power_window")
     options = ["--binary", "--timing", "-j", "4", "--trace", "--trace-underscore",
                "--trace-depth", "3", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", "power_window_tb", "-Mdir", objects, "-o", "power_window"]
+    options += [f"+define+{define}" for define in defines]
     command = (shlex.split(verilate) + options
                + [SOURCES[0], SOURCES[1], netlist_path, models] + SOURCES[2:])
 
@@ -205,6 +206,8 @@ def main():
     parser.add_argument("--spef", default="", help="extracted parasitics, if any")
     parser.add_argument("--sdc", default=os.path.join(PROJECT, "constraints", "spur_canceller.func.sdc"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--define", action="append", default=[],
+                        help="NAME=VALUE for the bench and the design, once for each")
     parser.add_argument("--from-ns", type=float, default=10000.0,
                         help="start of the full-load window")
     parser.add_argument("--cycles", type=int, default=512, help="length of the full-load window")
@@ -225,7 +228,7 @@ def main():
         if missing:
             raise CheckError(f"no model for cells {sorted(missing)[:5]}")
         binary = build(args.verilate, os.path.abspath(args.netlist), models, args.out,
-                       args.timeout)
+                       args.define, args.timeout)
         windows = run_windows(binary, args.out, args.from_ns, args.cycles, args.timeout)
 
         nets = set()

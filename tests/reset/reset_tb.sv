@@ -10,6 +10,10 @@ module reset_tb;
 
   real period_ns = 1.01725;
 
+`ifndef SPUR_LANES
+`define SPUR_LANES 6
+`endif
+  localparam int LANES        = `SPUR_LANES;
   localparam int RESET_CYCLES = 8;
   localparam int SYNC_CYCLES  = 2;
   localparam int SWEEP_CYCLES = 64;
@@ -296,7 +300,7 @@ module reset_tb;
     join
     traffic_check(6);
     readback(3'd0, 2'd0);
-    readback(3'd5, 2'd3);
+    readback(3'(LANES - 1), 2'd3);
 
     // Receive beat held across reset, at several frame phases
     for (int offset = 0; offset < 4; offset++) begin
