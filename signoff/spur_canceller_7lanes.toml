@@ -63,3 +63,45 @@ to_ns    = "idle_start_ns"
 figure = "die_area_um2"
 min    = 45191.7
 max    = 45192.7
+
+# ---- hand-off views ----
+# make LANES=7 views writes these from the final base layout. The large
+# views are held by their checksums.
+[[rebuilt]]
+committed = "views/7lanes/*.lef"
+built     = "build/7lanes/views/*.lef"
+
+[[rebuilt]]
+committed = "views/7lanes/*.lib"
+built     = "build/7lanes/views/*.lib"
+
+[[rebuilt]]
+committed = "views/7lanes/*.sdc"
+built     = "build/7lanes/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/7lanes/SHA256SUMS"
+built     = "build/7lanes/views/SHA256SUMS"
+
+# ---- faults ----
+# One clock-to-output arc of the SS func model made 10% slower must fail the
+# timing model check on the receive interface.
+[[fault]]
+name    = "slow_model_arc"
+build   = "python3 tests/faults/scale_output_arc.py build/7lanes/views/spur_canceller_7lanes_func_slow.lib rx_tready"
+command = "make LANES=7 timing-model"
+says    = "FAULT rx output"
+needs   = ["build/7lanes/views/spur_canceller_7lanes.v", "build/7lanes/views/spur_canceller_7lanes_slow.spef",
+           "build/7lanes/views/spur_canceller_7lanes_fast.spef", "build/7lanes/views/spur_canceller_7lanes.lef"]
+release = true
+
+# The same on one scan output arc of the SS shift model, which must fail the
+# check on the scan_out interface.
+[[fault]]
+name    = "slow_scan_arc"
+build   = "python3 tests/faults/scale_output_arc.py build/7lanes/views/spur_canceller_7lanes_shift_slow.lib 'scan_out[0]'"
+command = "make LANES=7 timing-model"
+says    = "FAULT scan_out output"
+needs   = ["build/7lanes/views/spur_canceller_7lanes.v", "build/7lanes/views/spur_canceller_7lanes_slow.spef",
+           "build/7lanes/views/spur_canceller_7lanes_fast.spef", "build/7lanes/views/spur_canceller_7lanes.lef"]
+release = true
