@@ -15,6 +15,22 @@ spur_canceller,setup_slack_ns,0.023581
 spur_canceller,synth_cells,65771
 spur_canceller,timed_endpoints,69480
 spur_canceller,wire_length_um,692564
+spur_canceller_7lanes,bench_cycles_per_sample,16
+spur_canceller_7lanes,bench_idle_end_ns,33302.7
+spur_canceller_7lanes,bench_idle_start_ns,31268.2
+spur_canceller_7lanes,cell_area_um2,14850.6
+spur_canceller_7lanes,core_area_um2,43366.8
+spur_canceller_7lanes,die_area_um2,45192.2
+spur_canceller_7lanes,excepted_endpoints,132
+spur_canceller_7lanes,exceptions,8
+spur_canceller_7lanes,hold_slack_ns,0.008183
+spur_canceller_7lanes,max_delays_ns,1.01725
+spur_canceller_7lanes,period_ns,1.01725
+spur_canceller_7lanes,power_mw,123.92
+spur_canceller_7lanes,setup_slack_ns,0.022895
+spur_canceller_7lanes,synth_cells,75813
+spur_canceller_7lanes,timed_endpoints,78482
+spur_canceller_7lanes,wire_length_um,768411
 spur_canceller_eco,bench_cycles_per_sample,16
 spur_canceller_eco,bench_idle_end_ns,32586.6
 spur_canceller_eco,bench_idle_start_ns,30552.1
