@@ -32,6 +32,8 @@ r08  sign-off, PASS  +23.6     0      +9.6      0         0      20,026      202
 r09a ECO, FAIL       +8.4 (2)  --     +25.7     --        --     20,026      2026-12-23  ``e61a4a2``
 r09b ECO, FAIL       +9.6 (2)  --     +25.5     --        --     20,026      2026-12-23  ``e61a4a2``
 r09  sign-off, PASS  +15.5     0      +9.5      0         0      20,026      2026-12-23  ``e4a7d3c``
+r10a placement (3)   -11.5     --     -10.9     0         --     21,418      2026-12-23  ``e6c6a4d``
+r10b sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``e6c6a4d``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -50,6 +52,13 @@ round script, run in the working tree on the layout of r08 and recorded in
 the r09 record, section 1. Each failed its round and decided a check of
 the final script.
 
+(3) Runs r10a and r10b are the seven-lane derivative. The setup figure of
+r10a is the worst-path excerpt at placement with ideal clocks (the
+placement's own report reads +58.5 ps), its hold figure is before repair,
+and its overflow that of the global route. Run r10b was first judged group
+by group and then signed off whole on the same layout, once the
+seven-lane cases had landed.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -61,3 +70,5 @@ The records are the following:
 - ``r07_release.rst``, chains formed along the clock tree, spread pins, and release 1.0
 - ``r08_release.rst``, load and readback fixes, models for both modes, and release 1.0.1
 - ``r09_eco.rst``, leakage ECO by Vt swap on the layout of r08, and release 1.1
+- ``r10a_seven_lane_placement.rst``, first seven-lane synthesis, outline, placement and global route
+- ``r10b_seven_lane_routed.rst``, first routed seven-lane layout and its sign-off

@@ -122,10 +122,50 @@ Rounding and saturation (``error_value``)       +604.7
 Lane update register (``error_hold``)           +375.6
 ==============================================  ==========
 
-4 Not run here
-==============
+4 Whole sign-off
+================
 
-The function group (bench, netlist simulation, coverage and mutants), the
-lock, the record and the rebuilt views were left out, since the seven-lane
-cases and views did not exist yet. They are judged in the whole sign-off of
-the release run.
+Once the seven-lane cases, the testbench defines and the derivative's
+views had landed (commit ``6e86ad3``), the whole sign-off was run on the
+same layout with ``--record``, which wrote the derivative's rows of
+``runs/signoff.csv`` (committed as ``89affd6``). It gave SIGNOFF PASS in 17
+minutes. The planted faults run only at a release, and the record is not
+compared while it is written.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  coverage     3 of 3 items passed, 39 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  bench        15 of 15 items passed, 51 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  structure    6 of 6 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 61 s
+   PASS  macros       11 of 11 items passed, 120 s
+   PASS  crossings    3 of 3 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 195 s
+   PASS  mutants      2 of 2 items passed, 224 s
+   PASS  electrical   13 of 13 items passed, 296 s
+   PASS  parasitics   3 of 3 items passed, 299 s
+   PASS  corners      11 of 11 items passed, 305 s
+   PASS  slack        36 of 36 items passed, 306 s
+   PASS  lvs          7 of 7 items passed, 334 s
+   PASS  gatesim      24 of 24 items passed, 672 s
+   PASS  rtl          7 of 7 items passed, 762 s
+   PASS  drc          3 of 3 items passed, 782 s
+   PASS  routing      6 of 6 items passed, 797 s
+   PASS  power        3 of 3 items passed, 852 s
+   PASS  exceptions   3 of 3 items passed, 974 s
+   PASS  constrained  19 of 19 items passed, 974 s
+   PASS  clocks       10 of 10 items passed, 974 s
+   PASS  sdc          20 of 20 items passed, 975 s
+   PASS  ir           2 of 2 items passed, 1007 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       2 faults are planted only at a release; no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spur_canceller_7lanes: 29 passed; not applicable: frozen, antenna, levels, faults, record
