@@ -39,6 +39,8 @@ points from a macro towards the edge that holds its signal pins.
 The scripts that build the floorplan find every object by query, so the
 figures below follow from the netlist and the settings in the scripts. The
 outline and the macro positions are those of the routed design of run r04.
+The seven-lane derivative keeps this floorplan with a fourth lane in the
+west column, and section 10 gives its figures.
 
 2 Outline
 =========
@@ -348,17 +350,23 @@ and hold buffers on scan hops from 873 to 151 (run r07).
 =================
 
 ``scripts/check_floorplan.py`` reads the legalized placement as DEF and the
-flow settings, and fails on any of the rules in the following table.
+flow settings, and fails on any of the rules in the following table. The
+settings are read with every file that they include, so the seven-lane
+settings give the common values and their own.
 
 ========================  =====================================================
 Check                     Rule
 ========================  =====================================================
+Outline                   core equal to ``FIXED_CORE_UM``
 Utilization               cells (taps and fill aside) and macros over the core
                           within 45% to 51%
 Keep-outs                 no cell within a macro's halo, every macro has one
-Macro edges               flush with the core side or at least 14 um from it
+Macro edges               flush with each of the four core edges or at least
+                          14 um from it
 Bank pairs                pins facing across a pin channel of 9 to 14 um,
                           banks 0, 1, 4, 5 above 2, 3, 6, 7 in the same columns
+Bank gaps                 centre gap and row gap at least ``BANK_CENTRE_GAP``
+                          and ``BANK_ROW_GAP`` and less than one row wider
 Coefficient macros        flush with the core edge of their lane's side,
                           pins towards the lane
 Pins                      on the edges of section 5, ``clk`` and ``rst_n``
@@ -369,7 +377,8 @@ Scan                      64 chains, each from ``scan_in[i]`` to
                           on one chain, none ending on the reset synchronizer
 Layers                    signals on M1 to M7, supply grid on M8 and M9,
                           supply pins on M9 only
-Regions                   no region of section 4 over 60%
+Regions                   no region of section 4 over 60%, nor the junction
+                          of the centre gap and the row gap
 ========================  =====================================================
 
 The utilization band holds the 48% of the outline and the cells that port
@@ -377,3 +386,245 @@ buffers, scan port buffers and repair add during placement (1.5 points on
 the first full netlist). A utilization over 51% points to an outline
 computed without the scan flops, and one under 45% to an outline that no
 longer fits the netlist.
+
+The densities of the regions are printed as figures, and ``make own`` lists
+those of the west lane column and of the gap junction. On the placement of
+the seven-lane derivative (run r10a) they are listed in the following table.
+
+==================  =========  =========  =========
+Region              Free um2   Cells um2  Density
+==================  =========  =========  =========
+West lanes          11,104     4,473      40.3%
+East lanes          11,343     4,113      36.3%
+North band          5,653      2,616      46.3%
+South band          3,783      1,495      39.5%
+West pin channel    1,048      338        32.2%
+Centre gap          1,258      456        36.3%
+East pin channel    1,048      378        36.1%
+Row gap             1,324      518        39.1%
+Gap junction        169        90         53.0%
+==================  =========  =========  =========
+
+The junction is counted over its whole area. Only its corners lie inside
+the bank halos.
+
+10 Seven-lane derivative
+========================
+
+10.1 Plan
+---------
+
+The seven-lane derivative (``LANES`` = 7) is built from the same RTL and
+scripts as the six-lane block, with a seventh lane and its coefficient
+macro. The bank block stays at the centre between the north and south
+bands, and the crossbar gets a seventh output. Lanes 0 to 3 take the west
+column and lanes 4 to 6 the east column, each with its coefficient macro
+flush with the core edge and its pins towards the lane. The crossbar output
+registers of lanes 0 to 3 are held in the west strip of the bank block and
+those of lanes 4 to 6 in the east strip. The error unit stays south of the
+banks.
+
+::
+
+                      north: ref_*   clk  rst_n   ref_*
+    +------------------------------------------------------------------+
+    |C0>  lane 0     ref ingress   basis generator   sequencer      <C4|
+    |                +--------------------------------+                |
+    |C1>  lane 1     | B0 >| |< B1  xbar  B4 >| |< B5 |    lane 4      |
+    |                |       row gap: crossbar        |             <C5|
+    |C2>  lane 2     | B2 >| |< B3  xbar  B6 >| |< B7 |    lane 5      |
+    |                +--------------------------------+                |
+    |C3>  lane 3       error and step unit                lane 6    <C6|
+    |     rx align                                      clean egress   |
+    +------------------------------------------------------------------+
+     west: rx_* (lower third)   south: scan_*   east: clean_* (lower third)
+
+The figures below are those of the first seven-lane placement (run r10a)
+and of its routed layout (run r10b).
+
+10.2 Outline
+------------
+
+The outline follows the rule of section 2, applied to the seven-lane
+netlist of run r10a (75,828 cells). The derivation is given in the
+following table.
+
+=============================================  ==========================
+Item                                           Value
+=============================================  ==========================
+Standard cells, 18,598 flops at scan twin      13,561.8 um2
+Macros (8 x 702.24 + 7 x 234.08)               7,256.5 um2
+Core area for 48%                              43,371 um2
+Core height, sqrt(area / 1.2) in whole rows    190.080 um (704 rows)
+Core width, 1.2 x 190.113 um in whole sites    228.150 um (4,225 sites)
+Core                                           228.150 x 190.080 um
+Core area                                      43,366.8 um2
+Margin to the die edge                         2.16 um
+Die                                            232.470 x 194.400 um
+Die area                                       45,192.2 um2
+Utilization at the floorplan                   48.0%
+Utilization after placement (run r10a)         49.4%
+Utilization after routing (run r10b)           51.4%
+=============================================  ==========================
+
+The width is taken from the exact height (190.113 um) before it is rounded
+to rows, so the core is 1.2003 times as wide as tall. The core size was
+fixed in the seven-lane flow settings after this synthesis, and a goal of
+the seven-lane sign-off configuration holds the die area to 45,191.7 to
+45,192.7 um2.
+
+10.3 Macros
+-----------
+
+The banks keep the arrangement of section 3.1. The bank block is
+101.44 um wide (four banks, two pin channels and the centre gap) and
+97.056 um tall, centred across the core and 63.3 um clear of the west and
+east core edges. The north band above it is 55.7 um high and the south band
+37.3 um, so 60% of the height left over from the block lies north, as in
+the six-lane block. The bank positions (lower left corner, um) are listed
+in the following table.
+
+======  ======  ========  ========  ===========
+Bank    Orient  x         y         Pins face
+======  ======  ========  ========  ===========
+0       MY      65.502    94.512    east
+1       R0      93.022    94.512    west
+4       MY      122.702   94.512    east
+5       R0      150.222   94.512    west
+2       MY      65.502    39.456    east
+3       R0      93.022    39.456    west
+6       MY      122.702   39.456    east
+7       R0      150.222   39.456    west
+======  ======  ========  ========  ===========
+
+The three east coefficient macros are centred in thirds of the core height
+as in the six-lane block, and stand 17.6 um from the north and south core
+edges. Four west macros centred in quarters of the height would leave
+lanes 0 and 3 9.76 um from those edges, inside the 14 um of section 3.3.
+The outer two therefore keep at least 14 um from the north and south edges
+(14.10 um for lane 0 and 14.06 um for lane 3, on the row and track grid),
+and lanes 1 and 2 are spaced evenly between them, 44.5 to 44.8 um apart.
+The positions are listed in the following table.
+
+======  ======  ========  ========  ===========
+Lane    Orient  x         y         Pins face
+======  ======  ========  ========  ===========
+0       MY      2.160     150.144   east
+1       MY      2.160     105.600   east
+2       MY      2.160     60.768    east
+3       MY      2.160     16.224    east
+4       R0      221.950   146.640   west
+5       R0      221.950   83.184    west
+6       R0      221.950   19.728    west
+======  ======  ========  ========  ===========
+
+10.4 Gaps and regions
+---------------------
+
+The gaps of the bank block are listed in the following table.
+
+==================  =========  ==============================================
+Gap                 Width      Holds
+==================  =========  ==============================================
+Pin channel (x2)    10.8 um    address and read-data registers of four banks
+Centre gap          12.96 um   crossbar
+Row gap             13.056 um  crossbar, and wires between the bank rows
+==================  =========  ==============================================
+
+The row gap is set to 12.96 um like the centre gap, and the upper bank row
+is then moved up onto the row grid. With six lanes the fullest spot of the
+global route, where the centre gap meets the row gap, reached the capacity
+of the detailed router (section 4). A seventh output adds a sixth to the
+multiplexer inputs at that junction and takes 256 wires to the west strip
+in place of 192, so both gaps are widened to 12.96 um. The global route of
+run r10a, with the clock tree, found no overflow on any layer. Its tightest
+spot reached 103% of what the detailed router can fill, at (103.7, 71.8) to
+(106.0, 74.1) um over the north-east corner of bank 3, beside the junction,
+and the detailed route of run r10b ended with no violation.
+
+The lane columns are 63.3 um wide from the core edge to the bank block, or
+51.0 um beside the coefficient macros and their halos. The densities of the
+regions at the placement of run r10a are listed in section 9, as the
+floorplan check read them. The west column carries a third more logic than
+the east one and was estimated at about 46%. It reached 40.3%, well under
+the 60% region limit, and the bank access and adaptation loop paths met
+timing at placement, so lane 3 stays in the west column. Had the west
+column passed 60%, lane 3 would have moved to the south band with its macro
+on the south edge, and the bank block north by at least 12 um to leave a
+south band of about 50 um.
+
+10.5 Pins
+---------
+
+The pins follow the rules of section 5 on the larger die. Positions
+are pin centres in um from the lower left corner of the die, along the edge
+(y on the west and east edges, x on the north and south edges). They are
+listed in the following table.
+
+=====================================  =====  =====  ======================
+Ports                                  Edge   Layer  Position um
+=====================================  =====  =====  ======================
+``rx_tready``, ``rx_tvalid``,          west   M4     2.316 to 13.116
+``rx_tdata[31:0]``
+``rx_tdata[63:32]``                    west   M4     47.436 to 57.612
+``clean_tlast``, ``clean_tready``,     east   M4     2.364 to 16.620
+``clean_tuser``, ``clean_tvalid``,
+``clean_tdata[29:0]``
+``clean_tdata[63:30]``                 east   M4     51.036 to 65.292
+``ref_tlast``, ``ref_tready``,         north  M5     60.732 to 112.716
+``ref_tuser``, ``ref_tvalid``,
+``ref_tdata[13:0]``
+``clk``, ``rst_n``                     north  M5     115.212, 117.228
+``ref_tdata[31:14]``                   north  M5     119.772 to 171.756
+``scan_in[31:0]``, ``scan_out[31:0]``  south  M5     3.036 to 114.444
+``scan_en``                            south  M5     116.220
+``scan_in[63:32]``,                    south  M5     117.996 to 229.404
+``scan_out[63:32]``
+=====================================  =====  =====  ======================
+
+The receive pins take the free spans of the lower third of the west edge (y
+2.16 to 65.52 um). The lane 3 macro (16.224 to 44.224 um) and the foot of
+the lane 2 macro (from 60.768 um), each with its 3 um of clearance, leave
+the spans 2.16 to 13.224 um and 47.224 to 57.768 um. The cleaned pins take
+the lower third of the east edge less the lane 6 macro (19.728 to 47.728
+um), which leaves 2.16 to 16.728 um and 50.728 to 65.52 um. The 36 reference
+pins take the middle half of the north edge, with ``clk`` and ``rst_n``
+within 2 um of the centre (116.235 um), and the 129 scan pins the whole
+south edge.
+
+10.6 Power grid
+---------------
+
+The grid is that of section 6.1, with the same layers, widths and pitches
+over the larger core. Each net has 21 M9 straps, 1.6 um wide at a pitch of
+10.8 um, which run from y 2.151 to 192.249 um and are its supply pins. The
+sign-off IR check of run r10b gave the figures in the following table, with
+the power of the sustained workload at TT. Each macro carries its Liberty
+power plus the specification's 3 mW for each bank and 2 mW for each
+coefficient macro, 38 mW in all, and each rail was fed as an ideal supply
+over its 21 M9 pin shapes. The macro power rests on typical-only views, so
+all figures of the table are estimates.
+
+=================================  ==========================================
+Figure                             Run r10b
+=================================  ==========================================
+Power at full load                 123.9 mW
+of which the SRAMs                 91.6 mW
+Static drop, ``VDD``               1.10% (7.68 mV), at the lane 0
+                                   coefficient macro
+Static drop, ``VSS``               1.36% (9.50 mV), at the lane 4
+                                   coefficient macro
+=================================  ==========================================
+
+The worse rail leaves 11.5 mV of the 21 mV to the top.
+
+10.7 Scan
+---------
+
+The 18,598 flops are swapped for their scan twins and stitched as in
+section 8 into 64 chains of 290 or 291 flops, under the limit of 300, and
+the chains are formed again along the clock tree. They run between the 129
+scan pins of section 10.5, and the scan shift simulation through all 64
+chains of run r10b found no error. The floorplan check of section 9 holds the
+seven-lane placement to the same rules with the seven-lane flow settings
+(``make LANES=7 own-floorplan``).

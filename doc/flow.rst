@@ -18,7 +18,9 @@ only when the hash of its inputs (sources, constraints, settings, hooks and
 the stamp of the stage before) differs from the one kept in its stamp under
 ``build/flow/stamps``. The tools behind each step and their versions are
 listed in the tools folder. A leakage ECO then changes cell flavours on the
-routed layout without touching the flow's own result (section 7).
+routed layout without touching the flow's own result (section 7). The
+seven-lane derivative is built from the same files with ``make LANES=7``
+(section 9).
 
 The make targets are listed in the following table.
 
@@ -313,8 +315,9 @@ a fresh run of the reference model, the sign-off checks ``lock``,
 placement with the checks above, the equivalence of the placed netlist with
 the RTL (``scan_en`` held at 0, scan outputs removed), the early sign-off on
 ``placed.def`` and the floorplan and scan check. The checks that read the
-placed design fail at once when the placement fails. The target ends with
-the count of passed and failed checks.
+placed design fail at once when the placement fails. The steps then run
+again on the seven-lane derivative, without coverage and mutants
+(section 9.5). The target ends with the count of passed and failed checks.
 
 The continuous-integration script ``.ci/run`` installs the Debian packages
 behind the plain commands that the targets use when they are missing, fails
@@ -324,9 +327,10 @@ check-tools``), and then runs ``make test``.
 6.3 Sign-off
 ------------
 
-Two configurations are signed off. ``signoff/spur_canceller.toml`` judges
-the base layout of the flow and ``signoff/spur_canceller_eco.toml`` the
-ECO's, which section 7.3 describes. Both include the same locked limits.
+Two configurations are signed off for the six-lane block, and a third for
+the seven-lane derivative (section 9.4). ``signoff/spur_canceller.toml``
+judges the base layout of the flow and ``signoff/spur_canceller_eco.toml``
+the ECO's, which section 7.3 describes. Both include the same locked limits.
 ``signoff/spur_canceller.toml`` names the two modes, the macros with their
 simulation models, and the scan ports as inserted at layout with ``scan_en``
 held at 0. It lists ``rst_n`` as a crossing into the two-flop synchronizer
@@ -348,6 +352,14 @@ four-state reset runs, the timing model check and the worst-path excerpts.
 Every check runs whatever the one before gave, and the target fails when
 any of them fails. The timing scripts read the final netlist with its SPEF
 and fail when more than 1% of the drivers have no parasitics.
+
+``make LANES=7 own`` runs the same checks on the seven-lane derivative into
+``build/7lanes/own``. The derivative has no ECO, so its checks read its final
+base layout and leave out the ECO's leakage and power check. The
+simulations take the defines of its design description. The latency and
+reset benches get the RTL's lane count, and the power windows of the final
+netlist also the testbench's case folder. The floorplan check reads the
+derivative's settings with the common ones that they include.
 
 6.5 Hand-off views
 ------------------
@@ -388,6 +400,15 @@ the worst of each interface (``clean``, ``ref``, ``rst``, ``rx``,
 configuration, planted at a release, must make it fail: ``slow_model_arc``
 slows the ``rx_tready`` arcs of the SS func model by 10%, and
 ``slow_scan_arc`` those of ``scan_out[0]`` in the SS shift model.
+
+``make LANES=7 views`` writes the derivative's views from its final base
+layout into ``build/7lanes/views``, and ``views/7lanes/`` keeps their
+committed copies and checksums. Their file and library names begin with
+``spur_canceller_7lanes`` (``spur_canceller_7lanes.lef``,
+``spur_canceller_7lanes_func_slow.lib`` and so on), while the cell inside
+stays ``spur_canceller``. ``signoff/spur_canceller_7lanes.toml`` compares
+them in ``[[rebuilt]]`` and plants the same two faults in them, and
+``make LANES=7 timing-model`` checks them against flat timing.
 
 7 Leakage ECO
 =============
@@ -509,3 +530,170 @@ Paths into and out of the SRAMs, the power and the IR drop rest on the
 typical-only SRAM views and are estimates. The IR drop was computed with
 every M9 pin shape as an ideal supply, and the drc deck ran on 88 of the 437
 windows of the die.
+
+9 Seven-lane derivative
+=======================
+
+9.1 Build
+---------
+
+The seven-lane derivative is built from the same RTL, constraints and
+scripts as the six-lane block with ``make LANES=7`` and a target of
+section 1. ``LANES`` takes 6, the default, or 7. The files and folders that
+select the derivative are listed in the following table.
+
+======================  ========================================  ================================================
+Item                    Six lanes                                 Seven lanes
+======================  ========================================  ================================================
+Design description      ``design.json``                           ``designs/spur_canceller_7lanes.json``
+Flow settings           ``flow/config.mk``                        ``flow/spur_canceller_7lanes.mk``, which
+                                                                  includes ``flow/config.mk``
+Sign-off configuration  ``signoff/spur_canceller.toml``           ``signoff/spur_canceller_7lanes.toml``
+Locked limits           ``signoff/spur_canceller.limits.toml``    ``signoff/spur_canceller_7lanes.limits.toml``
+Build folder            ``build``                                 ``build/7lanes``
+Test vectors            ``tests/cases``                           ``tests/cases/seven_lanes``
+Committed views         ``views``                                 ``views/7lanes``
+======================  ========================================  ================================================
+
+The design description sets the define ``SPUR_LANES`` to 7, from which the
+top module takes its lane count (6 when the define is not set), and gives
+the testbench the define ``SPUR_CASE_DIR`` for its case folder. Synthesis,
+the reference netlist of the equivalence check and the simulations take
+these defines from the description, so the six-lane netlist is unchanged.
+``make cases`` writes both case sets from the reference model.
+
+Every target of section 1 builds the derivative except ``eco``, ``vt-maps``
+and ``integration-tables``, which serve the leakage ECO of the six-lane
+block. The derivative has no ECO, so its views and the project's checks read
+its final base layout (sections 6.4 and 6.5). A plain ``make`` and ``make
+signoff`` on the six-lane block go on to the derivative after the six-lane
+block, and ``make signoff`` fails when either design fails.
+
+9.2 Settings
+------------
+
+The seven-lane flow settings include the common ones and set only the
+values in the following table. The stage stamps read both files, so a
+seven-lane setting redoes only the stage that it belongs to.
+
+===================  =========  ===============  ===============  ==========================================
+Setting              Stage      Six lanes        Seven lanes      Reason
+===================  =========  ===============  ===============  ==========================================
+``FIXED_CORE_UM``    floorplan  217.080 180.900  228.150 190.080  the outline from the first seven-lane
+                                                                  synthesis (run r10a), fixed from then on
+``BANK_CENTRE_GAP``  floorplan  10.8             12.96            a seventh crossbar output at the junction
+                                                                  of the centre gap and the row gap
+``BANK_ROW_GAP``     floorplan  10.8             12.96            as for the centre gap
+===================  =========  ===============  ===============  ==========================================
+
+With an empty ``FIXED_CORE_UM`` the floorplan script derives the core from
+the netlist by the rule of section 5, which is how the seven-lane outline
+was first found. The derivation and the reason for the wider gaps are given
+in the Spur canceller floorplan, sections 10.2 and 10.4.
+
+9.3 Scripts that follow the lane count
+--------------------------------------
+
+No script holds a lane count. ``macros.tcl`` finds the coefficient
+macros by query, puts the first half of the lanes (rounded up) in the west
+column and the rest in the east column, and spaces the macros of a column
+over the core height. A macro must stand flush with the north or south core
+edge or at least 14 um from it (the tap rule). Where macros centred in
+equal shares of the height would break that rule, as four macros in the
+west column do, the outer two are set at least 14 um from those edges, on
+the row grid, and the inner ones evenly between them. The three east macros
+are centred in thirds, as with six lanes.
+
+``cts.tcl`` counts the banks and coefficient macros before it moves the root
+clock gates. It expects one root gate for each lane and three for the
+units, and one SRAM clock pin for each bank and two (``rclk`` and ``wclk``)
+for each coefficient macro, and it stops the flow on any other count. The
+derivative therefore has ten root gates and 22 SRAM clock pins, against
+nine and 20 with six lanes. In run r10a the ten root gates stood at the
+split point (114.156, 100.742 um) over 18,613 clocked cells, and the 22 SRAM
+clock pins were taken off the tree and hung on the register tree by
+``post_cts.tcl`` as in section 4.2. The pin script finds the free spans of
+each edge beside the macros by query, and the scan scripts take the 64
+chains of ``SCAN_CHAINS``.
+
+9.4 Sign-off configuration
+--------------------------
+
+``signoff/spur_canceller_7lanes.toml`` signs the derivative off from its
+build folder. It names the same modes, macro models, inserted scan ports,
+``rst_n`` crossing and power workload as the six-lane configuration of
+section 6.3, with the seven-lane design description. Its locked limits hold
+the same targets as the six-lane ones except the outline and the cell
+ceiling. The ceiling is 115,000 synthesized cells, twice 57,500 (the planned
+51,000 cells and one more lane of 6,500), and the size check allows no
+margin over it. The die area is held by a goal of the configuration,
+45,191.7 to 45,192.7 um2, until the outline joins the locked limits. The
+views and the faults planted in them at a release are described in section
+6.5.
+
+9.5 Continuous integration
+--------------------------
+
+``make test`` runs the steps of section 6.2 on the six-lane block and then
+the following steps on the derivative, each named with the prefix
+``7lanes-``:
+
+- the validation of the seven-lane sign-off configuration and its checks
+  ``lock``, ``design`` and ``bench`` (``7lanes-landing-checks``),
+- the flow through placement with the checks of section 6.1
+  (``7lanes-placed``),
+- the equivalence of the placed netlist with the RTL
+  (``7lanes-equivalence``),
+- the early sign-off on its ``placed.def`` (``7lanes-early``),
+- the floorplan and scan check with the seven-lane settings
+  (``7lanes-own-floorplan``).
+
+A failed placement of one design fails the later placed-design steps of
+that design only. Coverage and mutants of the derivative run outside CI.
+
+9.6 Results
+-----------
+
+Run r10a took the derivative through synthesis, floorplan, placement, the
+clock tree and global routing, and run r10b routed it. The sign-off command
+was first run on the routed layout with ``--only timing,layout`` and then
+with every check of the seven-lane configuration, which gave SIGNOFF PASS.
+The release bars (``--release``), which plant the faults and check the
+record, have not been run on the derivative. The project's own checks
+(``make LANES=7 own``) passed on the same layout. The figures are listed in
+the following table.
+
+===========================  ==========================================  =====
+Figure                       Value                                       Run
+===========================  ==========================================  =====
+Synthesized cells            75,828 (12.8% SLVT), 18,598 flops           r10a
+Utilization                  48.0% at the floorplan, 49.4% placed        r10a
+Global route                 no overflow, tightest spot 103%             r10a
+Detailed route               0 violations, 768,411 um of wire            r10b
+Placed cells, cell area      86,192, 14,850.6 um2                        r10b
+Size check                   75,698 cells (buffers and ties aside),      r10b
+                             at most 115,000
+Setup, SS                    +22.9 ps func, +133.9 ps shift (the bound   r10b
+                             on ``rst_n``)
+Hold                         +25.5 ps at SS, +8.2 ps at FF, both modes   r10b
+Clock tree                   skew 25.9 ps, slew 33.8 ps at TT,           r10b
+                             insertion 256 ps at SS
+Port register skew           9.2 ps (sign-off), 17.0 ps at SS (own)      r10b
+SLVT share                   10.62% (own)                                r10b
+Power, workload at TT        123.9 mW, leakage 2.07 mW (estimates)       r10b
+Static IR drop               1.10% ``VDD``, 1.36% ``VSS`` (estimate)     r10b
+Idle power                   7.86% of full load at TT (own)              r10b
+Scan                         64 chains of at most 291 flops, shift       r10b
+                             simulation without error (own)
+Fixed latencies              bank access 5 cycles, adaptation loop 7     r10b
+                             (own)
+Mutants                      28 of 30 caught, control logic 19 of 20     r10b
+Coverage                     830 of 830 lines, 376 of 376 branches       r10b
+DRC                          no class of error beyond a stock block's,   r10b
+                             on 96 of the 480 windows of the die
+===========================  ==========================================  =====
+
+Paths through the SRAMs, the power and the IR drop rest on the typical-only
+SRAM views and are estimates. The IR drop was computed with every M9 pin
+shape as an ideal supply. The kit has no LVS deck, so LVS traced the metal
+of the GDS to the cell pins and extracted no device.

@@ -33,6 +33,9 @@ from the final layout of run |layout_run| and its views by
 ``doc/integration_tables.rst``, which this document includes. Every other
 figure names its run.
 
+The seven-lane derivative of the block has separate views, and section 11
+gives them with the figures in which it differs.
+
 2 Hand-off views
 ================
 
@@ -45,22 +48,22 @@ models and the constraints are committed under ``views/``. The layout, the
 netlist and the parasitics are only built, into ``build/views``, and their
 checksums are committed in ``views/SHA256SUMS``.
 
-================================  ===========  ======================  ==============================================
-File                              Kept in      Make target             Content
-================================  ===========  ======================  ==============================================
-``spur_canceller.lef``            views/       ``views``               abstract: outline, pins and obstructions
-``spur_canceller_func_slow.lib``  views/       ``views``               timing model of mode func at SS, 0.63 V, 100 C
-``spur_canceller_func_fast.lib``  views/       ``views``               timing model of mode func at FF, 0.77 V, 0 C
-``spur_canceller_shift_slow.lib`` views/       ``views``               timing model of mode shift at SS
-``spur_canceller_shift_fast.lib`` views/       ``views``               timing model of mode shift at FF
-``spur_canceller.func.sdc``       views/       ``views``               functional sign-off constraints, flat
-``spur_canceller.shift.sdc``      views/       ``views``               scan shift sign-off constraints, flat
-``spur_canceller.gds``            build/views  ``views``               merged GDS with the cells and macros
-``spur_canceller.v``              build/views  ``views``               routed netlist with scan chains and clock tree
-``spur_canceller_slow.spef``      build/views  ``views``               extracted parasitics at SS
-``spur_canceller_fast.spef``      build/views  ``views``               extracted parasitics at FF
-``integration_tables.rst``        doc/         ``integration-tables``  layout tables of this document
-================================  ===========  ======================  ==============================================
+==================================  ===========  ======================  ==============================================
+File                                Kept in      Make target             Content
+==================================  ===========  ======================  ==============================================
+``spur_canceller.lef``              views/       ``views``               abstract: outline, pins and obstructions
+``spur_canceller_func_slow.lib``    views/       ``views``               timing model of mode func at SS, 0.63 V, 100 C
+``spur_canceller_func_fast.lib``    views/       ``views``               timing model of mode func at FF, 0.77 V, 0 C
+``spur_canceller_shift_slow.lib``   views/       ``views``               timing model of mode shift at SS
+``spur_canceller_shift_fast.lib``   views/       ``views``               timing model of mode shift at FF
+``spur_canceller.func.sdc``         views/       ``views``               functional sign-off constraints, flat
+``spur_canceller.shift.sdc``        views/       ``views``               scan shift sign-off constraints, flat
+``spur_canceller.gds``              build/views  ``views``               merged GDS with the cells and macros
+``spur_canceller.v``                build/views  ``views``               routed netlist with scan chains and clock tree
+``spur_canceller_slow.spef``        build/views  ``views``               extracted parasitics at SS
+``spur_canceller_fast.spef``        build/views  ``views``               extracted parasitics at FF
+``integration_tables.rst``          doc/         ``integration-tables``  layout tables of this document
+==================================  ===========  ======================  ==============================================
 
 ``make views`` runs synthesis and layout first where their results are out
 of date. The SRAM models of the kit are characterized at the typical corner
@@ -400,3 +403,116 @@ Power at full load                     Liberty power at typical plus the
 IR drop and the top's share            the power above, and ideal supplies
                                        at the M9 pins
 =====================================  =========================================
+
+11 Seven-lane derivative
+========================
+
+11.1 Hand-off views
+-------------------
+
+The seven-lane derivative is a second hardened block built from the same
+RTL with seven lanes in place of six (Spur canceller block specification,
+section 13). Its ports, port budgets, clock, reset sequence and scan are
+those of sections 5 to 7 and 9, and it is placed like the six-lane block
+(section 4). Its views are written by ``make LANES=7 views`` from the final
+layout of run r10b, which has no ECO and gave SIGNOFF PASS under the
+seven-lane sign-off configuration (Spur canceller constraints and layout
+flow, section 9.6). The views are listed in the following table.
+
+========================================  ==================  ==============================================
+File                                      Kept in             Content
+========================================  ==================  ==============================================
+``spur_canceller_7lanes.lef``             views/7lanes        abstract: outline, pins and obstructions
+``spur_canceller_7lanes_func_slow.lib``   views/7lanes        timing model of mode func at SS, 0.63 V, 100 C
+``spur_canceller_7lanes_func_fast.lib``   views/7lanes        timing model of mode func at FF, 0.77 V, 0 C
+``spur_canceller_7lanes_shift_slow.lib``  views/7lanes        timing model of mode shift at SS
+``spur_canceller_7lanes_shift_fast.lib``  views/7lanes        timing model of mode shift at FF
+``spur_canceller_7lanes.func.sdc``        views/7lanes        functional sign-off constraints, flat
+``spur_canceller_7lanes.shift.sdc``       views/7lanes        scan shift sign-off constraints, flat
+``spur_canceller_7lanes.gds``             build/7lanes/views  merged GDS with the cells and macros
+``spur_canceller_7lanes.v``               build/7lanes/views  routed netlist with scan chains and clock tree
+``spur_canceller_7lanes_slow.spef``       build/7lanes/views  extracted parasitics at SS
+``spur_canceller_7lanes_fast.spef``       build/7lanes/views  extracted parasitics at FF
+========================================  ==================  ==============================================
+
+The checksums of the GDS, the netlist and both SPEF files are kept in
+``views/7lanes/SHA256SUMS``. Every file name begins with
+``spur_canceller_7lanes``, and so do the library names of the timing models
+(``spur_canceller_7lanes_func_slow`` and so on). The cell inside the
+abstract, the timing models, the netlist and the GDS is still named
+``spur_canceller``, as in the six-lane views, so one library, LEF set or
+netlist cannot hold both blocks. A modem top takes the views of one design
+for both copies. A top that is to carry one copy of each needs the cell of
+one design renamed and its views written again, which has not been done.
+On the views of run r10b the project's timing model check found the models
+within 2.7 ps of flat timing at each port, over both modes at SS and FF.
+
+11.2 Outline, pins and supply
+-----------------------------
+
+The die is 232.470 x 194.400 um (45,192.2 um2), and its core of 228.150 x
+190.080 um lies 2.16 um inside the die edge. The abstract declares no
+symmetry and holds 301 signal pins and 2 supply pins, with obstructions on
+M1 to M9. The signal pins take the edges, layers and shapes of section 3,
+and their positions are listed in the Spur canceller floorplan, section
+10.5. The west and east pins are split around the lane 3 and lane 6
+coefficient macros, and the receive pins also stop 3 um short of the lane 2
+macro. For the flips of section 4, the west and east pins of a copy
+mirrored in x stand at 194.400 um less their position, and the north and
+south pins of a copy mirrored in y at 232.470 um less theirs.
+
+The grid and its supply pins follow section 8.1. The M9 straps that form the
+``VDD`` and ``VSS`` pins are listed in the following table, with the centre
+of the first strap from each edge.
+
+=======  ======  =====  ======  ========  ========  ================  ==================  ==================
+Net      Use     Layer  Straps  Width um  Pitch um  Span in y um      First from west um  First from east um
+=======  ======  =====  ======  ========  ========  ================  ==================  ==================
+``VDD``  power   M9     21      1.600     10.800    2.151 to 192.249  9.560               6.910
+``VSS``  ground  M9     21      1.600     10.800    2.151 to 192.249  4.160               12.310
+=======  ======  =====  ======  ========  ========  ================  ==================  ==================
+
+The rules of section 3 for routing over the block hold as they stand, and
+the free gap between neighbouring M9 straps is 3.8 um as in the six-lane
+block. The insertion delay of the clock tree, as the sign-off command
+measures it on the layout of run r10b, is 256 ps at SS and 157 ps at FF, with
+25.9 ps of skew.
+
+11.3 Power
+----------
+
+The IR check of the sign-off command on the layout of run r10b gave the
+drops in the following table, at the power of the sustained workload, 123.9
+mW at TT, of which 91.6 mW are in the SRAMs with the specification's
+allowance of 38 mW (3 mW for each of the 8 banks and 2 mW for each of the 7
+coefficient macros). Each rail was fed as an ideal supply over its 21 M9
+straps, as in section 8.2, and the figures rest on the typical-only SRAM
+views.
+
+=====================================  ================  ================
+Share of the 3% budget                 ``VDD``           ``VSS``
+=====================================  ================  ================
+Block's own drop (r10b, estimate)      1.10% (7.68 mV)   1.36% (9.50 mV)
+Left for the top                       1.90% (13.32 mV)  1.64% (11.50 mV)
+=====================================  ================  ================
+
+The worst ``VDD`` drop lies at the lane 0 coefficient macro and the worst
+``VSS`` drop at the lane 4 coefficient macro.
+
+The idle power of the standard cells of the derivative was measured by the
+project's idle power check under the conditions of section 8.3, on the
+final netlist and SPEF of run r10b, with its ten root clock gates closed in
+the gap. The figures are given in the following table.
+
+=====================  =========================================================
+Item                   Value
+=====================  =========================================================
+Idle over full load    7.86% (run r10b), against the limit of 15%
+Full load              28.26 mW (run r10b)
+Idle                   2.22 mW (run r10b)
+Full-load window       512 cycles from 10,000 ns of the seven-lane workload case
+Idle window            2,000 cycles from 31,268 ns, the drained DRX gap
+=====================  =========================================================
+
+The leakage by flavour of section 8.4 belongs to the ECO of release 1.1 and
+has not been measured for the derivative.

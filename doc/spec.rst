@@ -40,6 +40,9 @@ Scan chains (``SCAN_CHAINS``)      64, at most 300 flops each
 Core                               217.080 x 180.900 um (section 7)
 =================================  ==========================================
 
+A seven-lane derivative is built from the same RTL and this specification,
+and section 13 gives the figures in which it differs.
+
 2 Clocking and reset
 ====================
 
@@ -413,3 +416,82 @@ The RTL is frozen at the commit named in the README of the project. The
 outline of section 7 (core 217.080 x 180.900 um, die 221.400 x 185.220 um)
 is fixed with it. A later change to the RTL needs a reason from a report, a
 review or a failing test, and the reason is written in its commit message.
+
+13 Seven-lane derivative
+========================
+
+13.1 Figures
+------------
+
+The seven-lane derivative is built from the same RTL with ``LANES`` = 7,
+the upper end of the accepted range of six to seven lanes. The clock,
+modes, ports, port budgets, edges, routing layers, IR drop limit, idle
+target, the two fixed latencies and one sample per 16-cycle frame are those
+of sections 1 to 12. The figures that depend on the lane count are listed in
+the following table.
+
+==========================  ==============================  ==============================
+Item                        Six lanes (release 1.1)         Seven lanes
+==========================  ==============================  ==============================
+Lanes (``LANES``)           6                               7
+Terms per chain             48                              56
+Sequencer ports             lanes 0 to 5, writer on port    lanes 0 to 6, writer on port 7
+                            6, port 7 unused
+Error reduction             6 lane sums to 2                7 lane sums to 2
+Macros                      8 banks, 6 coefficient macros   8 banks, 7 coefficient macros
+SRAM clock pins             20                              22
+Root clock gates            9                               10
+Synthesized cells           65,771 (run r08)                75,828 (run r10a)
+Cell ceiling                102,000                         115,000
+Flops                       16,435 (run r08)                18,598 (run r10a)
+Scan chains                 64, at most 257 flops (run      64, 290 or 291 flops (run
+                            r09)                            r10b)
+Core                        217.080 x 180.900 um            228.150 x 190.080 um
+Die                         221.400 x 185.220 um            232.470 x 194.400 um
+Stated macro power          36 mW                           38 mW
+Power at full load          114.0 mW (run r08)              123.9 mW (run r10b)
+Static drop, ``VDD``        1.11% (run r08)                 1.10% (run r10b)
+Static drop, ``VSS``        1.37% (run r08)                 1.36% (run r10b)
+==========================  ==============================  ==============================
+
+The power and drop figures rest on the typical-only SRAM views and are
+estimates. The ceiling of 115,000 cells is twice 57,500, the planned 51,000
+cells and one more lane of 6,500.
+
+13.2 Schedule and loops
+-----------------------
+
+The rotation of section 5 is unchanged. With seven lanes all eight ports of
+the rotation are used, and the writer on port 7 meets bank b first in
+slot ``(b + 1) mod 8``, within slots 0 to 7. The write of sample n therefore
+still comes before any read of it at delay 0, and each lane still meets
+each bank twice a period. The error unit reduces seven lane sums to two. The
+unit benches built with seven lanes show the bank access at five cycles and
+the adaptation loop at seven, so the seventh lane sum adds no stage (Spur
+canceller verification plan, section 4.7).
+
+Lane 6 has a separate root clock gate and is loaded, read back and gated
+like the other lanes. The configuration packets address it with their lane
+field. The operand power of the step factor sums over all 56 operands, so
+one step gives the same normalized step size with six or seven lanes (Spur
+canceller interface datasheet, section 6.3).
+
+13.3 Floorplan and outline
+--------------------------
+
+Lanes 0 to 3 take the west column and lanes 4 to 6 the east column. The
+crossbar output registers of lanes 0 to 3 lie in the west strip of the bank
+block and those of lanes 4 to 6 in the east strip. Both gaps of the bank
+block are widened to 12.96 um for the seventh crossbar output. The outline
+follows the rule of section 7 from the seven-lane netlist of run r10a,
+and was fixed after that synthesis. Its die area is held by a goal of the
+seven-lane sign-off configuration until it joins the locked limits. The
+derivation, the macro positions, the gaps, the pins and the power grid are
+given in the Spur canceller floorplan, section 10.
+
+On the routed layout of run r10b the clock tree has 256 ps of insertion at
+SS and 25.9 ps of skew, within the allowances of section 9, and setup is
+met by 22.9 ps at SS in mode func. Hold is met by 8.2 ps at FF. The layout
+gave SIGNOFF PASS under the seven-lane sign-off configuration, and the
+release bars have not been run on it (Spur canceller constraints and layout
+flow, section 9.6).
