@@ -14,13 +14,15 @@ part in it. Each finding below was shown on a concrete case. The table gives
 the case, its severity, the fix now in the specification (or the reason for
 none) and the test or run that covers it. Findings R1 to R11 come from the
 first review, C1 to C6 from a second reading of the plan, and S1 onwards from
-the work on the specification itself.
+the work on the specification itself. Findings D1 to D6 come from the review
+of the seven-lane derivative's plan.
 
 A section cited as "interface" is one of the Spur canceller interface
 datasheet, and one cited as "specification" is one of the Spur canceller
 block specification. Bench runs are numbered as in the Spur canceller
-verification plan, section 4, and runs r01 to r08 are the implementation
-runs.
+verification plan, section 4, and runs r01 to r10 are the implementation
+runs. Runs r10a and r10b are the first placement and the first routed
+layout of the seven-lane derivative.
 
 2 Findings
 ==========
@@ -146,3 +148,33 @@ The following table lists every finding.
      - The locked limits set 102,000 cells, twice the first estimate of 51,000, and the specification gave no size of its own, so the sign-off size check with its default margin of 1.5 had no stated bound to follow.
      - The specification states the size: about 65,000 cells with six lanes, and a ceiling of 102,000 synthesized cells, because the synthesis settings alone move the count by about half (specification, section 4). The sign-off configuration sets the size margin to 1.0, so the size check holds that ceiling.
      - Sign-off check ``size`` on the synthesized netlist of run r08 (65,771 cells, at most 102,000).
+   * - D1
+     - serious
+     - A seventh crossbar output adds a sixth of the multiplexer inputs and a third more wires to the west strip at the junction of the centre gap and the row gap, which had already reached the detailed router's capacity with six lanes.
+     - In the seven-lane floorplan the centre gap and the row gap are 12.96 um wide (13.056 um between the bank rows once snapped to the rows), against 10.8 and 10.944 um with six lanes (floorplan, section 10.4).
+     - Run r10a: the global route of the first seven-lane placement has no overflow, and its tightest spot (103%) lies beside the junction, as with six lanes (104%). Run r10b: the detailed route ends with no violation. The floorplan and scan check holds both gaps to their settings and reads the junction at 53.0% dense.
+   * - D2
+     - serious
+     - The fallback that moves lane 3 to the south band would fill that band to 81%, over the region limit of 60%.
+     - The fallback also raises the bank block by at least 12 um. It is taken only if the west column passes 60% or a fixed latency fails at placement.
+     - Run r10a: density per region at the first placement, west column 40.3% against 60%, and both latencies met, so lane 3 stays west and the fallback was not taken.
+   * - D3
+     - serious (not upheld)
+     - A step divided by one sample's basis power would give seven lanes 7/6 of the six-lane loop gain.
+     - None in the design. The operand power sums every lane's eight operands, 56 with seven lanes, which stays below 2^21 with the floor added (interface, section 6.3).
+     - The twelve seven-lane bench runs against the seven-lane model, bit exact, the convergence cases included (verification plan, section 4.7).
+   * - D4
+     - minor
+     - Four coefficient macros centred in quarters of the west edge stand 9.6 um from the north and south core edges, inside the 14 um that the tap rule needs.
+     - The outer two keep 14 um from those edges and the inner two are spaced evenly between (floorplan, sections 10.3 and 10.5). The receive pins take the free spans beside lane 3's macro.
+     - Floorplan and scan check on run r10a: every macro flush or at least 14 um clear on all four sides, nearest 14.06 um (lane 3, south edge). It fails on a placement with lane 0's macro 9.6 um from the north edge.
+   * - D5
+     - minor
+     - A ceiling read as twice 51,000 plus 6,500 (108,500) lies below what a 50% synthesis spread on 73,800 cells can reach.
+     - The ceiling is twice 57,500, the locked 115,000 synthesized cells, held with no further margin.
+     - Sign-off check ``size`` on the seven-lane netlist of run r10b: 75,813 cells, at most 115,000.
+   * - D6
+     - minor
+     - 48 chains for about 18,400 flops would hold 383 flops each, and the seven-lane case folder was not named.
+     - 64 chains with 129 scan pins, and the cases in ``tests/cases/seven_lanes``.
+     - Floorplan and scan check: 64 chains of 290 to 291 flops. Own scan shift simulation through every chain of the seven-lane layout, no bit error.
