@@ -441,13 +441,14 @@ vt-maps:
 # Tables of the integration notes from the final layout and its views. The
 # run that made the layout is named on the command line, because nothing in
 # the layout tells it: make integration-tables RUN=r07
-INTEGRATION_TABLES := doc/integration_tables.rst
+# The derivative's tables go to a file of their own.
+INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes).rst
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
 	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \
-	  --lef $(VIEWS)/$(DESIGN).lef --liberty-slow $(VIEWS)/$(DESIGN)_func_slow.lib \
-	  --liberty-fast $(VIEWS)/$(DESIGN)_func_fast.lib --netlist $(ECO_DIR)/6_final.v \
-	  --spef $(ECO_DIR)/6_final.spef --sdc constraints/$(DESIGN).func.sdc \
+	  --lef $(VIEWS)/$(VIEW_NAME).lef --liberty-slow $(VIEWS)/$(VIEW_NAME)_func_slow.lib \
+	  --liberty-fast $(VIEWS)/$(VIEW_NAME)_func_fast.lib --netlist $(VIEW_LAYOUT)/6_final.v \
+	  --spef $(VIEW_LAYOUT)/6_final.spef --sdc constraints/$(DESIGN).func.sdc \
 	  --work $(BUILD)/integration --out $(INTEGRATION_TABLES)
 
 clean:

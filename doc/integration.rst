@@ -63,6 +63,7 @@ File                                Kept in      Make target             Content
 ``spur_canceller_slow.spef``        build/views  ``views``               extracted parasitics at SS
 ``spur_canceller_fast.spef``        build/views  ``views``               extracted parasitics at FF
 ``integration_tables.rst``          doc/         ``integration-tables``  layout tables of this document
+``integration_tables_7lanes.rst``   doc/         ``integration-tables``  the derivative's tables (``LANES=7``)
 ==================================  ===========  ======================  ==============================================
 
 ``make views`` runs synthesis and layout first where their results are out
@@ -471,6 +472,14 @@ Net      Use     Layer  Straps  Width um  Pitch um  Span in y um      First from
 ``VDD``  power   M9     21      1.600     10.800    2.151 to 192.249  9.560               6.910
 ``VSS``  ground  M9     21      1.600     10.800    2.151 to 192.249  4.160               12.310
 =======  ======  =====  ======  ========  ========  ================  ==================  ==================
+
+The derivative's pins are listed in the following table, generated from
+its layout (run r10b) by the script of section 1 into
+``doc/integration_tables_7lanes.rst``, with the conventions of section 3.
+
+.. include:: integration_tables_7lanes.rst
+   :start-after: .. pins-begin
+   :end-before: .. pins-end
 
 The rules of section 3 for routing over the block hold as they stand, and
 the free gap between neighbouring M9 straps is 3.8 um as in the six-lane

@@ -429,7 +429,7 @@ def main():
         return 1
 
     lines = [".. " + "=" * 74,
-             ".. integration_tables.rst -- layout figures of the integration notes",
+             f".. {os.path.basename(args.out)} -- layout figures of the integration notes",
              ".. " + "=" * 74,
              f".. Generated from run {args.run} by scripts/integration_tables.py",
              ".. (make integration-tables). Edit the script, not this file.",
