@@ -562,9 +562,10 @@ the reference netlist of the equivalence check and the simulations take
 these defines from the description, so the six-lane netlist is unchanged.
 ``make cases`` writes both case sets from the reference model.
 
-Every target of section 1 builds the derivative except ``eco``, ``vt-maps``
-and ``integration-tables``, which serve the leakage ECO of the six-lane
-block. The derivative has no ECO, so its views and the project's checks read
+Every target of section 1 builds the derivative except ``eco`` and
+``vt-maps``, which serve the leakage ECO of the six-lane block.
+``integration-tables`` writes the derivative's tables to
+``doc/integration_tables_7lanes.rst``. The derivative has no ECO, so its views and the project's checks read
 its final base layout (sections 6.4 and 6.5). A plain ``make`` and ``make
 signoff`` on the six-lane block go on to the derivative after the six-lane
 block, and ``make signoff`` fails when either design fails.
