@@ -34,6 +34,7 @@ r09b ECO, FAIL       +9.6 (2)  --     +25.5     --        --     20,026      202
 r09  sign-off, PASS  +15.5     0      +9.5      0         0      20,026      2026-12-23  ``e4a7d3c``
 r10a placement (3)   -11.5     --     -10.9     0         --     21,418      2026-12-23  ``e6c6a4d``
 r10b sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``e6c6a4d``
+r10  sign-off, PASS  +22.9 (4) 0      +8.2      0         0      22,107      2026-12-23  ``89affd6``
 ===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -59,6 +60,9 @@ and its overflow that of the global route. Run r10b was first judged group
 by group and then signed off whole on the same layout, once the
 seven-lane cases had landed.
 
+(4) Run r10 rebuilt all three layouts from a clean checkout. The row gives
+the derivative's figures; the six-lane base and ECO repeat r08 and r09.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -72,3 +76,4 @@ The records are the following:
 - ``r09_eco.rst``, leakage ECO by Vt swap on the layout of r08, and release 1.1
 - ``r10a_seven_lane_placement.rst``, first seven-lane synthesis, outline, placement and global route
 - ``r10b_seven_lane_routed.rst``, first routed seven-lane layout and its sign-off
+- ``r10_release.rst``, both designs from a clean checkout, and release 1.2
