@@ -16,26 +16,26 @@ against.
 The runs are listed in the following table. Area counts cells and macros,
 without taps and fill.
 
-===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
-Run  Stage reached   WNS ps    TNS    Hold ps   Overflow  DRC    Area um2    Date        Commit
-===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
-r01  synthesis       -799 (1)  --     --        --        --     17,507      2026-12-22  ``32bce7e``
-r02  placement       +27.3     0      -10.9     --        --     19,531      2026-12-22  ``be16498``
-r03  sign-off, FAIL  +26.9     0      +7.9      0         0      20,137      2026-12-22  ``1ca768b``
-r04  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-22  ``d559c52``
-r05  sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-23  ``af5025d``
-r06  sign-off, PASS  +21.4     0      +9.0      0         0      19,975      2026-12-23  ``23a208e``
-r07  sign-off, PASS  +19.2     0      +8.9      0         0      19,928      2026-12-23  ``ef4c100``
-r08a sign-off, FAIL  +29.2     0      +9.6      0         0      19,952      2026-12-23  ``c90b7b9``
-r08b sign-off, PASS  +26.1     0      +5.9      0         0      19,997      2026-12-23  ``d5fe12f``
-r08  sign-off, PASS  +23.6     0      +9.6      0         0      20,026      2026-12-23  ``8760b3f``
-r09a ECO, FAIL       +8.4 (2)  --     +25.7     --        --     20,026      2026-12-23  ``e61a4a2``
-r09b ECO, FAIL       +9.6 (2)  --     +25.5     --        --     20,026      2026-12-23  ``e61a4a2``
-r09  sign-off, PASS  +15.5     0      +9.5      0         0      20,026      2026-12-23  ``e4a7d3c``
-r10a placement (3)   -11.5     --     -10.9     0         --     21,418      2026-12-23  ``e6c6a4d``
-r10b sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``e6c6a4d``
-r10  sign-off, PASS  +22.9 (4) 0      +8.2      0         0      22,107      2026-12-23  ``89affd6``
-===  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
+====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
+Run   Stage reached   WNS ps    TNS    Hold ps   Overflow  DRC    Area um2    Date        Commit
+====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
+r01   synthesis       -799 (1)  --     --        --        --     17,507      2026-12-22  ``32bce7e``
+r02   placement       +27.3     0      -10.9     --        --     19,531      2026-12-22  ``be16498``
+r03   sign-off, FAIL  +26.9     0      +7.9      0         0      20,137      2026-12-22  ``1ca768b``
+r04   sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-22  ``d559c52``
+r05   sign-off, PASS  +19.3     0      +8.9      0         0      20,051      2026-12-23  ``af5025d``
+r06   sign-off, PASS  +21.4     0      +9.0      0         0      19,975      2026-12-23  ``23a208e``
+r07   sign-off, PASS  +19.2     0      +8.9      0         0      19,928      2026-12-23  ``ef4c100``
+r08a  sign-off, FAIL  +29.2     0      +9.6      0         0      19,952      2026-12-23  ``c90b7b9``
+r08b  sign-off, PASS  +26.1     0      +5.9      0         0      19,997      2026-12-23  ``d5fe12f``
+r08   sign-off, PASS  +23.6     0      +9.6      0         0      20,026      2026-12-23  ``8760b3f``
+r09a  ECO, FAIL       +8.4 (2)  --     +25.7     --        --     20,026      2026-12-23  ``e61a4a2``
+r09b  ECO, FAIL       +9.6 (2)  --     +25.5     --        --     20,026      2026-12-23  ``e61a4a2``
+r09   sign-off, PASS  +15.5     0      +9.5      0         0      20,026      2026-12-23  ``e4a7d3c``
+r10a  placement (3)   -11.5     --     -10.9     0         --     21,418      2026-12-23  ``e6c6a4d``
+r10b  sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``e6c6a4d``
+r10   sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``89affd6`` (4)
+====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
 hold figure of r02 is before hold repair. Runs r03 and r04 were made with
@@ -54,7 +54,7 @@ the r09 record, section 1. Each failed its round and decided a check of
 the final script.
 
 (3) Runs r10a and r10b are the seven-lane derivative. The setup figure of
-r10a is the worst-path excerpt at placement with ideal clocks (the
+r10a  is the worst-path excerpt at placement with ideal clocks (the
 placement's own report reads +58.5 ps), its hold figure is before repair,
 and its overflow that of the global route. Run r10b was first judged group
 by group and then signed off whole on the same layout, once the
