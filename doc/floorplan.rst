@@ -469,9 +469,8 @@ Utilization after routing (run r10b)           51.4%
 
 The width is taken from the exact height (190.113 um) before it is rounded
 to rows, so the core is 1.2003 times as wide as tall. The core size was
-fixed in the seven-lane flow settings after this synthesis, and a goal of
-the seven-lane sign-off configuration holds the die area to 45,191.7 to
-45,192.7 um2.
+fixed in the seven-lane flow settings after this synthesis, and the
+seven-lane locked limits hold the die area to 45,191.7 to 45,192.7 um2.
 
 10.3 Macros
 -----------

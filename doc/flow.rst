@@ -627,8 +627,8 @@ section 6.3, with the seven-lane design description. Its locked limits hold
 the same targets as the six-lane ones except the outline and the cell
 ceiling. The ceiling is 115,000 synthesized cells, twice 57,500 (the planned
 51,000 cells and one more lane of 6,500), and the size check allows no
-margin over it. The die area is held by a goal of the configuration,
-45,191.7 to 45,192.7 um2, until the outline joins the locked limits. The
+margin over it. The die area, 45,191.7 to 45,192.7 um2, is held by the
+seven-lane locked limits. The
 views and the faults planted in them at a release are described in section
 6.5.
 

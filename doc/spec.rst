@@ -484,8 +484,8 @@ crossbar output registers of lanes 0 to 3 lie in the west strip of the bank
 block and those of lanes 4 to 6 in the east strip. Both gaps of the bank
 block are widened to 12.96 um for the seventh crossbar output. The outline
 follows the rule of section 7 from the seven-lane netlist of run r10a,
-and was fixed after that synthesis. Its die area is held by a goal of the
-seven-lane sign-off configuration until it joins the locked limits. The
+and was fixed after that synthesis. Its die area is held by the seven-lane
+locked limits. The
 derivation, the macro positions, the gaps, the pins and the power grid are
 given in the Spur canceller floorplan, section 10.
 

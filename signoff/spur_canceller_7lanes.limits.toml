@@ -76,3 +76,10 @@ macro_mw = { fakeram_256x64 = 3.0, fakeregfile_64x64 = 2.0 }
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 16.0
+
+# Outline fixed from the first seven-lane synthesis: core 228.150 x 190.080 um
+# (1.2:1, 48% at start) inside a 2.16 um margin, die 232.470 x 194.400 um
+[[goal]]
+figure = "die_area_um2"
+min = 45191.7
+max = 45192.7

@@ -56,14 +56,6 @@ workload = "case=workload"
 from_ns  = 1000
 to_ns    = "idle_start_ns"
 
-# ---- outline ----
-# Fixed from the first seven-lane synthesis: die 232.470 x 194.400 um,
-# held to within 1 um2 until it joins the locked limits.
-[[goal]]
-figure = "die_area_um2"
-min    = 45191.7
-max    = 45192.7
-
 # ---- hand-off views ----
 # make LANES=7 views writes these from the final base layout. The large
 # views are held by their checksums.
