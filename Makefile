@@ -195,6 +195,22 @@ eco: final
 	  grep -h '^ECO ' $(ECO_DIR)/logs/finish.log; \
 	  $(call flow,do-gds,finish) $(ECO_VARS) > $(ECO_DIR)/logs/gds.out 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.out; exit 1; })
 
+# ---- lane hold ----
+# Release 1.3 adds the lane hold mask as a functional ECO on the leakage
+# ECO's layout. Its RTL and testbench are patched copies in build/hold/src,
+# so that rtl/ and the testbench stay as the released block has them.
+HOLD_DIR := $(CURDIR)/build/hold
+HOLD_SRC := $(HOLD_DIR)/src
+
+.PHONY: hold-sources
+hold-sources:
+	@rm -rf $(HOLD_SRC)
+	@mkdir -p $(HOLD_SRC)
+	@cp -r rtl tb $(HOLD_SRC)/
+	@for patch_file in eco/hold/rtl.patch $(wildcard eco/hold/bench.patch); do \
+	  patch -s -p1 -d $(HOLD_SRC) --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.

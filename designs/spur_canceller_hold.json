@@ -1,0 +1,83 @@
+{
+  "top": "spur_canceller",
+  "files": [
+    "build/hold/src/rtl/reset_sync.sv",
+    "build/hold/src/rtl/clock_gate.sv",
+    "build/hold/src/rtl/activity_control.sv",
+    "build/hold/src/rtl/frame_control.sv",
+    "build/hold/src/rtl/rx_align.sv",
+    "build/hold/src/rtl/ref_ingress.sv",
+    "build/hold/src/rtl/basis_generator.sv",
+    "build/hold/src/rtl/clean_egress.sv",
+    "build/hold/src/rtl/bank_ram.sv",
+    "build/hold/src/rtl/delay_line.sv",
+    "build/hold/src/rtl/crossbar.sv",
+    "build/hold/src/rtl/tap_sequencer.sv",
+    "build/hold/src/rtl/coef_ram.sv",
+    "build/hold/src/rtl/lane.sv",
+    "build/hold/src/rtl/error_unit.sv",
+    "build/hold/src/rtl/canceller_core.sv",
+    "build/hold/src/rtl/spur_canceller.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "spur_canceller_tb",
+    "files": [
+      "build/hold/src/tb/spur_canceller_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "tests/cases/lane_hold"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+case=workload",
+      "+case=workload +stall=1 +seed=1",
+      "+case=workload +stall=2 +seed=2",
+      "+case=gains",
+      "+case=gains +stall=3 +seed=3",
+      "+case=readback",
+      "+case=burst",
+      "+case=drx",
+      "+case=order",
+      "+case=packets",
+      "+case=reset",
+      "+case=taps"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spur_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/spur_canceller.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": 16.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
