@@ -22,16 +22,24 @@ The block runs on one clock, ``clk``, at 983.04 MHz, and takes one sample per
 frame of 16 cycles, which gives 61.44 Msps at full rate.
 
 The block is built with six lanes (``LANES`` = 6), and a derivative with
-seven. Both have the same ports, streams, packets, timing and arithmetic. The
-lane count changes only the range of the lane field (section 3.4), the
-number of tap registers and coefficient words (section 3.5) and the number of
-operands in the operand power (section 6.3). Lane 6 of the seven-lane block
-loads and reads back with the timing of every other lane (sections 4.4 and
-4.5). Every result at the
-ports is defined per sample by the arithmetic of section 6 and does not
-depend on when beats arrive or how long a stream stalls. The exceptions are
-the frame in which a coefficient load is written and the value of a readback
-word whose coefficient changes during the readback (sections 4.4 and 4.5).
+seven. Both have the same ports, streams, packets, timing and arithmetic,
+apart from the lane hold below. The lane count changes only the range of the
+lane field (section 3.4), the number of tap registers and coefficient words
+(section 3.5) and the number of operands in the operand power (section 6.3).
+Lane 6 of the seven-lane block loads and reads back with the timing of every
+other lane (sections 4.4 and 4.5).
+
+Release 1.3 of the six-lane block adds the lane hold, which keeps the
+coefficients of chosen lanes while the others adapt. It is set by one more
+packet, SET_HOLD (sections 3.4 and 6.7). The seven-lane derivative keeps the
+function of release 1.2, in which that opcode is unknown.
+
+Every result at the ports is defined per sample by the arithmetic of
+section 6 and does not depend on when beats arrive or how long a stream
+stalls. The exceptions are the frame in which a coefficient load is written,
+the value of a readback word whose coefficient changes during the readback,
+and which updates of samples already accepted a SET_HOLD drops (sections
+4.4, 4.5 and 6.7).
 
 2 Ports
 =======
@@ -275,12 +283,17 @@ lane.
      - RESTART
      - 1
      - Restarts the pairing and the delay line (section 4.3).
+   * - 10
+     - SET_HOLD
+     - 1
+     - Argument bits 5:0 replace the hold mask, bit k for lane k
+       (section 6.7). Release 1.3 of the six-lane block only.
 
 A packet is applied in the cycle after its last beat, and only if all of the
 following hold. Any other packet is dropped whole and has no effect.
 
 - The marker is correct.
-- The opcode is one of 1 to 8.
+- The opcode is one of 1 to 8, or 10 in release 1.3 of the six-lane block.
 - The number of configuration beats equals the opcode's.
 - For SET_TAPS, LOAD and READBACK, the lane is below ``LANES``, which is 0
   to 5 with six lanes and 0 to 6 with seven.
@@ -333,11 +346,17 @@ value on every reset.
      - SET_ADAPT
      - 0 (off)
      - enables the coefficient update
+   * - hold mask, release 1.3 of the six-lane block
+     - 6
+     - SET_HOLD
+     - 0 (no lane held)
+     - bit k stops the coefficient update of lane k
 
 Every reference sample takes a copy of these registers as it is accepted. A
 packet therefore applies from the first reference sample after it in stream
 order, whenever that sample is admitted, and never to a sample accepted
-before it.
+before it. The hold mask is the one exception, because the register itself
+also stops the updates at samples accepted before the packet (section 6.7).
 
 The block also holds the state in the following table, which the packets
 reach indirectly.
