@@ -668,11 +668,39 @@ the change flag. An update that does not apply is dropped, not deferred. A
 change of taps or gain state therefore suppresses the two updates that
 would cross it, in every lane.
 
+In release 1.3 of the six-lane block, lane k also drops the update at sample
+n when bit k of the hold mask is set in the configuration copy of sample n
+or in the hold register at the start of the filter frame of sample n. At the
+start of a frame the register holds the mask of the last SET_HOLD applied up
+to lane slot 14 of the frame before, where lane slot k is the write slot of
+a LOAD of address k (section 4.4). A held lane keeps filtering with its
+stored coefficients in every gain state, and only a LOAD changes them. The
+hold is one more condition beside the other two, so adaptation off still
+stops every lane and the change flag still drops its two updates in the
+lanes that are not held.
+
+A set bit therefore stops the lane's updates from the first filter frame
+that starts with the bit in the register, also at samples accepted before
+the packet, so that a LOAD sent behind the SET_HOLD keeps its value. A
+cleared bit follows stream order like every other configuration register.
+The updates at samples accepted while the lane was held stay dropped, and
+those at samples accepted after the releasing packet apply as the rules
+above allow.
+
+The update of lane k at sample n is decided exactly when bit k is set in the
+copy of sample n, or when no SET_HOLD is applied between the acceptance of
+sample n and the start of its filter frame. Otherwise it depends on timing
+which of these updates a SET_HOLD drops, as it does which sample first
+filters with a loaded value (section 4.4), and so do the coefficients of the
+lane and the cleaned samples filtered with them. A test that needs them
+exactly sets the hold with adaptation off or during a gap.
+
 7 Concurrent requests
 =====================
 
 Wherever two requests can meet on one coefficient, one buffer or one stream,
-the outcome is fixed or the order is free, as in the following table.
+the outcome is fixed or the order is free, as in the following table. The
+rows on SET_HOLD and held lanes apply to release 1.3 of the six-lane block.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +759,35 @@ the outcome is fixed or the order is free, as in the following table.
        The packet is unaffected.
    * - Configuration packet while unsynchronized
      - Applied as when synchronized.
+   * - SET_HOLD with samples accepted before it
+     - A lane that the packet holds drops the updates at those samples too,
+       from the first filter frame that starts with its bit in the register
+       (section 6.7). Which of them are dropped depends on timing. The
+       updates at samples accepted after the packet are dropped exactly.
+   * - SET_HOLD that releases a lane
+     - Follows stream order. The updates at samples accepted while the lane
+       was held stay dropped, those at later samples apply as section 6.7
+       allows, and no dropped update is made up.
+   * - LOAD into a held lane
+     - Written in its write slot as in section 4.4, since the hold never
+       gates the write of a load. A LOAD sent after the SET_HOLD is written
+       in a frame that the hold already acts on, so it costs no update and
+       keeps its value exactly while the lane stays held.
+   * - READBACK of a held lane
+     - Served as in section 4.5. A READBACK applied after the SET_HOLD reads
+       only values that the hold keeps, so two readbacks of one gain state
+       return equal words when no LOAD to the lane falls between them. A
+       readback in progress at the SET_HOLD can return words that updates
+       before the first held frame changed.
+   * - SET_GAIN or SET_TAPS with a lane held
+     - The held lane filters with the new setting from its stored
+       coefficients and stays held in every gain state. The change flag
+       drops its two updates in the other lanes as before. A lane released
+       between the same two reference samples as the change adapts again
+       only after those two updates.
+   * - SET_ADAPT turning adaptation off with a lane held
+     - Every lane stops, held or not, and the hold mask is kept. A held lane
+       stays held when adaptation is turned on again.
    * - Reset in the middle of a packet
      - The partial packet is dropped. The next configuration beat after the
        reset is taken as a header, so the rest of a cut packet forms a new
@@ -741,5 +798,9 @@ the outcome is fixed or the order is free, as in the following table.
        discarded because the block is unsynchronized.
    * - Reset with a readback in progress or a load waiting
      - Both are abandoned, and every coefficient is cleared.
+   * - Reset with a lane held
+     - The hold mask returns to zero with the other registers of
+       section 3.5, and every coefficient is cleared. A lane is held again
+       only by a new SET_HOLD.
    * - Cleaned samples and readback words on the output stream
      - The interleaving is free. Each kind keeps its own order.
