@@ -41,7 +41,9 @@ Core                               217.080 x 180.900 um (section 7)
 =================================  ==========================================
 
 A seven-lane derivative is built from the same RTL and this specification,
-and section 13 gives the figures in which it differs.
+and section 13 gives the figures in which it differs. Release 1.3 adds a
+lane hold to the six-lane block as a functional ECO on the routed layout of
+release 1.1 (section 14).
 
 2 Clocking and reset
 ====================
@@ -201,6 +203,18 @@ bypass register holds coefficient 0 of the sample in its operand frame. It
 follows every write of that coefficient and of the one it holds, and slot 0
 of an empty frame reads it again when it holds another one, so the first read
 slot of a readback is free even in the first filter frame after a gap.
+
+In release 1.3 a lane can be held, so that it keeps its coefficients while
+the other lanes adapt (interface, section 6.7). The reference ingress keeps
+the hold mask beside the configuration copy of each buffered sample, and the
+core carries it through the operand stage. At the end of lane slot 15 before
+a filter frame, the filter stage takes the sample's mask ORed with the hold
+register itself, and a held lane gets its update enable cleared there, where
+the adaptation flag acts. The update's operand and error then enter the
+pipeline as zero, so one decision covers all 16 coefficients of the frame,
+including the four written in the first slots of the next frame. A held
+update writes each coefficient back unchanged, and a load still takes its
+write slot, because the hold does not gate the load.
 
 7 Floorplan
 ===========
@@ -368,6 +382,8 @@ Port                      Dir    Width        Function
 ``sample_taps``           in     LANES*20     lane l: bits 20l+9:20l tap 0, 20l+19:20l+10 tap 1
 ``sample_gain``           in     2            gain state of the sample
 ``sample_adapt``          in     1            adaptation on
+``sample_hold``           in     LANES        hold mask of the sample, release 1.3
+``config_hold``           in     LANES        hold register, release 1.3
 ``sample_change``         in     1            change flag (interface, section 6.7)
 ``sample_restart``        in     1            fill count restarts with this sample
 ``sample_step``           in     16           step
@@ -395,7 +411,8 @@ Port                      Dir    Width        Function
 ========================  =====  ===========  ===========================================
 
 The sample fields are valid in the cycle of ``sample_start`` and are held
-until the next one. The frame counter runs from the release of ``rst``, and
+until the next one. ``config_hold`` follows the hold register and changes in
+the cycle after a SET_HOLD is applied. The frame counter runs from the release of ``rst``, and
 ``frame_slot`` is 0 in the first cycle of every frame.
 
 11.2 Clock gate enables
