@@ -512,3 +512,105 @@ met by 22.9 ps at SS in mode func. Hold is met by 8.2 ps at FF. The layout
 gave SIGNOFF PASS under the seven-lane sign-off configuration, and the
 release bars have not been run on it (Spur canceller constraints and layout
 flow, section 9.6).
+
+14 Lane hold, release 1.3
+=========================
+
+14.1 Function and RTL change
+----------------------------
+
+Release 1.3 lets firmware keep the coefficients of chosen lanes, for example
+values loaded from a calibration, while the other lanes adapt. A one-beat
+packet, SET_HOLD (opcode 10), writes a six-bit hold mask, and a held lane
+filters with its stored coefficients and makes no update (interface,
+sections 3.4, 3.5 and 6.7). Every other packet keeps its meaning, so
+firmware that never sends SET_HOLD and every committed case see the
+behaviour of release 1.1. The seven-lane derivative keeps the function of
+release 1.2 and takes the hold only with a later revision of its RTL.
+
+The RTL frozen in section 12 is left as it is. The change is a patch in
+``eco/hold/``, which the build applies to a copy of the RTL and the
+testbench, and the synthesized netlist of that copy is the reference for
+equivalence. The patch adds the registers in the following table, 42 flops
+in the RTL.
+
+==================================================  =====
+Register                                            Flops
+==================================================  =====
+hold register, reference ingress                        6
+hold mask of the three reference buffer entries        18
+hold mask of the sample copy, reference ingress         6
+hold mask of the operand stage, core                    6
+hold mask of the filter stage, core                     6
+Total                                                  42
+==================================================  =====
+
+14.2 ECO on the layout of release 1.1
+-------------------------------------
+
+The modem top has already placed the abstract of release 1.1, so the change
+is made as an ECO on its routed database, the layout of the leakage ECO,
+and not by a new layout. That layout has no spare cells for a change in
+metal alone. The ECO therefore places new cells and routes on every layer,
+but keeps what the following table lists.
+
+============================  ================================================
+Item                          Release 1.3 against release 1.1
+============================  ================================================
+Ports, pins and pin order     unchanged
+Outline and power grid        unchanged
+Existing cells                same name, master and place
+Clock-tree cells              same cells and places, with the new registers
+                              as the only new sinks
+Wires                         routed again only on the nets that the change
+                              touches
+============================  ================================================
+
+New cells are placed legally in free sites beside their fan-in and fan-out.
+Filler is taken out only where a new cell stands and put back around it.
+Each new register hangs on an existing leaf buffer of the clock branch of
+its neighbours, so the tree gains no cell. Those neighbours are the
+reference ingress and the frame bookkeeping of the core, which stay on the
+free clock in idle (sections 2.3 and 11.1), and the new registers count in
+idle power as they do.
+
+The new registers are scan flops and are stitched into the nearest chains,
+each of which must stay at 300 flops or fewer. The chains of release 1.1
+hold at most 257 flops (run r09), so the 42 new flops fit even if one chain
+takes them all.
+
+14.3 Sign-off and test
+----------------------
+
+The ECO has its own sign-off configuration, ``spur_canceller_hold``, which
+takes the locked limits of the six-lane block unchanged. Its frozen table
+holds the items of section 14.2 against the start layout, and its own
+targets are listed in the following table.
+
+==============================  ==============================================
+Target                          Value
+==============================  ==============================================
+Setup at SS, mode func          at least +10 ps
+Hold                            at least 0
+Cells added                     within the estimate from the synthesis of the
+                                patched copy
+Other locked limits and checks  as for release 1.1
+==============================  ==============================================
+
+The setup target keeps the margin of the leakage ECO (Spur canceller
+constraints and layout flow, section 7.3).
+
+The reference model learns SET_HOLD and still reproduces every committed
+case. The ECO's testbench runs the locked runs unchanged, and adds lane-hold
+runs whose cases lie in a folder of their own. They cover each lane held
+alone and all lanes held, a hold set and released in mid-traffic at each
+sample phase with and without stalls, a hold with adaptation off, across a
+gain switch and across a tap change, SET_HOLD followed at once by LOADs into
+the active gain state of the held lane with no sample and with two samples
+buffered, READBACK of a held lane, and a reset that clears the mask. Where
+the interface leaves a result to timing, the testbench checks it on its own
+terms, for example that two readbacks of a held lane some samples apart are
+equal. A unit bench of one lane sets the hold in every slot of a frame and
+checks that the update of each frame is applied whole or not at all.
+
+The ECO has not been run yet.
