@@ -211,6 +211,27 @@ hold-sources:
 	  patch -s -p1 -d $(HOLD_SRC) --no-backup-if-mismatch < $$patch_file || exit 1; \
 	done
 
+# ---- lane hold unit test ----
+# One lane's updates under the hold mask, on the patched core. A run that
+# ends without PASS, or that cannot start, fails.
+HOLD_UNIT := $(CURDIR)/build/hold_unit
+
+.PHONY: hold-unit
+hold-unit: hold-sources
+	@mkdir -p $(HOLD_UNIT)
+	@printf '%s\n' --timescale 1ns/1ps $(HOLD_SRC)/rtl/*.sv $(HOLD_SRC)/tb/models/*.v \
+	  $(CURDIR)/tests/unit/lane_hold_tb.sv > $(HOLD_UNIT)/files.f
+	@status=0; \
+	timeout 300 $(call simulate,$(HOLD_UNIT)/files.f,lane_hold_tb,1) > $(HOLD_UNIT)/run.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|lane hold)' $(HOLD_UNIT)/run.log || true; \
+	if [ $$status -eq 0 ] && grep -qx PASS $(HOLD_UNIT)/run.log; then \
+	  echo PASS; \
+	else \
+	  grep -q '^lane hold' $(HOLD_UNIT)/run.log || tail -5 $(HOLD_UNIT)/run.log; \
+	  echo "FAIL (simulator exit $$status, log in $(HOLD_UNIT)/run.log)"; \
+	  exit 1; \
+	fi
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.
