@@ -710,6 +710,84 @@ loads into lanes 3, 5 and 6, gain switches, adaptation on and off and gaps
 with restarts. They return 16,768 readback words. No output differed in any
 cycle, and the verdicts of section 4.4 stand for seven lanes.
 
+4.9 Lane hold unit bench
+------------------------
+
+In release 1.3 a held lane drops its update whole. The hold is decided once
+a frame, before the first operand of the update issues, and coefficients 12
+to 15 of a frame's update are written in the first four slots of the next
+frame under the same decision (design review finding E3). The unit bench
+``tests/unit/lane_hold_tb.sv`` checks this on the patched core, and ``make
+hold-unit`` writes the patched sources, runs the bench in the simulator and
+fails unless the run ends with PASS.
+
+The bench drives ``canceller_core`` with six lanes and takes the place of
+the reference ingress. It starts samples with random basis words and receive
+parts, gain state 2, adaptation on, step 2,048 and floor 256, and drives
+``sample_hold`` and ``config_hold`` itself. Every lane has the tap delays 0
+and 1, so lanes 0 and 1 see the same operands and errors. Lane 0 is held and
+released. Lane 1 is never held, so its step in a frame is the update that
+lane 0 must take or drop. Both coefficient stores are read from the model of
+the 64x64 macro in lane slot 4 of every frame, when the previous frame's
+update is written in full and the current one not yet begun.
+
+Bit 0 of ``config_hold`` is set in each of the 16 lane slots in turn and
+cleared in each of them, one change every eight frames. The 96 changes fall
+in the three rounds of the following table.
+
+=====  ==============================  ========================================
+Round  Frames                          Mask of each sample (``sample_hold``)
+=====  ==============================  ========================================
+0      a sample in every frame         ``config_hold`` at the sample's start
+1      a sample in every frame         ``config_hold`` two frames before the
+                                       start, as with two samples buffered
+2      an empty frame at each change   ``config_hold`` at the sample's start
+=====  ==============================  ========================================
+
+For every filter frame the bench requires that all 16 coefficients of gain
+state 2 in lane 0 move by exactly the step of lane 1, or that none of them
+moves. None may move exactly when bit 0 is set in the sample's mask or in
+``config_hold`` at the end of lane slot 15 before the frame (interface,
+section 6.7). From sample 3 on, a zero step of lane 1 leaves the frame
+without a verdict and fails the run. No other word of either store may
+change, and no word may change in an empty frame.
+
+The bench was run once on the patched RTL of commit 43b643f and once on each
+of two copies with a bad hold, as listed in the following table. In the
+first copy the hold no longer clears the update enable and instead clears
+the lane's write of an update, from the frame's mask one stage before the
+write. In the second the frame's mask is the sample's alone, and
+``config_hold`` is read at the issue of every slot.
+
+============================  ======  =======================================
+Hold in the RTL               Result  Frames
+============================  ======  =======================================
+patched RTL                   pass    277 whole, 469 dropped whole (101 by
+                                      the sample's mask alone and 101 by the
+                                      register alone), 35 empty, 0 errors
+gates the write               fail    80 split, at every change of rounds 0
+                                      and 1 and every release of round 2
+read in every slot            fail    32 wrong, at every set of rounds 0
+                                      and 1 (dropped whole at slot 0, split
+                                      at the other slots)
+============================  ======  =======================================
+
+The first two lines of each failing run follow, those of the gated write
+first::
+
+   ERROR frame 8 (sample 6): update split, coefficients moved 0001111111111111 (bit k is coefficient k), held 0
+   ERROR frame 17 (sample 15): update split, coefficients moved 1110000000000000 (bit k is coefficient k), held 1
+
+   ERROR frame 8 (sample 6): update dropped although not held
+   ERROR frame 24 (sample 22): update split, coefficients moved 0000000000000001 (bit k is coefficient k), held 0
+
+With the write gated, coefficients 13 to 15 take the next frame's mask. The
+sets of round 2 pass, because the tail of the update before them is written
+in the empty frame, whose mask was taken before the change. Whether the bad
+hold splits an update therefore depends on a one-frame stall. The bench
+drives only bit 0 and leaves out the reference ingress, the LOAD into a held
+lane and the seven-lane block. The run takes about a second.
+
 5 Reset bench
 =============
 
