@@ -25,6 +25,7 @@ SET_ADAPT = 5
 LOAD = 6
 READBACK = 7
 RESTART = 8
+SET_HOLD = 10
 
 PACKET_BEATS = {SET_TAPS: 2, SET_GAIN: 1, SET_STEP: 1, SET_FLOOR: 1,
                 SET_ADAPT: 1, LOAD: 3, READBACK: 1, RESTART: 1}
@@ -32,6 +33,11 @@ LANE_CHECKED = (SET_TAPS, LOAD, READBACK)
 CHANGE_OPCODES = (SET_TAPS, SET_GAIN, RESTART)
 
 ZERO = (0, 0)
+
+# Lane counts whose block knows SET_HOLD. The six-lane block has it from
+# release 1.3, and the seven-lane derivative keeps release 1.2, where
+# opcode 10 is unknown.
+HOLD_LANE_COUNTS = (6,)
 
 
 class ModelError(Exception):
@@ -107,6 +113,7 @@ class Config:
         self.step = 0
         self.floor = 0
         self.adapt = 0
+        self.hold = 0
 
     def copy(self):
         other = Config(len(self.taps))
@@ -115,6 +122,7 @@ class Config:
         other.step = self.step
         other.floor = self.floor
         other.adapt = self.adapt
+        other.hold = self.hold
         return other
 
 
@@ -133,6 +141,10 @@ class Readback:
 class SpurModel:
     def __init__(self, lanes=DEFAULT_LANES):
         self.lanes = lanes
+        self.packet_beats = dict(PACKET_BEATS)
+        if lanes in HOLD_LANE_COUNTS:
+            self.packet_beats[SET_HOLD] = 1
+        self.epoch = 0
         self.expect = []
         self.records = []
         self.trace = []
@@ -156,10 +168,13 @@ class SpurModel:
         self.open_epoch()
 
     def open_epoch(self):
+        self.epoch += 1
         self.updated_in_epoch = set()
         self.readbacks = []
         self.epoch_samples = []
         self.load_watches = []
+        self.hold_events = []
+        self.epoch_hold = self.config.hold
 
     def fail(self, message):
         raise ModelError(f"stimulus line {self.line_number}: {message}")
@@ -223,6 +238,7 @@ class SpurModel:
         entry.config = self.config.copy()
         entry.change = self.change_pending
         entry.sequence = self.ref_sequence
+        entry.epoch = self.epoch
         self.change_pending = False
         self.ref_queue.append(entry)
         self.pair()
@@ -235,9 +251,9 @@ class SpurModel:
         opcode = (header >> 20) & 0xF
         lane = (header >> 16) & 0xF
         argument = header & 0xFFFF
-        if marker != MARKER or opcode not in PACKET_BEATS:
+        if marker != MARKER or opcode not in self.packet_beats:
             return
-        if len(beats) != PACKET_BEATS[opcode]:
+        if len(beats) != self.packet_beats[opcode]:
             return
         if opcode in LANE_CHECKED and lane >= self.lanes:
             return
@@ -260,6 +276,8 @@ class SpurModel:
             self.request_readback(lane, argument & 3)
         elif opcode == RESTART:
             self.restart()
+        elif opcode == SET_HOLD:
+            self.set_hold(argument & ((1 << self.lanes) - 1))
 
     def restart(self):
         if self.last_kind != "B":
@@ -270,6 +288,29 @@ class SpurModel:
         self.history.clear()
         self.recent.clear()
         self.synchronized = True
+
+    # The hold register also drops the update of a sample accepted before
+    # the packet whose filter frame starts after it is applied. That order is
+    # fixed only when a barrier lies between the packet and the pairing of
+    # the sample, so the model keeps, for every sample paired since the last
+    # barrier, the register values that its filter frame may see.
+    def set_hold(self, mask):
+        self.config.hold = mask
+        self.hold_events.append((self.ref_sequence, mask))
+        for sample in self.epoch_samples:
+            if sample.sequence < self.ref_sequence:
+                sample.hold_masks.add(mask)
+                self.check_hold(sample)
+
+    def check_hold(self, sample):
+        if not sample.update_applied:
+            return
+        for lane in range(self.lanes):
+            if sample.config.hold >> lane & 1:
+                continue
+            if len({mask >> lane & 1 for mask in sample.hold_masks}) > 1:
+                self.fail(f"SET_HOLD of lane {lane} races the update at sample "
+                          f"{sample.number}; whether it applies depends on timing")
 
     def load(self, lane, address, real, imag):
         # The frame that takes the load is fixed only against samples whose
@@ -285,7 +326,7 @@ class SpurModel:
         lane, address, sequence = watch
         if sample.sequence > sequence:
             return
-        if sample.config.gain == address >> 4 or sample.update_applied:
+        if sample.config.gain == address >> 4 or lane in sample.updated_lanes:
             self.fail(f"LOAD of lane {lane} address {address} races sample "
                       f"{sample.number}; its timing is not defined")
 
@@ -385,16 +426,28 @@ class SpurModel:
             errors.append(e)
             scaled.append(scaled_error)
 
-        # Update of sample n - 2
+        # Update of sample n - 2, in the lanes that are not held
         sample.update_applied = (config.adapt and not sample.change
                                  and len(self.recent) == 2
                                  and not self.recent[1].change)
+        if sample.epoch == self.epoch:
+            register = config.hold
+        else:
+            register = self.epoch_hold
+        sample.hold_masks = {register}
+        sample.hold_masks.update(mask for sequence, mask in self.hold_events
+                                 if sequence > sample.sequence)
+        held = config.hold | register
+        sample.updated_lanes = set()
         if sample.update_applied:
+            sample.updated_lanes = {lane for lane in range(self.lanes)
+                                    if not held >> lane & 1}
+            self.check_hold(sample)
             older = self.recent[0]
             for chain in range(2):
                 e_i, e_q = older.scaled[chain]
                 base = config.gain * 16 + chain * 8
-                for lane in range(self.lanes):
+                for lane in sorted(sample.updated_lanes):
                     for t in range(OPERANDS):
                         x_i, x_q = older.operands[lane][t]
                         d_i = e_i * x_i + e_q * x_q
@@ -419,7 +472,7 @@ class SpurModel:
         self.records.append((received, filtered, errors))
         self.trace.append(
             f"{sample.number:6d} fill {fill:4d} gain {config.gain} "
-            f"change {int(sample.change)} update {int(sample.update_applied)} "
+            f"change {int(sample.change)} update {int(sample.update_applied)} hold {held:02x} "
             f"power {power:7d} factor {factor:5d} "
             f"e0 {errors[0][0]:6d} {errors[0][1]:6d} e1 {errors[1][0]:6d} {errors[1][1]:6d} "
             f"E0 {scaled[0][0]:4d} {scaled[0][1]:4d} E1 {scaled[1][0]:4d} {scaled[1][1]:4d}")
