@@ -20,8 +20,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 GENERATOR = "model/make_cases.py"
 
-# Lane count and folder of each case set
-CASE_SETS = [(6, ""), (7, "seven_lanes")]
+LANE_HOLD_FOLDER = "lane_hold"
 
 
 # ----------------------------------------------------------------------------
@@ -162,6 +161,9 @@ class Case:
 
     def load(self, lane, address, real, imag):
         self.packet(model.LOAD, lane, address, data=[real, imag])
+
+    def hold(self, mask, lane=0, ignored=0):
+        self.packet(model.SET_HOLD, lane, (ignored << 6) | mask)
 
     def sample(self, phase, count, received, spur=None):
         self.reference(phase, count)
@@ -768,6 +770,283 @@ CASES = [case_workload, case_taps, case_gains, case_drx, case_burst,
 
 
 # ----------------------------------------------------------------------------
+# Lane hold cases
+# ----------------------------------------------------------------------------
+
+def hold_source(case, increment):
+    rng = case.rng
+    taps = [(rng.randrange(0, 40), rng.randrange(0, 40)) for _ in range(case.lanes)]
+    weights = random_weights(rng, case.lanes, (1000, 600, 300, 150))
+    source = SpurSource(rng, taps, weights, increment, (300, 1000), noise=100)
+    return taps, source
+
+
+def adapting_start(case, taps, source, samples):
+    case.restart()
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, samples)
+
+
+# Reference samples wait ahead of their receive beats while the packets
+# pass. The barrier in between orders the packets before the filter frames
+# of these samples.
+def buffered(case, source, packets):
+    case.barrier()
+    pending = []
+    for _ in range(2):
+        phase, count, spur, received = source.next()
+        case.reference(phase, count)
+        pending.append((received, spur))
+    packets()
+    case.barrier()
+    for received, spur in pending:
+        case.receive(received)
+        case.spur_log.append(spur)
+
+
+def read_back_all(case, state):
+    for lane in range(case.lanes):
+        case.packet(model.READBACK, lane=lane, argument=state)
+        case.barrier()
+
+
+def case_hold_lanes(lanes):
+    case = Case("lanes", 21, lanes)
+    taps, source = hold_source(case, 0x0D21)
+    adapting_start(case, taps, source, 60)
+
+    case.note("each lane held alone and read back twice while the others adapt")
+    for lane in range(lanes):
+        case.barrier()
+        case.hold(1 << lane)
+        case.traffic(source, 10)
+        case.packet(model.READBACK, lane=lane, argument=0)
+        case.traffic(source, 24)
+        case.barrier()
+        case.packet(model.READBACK, lane=lane, argument=0)
+        case.traffic(source, 24)
+
+    case.note("every lane held")
+    case.barrier()
+    case.hold((1 << lanes) - 1)
+    case.traffic(source, 10)
+    for lane in (0, lanes - 1):
+        case.packet(model.READBACK, lane=lane, argument=0)
+        case.traffic(source, 24)
+        case.barrier()
+
+    case.note("release, adaptation off, then the valid SET_ADAPT c553fff1 turns it on in every lane")
+    case.hold(0)
+    case.traffic(source, 10)
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 20)
+    case.packet(model.SET_ADAPT, lane=3, argument=0xFFF1)
+    case.traffic(source, 60)
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 4)
+    case.barrier()
+    read_back_all(case, 0)
+    return case
+
+
+def case_hold_release(lanes):
+    case = Case("release", 22, lanes)
+    rng = case.rng
+    taps, source = hold_source(case, 0x0B0B)
+    adapting_start(case, taps, source, 41)
+
+    # Each round sets a mask behind two buffered samples and releases it in
+    # mid-traffic after sample n, with n mod 4 equal to the round's phase.
+    # The releases follow up to three packets that restate the step, which
+    # moves them within the frame in a run without stalls.
+    rounds = [(0x01, 0x00), (0x06, 0x02), (0x38, 0x00), ((1 << lanes) - 1, 0x10),
+              (0x24, 0x00), (0x11, 0x01), (0x0A, 0x00), (0x02, 0x00)]
+    for number, (held, kept) in enumerate(rounds):
+        phase = number % 4
+        case.note(f"mask {held:02x} set behind two buffered samples, "
+                  f"released to {kept:02x} at sample phase {phase}")
+        buffered(case, source, lambda: case.hold(held))
+        samples = 10 + rng.randrange(4)
+        while (len(case.spur_log) + samples) % 4 != phase:
+            samples += 1
+        case.traffic(source, samples)
+        for _ in range(number % 4):
+            case.packet(model.SET_STEP, argument=2048)
+        case.hold(kept)
+        case.traffic(source, 14)
+        if kept:
+            case.barrier()
+            case.hold(0)
+            case.traffic(source, 6)
+
+    case.note("every lane released in mid-traffic, one lane at a time")
+    buffered(case, source, lambda: case.hold((1 << lanes) - 1))
+    case.traffic(source, 6)
+    mask = (1 << lanes) - 1
+    for lane in (2, 5, 0, 3, 1, 4)[:lanes]:
+        case.traffic(source, 1 + lane % 3)
+        mask &= ~(1 << lane)
+        case.hold(mask)
+    case.traffic(source, 20)
+    case.barrier()
+    return case
+
+
+def case_hold_loads(lanes):
+    case = Case("loads", 23, lanes)
+    rng = case.rng
+    taps, source = hold_source(case, 0x0777)
+    adapting_start(case, taps, source, 40)
+
+    def load_state(lane, state):
+        for address in range(16 * state, 16 * state + 16):
+            case.load(lane, address, random_coefficient(rng, 24), random_coefficient(rng, 24))
+
+    case.note("SET_HOLD and loads of the held lane's active state with no sample in flight")
+    case.barrier()
+    case.hold(1 << 2)
+    load_state(2, 0)
+    case.packet(model.READBACK, lane=2, argument=0)
+    case.traffic(source, 24)
+    case.barrier()
+    case.packet(model.READBACK, lane=2, argument=0)
+    case.traffic(source, 24)
+
+    case.note("SET_HOLD and loads behind two buffered samples, lane 2 released")
+    buffered(case, source, lambda: (case.hold(1 << 4), load_state(4, 0)))
+    case.traffic(source, 4)
+    case.packet(model.READBACK, lane=4, argument=0)
+    case.traffic(source, 24)
+    case.barrier()
+
+    case.note("loads of an inactive state of the held lane during adaptation")
+    case.traffic(source, 6)
+    load_state(4, 1)
+    case.traffic(source, 6)
+    case.packet(model.READBACK, lane=4, argument=1)
+    case.traffic(source, 24)
+    case.barrier()
+
+    case.note("one load of the held active state behind two buffered samples")
+    buffered(case, source, lambda: (case.hold(1 << 4 | 1), case.load(0, 9, 0x0123_4567, -0x0765_4321)))
+    case.traffic(source, 4)
+    case.packet(model.READBACK, lane=0, argument=0)
+    case.traffic(source, 24)
+    case.barrier()
+
+    case.note("release, the loaded values adapt")
+    case.hold(0)
+    case.traffic(source, 40)
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 4)
+    case.barrier()
+    for lane in (4, 0):
+        case.packet(model.READBACK, lane=lane, argument=0)
+        case.barrier()
+    return case
+
+
+def case_hold_changes(lanes):
+    case = Case("changes", 24, lanes)
+    rng = case.rng
+    taps, source = hold_source(case, 0x1213)
+    case.restart()
+    case.set_all_taps(taps)
+    for lane in range(lanes):
+        for address in range(16, 32):
+            case.load(lane, address, random_coefficient(rng, 22), random_coefficient(rng, 22))
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 40)
+
+    case.note("lane field and bits 15:6 set, bit 6 names no lane")
+    case.barrier()
+    case.hold(0x0A, lane=15, ignored=0x3FF)
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=3, argument=0)
+    case.traffic(source, 24)
+    case.barrier()
+    case.hold(0x00, lane=lanes, ignored=0x001)
+    case.traffic(source, 20)
+
+    case.note("hold set and released with adaptation off")
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 8)
+    case.hold(0x21, lane=5, ignored=0x2A5)
+    case.traffic(source, 10)
+    case.hold(0)
+    case.traffic(source, 6)
+    case.hold(0x21)
+    case.traffic(source, 6)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 20)
+
+    case.note("gain switches with lanes 0 and 5 held")
+    case.packet(model.SET_GAIN, argument=1)
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=5, argument=1)
+    case.traffic(source, 24)
+    case.barrier()
+    case.packet(model.SET_GAIN, argument=0)
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=0, argument=0)
+    case.traffic(source, 24)
+    case.barrier()
+
+    case.note("tap changes of a held and a free lane")
+    case.set_taps(0, 3, 17)
+    case.set_taps(2, 1, 30)
+    case.traffic(source, 10)
+    case.packet(model.READBACK, lane=0, argument=0)
+    case.traffic(source, 24)
+    case.barrier()
+
+    case.note("unknown opcodes and malformed SET_HOLD packets hold nothing")
+    case.hold(0)
+    case.traffic(source, 6)
+    for opcode in (0, 9, 11, 12, 13, 14, 15):
+        case.packet(opcode, lane=0, argument=(1 << lanes) - 1)
+        case.traffic(source, 2)
+    case.packet(model.SET_HOLD, argument=(1 << lanes) - 1, data=[(1 << lanes) - 1])
+    case.packet(model.SET_HOLD, argument=(1 << lanes) - 1, marker=0xC4)
+    case.traffic(source, 30)
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 4)
+    case.barrier()
+    for lane in (1, 4):
+        case.packet(model.READBACK, lane=lane, argument=0)
+        case.barrier()
+
+    case.note("reset clears the mask")
+    case.packet(model.SET_ADAPT, argument=1)
+    case.hold((1 << lanes) - 1)
+    case.traffic(source, 20)
+    case.reset(8)
+    source.restart()
+    case.restart()
+    case.set_all_taps(taps)
+    case.packet(model.SET_STEP, argument=2048)
+    case.packet(model.SET_FLOOR, argument=64)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 40)
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 4)
+    case.barrier()
+    read_back_all(case, 0)
+    return case
+
+
+HOLD_CASES = [case_hold_lanes, case_hold_release, case_hold_loads, case_hold_changes]
+
+# Lane count, folder and cases of each case set
+CASE_SETS = [(6, "", CASES), (7, "seven_lanes", CASES), (6, LANE_HOLD_FOLDER, HOLD_CASES)]
+
+
+# ----------------------------------------------------------------------------
 # Convergence figure
 # ----------------------------------------------------------------------------
 
@@ -807,11 +1086,11 @@ def print_convergence(case, result, prefix):
 # ----------------------------------------------------------------------------
 
 def generate(root, quiet):
-    for lanes, subfolder in CASE_SETS:
+    for lanes, subfolder, builders in CASE_SETS:
         folder = os.path.join(root, subfolder)
         os.makedirs(folder, exist_ok=True)
         prefix = os.path.join(subfolder, "") if subfolder else ""
-        for build in CASES:
+        for build in builders:
             case = build(lanes)
             result = case.write(folder)
             if not quiet:
@@ -832,7 +1111,7 @@ def check():
     status = 0
     with tempfile.TemporaryDirectory() as root:
         generate(root, quiet=True)
-        for _, subfolder in CASE_SETS:
+        for _, subfolder, _ in CASE_SETS:
             fresh_folder = os.path.join(root, subfolder)
             committed_folder = os.path.join(CASE_DIR, subfolder)
             fresh = case_files(fresh_folder)
@@ -852,10 +1131,11 @@ def check():
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Write the six-lane cases into tests/cases and the seven-lane "
-                    "cases into tests/cases/seven_lanes.")
+        description="Write the six-lane cases into tests/cases, the seven-lane "
+                    "cases into tests/cases/seven_lanes and the lane hold cases "
+                    "into tests/cases/lane_hold.")
     parser.add_argument("--check", action="store_true",
-                        help="regenerate both sets into a temporary folder and compare")
+                        help="regenerate every set into a temporary folder and compare")
     args = parser.parse_args()
     if args.check:
         return check()

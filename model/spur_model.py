@@ -39,6 +39,12 @@ ZERO = (0, 0)
 # opcode 10 is unknown.
 HOLD_LANE_COUNTS = (6,)
 
+# A sample with this many reference samples behind it ahead of a packet has
+# begun its filter frame at least a frame before the packet is applied. At
+# most three wait in the reference buffer, one is admitted per frame, and
+# the filter frame is an admitted sample's third.
+HOLD_REACH = 6
+
 
 class ModelError(Exception):
     pass
@@ -159,6 +165,7 @@ class SpurModel:
         self.config = Config(self.lanes)
         self.change_pending = True
         self.synchronized = False
+        self.accepted = 0
         self.rx_queue = deque()
         self.ref_queue = deque()
         self.history = deque(maxlen=WINDOW)
@@ -239,6 +246,8 @@ class SpurModel:
         entry.change = self.change_pending
         entry.sequence = self.ref_sequence
         entry.epoch = self.epoch
+        entry.order = self.accepted
+        self.accepted += 1
         self.change_pending = False
         self.ref_queue.append(entry)
         self.pair()
@@ -291,16 +300,22 @@ class SpurModel:
 
     # The hold register also drops the update of a sample accepted before
     # the packet whose filter frame starts after it is applied. That order is
-    # fixed only when a barrier lies between the packet and the pairing of
-    # the sample, so the model keeps, for every sample paired since the last
-    # barrier, the register values that its filter frame may see.
+    # fixed when a barrier lies between the packet and the pairing of the
+    # sample, or when HOLD_REACH samples follow the sample ahead of the
+    # packet. For every other sample the model keeps the register values
+    # that its filter frame may see.
     def set_hold(self, mask):
         self.config.hold = mask
-        self.hold_events.append((self.ref_sequence, mask))
+        event = (self.ref_sequence, self.accepted, mask)
+        self.hold_events.append(event)
         for sample in self.epoch_samples:
-            if sample.sequence < self.ref_sequence:
+            if self.hold_reaches(event, sample):
                 sample.hold_masks.add(mask)
                 self.check_hold(sample)
+
+    def hold_reaches(self, event, sample):
+        sequence, accepted, _ = event
+        return sequence > sample.sequence and accepted - sample.order - 1 < HOLD_REACH
 
     def check_hold(self, sample):
         if not sample.update_applied:
@@ -435,8 +450,8 @@ class SpurModel:
         else:
             register = self.epoch_hold
         sample.hold_masks = {register}
-        sample.hold_masks.update(mask for sequence, mask in self.hold_events
-                                 if sequence > sample.sequence)
+        sample.hold_masks.update(event[2] for event in self.hold_events
+                                 if self.hold_reaches(event, sample))
         held = config.hold | register
         sample.updated_lanes = set()
         if sample.update_applied:
