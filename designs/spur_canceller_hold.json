@@ -46,17 +46,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=workload +stall=1 +seed=1",
-      "+case=workload +stall=2 +seed=2",
+      "+case=workload +stall=1 +seed=1 +hold=release",
+      "+case=workload +stall=2 +seed=2 +hold=loads,changes",
       "+case=gains",
-      "+case=gains +stall=3 +seed=3",
+      "+case=gains +stall=3 +seed=3 +hold=release,lanes",
       "+case=readback",
       "+case=burst",
       "+case=drx",
       "+case=order",
       "+case=packets",
       "+case=reset",
-      "+case=taps"
+      "+case=taps +hold=lanes,release,loads,changes"
     ]
   },
   "spec": "doc/spec.rst",
