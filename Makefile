@@ -232,6 +232,27 @@ hold-unit: hold-sources
 	  exit 1; \
 	fi
 
+# ---- lane hold latencies ----
+# Both fixed latencies on the patched core, as own-latency gives them for the
+# released block. The adaptation loop bench drives the core's ports itself,
+# so its copy gets the two new hold inputs tied low.
+HOLD_LATENCY := $(HOLD_DIR)/latency
+
+.PHONY: hold-latency
+hold-latency: hold-sources
+	@mkdir -p $(HOLD_LATENCY) $(HOLD_SRC)/tests
+	@cp -r tests/unit $(HOLD_SRC)/tests/
+	@patch -s -p1 -d $(HOLD_SRC) --no-backup-if-mismatch < eco/hold/unit.patch
+	@for bench in $(LATENCY_BENCHES); do \
+	  printf '%s\n' --timescale 1ns/1ps $(HOLD_SRC)/rtl/*.sv $(HOLD_SRC)/tb/models/*.v \
+	    $(HOLD_SRC)/tests/unit/$${bench}_tb.sv > $(HOLD_LATENCY)/$$bench.f; \
+	  status=0; \
+	  timeout 900 $(call simulate,$(HOLD_LATENCY)/$$bench.f,$${bench}_tb,1) \
+	    > $(HOLD_LATENCY)/$$bench.log 2>&1 || status=$$?; \
+	  echo "SIMULATOR EXIT $$status" >> $(HOLD_LATENCY)/$$bench.log; \
+	done
+	python3 scripts/fixed_latencies.py $(foreach bench,$(LATENCY_BENCHES),$(HOLD_LATENCY)/$(bench).log)
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.
