@@ -24,6 +24,14 @@ and error, the scaled error, the update of sample n - 2 and the rules that
 suppress it, the four gain states, coefficient loads and readback, packet
 checks and reset.
 
+With six lanes the model also knows the lane hold of release 1.3, the
+one-beat packet SET_HOLD (opcode 10) whose argument bits 5:0 hold lanes 0 to
+5. A held lane filters with its stored coefficients and makes no update in
+any gain state. The update at sample n is dropped in a lane that the
+configuration copy of sample n holds, or that the hold register holds at the
+start of the filter frame of sample n. With seven lanes opcode 10 stays
+unknown, as in release 1.2 of the derivative.
+
 The model knows nothing of cycles, so it cannot say when an output appears,
 only which outputs appear and in what order within each kind. Latencies,
 handshakes, clock gating and the two-cycle reset entry belong to the
@@ -35,8 +43,8 @@ operand power and the update sum, the number of tap and coefficient
 registers, and the range of the lane field that the packet checks accept.
 
 The model also prints the arithmetic of every sample on request (fill count,
-change flag, update applied, operand power, step factor, error and scaled
-error), which is the first thing to compare when a run disagrees.
+change flag, update applied, lanes held, operand power, step factor, error
+and scaled error), which is the first thing to compare when a run disagrees.
 
 1.2 Outcomes that do not depend on timing
 -----------------------------------------
@@ -56,8 +64,15 @@ RESTART                        needs a barrier directly before and after it,
 LOAD                           written at its place in the reference stream.
                                A sample accepted before the packet and paired
                                before the next barrier must neither use the
-                               loaded gain state nor apply an update, or the
-                               case is refused
+                               loaded gain state nor apply an update in the
+                               loaded lane, or the case is refused
+SET_HOLD                       holds from the first reference sample after
+                               it. An earlier sample that is paired before
+                               the next barrier, with fewer than six
+                               reference samples behind it ahead of the
+                               packet, may or may not be held by the
+                               register. The case is refused when that
+                               decides whether an applied update is dropped
 READBACK word                  exact when no update changes the coefficient
                                between the barriers around the request and no
                                load changes it after the request, else ``-``
@@ -71,7 +86,11 @@ Waiting beats at a barrier     refused above two receive beats or two
 
 A LOAD that follows a barrier with both streams paired is therefore exact
 with adaptation on or off. A LOAD among samples in flight is exact only when
-those samples have adaptation off and use another gain state.
+those samples use another gain state and apply no update in its lane, either
+because adaptation is off or because the lane is held. A SET_HOLD is exact
+behind a barrier, in front of reference samples that wait for their receive
+beats until after the next barrier, and in mid-traffic when every sample in
+flight holds the changed lanes by its own copy or applies no update.
 
 1.3 Readings of the specification
 ---------------------------------
@@ -88,6 +107,14 @@ The model takes the following readings where the specification leaves room.
 - A reset clears the packet being received, both input buffers, the delay
   line history, the pending updates and every coefficient, and restores the
   configuration defaults.
+- SET_HOLD ignores its lane field and argument bits 15:6, so bit 6 names no
+  lane. It sets no change flag, a RESTART keeps the mask and a reset clears
+  it.
+- A sample is taken as filtered before a packet once six reference samples
+  follow it ahead of the packet. At most three wait in the reference buffer,
+  one is admitted per frame and the filter frame is the third of an admitted
+  sample (interface, sections 4.1 and 4.4), so its filter frame began at
+  least one frame before the packet was applied.
 
 1.4 Numerics
 ------------
@@ -122,8 +149,9 @@ prints these figures whenever it writes the cases.
 =============
 
 A case NAME consists of ``NAME.stim`` and ``NAME.expect`` in ``tests/cases``
-for the six-lane block and in ``tests/cases/seven_lanes`` for the seven-lane
-derivative.
+for the six-lane block, in ``tests/cases/seven_lanes`` for the seven-lane
+derivative and in ``tests/cases/lane_hold`` for the lane hold of the six-lane
+block.
 Both are text with one item per line, tokens separated by white space and
 hexadecimal numbers written without a prefix. A line that starts with ``#``
 is a comment, and the first line of each file is a comment that names the
@@ -173,14 +201,14 @@ of a case and come from the testbench timing options.
 3 Cases
 =======
 
-``model/make_cases.py`` writes every case of both sets from a fixed seed
-(``make cases``), and ``model/make_cases.py --check`` regenerates both sets
+``model/make_cases.py`` writes every case of the three sets from a fixed
+seed (``make cases``), and ``model/make_cases.py --check`` regenerates them
 into a temporary folder and fails on any difference, a missing file or an
-extra one in either folder (``make check-cases``, one of the checks of every
-landing). The six-lane files are unchanged by the seven-lane set, byte for
-byte. The cases are listed in the following table
-with the design review findings and the sections of the Spur canceller
-interface that they cover. A section marked "spec" is one of the Spur
+extra one in any folder (``make check-cases``, one of the checks of every
+landing). The six-lane files are unchanged by the seven-lane and lane hold
+sets and by the model's lane hold, byte for byte. The cases are listed in
+the following table with the design review findings and the sections of the
+Spur canceller interface that they cover. A section marked "spec" is one of the Spur
 canceller block specification.
 
 ============  =======  ========  ===============================================  ===============
@@ -290,6 +318,60 @@ readback      794      53        inactive and active readbacks of all seven
 The gains case returns 112 readback words, of which 16 are undefined, the
 packets case 48 and the reset case 64, all exact. The readback case returns
 704 words, of which 144 are undefined.
+
+3.2 Lane hold cases
+-------------------
+
+The lane hold set holds four six-lane cases for release 1.3. They run on
+the patched RTL, behind the locked cases of four runs (section 4.10). Each
+case has its own seed from 21 to 24, and every readback word of the set is
+exact: 320 words in the lanes case, 112 in the loads case and 192 in the
+changes case. The cases are listed in the following table with the design
+review findings that they cover.
+
+=======  =======  ========  ===================================================  ======
+Case     Samples  Barriers  Content                                              Covers
+=======  =======  ========  ===================================================  ======
+lanes    560      24        each lane held alone after a barrier and its         E1
+                            active state read back twice, 24 samples apart,
+                            while the others adapt. Every lane held and lanes
+                            0 and 5 read back. Release, adaptation off, then
+                            the valid SET_ADAPT ``c553fff1`` with every
+                            ignored bit set turns it on again, and the
+                            adapted state 0 of every lane is read back in
+                            the gap that follows
+release  329      24        eight masks set behind two reference samples that    E3
+                            wait for their receive beats, and released in
+                            mid-traffic, two at each sample phase mod 4 and
+                            behind 0 to 3 packets that restate the step. Three
+                            releases keep part of the mask. Then every lane
+                            held and released one lane at a time, one to
+                            three samples apart
+loads    228      14        SET_HOLD of lane 2 and 16 LOADs of its active        E2
+                            state with no sample in flight, read back at once
+                            and 24 samples later. SET_HOLD of lane 4 and 16
+                            LOADs of its active state behind two buffered
+                            samples, which also releases lane 2. LOADs of an
+                            inactive state of the held lane during
+                            adaptation, one LOAD of the held lane 0 behind
+                            two buffered samples, then the release and the
+                            adapted loads read back in a gap
+changes  364      20        SET_HOLD with lane field 15 and argument bits 15:6   E1
+                            set, then bit 6 alone with lane field 6. A hold
+                            set, released and set again with adaptation off.
+                            Gain switches to a preset state 1 and back and
+                            tap changes of a held and a free lane, each with
+                            a readback of a held lane. Opcodes 0, 9 and 11 to
+                            15 and SET_HOLD packets of two beats or with a bad
+                            marker, all with argument ``003f``, which hold
+                            nothing. A full mask, then a reset, after which
+                            every lane adapts again
+=======  =======  ========  ===================================================  ======
+
+The frozen RTL drops SET_HOLD as an unknown opcode and fails each case at
+its first hold (cleaned sample 61 of lanes, 42 of release, readback word 3
+of loads and cleaned sample 41 of changes), so every case depends on the
+hold.
 
 4 Bench runs
 ============
