@@ -870,6 +870,237 @@ hold splits an update therefore depends on a one-frame stall. The bench
 drives only bit 0 and leaves out the reference ingress, the LOAD into a held
 lane and the seven-lane block. The run takes about a second.
 
+4.10 Lane hold runs
+-------------------
+
+The lane hold design (``designs/spur_canceller_hold.json``) runs the locked
+testbench with ``eco/hold/bench.patch`` applied to a copy, which ``make
+hold-sources`` writes into ``build/hold/src`` beside the patched RTL. The
+locked bench and its cases stay as they are. The patch adds the option
+``+hold=NAME,NAME``, which runs the named cases of ``tests/cases/lane_hold``
+after the run's own case, each after a reset of 8 cycles and with the checks
+of sections 4.1 and 4.2. The run's own case, its self-test and its FIGURE
+lines come first and unchanged. Runs without stalls that take lane hold
+cases start them with the hold test of section 4.11.
+
+The sign-off command accepts at most twelve runs, which the locked runs
+already fill, so the hold cases follow the locked cases of four runs and
+take their stall options. The runs are listed in the following table with
+their results on commit a3fbe3a, from ``signoff run
+signoff/spur_canceller_hold.toml --only lock,design,bench,coverage,mutants -j
+2``.
+
+====  ========  ======================  ==================================  ======  ==============
+Run   Case      Testbench timing        Lane hold                           Result  Cycles/sample
+====  ========  ======================  ==================================  ======  ==============
+1     workload  no stalls               none                                pass    16.000
+2     workload  stalls, seed 1          release                             pass    n/a
+3     workload  stalls, seed 2          loads, changes                      pass    n/a
+4     gains     no stalls               none                                pass    16.000
+5     gains     stalls, seed 3          release, lanes                      pass    n/a
+6     readback  no stalls               none                                pass    16.000
+7     burst     no stalls               none                                pass    16.000
+8     drx       no stalls               none                                pass    16.000
+9     order     no stalls               none                                pass    16.000
+10    packets   no stalls               none                                pass    16.000
+11    reset     no stalls               none                                pass    16.000
+12    taps      no stalls               hold test, lanes, release, loads,   pass    16.000
+                                        changes
+====  ========  ======================  ==================================  ======  ==============
+
+Each locked case prints the same case, self-test and FIGURE lines as under
+the locked bench on the same RTL, in all twelve runs. Run 1 still measures
+one admitted sample every 16 cycles over its 1,500 samples, and its idle
+start stays at 30,552 ns. The release case runs with the stalls of seeds 1
+and 3 and without stalls, and the other three cases once with stalls and
+once without. In a run of the lock, design and bench checks alone on commit
+12063e5 the twelve runs took 2.05 s of simulation together, against 1.38 s
+with the locked bench on the same RTL, so ``bench.seconds`` stays at 10.
+
+4.11 Hold test
+--------------
+
+A hold set while updates are in flight drops a number of them that depends
+on timing, so no case can hold it exactly. The hold test checks it on the
+bench's own terms in run 12, with the constant samples of section 4.3 (count
+512, phase 0, receive parts of 30,000, step 65,535 and floor 0). Lanes 0
+and 1 read tap delay 0 with both taps, and the other lanes read past the
+fill count. Both scaled errors stay at +127, so every applied update adds
+``4 x 127 x T`` to both parts of each of the 16 coefficients of state 0 of
+lanes 0 and 1, where T is 16,383, 8,191, 4,095 or 2,047 for term 1 to 4.
+
+The test repeats the sequence below for 48 offsets, from a reset each time.
+
+- RESTART, configuration and 8 samples. Samples 0 and 1 follow the change
+  flag, so six updates can apply.
+- After the offset in cycles from the last beat of the eighth sample,
+  SET_HOLD of lane 0, a LOAD of coefficient (offset mod 16) of lane 0 with
+  zero in the top 16 bits of both parts, so that the filter does not see
+  it, a READBACK of lane 0 state 0 and 24 samples.
+- A release and 8 more samples, then readbacks of state 0 of lanes 0 and 1
+  in the gap.
+
+With A the application cycle of the SET_HOLD, a filter frame that starts at
+A + 2 or later drops the update of lane 0 and an earlier one keeps it, as a
+LOAD is written in the first lane frame that starts at A + 2 or later. The
+test takes the start of each filter frame from its cleaned sample (26 cycles
+earlier, section 4.3), counts the kept updates N and requires the following.
+
+- The readback during the hold returns N updates in every coefficient of
+  lane 0 and the loaded value exactly.
+- After the release lane 0 holds N + 8 updates, and the loaded coefficient
+  its value plus 8 updates.
+- Lane 1, never held, holds 38 updates.
+
+A coefficient that holds another count than its neighbours shows an update
+split between two decisions (design review finding E3). The offsets cover
+three frames, so the application falls in every lane slot three times, and
+N runs from 2 to 5 of the 6 possible updates: up to four samples in the
+buffers, the sample stage and the operand stage are held by the register
+alone. The offset of two cycles was measured at the ports of the patched
+RTL and is a constant of the test, since the interface fixes the frame but
+not the cycle. The test adds about 83,000 cycles to run 12. It needs the
+cleaned samples to leave 26 cycles after their filter frame, so it runs
+only without stalls.
+
+4.12 Lane hold mutant check, coverage and latencies
+---------------------------------------------------
+
+The mutant check and coverage of the run of section 4.10 give the figures in
+the following table, beside those of release 1.1 from section 4.4.
+
+=======================  ======================  ======================  ==========
+Figure                   Release 1.1, 08f2bcb    Lane hold, a3fbe3a      Bar
+=======================  ======================  ======================  ==========
+mutants, all modules     28 of 30                28 of 30                26 of 30
+mutants, control logic   19 of 20                19 of 20                14 of 20
+proved equivalent        4, 23 and 103           4, 23 and 103           n/a
+survivors                11, 17 and 108          11, 17 and 108          n/a
+lines covered            830 of 830              849 of 849              90%
+branches covered         376 of 376              386 of 386              90%
+=======================  ======================  ======================  ==========
+
+The draw is that of section 4.4 mutant for mutant, because it comes from the
+text of each expression and the patch leaves the drawn ones as they are. The
+three survivors lie in the clock gate, the error unit and lane 5, which the
+patch does not change, so the verdicts of section 4.4 stand and the three
+stay listed. No drawn mutant lies in a statement that the patch adds or
+changes, so the hold logic was mutated by hand (section 4.13). The 19 new
+lines and 10 new branches are all covered.
+
+``make hold-latency`` runs the two unit benches of section 4.7 on the
+patched core. The adaptation loop bench drives ``canceller_core`` itself and
+left the two new hold inputs of the core open, which gave 6,238 errors and a
+failed run with the patched core. ``eco/hold/unit.patch`` ties both low in a
+copy of that bench, and on commit a3fbe3a the target gives the figures in the
+following table.
+
+=================  ==========  ==========  =========================================
+Bench              Result      Limit       Checks
+=================  ==========  ==========  =========================================
+bank access        5 cycles    5 cycles    pass
+adaptation loop    7 cycles    8 cycles    840 loop checks, 420 cleaned samples,
+                                           80 readback words, 0 errors
+=================  ==========  ==========  =========================================
+
+4.13 Hand mutants of the hold logic
+-----------------------------------
+
+Each statement that the patch adds to the reference ingress and the core was
+changed by hand in a copy of the patched RTL, and the copy was run through
+the twelve runs of section 4.10 in the four-state simulator, in the order of
+the table there, until a run failed. Two further copies give the faults of
+design review findings E1 and E3. The copies and the first line that fails
+are listed in the following table. A sample number is that of the lane hold
+case of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Copy
+     - Change
+     - First failure
+   * - H1
+     - SET_HOLD taken out of the length decode, so opcode 10 is unknown
+     - run 2, release, cleaned sample 42
+   * - H2
+     - mask register never written
+     - run 2, release, cleaned sample 42
+   * - H3
+     - reset of the mask register removed
+     - run 1, unknown ``clean_tdata`` (cycle 5166)
+   * - H4
+     - bit 3 of the mask stuck at 0
+     - run 2, release, cleaned sample 106
+   * - H5
+     - mask of entry 0 not shifted on a pop
+     - run 2, release, cleaned sample 53
+   * - H6
+     - entry 1 written with 0 in place of the mask
+     - run 2, release, cleaned sample 305
+   * - H7
+     - entry 2 written with 0 in place of the mask
+     - run 2, release, cleaned sample 53
+   * - H8
+     - mask of entry 1 not shifted on a pop
+     - run 2, release, cleaned sample 86
+   * - H9
+     - sample's mask taken from the register at admission
+     - run 2, release, cleaned sample 55
+   * - H10
+     - register not passed to the core, each sample's mask alone (E2)
+     - run 2, release, cleaned sample 42
+   * - H11
+     - operand stage drops the sample's mask, the register alone
+     - run 2, release, cleaned sample 53
+   * - H12
+     - filter stage takes the sample's mask alone (E2)
+     - run 2, release, cleaned sample 42
+   * - H13
+     - update not gated by the hold
+     - run 2, release, cleaned sample 42
+   * - H14
+     - register also read in every slot of the filter frame
+     - run 12, hold test, offset 0, coefficient 12 of lane 0 with 1 update
+       for 2
+   * - H15
+     - lane l gated by the mask bit of lane l + 1
+     - run 2, release, cleaned sample 42
+   * - H16
+     - entry 0 written with 0 in place of the mask
+     - run 2, release, cleaned sample 275
+   * - H17
+     - filter stage takes the register alone
+     - run 2, release, cleaned sample 53
+   * - E1
+     - mask taken from SET_ADAPT argument bits 13:8, SET_HOLD not applied
+     - run 2, release, cleaned sample 42. Run 10 alone fails on the
+       packets case at cleaned sample 95, the first whose coefficients miss
+       an update after the ``c553fff1`` there
+   * - E3
+     - hold applied at the coefficient write, from the filter stage's mask
+       in that cycle
+     - run 2, release, cleaned sample 85. Without stalls the release case
+       fails at cleaned sample 56, and the hold test at offset 0 on
+       coefficients 13 to 15 of lane 0 (1 update for 2)
+
+Every copy is caught. H14 is caught only by the hold test, because no case
+changes the register while a sample that it does not hold by its own mask
+is filtered with an applied update. With E3 the release case run alone fails
+at cleaned sample 56, the first after its first release, without stalls and
+with the stalls of seed 1 or 3. In run 2, whose stalls continue from the
+workload case, that release passes and the case fails at the next one
+(cleaned sample 85), which agrees with a split that depends on a stall. The
+first failing lines of the hold test were, for H14, E3 and H12::
+
+   ERROR at 31096.315 ns (cycle 30569): hold test: offset 0, lane 0 held word 12 expected 00fdfc0800fdfc08 (2 updates), got 007efe04007efe04 (1 steps)
+   ERROR at 12736.987 ns (cycle 12521): hold test: offset 0, lane 0 held word 13 expected 007efc08007efc08 (2 updates), got 003f7e04003f7e04 (1 steps)
+   ERROR at 12736.987 ns (cycle 12521): hold test: offset 0, lane 0 held word 1 expected 007efc08007efc08 (2 updates), got 00fdf81000fdf810 (4 steps)
+
+The second and third were seen with ``+case=order +hold=loads``, in which
+the hold test follows the order case.
+
 5 Reset bench
 =============
 
@@ -944,3 +1175,35 @@ The seven-lane derivative also leaves the following open.
 - The reset bench of section 5, the runs on the synthesized and final
   netlists, and the scan shift simulation were not run with seven lanes for
   this plan.
+
+The lane hold leaves the following open. The first three are outcomes that
+depend on timing, which the model cannot predict and the testbench checks,
+where at all, only on its own terms.
+
+- A hold set while updates are in flight. The cases set masks only behind a
+  barrier, in front of buffered samples or with no applied update in
+  flight. The hold test covers the mid-traffic set for lane 0, gain state 0,
+  one constant error and runs without stalls, with the offset of A + 2
+  measured on the patched RTL. A change of that offset fails the test
+  rather than passing it.
+- A LOAD of the held lane's active state among samples in flight. The loads
+  case sends it behind a barrier with two samples buffered, and the hold
+  test checks the loaded word in mid-traffic for one coefficient of lane 0
+  at a time. Which of the samples in flight filter with the loaded value is
+  not checked.
+- The words of a readback of a lane whose mask changes during the
+  readback, and a readback of a held lane while other lanes change gain
+  state. Every readback of a held lane in the cases runs while its mask is
+  steady.
+- A mask change that races an applied update, such as a lane held again
+  shortly after its release, is refused by the model and appears in no case.
+- The live register read in every slot (copy H14 of section 4.13) is caught
+  by the hold test alone, so a run without stalls that takes lane hold cases
+  is needed to catch it.
+- The hold test does not run with stalls, and the runs with stalls check
+  the lane hold cases only against the model.
+- The seven-lane derivative keeps release 1.2, and no run sends it opcode 10.
+- The runs on the synthesized and final netlists of the lane hold design,
+  its reset bench and its scan shift simulation were not run for this plan,
+  which ran the sign-off command with ``--only
+  lock,design,bench,coverage,mutants``.
