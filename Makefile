@@ -202,14 +202,18 @@ eco: final
 HOLD_DIR := $(CURDIR)/build/hold
 HOLD_SRC := $(HOLD_DIR)/src
 
+# The copies are made aside and only files whose content differs are
+# replaced, so that a run reading them is never left without them.
 .PHONY: hold-sources
 hold-sources:
-	@rm -rf $(HOLD_SRC)
-	@mkdir -p $(HOLD_SRC)
-	@cp -r rtl tb $(HOLD_SRC)/
+	@rm -rf $(HOLD_DIR)/src.new
+	@mkdir -p $(HOLD_DIR)/src.new $(HOLD_SRC)
+	@cp -r rtl tb $(HOLD_DIR)/src.new/
 	@for patch_file in eco/hold/rtl.patch $(wildcard eco/hold/bench.patch); do \
-	  patch -s -p1 -d $(HOLD_SRC) --no-backup-if-mismatch < $$patch_file || exit 1; \
+	  patch -s -p1 -d $(HOLD_DIR)/src.new --no-backup-if-mismatch < $$patch_file || exit 1; \
 	done
+	@rsync -rc --delete $(HOLD_DIR)/src.new/ $(HOLD_SRC)/
+	@rm -rf $(HOLD_DIR)/src.new
 
 # ---- lane hold unit test ----
 # One lane's updates under the hold mask, on the patched core. A run that
@@ -252,6 +256,62 @@ hold-latency: hold-sources
 	  echo "SIMULATOR EXIT $$status" >> $(HOLD_LATENCY)/$$bench.log; \
 	done
 	python3 scripts/fixed_latencies.py $(foreach bench,$(LATENCY_BENCHES),$(HOLD_LATENCY)/$(bench).log)
+
+# ---- lane hold layout ----
+# The patched RTL is synthesized as the released block was. The netlist
+# change is derived from that netlist against the leakage ECO's routed
+# layout, whose slack decides where new logic may tap, and is then applied
+# to that layout: new cells placed in free sites, fill taken out only under
+# them, and the touched nets routed. Both modes are timed at SS and FF.
+HOLD_RTL_FILES := $(subst rtl/,build/hold/src/rtl/,$(RTL_FILES))
+HOLD_SYNTH     := $(HOLD_DIR)/synth
+HOLD_DERIVE    := $(HOLD_DIR)/derive
+HOLD_SCRIPTS   := $(sort $(wildcard eco/hold/*.tcl eco/hold/*.py))
+HOLD_VARS      := RESULTS_DIR=$(HOLD_DIR) LOG_DIR=$(HOLD_DIR)/logs REPORTS_DIR=$(HOLD_DIR)/reports \
+                  OBJECTS_DIR=$(HOLD_DIR)/objects $(ECO_TOOL_VARS)
+
+# $(call hold_session,SCRIPT,LOG,VARIABLES)
+hold_session = $(call flow,run,finish) $(HOLD_VARS) RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
+                 $(3) > /dev/null 2>&1 || { tail -20 $(HOLD_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: hold-synth hold
+hold-synth: hold-sources
+	$(call stage,hold-synth,eco/hold/rtl.patch $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl <(echo $(RTL_DEFINES)), \
+	  mkdir -p $(HOLD_DIR); \
+	  $(call synthesize,$(HOLD_SYNTH),$(FLOW_SDC),$(HOLD_RTL_FILES)) > $(HOLD_DIR)/synth.log 2>&1 || { tail -30 $(HOLD_DIR)/synth.log; exit 1; }; \
+	  cat $(HOLD_SYNTH)/reports/units.txt)
+
+hold: eco hold-synth
+	$(call stage,hold,$(STAMPS)/eco $(STAMPS)/hold-synth $(HOLD_SCRIPTS) eco/check.tcl eco/design.tcl \
+	    $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl, \
+	  rm -rf $(HOLD_DIR)/6_* $(HOLD_DIR)/logs $(HOLD_DIR)/reports $(HOLD_DIR)/objects $(HOLD_DERIVE); \
+	  mkdir -p $(HOLD_DIR)/logs $(HOLD_DERIVE); \
+	  $(call hold_session,eco/hold/flatten.tcl,flatten,HOLD_NETLIST=$(HOLD_SYNTH)/synth.v HOLD_FLAT=$(HOLD_DERIVE)/patched.v); \
+	  $(call hold_session,eco/hold/slack.tcl,slack,ECO_DB=$(ECO_DIR)/6_final.odb ECO_SPEF=$(ECO_DIR)/6_final.spef \
+	    ECO_MODE=func ECO_CORNER=slow HOLD_SLACK=$(HOLD_DERIVE)/slack.txt HOLD_PIN_SLACK=$(HOLD_DERIVE)/pin_slack.txt); \
+	  python3 eco/hold/derive.py --layout $(ECO_DIR)/6_final.v --patched $(HOLD_DERIVE)/patched.v \
+	    $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-port scan_out --slack $(HOLD_DERIVE)/slack.txt \
+	    --pin-slack $(HOLD_DERIVE)/pin_slack.txt --out $(HOLD_DERIVE)/change.tcl --report $(HOLD_DERIVE)/report.txt \
+	    > $(HOLD_DERIVE)/derive.log 2>&1 || { tail -30 $(HOLD_DERIVE)/derive.log; exit 1; }; \
+	  sed -n '/^cells:/$(comma)$$p' $(HOLD_DERIVE)/report.txt; \
+	  $(call hold_session,eco/hold/edit.tcl,edit,HOLD_START=$(ECO_DIR)/6_final.odb HOLD_CHANGE=$(HOLD_DERIVE)/change.tcl \
+	    HOLD_SLACK=$(HOLD_DERIVE)/slack.txt HOLD_PLACED=$(HOLD_DIR)/hold_placed.odb); \
+	  grep -h '^hold \(edit\|place\|fill\)' $(HOLD_DIR)/logs/edit.log; \
+	  $(call hold_session,eco/hold/route.tcl,route,HOLD_PLACED=$(HOLD_DIR)/hold_placed.odb \
+	    HOLD_SDC=$(ORFS_RESULTS)/6_final.sdc HOLD_ROUTED=$(HOLD_DIR)/hold_routed.odb); \
+	  $(call hold_session,eco/hold/finish.tcl,finish,HOLD_ROUTED=$(HOLD_DIR)/hold_routed.odb); \
+	  $(call flow,do-gds,finish) $(HOLD_VARS) > $(HOLD_DIR)/logs/gds.out 2>&1 || { tail -20 $(HOLD_DIR)/logs/gds.out; exit 1; }; \
+	  status=0; pids=""; \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      ( $(call hold_session,eco/check.tcl,check_$${mode}_$$corner,NUM_CORES=3 ECO_DB=$(HOLD_DIR)/6_final.odb \
+	          ECO_SPEF=$(HOLD_DIR)/6_final.spef ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SETUP_MARGIN=$(ECO_MARGIN)) ) & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -h '^ECO timing .*:' $(HOLD_DIR)/logs/check_*.log; \
+	  [ $$status -eq 0 ])
 
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and

@@ -18,6 +18,45 @@ synth = "build/hold/synth/synth.v"
 def   = "build/hold/6_final.def"
 gds   = "build/hold/6_final.gds"
 
+# ---- frozen layout ----
+# The lane hold is an all-layer ECO that keeps placement. Every cell of the
+# leakage ECO's layout keeps its name, master and place, and the ports, pins
+# and outline stay. The clock tree keeps its cells and places, and the new
+# registers are its only new sinks.
+[frozen]
+start  = "build/eco/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_canceller_core.filter_hold*", "u_canceller_core.operand_hold*", "u_ref_ingress.hold*",
+          "u_ref_ingress.entry_hold*", "u_ref_ingress.sample_hold*"]
+reason = "lane hold ECO on the routed layout of release 1.1; the 42 new registers of the hold mask join the clock tree as sinks on existing leaf nets"
+
+# ---- ECO targets ----
+# Setup at SS in mode func keeps 1% of the period beyond the uncertainty,
+# as for the leakage ECO.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
+
+# The netlist change derived from the patched synthesis before the layout
+# run: 42 registers, 70 gates and 6 buffers.
+[[goal]]
+figure = "cells_added"
+max    = 118
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "cell_area_um2"
+
 # ---- modes ----
 [[mode]]
 name = "func"
