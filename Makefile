@@ -365,20 +365,25 @@ check-cases:
 	python3 model/make_cases.py --check
 
 # ---- sign-off ----
-# The base layout and the ECO's are signed off in turn, and the project's
-# own checks then run on the ECO's layout, whatever the verdicts. Any of
-# them failing fails the target.
+# The base layout, the ECO's and the lane hold's are signed off in turn, and
+# the project's own checks then run on the ECO's and the lane hold's layouts,
+# whatever the verdicts. Any of them failing fails the target.
 # The seven-lane derivative follows in the same way, on its final layout.
+SIGNOFF_HOLD := signoff/$(DESIGN)_hold.toml
 ifeq ($(LANES),6)
-signoff: final eco views
+signoff: final eco views hold
+	$(MAKE) --no-print-directory LAYOUT=hold views
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	signoff run $(SIGNOFF_ECO) || status=1; \
+	signoff run $(SIGNOFF_HOLD) || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=hold own || status=1; \
 	$(MAKE) --no-print-directory LANES=7 signoff || status=1; \
 	exit $$status
 
-all: views
+all: views hold
+	$(MAKE) --no-print-directory LAYOUT=hold views
 	$(MAKE) --no-print-directory LANES=7 all
 else
 signoff: final views
@@ -466,8 +471,17 @@ VIEW_RULE    := ================================================================
 
 # The released block hands off its ECO's layout. The derivative has no ECO,
 # so its views come from its final base layout, and their file and library
-# names carry its configuration name around the same cell name.
-ifeq ($(LANES),6)
+# names carry its configuration name around the same cell name. LAYOUT=hold
+# takes the lane hold layout of release 1.3 in the same way.
+LAYOUT ?= eco
+ifeq ($(LANES)$(LAYOUT),6hold)
+VIEWS           := $(HOLD_DIR)/views
+VIEW_LAYOUT     := $(HOLD_DIR)
+VIEW_STAGE      := hold
+VIEW_LOGS       := $(HOLD_DIR)/logs
+VIEW_NAME       := $(DESIGN)_hold
+COMMITTED_VIEWS := views/hold
+else ifeq ($(LANES),6)
 VIEW_LAYOUT     := $(ECO_DIR)
 VIEW_STAGE      := eco
 VIEW_LOGS       := $(ECO_DIR)/logs
@@ -489,7 +503,7 @@ write_views = $(call flow,run,finish) RESULTS_DIR=$(VIEW_LAYOUT) LOG_DIR=$(VIEW_
                 VIEW_MODE=$(2) VIEW_SDC=constraints/$(DESIGN).$(2).sdc
 
 views: $(VIEW_STAGE)
-	$(call stage,views,$(STAMPS)/$(VIEW_STAGE) $(VIEW_SCRIPTS) $(CONSTRAINTS), \
+	$(call stage,views-$(VIEW_STAGE),$(STAMPS)/$(VIEW_STAGE) $(VIEW_SCRIPTS) $(CONSTRAINTS), \
 	  rm -rf $(VIEWS); mkdir -p $(VIEWS); \
 	  $(foreach mode,$(VIEW_MODES),$(call write_views,slow,$(mode));) \
 	  for mode in $(VIEW_MODES); do \
@@ -521,7 +535,7 @@ check-views:
 # timing of the final netlist with its SPEF, under that mode's port budgets,
 # at SS and FF. The flat side writes its figures first, and the model side
 # compares.
-MODEL_CHECK := $(BUILD)/timing_model
+MODEL_CHECK := $(dir $(VIEWS))timing_model
 timing-model:
 	@mkdir -p $(MODEL_CHECK)
 	@rm -f $(MODEL_CHECK)/*_flat.txt
@@ -580,13 +594,23 @@ clean:
 # it exists, then the final base layout, and the placed design otherwise.
 # The parasitics are extracted only for the routed ones. The derivative has
 # no ECO, so it reads its final base layout and leaves out own-recovery,
-# which judges the ECO against that layout.
+# which judges the ECO against that layout. LAYOUT=hold reads the lane hold
+# layout, with the patched RTL for the reset run and the latencies.
 OWN := $(BUILD)/own
-ifeq ($(LANES),6)
+ifeq ($(LANES)$(LAYOUT),6hold)
+OWN         := $(HOLD_DIR)/own
+OWN_DEF     ?= $(HOLD_DIR)/6_final.def
+OWN_NETLIST ?= $(HOLD_DIR)/6_final.v
+OWN_SPEF    ?= $(HOLD_DIR)/6_final.spef
+OWN_RESET_JSON := designs/$(DESIGN)_hold.json
+else ifeq ($(LANES),6)
 OWN_ECO_DEF    := $(wildcard $(ECO_DIR)/6_final.def)
 OWN_ECO_CHECKS := recovery
 endif
-ifneq ($(OWN_ECO_DEF),)
+OWN_RESET_JSON ?= $(DESIGN_JSON)
+OWN_RESET_DIR  := $(if $(filter 6hold,$(LANES)$(LAYOUT)),$(HOLD_DIR)/reset,$(BUILD)/reset)
+ifneq ($(OWN_DEF),)
+else ifneq ($(OWN_ECO_DEF),)
 OWN_DEF     ?= $(ECO_DIR)/6_final.def
 OWN_NETLIST ?= $(ECO_DIR)/6_final.v
 OWN_SPEF    ?= $(wildcard $(ECO_DIR)/6_final.spef)
@@ -670,6 +694,10 @@ own-recovery:
 	  --base $(RECOVERY)/leakage_base_{SS,TT,FF}.log $(RECOVERY)/power_base.log \
 	  --eco $(RECOVERY)/leakage_eco_{SS,TT,FF}.log $(RECOVERY)/power_eco.log
 
+ifeq ($(LANES)$(LAYOUT),6hold)
+own-latency:
+	@$(MAKE) --no-print-directory hold-latency
+else
 own-latency:
 	@mkdir -p $(OWN)/latency
 	@for bench in $(LATENCY_BENCHES); do \
@@ -682,12 +710,15 @@ own-latency:
 	done
 	python3 scripts/fixed_latencies.py $(foreach bench,$(LATENCY_BENCHES),$(OWN)/latency/$(bench).log)
 
+endif
+
+# The floorplan targets hold for the placed design, which no ECO moves.
 own-floorplan: placed
 	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed/placed.def $(FLOW_CONFIG)
 
-own-reset:
-	SIM_TOOL='$(SIM_TOOL)' DESIGN_JSON=$(DESIGN_JSON) RTL_DEFINES='$(RTL_DEFINES)' \
-	  bash tools/reset_sim.sh $(BUILD)/reset
+own-reset: $(if $(filter 6hold,$(LANES)$(LAYOUT)),hold-sources)
+	SIM_TOOL='$(SIM_TOOL)' DESIGN_JSON=$(OWN_RESET_JSON) RTL_DEFINES='$(RTL_DEFINES)' \
+	  bash tools/reset_sim.sh $(OWN_RESET_DIR)
 
 own-model:
 	@$(MAKE) --no-print-directory timing-model

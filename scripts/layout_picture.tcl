@@ -2,9 +2,10 @@
 # layout_picture.tcl -- PNG picture of a layout DEF
 # ============================================================================
 # openroad -no_init -exit scripts/layout_picture.tcl, with DEF, PNG and
-# optionally RESOLUTION (um per pixel), CELLS_ONLY (1: hide metal) and
-# NO_SUPPLY (1: hide the supply nets) set in the environment; the display
-# must be offscreen (QT_QPA_PLATFORM).
+# optionally RESOLUTION (um per pixel), CELLS_ONLY (1: hide metal),
+# NO_SUPPLY (1: hide the supply nets) and MARK (instance name patterns to
+# highlight) set in the environment; the display must be offscreen
+# (QT_QPA_PLATFORM).
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 foreach lef [list asap7_tech_1x_201209.lef \
@@ -31,6 +32,11 @@ gui::show {
   if {[info exists ::env(NO_SUPPLY)] && $::env(NO_SUPPLY)} {
     gui::set_display_controls {Nets/Power} visible false
     gui::set_display_controls {Nets/Ground} visible false
+  }
+  if {[info exists ::env(MARK)]} {
+    foreach pattern $::env(MARK) {
+      select -type Inst -name $pattern -highlight 0
+    }
   }
   save_image -resolution $resolution $::env(PNG)
   exit

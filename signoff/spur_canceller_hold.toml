@@ -96,3 +96,45 @@ reason = "asynchronous reset pin, taken by the two-flop reset synchronizer and u
 workload = "case=workload"
 from_ns  = 1000
 to_ns    = "idle_start_ns"
+
+# ---- hand-off views ----
+# make LAYOUT=hold views writes the views of release 1.3 from the lane hold
+# layout. The large views are held by their checksums.
+[[rebuilt]]
+committed = "views/hold/*.lef"
+built     = "build/hold/views/*.lef"
+
+[[rebuilt]]
+committed = "views/hold/*.lib"
+built     = "build/hold/views/*.lib"
+
+[[rebuilt]]
+committed = "views/hold/*.sdc"
+built     = "build/hold/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/hold/SHA256SUMS"
+built     = "build/hold/views/SHA256SUMS"
+
+# ---- faults ----
+# One clock-to-output arc of the SS func model made 10% slower must fail the
+# timing model check on the receive interface.
+[[fault]]
+name    = "slow_model_arc"
+build   = "python3 tests/faults/scale_output_arc.py build/hold/views/spur_canceller_hold_func_slow.lib rx_tready"
+command = "make LAYOUT=hold timing-model"
+says    = "FAULT rx output"
+needs   = ["build/hold/views/spur_canceller_hold.v", "build/hold/views/spur_canceller_hold_slow.spef",
+           "build/hold/views/spur_canceller_hold_fast.spef", "build/hold/views/spur_canceller_hold.lef"]
+release = true
+
+# The same on one scan output arc of the SS shift model, which must fail the
+# check on the scan_out interface.
+[[fault]]
+name    = "slow_scan_arc"
+build   = "python3 tests/faults/scale_output_arc.py build/hold/views/spur_canceller_hold_shift_slow.lib 'scan_out[0]'"
+command = "make LAYOUT=hold timing-model"
+says    = "FAULT scan_out output"
+needs   = ["build/hold/views/spur_canceller_hold.v", "build/hold/views/spur_canceller_hold_slow.spef",
+           "build/hold/views/spur_canceller_hold_fast.spef", "build/hold/views/spur_canceller_hold.lef"]
+release = true
