@@ -35,12 +35,14 @@ printf '%s\n' --timescale 1ns/1ps "${defines[@]}" $rtl tb/models/*.v "$BENCH" > 
 # ---- one start state ----
 # A run passes when the bench ends with BENCH PASS and no message of the
 # simulator falls at or after the release of the first reset. Assertions of
-# the RTL that fire earlier see registers that no reset has cleared yet, and
-# are only counted. Every line of the log must be understood.
+# the design description's RTL files that fire earlier see registers that no
+# reset has cleared yet, and are only counted. Every line of the log must be
+# understood.
 check_log() {
   local log="$1" status="$2"
-  awk -v status="$status" '
+  awk -v status="$status" -v rtl="$rtl" '
     function bad(text) { problems++; print "  " text }
+    BEGIN { count = split(rtl, files, " "); for (i = 1; i <= count; i++) design_file[files[i]] = 1 }
     /^ERROR: .*:[0-9]+: / {
       if (pending != "") bad("no time for: " pending)
       pending = $0
@@ -68,7 +70,8 @@ check_log() {
       for (i = 1; i <= messages && release != ""; i++) {
         if (message_time[i] + 0 >= release + 0)
           bad("at " message_time[i] " ps, after the first reset: " message_text[i])
-        else if (message_text[i] !~ /^ERROR: rtl\/[^:]+:[0-9]+: \[ProcAssertFail\] /)
+        else if (message_text[i] !~ /^ERROR: [^: ]+:[0-9]+: \[ProcAssertFail\] / ||
+                 !((path = substr(message_text[i], 8, index(substr(message_text[i], 8), ":") - 1)) in design_file))
           bad("at " message_time[i] " ps, not an assertion of the RTL: " message_text[i])
         else
           early++
