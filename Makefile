@@ -402,7 +402,8 @@ endif
 # on the seven-lane derivative.
 TEST_DESIGN_STEPS := placed equivalence early own-floorplan
 TEST_STEPS        := check-cases landing-checks $(TEST_DESIGN_STEPS) \
-                     7lanes-landing-checks $(addprefix 7lanes-,$(TEST_DESIGN_STEPS))
+                     7lanes-landing-checks $(addprefix 7lanes-,$(TEST_DESIGN_STEPS)) \
+                     hold-landing-checks
 TEST_AFTER_PLACED := equivalence early own-floorplan
 
 ifeq ($(LANES),6)
@@ -414,6 +415,14 @@ landing-checks:
 	signoff validate $(SIGNOFF)
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench
 endif
+
+# The lane hold configuration reads the patched copies of the sources.
+SIGNOFF_HOLD := signoff/$(DESIGN)_hold.toml
+
+.PHONY: hold-landing-checks
+hold-landing-checks: hold-sources
+	signoff validate $(SIGNOFF_HOLD)
+	signoff run $(SIGNOFF_HOLD) --out $(CURDIR)/build/signoff/hold_landing --only lock,design,bench
 
 test:
 	@passed=0; failed=0; failures=""; unplaced=""; \
