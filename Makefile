@@ -396,24 +396,41 @@ all: views
 endif
 
 # ---- tests of every landing ----
-# Every step runs, whatever the one before gave. The steps that read the
+# The steps run in three lines side by side: the bench and configuration
+# checks, and the layout of each design through placement with the checks
+# that read it. A line runs its steps in order, whatever the one before gave,
+# and each step writes its own log in build/test. The steps that read the
 # placed design fail at once when its placement failed, since each of them
 # would start the placement again. A step named 7lanes-TARGET runs TARGET
 # on the seven-lane derivative.
 TEST_DESIGN_STEPS := placed equivalence early own-floorplan
-TEST_STEPS        := check-cases landing-checks $(TEST_DESIGN_STEPS) \
-                     7lanes-landing-checks $(addprefix 7lanes-,$(TEST_DESIGN_STEPS)) \
-                     hold-landing-checks
 TEST_AFTER_PLACED := equivalence early own-floorplan
+TEST_LINES        := checks base 7lanes
+TEST_LINE_checks  := check-cases landing-checks 7lanes-landing-checks hold-landing-checks
+TEST_LINE_base    := $(TEST_DESIGN_STEPS)
+TEST_LINE_7lanes  := $(addprefix 7lanes-,$(TEST_DESIGN_STEPS))
+TEST_STEPS        := $(foreach line,$(TEST_LINES),$(TEST_LINE_$(line)))
+TEST_LOGS         := $(CURDIR)/build/test
+
+# Cores of each line, 15 in all. Each line is bound to cores of its own, and
+# its steps get the count as NUM_CORES. The early sign-off times every mode
+# and corner at once on all the cores that it is allowed, so the binding is
+# what keeps two of them and the mutants within the machine.
+TEST_CORES_checks := 4
+TEST_CORES_base   := 5
+TEST_CORES_7lanes := 6
+
+# A passing step's log is shortened to its last lines in the report.
+TEST_TAIL := 40
 
 ifeq ($(LANES),6)
 landing-checks:
 	signoff validate $(SIGNOFF_ECO)
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 else
 landing-checks:
 	signoff validate $(SIGNOFF)
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench -j $(NUM_CORES)
 endif
 
 # The lane hold configuration reads the patched copies of the sources.
@@ -422,35 +439,78 @@ SIGNOFF_HOLD := signoff/$(DESIGN)_hold.toml
 .PHONY: hold-landing-checks
 hold-landing-checks: hold-sources
 	signoff validate $(SIGNOFF_HOLD)
-	signoff run $(SIGNOFF_HOLD) --out $(CURDIR)/build/signoff/hold_landing --only lock,design,bench
+	signoff run $(SIGNOFF_HOLD) --out $(CURDIR)/build/signoff/hold_landing --only lock,design,bench -j $(NUM_CORES)
 
+# $(call test_line,LINE): starts one line in the background on its own cores
+define test_line
+	cpu_list=""; \
+	for count in $$(seq $(TEST_CORES_$(1))); do \
+	  cpu_list="$$cpu_list,$${cpus[next % $${#cpus[@]}]}"; \
+	  next=$$((next + 1)); \
+	done; \
+	( taskset -p -c "$${cpu_list#,}" $$BASHPID > /dev/null && run_line $(TEST_CORES_$(1)) $(TEST_LINE_$(1)) ) &
+endef
+
+# Jobs in the background ignore an interrupt, so the trap passes it on to
+# the whole process group as a stop.
 test:
-	@passed=0; failed=0; failures=""; unplaced=""; \
+	@rm -rf $(TEST_LOGS)
+	@mkdir -p $(TEST_LOGS)
+	@start=$$SECONDS; \
+	run_line() { \
+	  local cores=$$1 unplaced=0 step target lanes begin status verdict; \
+	  shift; \
+	  for step in "$$@"; do \
+	    case $$step in \
+	      7lanes-*) target=$${step#7lanes-}; lanes=7 ;; \
+	      *) target=$$step; lanes=6 ;; \
+	    esac; \
+	    begin=$$SECONDS; \
+	    status=0; \
+	    if [ $$unplaced -eq 1 ] && [[ " $(TEST_AFTER_PLACED) " == *" $$target "* ]]; then \
+	      echo "no placed design to check" > $(TEST_LOGS)/$$step.log; \
+	      status=1; \
+	    else \
+	      $(MAKE) --no-print-directory LANES=$$lanes NUM_CORES=$$cores $$target \
+	        < /dev/null > $(TEST_LOGS)/$$step.log 2>&1 || status=1; \
+	    fi; \
+	    if [ $$status -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	    if [ $$target = placed ] && [ $$status -ne 0 ]; then unplaced=1; fi; \
+	    echo "$$verdict $$((SECONDS - begin))" > $(TEST_LOGS)/$$step.verdict; \
+	    echo "$$step: $$verdict ($$((SECONDS - begin)) s, at $$((SECONDS - start)) s)"; \
+	  done; \
+	}; \
+	\
+	cpus=($$(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))')); \
+	next=0; \
+	trap 'trap - INT TERM; kill 0' INT TERM; \
+	$(foreach line,$(TEST_LINES),$(call test_line,$(line))) \
+	wait; \
+	\
+	passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \
+	  log=$(TEST_LOGS)/$$step.log; \
+	  verdict=FAIL; \
+	  seconds=0; \
+	  if [ -f $(TEST_LOGS)/$$step.verdict ]; then read -r verdict seconds < $(TEST_LOGS)/$$step.verdict; fi; \
 	  echo "==== $$step ===="; \
-	  start=$$SECONDS; \
-	  status=0; \
-	  case $$step in \
-	    7lanes-*) design=7lanes; target=$${step#7lanes-}; lanes=7 ;; \
-	    *) design=base; target=$$step; lanes=6 ;; \
-	  esac; \
-	  if [[ " $$unplaced " == *" $$design "* ]] && [[ " $(TEST_AFTER_PLACED) " == *" $$target "* ]]; then \
-	    echo "no placed design to check"; \
-	    status=1; \
+	  if [ ! -f $$log ]; then \
+	    echo "the step did not run"; \
+	  elif [ $$verdict = pass ] && [ $$(wc -l < $$log) -gt $(TEST_TAIL) ]; then \
+	    echo "(last $(TEST_TAIL) lines of $$log)"; \
+	    tail -n $(TEST_TAIL) $$log; \
 	  else \
-	    $(MAKE) --no-print-directory LANES=$$lanes $$target || status=1; \
+	    cat $$log; \
 	  fi; \
-	  if [ $$status -eq 0 ]; then \
+	  if [ $$verdict = pass ]; then \
 	    passed=$$((passed + 1)); \
-	    verdict=pass; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    verdict=FAIL; \
 	    failures="$$failures $$step"; \
-	    if [ $$target = placed ]; then unplaced="$$unplaced $$design"; fi; \
 	  fi; \
-	  echo "==== $$step: $$verdict ($$((SECONDS - start)) s) ===="; \
+	  echo "==== $$step: $$verdict ($$seconds s) ===="; \
 	done; \
+	echo "all steps in $$((SECONDS - start)) s"; \
 	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
