@@ -93,3 +93,8 @@ endef
 
 # $(call check_equivalence,JOB_DIR)
 check_equivalence = cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml
+
+# $(call prove_change,GOLDEN,CANDIDATE,WORK_DIR): the lane hold's derived
+# netlist change against the patched synthesis, register by register
+prove_change = EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS='$(EQUIV_LIBS)' DESIGN=$(DESIGN) \
+                 bash tools/prove_change.sh $(1) $(2) $(3)
