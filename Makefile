@@ -260,13 +260,19 @@ hold-latency: hold-sources
 # ---- lane hold layout ----
 # The patched RTL is synthesized as the released block was. The netlist
 # change is derived from that netlist against the leakage ECO's routed
-# layout, whose slack decides where new logic may tap, and is then applied
-# to that layout: new cells placed in free sites, fill taken out only under
-# them, and the touched nets routed. Both modes are timed at SS and FF.
+# layout, whose slack decides where new logic may tap, and proven equal to
+# the patched synthesis before it is applied to that layout: new cells
+# placed in free sites, fill taken out only under them, and the touched
+# nets routed. Both modes are timed at SS and FF.
 HOLD_RTL_FILES := $(subst rtl/,build/hold/src/rtl/,$(RTL_FILES))
 HOLD_SYNTH     := $(HOLD_DIR)/synth
 HOLD_DERIVE    := $(HOLD_DIR)/derive
 HOLD_SCRIPTS   := $(sort $(wildcard eco/hold/*.tcl eco/hold/*.py))
+
+# The sign-off goal is +10 ps of setup in func at SS. The flow's timer read
+# the lane hold layout 8.3 ps under sign-off (+6.9 against +15.2 ps), so the
+# stage stops under +5 ps in its own timer.
+HOLD_MARGIN    := 5
 HOLD_VARS      := RESULTS_DIR=$(HOLD_DIR) LOG_DIR=$(HOLD_DIR)/logs REPORTS_DIR=$(HOLD_DIR)/reports \
                   OBJECTS_DIR=$(HOLD_DIR)/objects $(ECO_TOOL_VARS)
 
@@ -292,8 +298,10 @@ hold: eco hold-synth
 	  python3 eco/hold/derive.py --layout $(ECO_DIR)/6_final.v --patched $(HOLD_DERIVE)/patched.v \
 	    $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-port scan_out --slack $(HOLD_DERIVE)/slack.txt \
 	    --pin-slack $(HOLD_DERIVE)/pin_slack.txt --out $(HOLD_DERIVE)/change.tcl --report $(HOLD_DERIVE)/report.txt \
-	    > $(HOLD_DERIVE)/derive.log 2>&1 || { tail -30 $(HOLD_DERIVE)/derive.log; exit 1; }; \
+	    --netlist-out $(HOLD_DERIVE)/changed.v > $(HOLD_DERIVE)/derive.log 2>&1 || { tail -30 $(HOLD_DERIVE)/derive.log; exit 1; }; \
 	  sed -n '/^cells:/$(comma)$$p' $(HOLD_DERIVE)/report.txt; \
+	  $(call prove_change,$(HOLD_SYNTH)/synth.v,$(HOLD_DERIVE)/changed.v,$(HOLD_DERIVE)/proof) \
+	    || { echo "hold: the derived change is not proven equal to the patched synthesis"; exit 1; }; \
 	  $(call hold_session,eco/hold/edit.tcl,edit,HOLD_START=$(ECO_DIR)/6_final.odb HOLD_CHANGE=$(HOLD_DERIVE)/change.tcl \
 	    HOLD_SLACK=$(HOLD_DERIVE)/slack.txt HOLD_PLACED=$(HOLD_DIR)/hold_placed.odb); \
 	  grep -h '^hold \(edit\|place\|fill\)' $(HOLD_DIR)/logs/edit.log; \
@@ -305,7 +313,7 @@ hold: eco hold-synth
 	  for mode in func shift; do \
 	    for corner in slow fast; do \
 	      ( $(call hold_session,eco/check.tcl,check_$${mode}_$$corner,NUM_CORES=3 ECO_DB=$(HOLD_DIR)/6_final.odb \
-	          ECO_SPEF=$(HOLD_DIR)/6_final.spef ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SETUP_MARGIN=$(ECO_MARGIN)) ) & \
+	          ECO_SPEF=$(HOLD_DIR)/6_final.spef ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SETUP_MARGIN=$(HOLD_MARGIN)) ) & \
 	      pids="$$pids $$!"; \
 	    done; \
 	  done; \

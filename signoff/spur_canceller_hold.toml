@@ -42,10 +42,10 @@ figure = "hold_slack_ns"
 min    = 0.0
 
 # The netlist change derived from the patched synthesis before the layout
-# run: 42 registers, 70 gates and 6 buffers.
+# run: 42 registers, 112 gates, 8 inverters and 24 buffers.
 [[goal]]
 figure = "cells_added"
-max    = 118
+max    = 186
 
 [[goal]]
 figure = "cells_removed"

@@ -256,6 +256,7 @@ def main():
     parser.add_argument('--shun-ps', type=float, default=100.0,
                         help='new logic off the path reads no gate output with less setup slack')
     parser.add_argument('--out', required=True, help='Tcl file of the change')
+    parser.add_argument('--netlist-out', help='the layout netlist with the change applied, for the proof')
     parser.add_argument('--report', required=True)
     arguments = parser.parse_args()
 
@@ -331,12 +332,97 @@ def main():
             return True
         return cells[layout.instances[layout.driver[net][0]][0]]['sequential']
 
-    def strict_ok(net):
-        return timing.get(net, (1e9, 0))[0] >= arguments.shun_ps or source_driven(net)
+    # A signature can miss a difference that random values seldom reach,
+    # such as a term behind a decoded opcode, which leaves the patched net
+    # equal to a plain reset on almost every value. A match therefore also
+    # needs the same support: the registers, ports and macro outputs that
+    # the net depends on, which such a term always adds to.
+    def supports(netlist):
+        memo = {}
 
-    # The first net of a signature is a copy where one exists, so that a
-    # gate that happens to equal a signal is never the one tapped.
-    layout_by_value = {True: {}, False: {}}
+        def support(net):
+            if net in memo:
+                return memo[net]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                if current in netlist.inputs:
+                    memo[current] = frozenset(['port:' + current])
+                    stack.pop()
+                    continue
+                driver = netlist.driver.get(current)
+                if driver is None:
+                    if current in netlist.assigns:
+                        source = netlist.assigns[current]
+                        if source not in memo:
+                            stack.append(source)
+                            continue
+                        memo[current] = memo[source]
+                    else:
+                        memo[current] = frozenset()
+                    stack.pop()
+                    continue
+                master, pins = netlist.instances[driver[0]]
+                if cells.get(master) is None or cells[master]['sequential']:
+                    memo[current] = frozenset(['%s/%s' % (driver[0], driver[1] if driver[1] != 'QN' else 'Q')])
+                    stack.pop()
+                    continue
+                inputs = [pins[pin] for pin in cells[master]['inputs'] if pin in pins]
+                missing = [item for item in inputs if item not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                memo[current] = frozenset().union(*[memo[item] for item in inputs])
+                stack.pop()
+            return memo[net]
+        return support
+
+    layout_support = supports(layout)
+    patched_support = supports(patched)
+
+    # Nets whose cone holds a net that random values seldom set, below 1 in
+    # 64 either way (a decoded opcode, say). Their signature cannot tell
+    # them from a twin that differs only there, so logic off the path never
+    # matches them and copies their cone back to the registers.
+    seldom = {}
+
+    def has_seldom(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in seldom:
+                stack.pop()
+                continue
+            driver = patched.driver.get(current)
+            if driver is None or cells.get(patched.instances[driver[0]][0]) is None \
+                    or cells[patched.instances[driver[0]][0]]['sequential']:
+                seldom[current] = False
+                stack.pop()
+                continue
+            master, pins = patched.instances[driver[0]]
+            inputs = [pins[pin] for pin in cells[master]['inputs'] if pin in pins]
+            missing = [item for item in inputs if item not in seldom]
+            if missing:
+                stack.extend(missing)
+                continue
+            seldom[current] = not dense(patched_values.get(current, 0)) or any(seldom[item] for item in inputs)
+            stack.pop()
+        return seldom[net]
+    rejected = collections.Counter()
+
+    # A buffer of a register's output counts as that register, since an
+    # added input slows a buffer less than the register itself.
+    def strict_ok(net):
+        if timing.get(net, (1e9, 0))[0] >= arguments.shun_ps or source_driven(net):
+            return True
+        return copy_rank(net) == 2 and len(layout_support(net)) == 1
+
+    # Nets of one signature, the copies of a signal first, so that a gate
+    # that happens to equal a signal is never the one tapped
+    layout_by_value = {True: collections.defaultdict(list), False: collections.defaultdict(list)}
     layout_twins = collections.defaultdict(list)
     for net, value in layout_values.items():
         if net in layout.driver or net in layout.inputs:
@@ -345,24 +431,28 @@ def main():
             for strict in (True, False):
                 if strict and not strict_ok(net):
                     continue
-                table = layout_by_value[strict]
-                if value not in table or copy_rank(net) > copy_rank(table[value]):
-                    table[value] = net
+                layout_by_value[strict][value].append(net)
+    for table in layout_by_value.values():
+        for nets in table.values():
+            nets.sort(key=lambda net: -copy_rank(net))
+
 
     def dense(value):
         ones = bin(value).count('1')
         return SPARSE <= ones <= WIDTH - SPARSE
 
-    def layout_net_for(value, strict):
-        """Layout net with this signature, or with its complement"""
+    def layout_net_for(net, strict):
+        """Layout net with this net's signature, or its complement, and its
+        support"""
+        value = patched_values.get(net, 0)
         table = layout_by_value[strict]
-        if not dense(value):
+        if not dense(value) or (strict and has_seldom(net)):
             return None, False
-        if value in table:
-            return table[value], False
-        inverse = ~value & MASK
-        if inverse in table:
-            return table[inverse], True
+        for candidate_value, inverted in ((value, False), (~value & MASK, True)):
+            for candidate in table.get(candidate_value, []):
+                if layout_support(candidate) == patched_support(net):
+                    return candidate, inverted
+                rejected[strict] += 1
         return None, False
 
     # ---- endpoints that change ----
@@ -414,7 +504,27 @@ def main():
             instance, pin = patched.driver[net]
             if instance in new_register_set:
                 return ('register', instance)
-        layout_net, inverted = layout_net_for(patched_values.get(net, 0), strict)
+            # A register or macro of both netlists is taken by its name, or
+            # from the buffer or inverter of its output with the most loads,
+            # where one more input adds the least delay
+            if cells.get(patched.instances[instance][0]) is None or cells[patched.instances[instance][0]]['sequential']:
+                layout_pins = layout.instances.get(instance, (None, {}))[1]
+                if pin in layout_pins:
+                    own = layout_pins[pin]
+                    value = layout_values.get(own)
+                    copies = [(len(layout.sinks.get(twin, [])), twin, False)
+                              for twin in layout_twins.get(value, []) if copy_rank(twin) == 2]
+                    copies += [(len(layout.sinks.get(twin, [])), twin, True)
+                               for twin in layout_twins.get(~value & MASK, []) if copy_rank(twin) == 2]
+                    if copies:
+                        copies.sort(key=lambda copy: (-copy[0], copy[1]))
+                        return ('layout', copies[0][1], copies[0][2])
+                    return ('layout', own, False)
+                if pin == 'QN' and 'Q' in layout_pins:
+                    return ('layout', layout_pins['Q'], True)
+        if net in patched.inputs and net in layout.inputs:
+            return ('layout', net, False)
+        layout_net, inverted = layout_net_for(net, strict)
         if layout_net is not None:
             return ('layout', layout_net, inverted)
         if net in patched.driver:
@@ -776,10 +886,11 @@ def main():
             # A net that lacks slack feeds new logic through one buffer of
             # its own beside its driver, so that its path sees one more input.
             if strict and critical(source[1]):
-                if source[1] not in taps:
+                key = (source[1], source[2])
+                if key not in taps:
                     owner = layout.driver[source[1]][0] if source[1] in layout.driver else source[1]
-                    taps[source[1]] = (new_name('tap', owner), new_name('net', owner))
-                return taps[source[1]][1], source[2]
+                    taps[key] = (new_name('tap', owner), new_name('net', owner))
+                return taps[key][1], False
             used_layout_nets[source[1]] = used_layout_nets.get(source[1], False) or strict
             return source[1], source[2]
         if net not in names:
@@ -807,6 +918,7 @@ def main():
         return sorted(gates)
 
     used_layout_nets = {}
+    proof_registers, proof_cells, proof_reconnects = [], [], []
     taps = {}
     inverters = {}
     lines = []
@@ -826,11 +938,13 @@ def main():
             else arguments.register_master
         lines.append('  {%s %s %s %s {%s}}' % (tcl_word(name), register_master,
                                               tcl_word(d_net), tcl_word(qn_net), clocks))
+        proof_registers.append((name, register_master, d_net, qn_net, clock_of(name)[0]))
     lines.append('}')
     gate_lines = []
     for instance in gates:
         master, pins = patched.instances[instance]
         connections = []
+        raw = []
         for pin in cells[master]['inputs']:
             if pin not in pins:
                 continue
@@ -840,15 +954,23 @@ def main():
                     inverters[net] = (new_name('inv', instance), new_name('net', instance))
                 net = inverters[net][1]
             connections.append('%s %s' % (pin, tcl_word(net)))
+            raw.append([pin, net])
         for pin in cells[master]['eval']:
             if pin in pins:
                 net, _ = net_for(pins[pin], gate_mode[instance])
                 connections.append('%s %s' % (pin, tcl_word(net)))
-        gate_lines.append('  {%s %s {%s}}' % (tcl_word(new_name('gate', instance)), master, ' '.join(connections)))
-    for source_net, (name, net) in taps.items():
-        gate_lines.append('  {%s BUFx2_ASAP7_75t_R {A %s Y %s}}' % (tcl_word(name), tcl_word(source_net), tcl_word(net)))
+                raw.append([pin, net])
+        gate_name = new_name('gate', instance)
+        gate_lines.append('  {%s %s {%s}}' % (tcl_word(gate_name), master, ' '.join(connections)))
+        proof_cells.append((gate_name, master, raw))
+    # A tap that reads the complement of its signal is an inverter
+    for (source_net, inverted), (name, net) in taps.items():
+        master = 'INVx1_ASAP7_75t_R' if inverted else 'BUFx2_ASAP7_75t_R'
+        gate_lines.append('  {%s %s {A %s Y %s}}' % (tcl_word(name), master, tcl_word(source_net), tcl_word(net)))
+        proof_cells.append((name, master, [['A', source_net], ['Y', net]]))
     for source_net, (name, net) in inverters.items():
         gate_lines.append('  {%s INVx1_ASAP7_75t_R {A %s Y %s}}' % (tcl_word(name), tcl_word(source_net), tcl_word(net)))
+        proof_cells.append((name, 'INVx1_ASAP7_75t_R', [['A', source_net], ['Y', net]]))
     lines.append('set hold_reconnects {')
     for (instance, pin), net in sorted(reconnects.items(), key=lambda item: item[0]):
         if isinstance(net, str):
@@ -863,7 +985,9 @@ def main():
             layout_net = new_name('net', instance)
             gate_lines.append('  {%s %s {A %s B %s Y %s}}' % (tcl_word(name), gate_master, tcl_word(source_net),
                                                           tcl_word(register_net), tcl_word(layout_net)))
+            proof_cells.append((name, gate_master, [['A', source_net], ['B', register_net], ['Y', layout_net]]))
         lines.append('  {%s %s %s}' % (tcl_word(instance), pin, tcl_word(layout_net)))
+        proof_reconnects.append((instance, pin, layout_net))
     lines.append('}')
     lines.append('set hold_gates {')
     lines.extend(gate_lines)
@@ -880,12 +1004,18 @@ def main():
     lines.append('}')
     open(arguments.out, 'w').write('\n'.join(lines) + '\n')
 
+    # ---- proof netlist ----
+    if arguments.netlist_out:
+        write_proof_netlist(arguments.layout, arguments.netlist_out, layout, proof_registers,
+                            proof_cells, proof_reconnects)
+
     added = len(new_registers) + len(gate_lines)
     gated = sum(1 for net in reconnects.values() if not isinstance(net, str))
     say('cells: %d registers, %d gates in front of them, %d gates for the reconnections, %d inverters, %d buffers'
         % (len(new_registers), register_gates, len(gates) - register_gates + gated, len(inverters), len(taps)))
     say('cells added by the change: %d' % added)
-    say('nets read through a buffer for lack of slack: %d' % len(taps))
+    say('nets read through a buffer or inverter of their own for lack of slack: %d' % len(taps))
+    say('matches refused for another support: %d' % sum(rejected.values()))
     by_unit = collections.Counter(unit_of(name) for name in new_registers)
     gate_units = collections.Counter(unit_of(name) for name in gates)
     say('%-40s %9s %6s' % ('unit', 'registers', 'gates'))
@@ -895,6 +1025,51 @@ def main():
         say('derive: FAIL')
         sys.exit(1)
     say('derive: PASS')
+
+
+def verilog_name(name):
+    """A database name as a Verilog identifier"""
+    if re.fullmatch(r'[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?', name):
+        return name
+    return '\\' + name.replace('\\', '') + ' '
+
+
+def write_proof_netlist(layout_path, out_path, layout, registers, gates, reconnects):
+    """The layout netlist with the change applied. New registers read the
+    free clock or the output of a clock gate of their enable, and their scan
+    data input is tied low, because the proof holds scan_en at 0. The scan
+    outputs are tied low, as in the synthesized netlist."""
+    text = open(layout_path).read()
+    text = re.sub(r'^\s*assign\s+scan_out\[(\d+)\]\s*=.*;$', r" assign scan_out[\1] = 1'b0;", text, flags=re.M)
+    for instance, pin, net in reconnects:
+        start = text.index(verilog_name(instance).rstrip() + ' ')
+        end = text.index(');', start)
+        block = text[start:end]
+        replacement = '.%s(%s)' % (pin, verilog_name(net))
+        changed = re.sub(r'\.%s\((\\\S+ |[^)]+)\)' % pin, lambda match: replacement, block, count=1)
+        if changed == block:
+            raise SystemExit('derive: FAIL, pin %s of %s not found for the proof netlist' % (pin, instance))
+        text = text[:start] + changed + text[end:]
+    new_nets = set()
+    body = []
+    for name, master, connections in gates:
+        for pin, net in connections:
+            if net not in layout.driver and net not in layout.inputs and net not in layout.sinks:
+                new_nets.add(net)
+        pins = ', '.join('.%s(%s)' % (pin, verilog_name(net)) for pin, net in connections)
+        body.append(' %s %s (%s);' % (master, verilog_name(name), pins))
+    for name, master, d_net, qn_net, clock in registers:
+        new_nets.update(net for net in (d_net, qn_net) if net not in layout.driver and net not in layout.sinks)
+        if clock not in layout.inputs:
+            clock = layout.instances[clock][1]['GCLK']
+        body.append(" %s %s (.CLK(%s), .D(%s), .QN(%s), .SE(scan_en), .SI(1'b0));"
+                    % (master, verilog_name(name), verilog_name(clock), verilog_name(d_net), verilog_name(qn_net)))
+    wires = [' wire %s;' % verilog_name(net) for net in sorted(new_nets)]
+    first_wire = text.index('\n wire ')
+    text = text[:first_wire] + '\n' + '\n'.join(wires) + text[first_wire:]
+    end = text.rindex('endmodule')
+    text = text[:end] + '\n'.join(body) + '\n' + text[end:]
+    open(out_path, 'w').write(text)
 
 
 def tcl_word(text):

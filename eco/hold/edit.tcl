@@ -382,7 +382,10 @@ foreach name [dict keys $chain_of] {
 }
 
 # Registers on the new register's own leaf net come first, then those of
-# its clock root, so that the scan links see little skew.
+# its clock root, so that the scan links see little skew. Among them, a
+# register whose scan input net has 100 ps of setup slack or more comes
+# first, because that net is routed anew to the new register and often
+# carries a functional output too.
 foreach entry $hold_registers {
   set name [lindex $entry 0]
   set here [dict get $place $name]
@@ -400,6 +403,11 @@ foreach entry $hold_registers {
       set rank 1
     } else {
       set rank 2
+    }
+    set rank [expr {2 * $rank}]
+    set in_net [[$inst findITerm SI] getNet]
+    if {[dict exists $net_slack [$in_net getName]] && [dict get $net_slack [$in_net getName]] < 100} {
+      incr rank
     }
     set gap [distance $point $here]
     if {$best eq "" || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $gap < [lindex $best 1])} {
