@@ -270,7 +270,7 @@ HOLD_DERIVE    := $(HOLD_DIR)/derive
 HOLD_SCRIPTS   := $(sort $(wildcard eco/hold/*.tcl eco/hold/*.py))
 
 # The sign-off goal is +10 ps of setup in func at SS. The flow's timer read
-# the lane hold layout 8.3 ps under sign-off (+6.9 against +15.2 ps), so the
+# a lane hold layout 8.4 ps under sign-off (+6.8 against +15.2 ps), so the
 # stage stops under +5 ps in its own timer.
 HOLD_MARGIN    := 5
 HOLD_VARS      := RESULTS_DIR=$(HOLD_DIR) LOG_DIR=$(HOLD_DIR)/logs REPORTS_DIR=$(HOLD_DIR)/reports \
@@ -650,8 +650,8 @@ vt-maps:
 # Tables of the integration notes from the final layout and its views. The
 # run that made the layout is named on the command line, because nothing in
 # the layout tells it: make integration-tables RUN=r07
-# The derivative's tables go to a file of their own.
-INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes).rst
+# The derivative's tables and the lane hold's go to files of their own.
+INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes)$(if $(filter 6hold,$(LANES)$(LAYOUT)),_hold).rst
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
 	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \
