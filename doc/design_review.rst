@@ -15,14 +15,17 @@ the case, its severity, the fix now in the specification (or the reason for
 none) and the test or run that covers it. Findings R1 to R11 come from the
 first review, C1 to C6 from a second reading of the plan, and S1 onwards from
 the work on the specification itself. Findings D1 to D6 come from the review
-of the seven-lane derivative's plan.
+of the seven-lane derivative's plan, and E1 to E3 from the review of the
+lane hold of release 1.3.
 
 A section cited as "interface" is one of the Spur canceller interface
 datasheet, and one cited as "specification" is one of the Spur canceller
 block specification. Bench runs are numbered as in the Spur canceller
 verification plan, section 4, and runs r01 to r10 are the implementation
 runs. Runs r10a and r10b are the first placement and the first routed
-layout of the seven-lane derivative.
+layout of the seven-lane derivative, and run r11a is the lane hold ECO on
+the routed layout of release 1.1. Lane hold runs are numbered as in the
+verification plan, section 4.10.
 
 2 Findings
 ==========
@@ -178,3 +181,18 @@ The following table lists every finding.
      - 48 chains for about 18,400 flops would hold 383 flops each, and the seven-lane case folder was not named.
      - 64 chains with 129 scan pins, and the cases in ``tests/cases/seven_lanes``.
      - Floorplan and scan check: 64 chains of 290 to 291 flops. Own scan shift simulation through every chain of the seven-lane layout, no bit error.
+   * - E1
+     - serious
+     - With the hold mask in argument bits 13:8 of SET_ADAPT, the valid SET_ADAPT ``c553fff1`` of the ``packets`` case, whose ignored bits are all ones, would freeze all six lanes, and a locked run would fail.
+     - The mask has a packet of its own, SET_HOLD (opcode 10), with the mask in argument bits 5:0. SET_ADAPT and every other packet keep their meaning, and opcodes 0, 9 and 11 to 15 stay unknown (interface, sections 3.4 and 3.5).
+     - The twelve locked runs under the lane hold's testbench on the patched RTL, every locked case unchanged and passing, ``packets`` in run 10. The lane hold case ``lanes`` sends SET_HOLD with its lane field and bits 15:6 set, bit 6 included. A copy of the RTL that takes the mask from SET_ADAPT fails run 10 at cleaned sample 95, just after ``c553fff1`` (verification plan, section 4.13).
+   * - E2
+     - serious
+     - SET_HOLD of a lane followed at once by a LOAD into its active gain state: samples accepted before the hold, up to two buffered and those in the sample and operand stages, are filtered after the load's write with the hold off, and add their updates to the loaded value.
+     - An update is also dropped when the lane is held in the hold register at the start of the sample's filter frame, so the hold stops updates from the first filter frame after the packet, and a LOAD behind it keeps its value (interface, section 6.7).
+     - The lane hold case ``loads`` (runs 3 and 12): SET_HOLD and LOADs back to back into the active state, with no sample and with two samples buffered, every readback word exact. A copy of the RTL that takes the mask only from the sample's copy fails it at readback word 32 (verification plan, section 4.13).
+   * - E3
+     - medium
+     - With the hold gating the coefficient write, coefficients 12 to 15 of a frame's update, written in slots 0 to 3 of the next frame, would follow the next sample's setting, and whether a hold splits an update would depend on a one-frame stall.
+     - The hold gates the update at the issue of its operands, where the adaptation flag does, and the decision travels with the update through its write lag. The write slot that a LOAD takes over is never gated (specification, section 6).
+     - The lane hold case ``release`` at each sample phase, without stalls (run 12) and with the stalls of seeds 1 and 3 (runs 2 and 5), exact against the stall-free model. The lane hold unit bench sets and releases the hold in each of the 16 slots of a frame: 277 frames applied whole, 469 dropped whole, none split. A copy that gates the write splits 80 frames, and the release case fails on it at cleaned sample 56 (verification plan, sections 4.9 and 4.13).

@@ -698,3 +698,111 @@ Paths through the SRAMs, the power and the IR drop rest on the typical-only
 SRAM views and are estimates. The IR drop was computed with every M9 pin
 shape as an ideal supply. The kit has no LVS deck, so LVS traced the metal
 of the GDS to the cell pins and extracted no device.
+
+10 Lane hold ECO
+================
+
+10.1 Start and scope
+--------------------
+
+Release 1.3 adds the lane hold mask (interface description, sections 3.4
+and 6.7) to the six-lane block as an ECO on the routed layout of release
+1.1, the leakage ECO's final database, which the modem top has already
+placed. The RTL change is a patch on a copy of the RTL, so ``rtl/``, the
+flow and the leakage ECO still build releases 1.0.1 and 1.1 byte for byte.
+
+The ECO adds cells and wires and keeps placement. Every cell of the start
+layout keeps its name, master and place, and the ports, pins, outline,
+power grid and clock tree cells stay. New cells take free sites, the
+fill under them is taken out and gaps beside them are filled again, and
+only the nets whose pins change are routed. The layout has no spare cells,
+and the change needs 42 registers, so a metal-only ECO was not possible.
+Base layers change only where new cells stand.
+
+10.2 Steps
+----------
+
+``make hold`` runs the following steps into ``build/hold`` and reruns them
+only when the content of their inputs changes: the leakage ECO's result,
+the patched RTL and synthesis settings, the scripts of ``eco/hold`` and the
+constraints.
+
+=====================  ==================================================================
+Script                 Step
+=====================  ==================================================================
+``rtl.patch``          the hold mask on a copy of the RTL (``make hold-sources``)
+(synthesis)            the patched copy with the block's synthesis script
+                       (``make hold-synth``), the equivalence reference of the ECO
+``flatten.tcl``        the patched netlist linked flat, with the path names of the
+                       layout
+``slack.tcl``          setup slack and arrival of every net and input pin of the
+                       start layout, at SS in mode func
+``derive.py``          the netlist change, written as Tcl lists
+``edit.tcl``           new cells and nets, reconnections, clock leaves, scan
+                       stitching, placement and fill
+``route.tcl``          global route, then the detailed route of the nets without
+                       wires
+``finish.tcl``         parasitics, database, DEF and netlist
+flow ``do-gds``        the GDS merge
+``check.tcl``          setup and hold in both modes at SS and FF, and the limits
+=====================  ==================================================================
+
+10.3 Netlist change
+-------------------
+
+No tool computes a functional patch, so ``derive.py`` finds the change by
+comparing the patched synthesis with the start layout's netlist. Registers
+keep their names in both, and random values on every register, port and
+macro output give each net of both netlists a signature of 2,048 bits. A
+patched net is taken from the layout where the layout has a net of the same
+signature, or its complement, that depends on the same registers, ports and
+macro outputs. The rest is new logic. The registers that only the patched
+netlist has are new, and their cones are copied up to signals that the
+layout has. Registers, macro inputs and outputs of the layout whose
+signature now differs show where old logic must change. For each of them
+the first gate of the layout whose output the patched netlist lacks gets a
+new signal on one input, a new net of the patched netlist or the input's
+own signal gated by a new register, and of the gate's inputs the one with
+the most setup slack takes the extra delay. The change must give the
+patched signature at every register, macro input and output on a second
+set of random values.
+
+Random values seldom reach a term behind a decoded opcode, so a net that
+holds one (under 1 in 64 of the values either way) looks like a twin that
+lacks it. The first derivation took the hold register's enable from the
+decoder of another configuration register, and the sign-off equivalence
+check refuted the six hold registers (run r11a). Logic in front of a new
+register therefore matches no such net and copies its cone back to the
+registers. The equivalence checker then proves the layout's netlist with
+the change equal to the patched synthesis, and the stage fails without that
+proof. The sign-off command's own equivalence check follows on the routed
+layout.
+
+Logic in front of a new register only loads the nets it taps, so it reads a
+gate output that has less than 100 ps of setup slack from the registers
+behind it, and a net with less than 150 ps through a buffer of its own
+beside the net's driver. A register's output is read from a buffer of it
+where one exists. Where a signal has buffered copies, a new cell takes the
+copy that arrives first with a wire delay of 0.25 ps a micron.
+
+10.4 Placement, clock and scan
+------------------------------
+
+A new cell is placed at the centre of what it connects to, the gate of a
+reconnection beside the pin it drives and a buffer at the driver of the net
+it taps. Fillers and decaps are taken out, every start cell is locked, the
+new cells are legalized, and the fill is put back wherever no new cell
+stands, with new fill in the gaps beside them in the flavour of the nearest
+logic cell.
+
+A new register joins the clock as the patched synthesis has it, on the root
+tree or below a clock gate of the same enable, on an existing leaf net. Of
+the leaf nets that serve registers within 40 um, it takes the one whose
+registers start the paths with the most setup slack, because a new sink
+slows its leaf a little. It is stitched into the chain of the nearest
+register on its own leaf net, right in front of that register, in a chain
+that stays at 300 flops or fewer. Registers that gate a reconnection are
+SDFHx2 LVT, the others SDFHx1 RVT.
+
+Nets that lose a pin lose their wires and are routed anew. Nets that only
+gain a pin keep their wires, which the detailed router extends.
