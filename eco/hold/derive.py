@@ -994,13 +994,19 @@ def main():
     lines.append('}')
     # Layout nets of one signature are buffered copies of one signal, and
     # the nearest one serves a new cell.
+    # Logic off the path takes the nearest copy and leaves the register's own
+    # output alone where copies exist. Logic on a path takes the copy that
+    # arrives first.
     lines.append('set hold_twins {')
     for net in sorted(used_layout_nets):
+        strict = used_layout_nets[net]
         twins = [twin for twin in layout_twins.get(first_layout_values.get(net, 0), [])
-                 if not used_layout_nets[net] or strict_ok(twin)]
+                 if not strict or strict_ok(twin)]
+        if strict and any(not source_driven(twin) for twin in twins):
+            twins = [twin for twin in twins if not source_driven(twin)]
         if len(twins) > 1:
             entries = ['{%s %.1f}' % (tcl_word(twin), timing.get(twin, (0, 0))[1]) for twin in sorted(twins)]
-            lines.append('  %s {%s}' % (tcl_word(net), ' '.join(entries)))
+            lines.append('  %s {%s {%s}}' % (tcl_word(net), 'nearest' if strict else 'first', ' '.join(entries)))
     lines.append('}')
     open(arguments.out, 'w').write('\n'.join(lines) + '\n')
 

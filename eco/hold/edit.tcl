@@ -165,23 +165,25 @@ foreach cell $new_cells {
 }
 
 # ---- connections ----
-# A layout signal with buffered copies is taken from the copy that arrives
-# first at the new cell, with a wire delay of a quarter of a picosecond a
-# micron.
+# A layout signal with buffered copies is taken from the nearest copy, or,
+# for a cell on a path of the layout, from the copy that arrives first at
+# the cell, with a wire delay of a quarter of a picosecond a micron.
 foreach cell $new_cells {
   set name [lindex $cell 0]
   set inst [$block findInst $name]
   set here [dict get $place $name]
   foreach {pin net_name} [dict get $pins_of $name] {
     if {[dict exists $hold_twins $net_name]} {
+      lassign [dict get $hold_twins $net_name] choice twins
       set best ""
-      foreach twin [dict get $hold_twins $net_name] {
+      foreach twin $twins {
         lassign $twin twin_name arrival
         set point [driver_place [find_net $twin_name]]
         if {$point eq ""} {
           continue
         }
-        set cost [expr {$arrival + 0.25 * [distance $point $here] / $dbu}]
+        set gap [expr {double([distance $point $here]) / $dbu}]
+        set cost [expr {$choice eq "nearest" ? $gap : $arrival + 0.25 * $gap}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $twin_name]
         }
