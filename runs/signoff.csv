@@ -47,3 +47,19 @@ spur_canceller_eco,setup_slack_ns,0.01549
 spur_canceller_eco,synth_cells,65771
 spur_canceller_eco,timed_endpoints,69480
 spur_canceller_eco,wire_length_um,692564
+spur_canceller_hold,bench_cycles_per_sample,16
+spur_canceller_hold,bench_idle_end_ns,32586.6
+spur_canceller_hold,bench_idle_start_ns,30552.1
+spur_canceller_hold,cell_area_um2,13031.3
+spur_canceller_hold,core_area_um2,39269.8
+spur_canceller_hold,die_area_um2,41007.7
+spur_canceller_hold,excepted_endpoints,132
+spur_canceller_hold,exceptions,8
+spur_canceller_hold,hold_slack_ns,0.009543
+spur_canceller_hold,max_delays_ns,1.01725
+spur_canceller_hold,period_ns,1.01725
+spur_canceller_hold,power_mw,113.701
+spur_canceller_hold,setup_slack_ns,0.014506
+spur_canceller_hold,synth_cells,65236
+spur_canceller_hold,timed_endpoints,69648
+spur_canceller_hold,wire_length_um,695324
