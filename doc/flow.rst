@@ -806,3 +806,33 @@ SDFHx2 LVT, the others SDFHx1 RVT.
 
 Nets that lose a pin lose their wires and are routed anew. Nets that only
 gain a pin keep their wires, which the detailed router extends.
+
+10.5 Sign-off configuration
+---------------------------
+
+``signoff/spur_canceller_hold.toml`` includes the six-lane locked limits,
+reads the lane hold's DEF and GDS, and takes the synthesis of the patched
+copy as the equivalence reference and the patched RTL and testbench in its
+design description (``designs/spur_canceller_hold.json``). Its frozen table
+starts from the leakage ECO's DEF and keeps the ports, pins, pin order,
+outline, placement and clock tree. The 42 new registers are excepted from
+the clock tree item, because they join it as sinks. Its goals are the
+ECO's targets: setup in func at SS of at least +10 ps, hold of at least 0,
+at most the 186 cells that the derivation predicted before the layout was
+made, no cell removed, and the power and cell area stated against release
+1.1. ``make LAYOUT=hold views`` writes the views of release 1.3 into
+``build/hold/views``, which the configuration compares with ``views/hold``,
+and two timing model faults are planted in them at a release.
+
+``make LAYOUT=hold own`` runs the project's own checks on the lane hold
+layout: the scan shift through every chain, the timing figures, the idle
+power, both fixed latencies and the reset run on the patched RTL, the timing
+model check and the worst paths. The floorplan check reads the placed
+design, which no ECO moves.
+
+10.6 Result
+-----------
+
+Run r11a gave SIGNOFF PASS on the lane hold layout with setup +14.5 ps in
+func at SS and hold +9.5 ps at FF, against +15.5 and +9.5 ps for release
+1.1. Its record lists the sixteen attempts of the stage and their causes.

@@ -525,3 +525,66 @@ Idle window            2,000 cycles from 31,268 ns, the drained DRX gap
 
 The leakage by flavour of section 8.4 belongs to the ECO of release 1.1 and
 has not been measured for the derivative.
+
+12 Lane hold, release 1.3
+=========================
+
+12.1 What changed
+-----------------
+
+Release 1.3 of the six-lane block adds the lane hold mask: a one-beat
+packet SET_HOLD (opcode 10) whose argument bits 5:0 keep the coefficients of
+chosen lanes while the others adapt (Spur canceller interface datasheet,
+sections 3.4, 3.5 and 6.7). Firmware that never sends SET_HOLD sees the
+behaviour of release 1.1. The seven-lane derivative keeps the function of
+release 1.2, in which opcode 10 is unknown.
+
+The change is an ECO on the routed layout of release 1.1, which the modem
+top has placed (Spur canceller block specification, section 14). The outline, the pins
+and their order, the supply pins and the power grid are those of release
+1.1, so the placement, the flips and the pin tables of sections 3 and 4
+hold unchanged. Every cell of release 1.1 keeps its name, master and place,
+186 cells are added, and the port budgets, the reset sequence and the scan
+ports of sections 6, 7 and 9 are unchanged.
+
+12.2 Hand-off views
+-------------------
+
+``make LAYOUT=hold views`` writes the views of release 1.3 from the layout
+of run r11a into ``build/hold/views``. They are kept in ``views/hold``, with
+the checksums of the large views in ``views/hold/SHA256SUMS``. Every file
+and library name begins with ``spur_canceller_hold``, so that the views
+cannot be mistaken for those of release 1.1. The cell inside them is still
+``spur_canceller``, so a top takes either release's views for both copies,
+never a mix.
+
+The abstract's size, pins, pin shapes and pin layers equal those of release
+1.1 exactly. Only its obstructions differ, on M2 to M7 and the Vt layers,
+where the new cells and wires stand: 589 rectangles are new and 487 gone of
+about 69,500. The timing models keep every port, arc and mode of release
+1.1. Their values move with the clock tree, whose insertion to the flops
+grew by at most 2.6 ps at SS (290.5 against 287.9 ps), and the clock pin
+capacitance by 0.003 fF. The layout figures of the release 1.3 views are
+generated into the lane hold's integration tables
+(``make LAYOUT=hold integration-tables``).
+
+12.3 Power and timing
+---------------------
+
+The lane hold adds 42 registers, of which 18 stay on the free clock in a
+DRX gap and 24 sit behind the clock gates of the ingress entries and the
+sample copy, which close in the gap. The figures of run r11a are given in
+the following table against release 1.1 (run r09).
+
+=============================  ================  ================
+Figure                         Release 1.1       Release 1.3
+=============================  ================  ================
+Power of the workload at TT    113.655 mW        113.701 mW
+Setup at SS, mode func         +15.5 ps          +14.5 ps
+Hold at FF, both modes         +9.5 ps           +9.5 ps
+Clock slew at TT, worst pin    31.9 ps           49.0 ps
+Static IR drop, worst rail     1.37% ``VSS``     1.37% ``VSS``
+=============================  ================  ================
+
+The power and the IR drop rest on the typical-only SRAM views and are
+estimates.

@@ -613,4 +613,27 @@ terms, for example that two readbacks of a held lane some samples apart are
 equal. A unit bench of one lane sets the hold in every slot of a frame and
 checks that the update of each frame is applied whole or not at all.
 
-The ECO has not been run yet.
+14.4 Result
+-----------
+
+Run r11a made the ECO's layout and signed it off (SIGNOFF PASS under
+``spur_canceller_hold``). The change derived from the synthesis of the
+patched copy adds 186 cells: the 42 registers, 112 gates, and 24 buffers
+and 8 inverters through which new logic reads nets short of setup slack.
+No cell of release 1.1 is removed, moved or resized. The main figures are
+given in the following table against release 1.1 (run r09).
+
+==============================  ===============  ===============
+Figure                          Release 1.1      Release 1.3
+==============================  ===============  ===============
+Setup at SS, mode func          +15.5 ps         +14.5 ps
+Hold at FF, both modes          +9.5 ps          +9.5 ps
+Cells added                     --               186 (goal 186)
+Clock slew at TT                31.9 ps          49.0 ps
+Longest scan chain              257              273
+Power of the workload at TT     113.655 mW       113.701 mW
+==============================  ===============  ===============
+
+The clock slew rose on the clock gate's leaf net of the first ingress entry,
+which took six new registers, and stays under the limit of 60 ps. The power
+rests on the typical-only SRAM views and is an estimate.

@@ -35,6 +35,7 @@ r09   sign-off, PASS  +15.5     0      +9.5      0         0      20,026      20
 r10a  placement (3)   -11.5     --     -10.9     0         --     21,418      2026-12-23  ``e6c6a4d``
 r10b  sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``e6c6a4d``
 r10   sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``89affd6`` (4)
+r11a  sign-off, PASS  +14.5     0      +9.5      0         0      20,054      2026-12-24  ``99038ef`` (5)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -63,6 +64,10 @@ seven-lane cases had landed.
 (4) Run r10 rebuilt all three layouts from a clean checkout. The row gives
 the derivative's figures; the six-lane base and ECO repeat r08 and r09.
 
+(5) Run r11a is the lane hold ECO on the layout of r09, made in sixteen
+attempts of ``make hold`` whose figures in the flow's own timer are given
+in its record. The row gives the sign-off figures of the last attempt.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -77,3 +82,4 @@ The records are the following:
 - ``r10a_seven_lane_placement.rst``, first seven-lane synthesis, outline, placement and global route
 - ``r10b_seven_lane_routed.rst``, first routed seven-lane layout and its sign-off
 - ``r10_release.rst``, both designs from a clean checkout, and release 1.2
+- ``r11a_lane_hold_eco.rst``, lane hold ECO on the layout of release 1.1

@@ -9,7 +9,7 @@ Run r11a: lane hold ECO on the layout of release 1.1
 The lane hold mask of release 1.3 was added to the routed layout of
 release 1.1 (the leakage ECO's ``6_final``) with ``make hold`` at 8
 threads, in a series of attempts from commit ``d8110c7`` to commit
-``30e77b7``. Each attempt ran the whole stage, from the netlist change to
+``99038ef``. Each attempt ran the whole stage, from the netlist change to
 the timing of both modes at SS and FF in the flow's timer, in about a
 minute. Paths into and out of the SRAMs, the power and the IR drop rest on
 the typical-only SRAM views and are estimates.
@@ -78,6 +78,8 @@ Attempt  Change                                                       Setup ps  
          with slack first
 15       the busiest copy of a register output, through an inverter   +6.9      +9.8     186
          where it is the complement
+16       the nearest copy for logic off the path, never the           +6.2      +9.8     186
+         register's own output where copies exist
 =======  ===========================================================  ========  =======  =====
 
 Attempt 2 took a copy of the reset driven by a logic gate of lane 2 and
@@ -108,11 +110,19 @@ synthesis before the layout is touched:
 
    prove: EQUIVALENT, 0 registers differ, checker exit 0
 
-The copied decoder reads 20 registers of the ingress, which cost the paths
-into the receive alignment 4 to 5 ps even through taps. That path leads in
-the flow's timer at +6.9 ps. The stage's own margin is +5 ps there, because
-the flow's timer read attempt 14's layout 8.3 ps under sign-off (+6.8
-against +15.2 ps).
+The copied decoder reads the ingress's packet registers, which cost the
+paths into the receive alignment 4 to 5 ps even through taps. That path
+leads in the flow's timer at +6.2 ps. The stage's own margin is +5 ps there,
+because the flow's timer read attempt 14's layout 8.4 ps under sign-off
+(+6.8 against +15.2 ps).
+
+In attempt 15 the reset of the new registers came from the copy that
+arrived first, the reset synchronizer's own output. It took 13 more loads
+across the die, and the ``clean_tvalid`` output lost 27 ps of its 54.6 ps
+at SS, which the timing model check showed as 29 ps more clock-to-output
+on the ``clean_`` interface. Attempt 16 gives logic off the path the
+nearest copy and leaves the register's output at its 8 loads, and
+``clean_tvalid`` has 59.7 ps.
 
 3 Layout
 ========
@@ -128,3 +138,51 @@ metal hidden: the decoder and the ingress copies north of the banks, the
 core's copies at the centre, and the lane gates beside each lane.
 
 .. image:: r11a_hold_cells.png
+
+4 Sign-off
+==========
+
+The sign-off command was run on the layout of attempt 16 with every check
+of ``signoff/spur_canceller_hold.toml`` and ``--record`` (commit
+``c1b1fd9`` holds the recorded figures), and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  frozen       7 of 7 items passed, 340 s
+   PASS  routing      6 of 6 items passed, 693 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS spur_canceller_hold: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check found every port, pin, the pin order, the outline and
+every start cell's place unchanged, and the clock tree's cells and places
+with the 42 new registers as its only new sinks. The figures are listed
+against release 1.1 (run r09) in the following table.
+
+============================  ===============  ===============
+Figure                        Release 1.1      Lane hold
+============================  ===============  ===============
+Setup, func, SS               +15.5 ps         +14.5 ps
+Setup, shift, SS              +135.5 ps        +136.0 ps
+Hold, SS                      +24.6 ps         +24.6 ps
+Hold, FF                      +9.5 ps          +9.5 ps
+Clock skew                    --               31.9 ps
+Clock slew, TT                31.9 ps          49.0 ps
+Port register skew            7.4 ps           7.6 ps
+Cells added, removed          --               186, 0
+Cells moved, resized          --               0, 0
+Nets routed again             --               311
+Cell area                     13,003.5 um2     13,031.3 um2
+Power, workload at TT         113.655 mW       113.701 mW
+Static IR drop, worst rail    1.37%            1.37%
+Router violations, DRC        0, 0             0, 0
+============================  ===============  ===============
+
+The clock slew rose on the leaf nets that took new registers and stays
+under the limit of 60 ps. The command counts 311 nets routed again against
+the 264 that the edit touched, because the router also moved wires of
+neighbouring nets to make way. The worst paths through the new logic, in
+the flow's timer, are the lane 1 update gate at +39.2 ps of setup at SS
+(``filter_apply`` to ``update_x_a[22]``) and the entry copy of the ingress
+at +23.4 ps of hold at FF. The power and the IR drop rest on the
+typical-only SRAM views and are estimates.
