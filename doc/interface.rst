@@ -670,10 +670,11 @@ would cross it, in every lane.
 
 In release 1.3 of the six-lane block, lane k also drops the update at sample
 n when bit k of the hold mask is set in the configuration copy of sample n
-or in the hold register at the start of the filter frame of sample n. At the
-start of a frame the register holds the mask of the last SET_HOLD applied up
-to lane slot 14 of the frame before, where lane slot k is the write slot of
-a LOAD of address k (section 4.4). A held lane keeps filtering with its
+or in the hold register at the start of the filter frame of sample n. With
+A the application cycle of a SET_HOLD, the cycle after its beat, the
+register holds its mask at the start of every frame that starts at A + 2 or
+later, the frame in which a LOAD applied in the same cycle would be written
+(section 4.4). A held lane keeps filtering with its
 stored coefficients in every gain state, and only a LOAD changes them. The
 hold is one more condition beside the other two, so adaptation off still
 stops every lane and the change flag still drops its two updates in the
