@@ -725,7 +725,10 @@ Base layers change only where new cells stand.
 ``make hold`` runs the following steps into ``build/hold`` and reruns them
 only when the content of their inputs changes: the leakage ECO's result,
 the patched RTL and synthesis settings, the scripts of ``eco/hold`` and the
-constraints.
+constraints. After a change to one of them, ``make hold`` redoes the ECO
+from the layout of release 1.1, and ``make LAYOUT=hold views``, ``signoff
+run signoff/spur_canceller_hold.toml`` and ``make LAYOUT=hold own``
+follow from its result.
 
 =====================  ==================================================================
 Script                 Step

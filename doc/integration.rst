@@ -580,11 +580,15 @@ the following table against release 1.1 (run r09).
 Figure                         Release 1.1       Release 1.3
 =============================  ================  ================
 Power of the workload at TT    113.655 mW        113.701 mW
+Cells at full load, TT         30.834 mW         30.881 mW
+Cells in a DRX gap, TT         1.841 mW          1.880 mW
+Idle over full load            5.97%             6.09%
 Setup at SS, mode func         +15.5 ps          +14.5 ps
 Hold at FF, both modes         +9.5 ps           +9.5 ps
 Clock slew at TT, worst pin    31.9 ps           49.0 ps
 Static IR drop, worst rail     1.37% ``VSS``     1.37% ``VSS``
 =============================  ================  ================
 
-The power and the IR drop rest on the typical-only SRAM views and are
-estimates.
+The cell powers and the idle ratio come from the project's idle power check
+under the conditions of section 8.3. The power and the IR drop rest on the
+typical-only SRAM views and are estimates.
