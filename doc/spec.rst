@@ -568,11 +568,12 @@ Wires                         routed again only on the nets that the change
 
 New cells are placed legally in free sites beside their fan-in and fan-out.
 Filler is taken out only where a new cell stands and put back around it.
-Each new register hangs on an existing leaf buffer of the clock branch of
-its neighbours, so the tree gains no cell. Those neighbours are the
-reference ingress and the frame bookkeeping of the core, which stay on the
-free clock in idle (sections 2.3 and 11.1), and the new registers count in
-idle power as they do.
+Each new register hangs on an existing leaf net of the clock branch of its
+neighbours, so the tree gains no cell. The 24 mask copies of the entries
+and the sample copy sit behind the ingress clock gates of those registers,
+which close in idle, and the 18 others stay on the free clock with the
+configuration registers and the frame bookkeeping of the core (sections
+2.3 and 11.1).
 
 The new registers are scan flops and are stitched into the nearest chains,
 each of which must stay at 300 flops or fewer. The chains of release 1.1
