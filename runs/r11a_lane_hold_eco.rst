@@ -166,7 +166,7 @@ Setup, func, SS               +15.5 ps         +14.5 ps
 Setup, shift, SS              +135.5 ps        +136.0 ps
 Hold, SS                      +24.6 ps         +24.6 ps
 Hold, FF                      +9.5 ps          +9.5 ps
-Clock skew                    --               31.9 ps
+Clock skew                    31.1 ps          31.9 ps
 Clock slew, TT                31.9 ps          49.0 ps
 Port register skew            7.4 ps           7.6 ps
 Cells added, removed          --               186, 0
