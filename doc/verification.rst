@@ -1130,6 +1130,13 @@ random, seed 7       22
 all ones             11
 ===================  ===================
 
+An early assertion counts as one of the RTL only when it names a file of
+the design description that the run reads, so the lane hold's run accepts
+those of its patched copy in ``build/hold/src/rtl`` (``make LAYOUT=hold
+own-reset``), which passes from the same four start states. A log with an
+early assertion of the reset bench itself fails the runner ("not an
+assertion of the RTL").
+
 6 Not covered
 =============
 
