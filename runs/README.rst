@@ -36,6 +36,7 @@ r10a  placement (3)   -11.5     --     -10.9     0         --     21,418      20
 r10b  sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``e6c6a4d``
 r10   sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``89affd6`` (4)
 r11a  sign-off, PASS  +14.5     0      +9.5      0         0      20,054      2026-12-24  ``99038ef`` (5)
+r11   sign-off, PASS  +14.5     0      +9.5      0         0      20,054      2026-12-24  ``c1b1fd9`` (6)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -68,6 +69,9 @@ the derivative's figures; the six-lane base and ECO repeat r08 and r09.
 attempts of ``make hold`` whose figures in the flow's own timer are given
 in its record. The row gives the sign-off figures of the last attempt.
 
+(6) Run r11 rebuilt all four layouts from a clean checkout. The row gives
+the lane hold's figures; the other layouts repeat r09 and r10.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -83,3 +87,4 @@ The records are the following:
 - ``r10b_seven_lane_routed.rst``, first routed seven-lane layout and its sign-off
 - ``r10_release.rst``, both designs from a clean checkout, and release 1.2
 - ``r11a_lane_hold_eco.rst``, lane hold ECO on the layout of release 1.1
+- ``r11_release.rst``, four layouts from a clean checkout, and release 1.3
