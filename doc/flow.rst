@@ -660,7 +660,7 @@ clock tree and global routing, and run r10b routed it. The sign-off command
 was first run on the routed layout with ``--only timing,layout`` and then
 with every check of the seven-lane configuration, which gave SIGNOFF PASS.
 The release bars (``--release``), which plant the faults and check the
-record, have not been run on the derivative. The project's own checks
+record, passed on the derivative in runs r10 and r11. The project's own checks
 (``make LANES=7 own``) passed on the same layout. The figures are listed in
 the following table.
 

@@ -510,8 +510,8 @@ On the routed layout of run r10b the clock tree has 256 ps of insertion at
 SS and 25.9 ps of skew, within the allowances of section 9, and setup is
 met by 22.9 ps at SS in mode func. Hold is met by 8.2 ps at FF. The layout
 gave SIGNOFF PASS under the seven-lane sign-off configuration, and the
-release bars have not been run on it (Spur canceller constraints and layout
-flow, section 9.6).
+release bars passed on it in runs r10 and r11 (Spur canceller constraints
+and layout flow, section 9.6).
 
 14 Lane hold, release 1.3
 =========================
