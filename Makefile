@@ -442,8 +442,6 @@ landing-checks:
 endif
 
 # The lane hold configuration reads the patched copies of the sources.
-SIGNOFF_HOLD := signoff/$(DESIGN)_hold.toml
-
 .PHONY: hold-landing-checks
 hold-landing-checks: hold-sources
 	signoff validate $(SIGNOFF_HOLD)
