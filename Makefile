@@ -321,6 +321,63 @@ hold: eco hold-synth
 	  grep -h '^ECO timing .*:' $(HOLD_DIR)/logs/check_*.log; \
 	  [ $$status -eq 0 ])
 
+# ---- spare cells ----
+# Release 1.4 adds an array of spare cells to the lane hold's routed layout.
+# The survey reads the start layout's rows, cells, clock leaves and chains,
+# the plan fixes every module's place, leaves and chain links from it, and
+# the edit creates the cells in free sites, ties their inputs, hangs the
+# spare flops on their leaves and in the chains and puts fill back around
+# them. Only the touched nets are routed, as for the lane hold.
+SPARES_DIR     := $(CURDIR)/build/spares
+SPARES_PLAN    := $(SPARES_DIR)/plan
+SPARES_SCRIPTS := $(sort $(wildcard eco/spares/*.tcl eco/spares/*.py))
+SPARES_VARS    := RESULTS_DIR=$(SPARES_DIR) LOG_DIR=$(SPARES_DIR)/logs REPORTS_DIR=$(SPARES_DIR)/reports \
+                  OBJECTS_DIR=$(SPARES_DIR)/objects $(ECO_TOOL_VARS)
+SPARES_START   := ECO_DB=$(HOLD_DIR)/6_final.odb ECO_SPEF=$(HOLD_DIR)/6_final.spef ECO_MODE=func
+
+# $(call spares_session,SCRIPT,LOG,VARIABLES)
+spares_session = $(call flow,run,finish) $(SPARES_VARS) RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
+                   $(3) > /dev/null 2>&1 || { tail -20 $(SPARES_DIR)/logs/$(2).log; exit 1; }
+
+# The lane hold's registers, whose leaves take no spare flop
+SPARES_HOLD_REGISTERS := u_canceller_core/filter_hold* u_canceller_core/operand_hold* u_ref_ingress/hold* \
+                         u_ref_ingress/entry_hold* u_ref_ingress/sample_hold*
+
+# The goal is +10 ps of setup in func at SS. The stage stops under +5 ps in
+# the flow's timer, which read the lane hold layout 8.4 ps under sign-off.
+SPARES_MARGIN := 5
+
+.PHONY: spares
+spares: hold
+	$(call stage,spares,$(STAMPS)/hold $(SPARES_SCRIPTS) eco/hold/route.tcl eco/hold/finish.tcl eco/check.tcl \
+	    eco/design.tcl $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl <(echo $(SPARES_HOLD_REGISTERS)), \
+	  rm -rf $(SPARES_DIR); mkdir -p $(SPARES_DIR)/logs $(SPARES_PLAN); \
+	  ( $(call spares_session,eco/spares/survey.tcl,survey,$(SPARES_START) ECO_CORNER=slow SPARES_SURVEY=$(SPARES_PLAN)) ) & survey=$$!; \
+	  ( $(call spares_session,eco/spares/slew.tcl,slew,$(SPARES_START) ECO_CORNER=typical \
+	      TYPICAL_LIB_FILES="$(MODEL_LIBS) $(MACRO_LIBS)" SPARES_SLEW=$(SPARES_PLAN)/slew.txt) ) & slew=$$!; \
+	  wait $$survey; wait $$slew; \
+	  python3 eco/spares/plan.py --survey $(SPARES_PLAN) $(addprefix --hold-register ,$(SPARES_HOLD_REGISTERS)) \
+	    --out $(SPARES_PLAN)/plan.tcl --report $(SPARES_PLAN)/report.txt --map $(SPARES_PLAN)/spare_map.txt; \
+	  grep -v '^\(region\|master\|module\)' $(SPARES_PLAN)/report.txt; \
+	  $(call spares_session,eco/spares/edit.tcl,edit,SPARES_START=$(HOLD_DIR)/6_final.odb \
+	    SPARES_CHANGE=$(SPARES_PLAN)/plan.tcl SPARES_PLACED=$(SPARES_DIR)/spares_placed.odb); \
+	  grep -h '^spares \(edit\|fill\|place: [0-9]\)' $(SPARES_DIR)/logs/edit.log; \
+	  $(call spares_session,eco/hold/route.tcl,route,HOLD_PLACED=$(SPARES_DIR)/spares_placed.odb \
+	    HOLD_SDC=$(ORFS_RESULTS)/6_final.sdc HOLD_ROUTED=$(SPARES_DIR)/spares_routed.odb); \
+	  $(call spares_session,eco/hold/finish.tcl,finish,HOLD_ROUTED=$(SPARES_DIR)/spares_routed.odb); \
+	  $(call flow,do-gds,finish) $(SPARES_VARS) > $(SPARES_DIR)/logs/gds.out 2>&1 || { tail -20 $(SPARES_DIR)/logs/gds.out; exit 1; }; \
+	  status=0; pids=""; \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      ( $(call spares_session,eco/check.tcl,check_$${mode}_$$corner,NUM_CORES=3 ECO_DB=$(SPARES_DIR)/6_final.odb \
+	          ECO_SPEF=$(SPARES_DIR)/6_final.spef ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SETUP_MARGIN=$(SPARES_MARGIN)) ) & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -h '^ECO timing .*:' $(SPARES_DIR)/logs/check_*.log; \
+	  [ $$status -eq 0 ])
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.
@@ -373,25 +430,30 @@ check-cases:
 	python3 model/make_cases.py --check
 
 # ---- sign-off ----
-# The base layout, the ECO's and the lane hold's are signed off in turn, and
-# the project's own checks then run on the ECO's and the lane hold's layouts,
-# whatever the verdicts. Any of them failing fails the target.
+# The base layout, the ECO's, the lane hold's and the spare layout are signed
+# off in turn, and the project's own checks then run on the three ECOs'
+# layouts, whatever the verdicts. Any of them failing fails the target.
 # The seven-lane derivative follows in the same way, on its final layout.
-SIGNOFF_HOLD := signoff/$(DESIGN)_hold.toml
+SIGNOFF_HOLD   := signoff/$(DESIGN)_hold.toml
+SIGNOFF_SPARES := signoff/$(DESIGN)_spares.toml
 ifeq ($(LANES),6)
-signoff: final eco views hold
+signoff: final eco views hold spares
 	$(MAKE) --no-print-directory LAYOUT=hold views
+	$(MAKE) --no-print-directory LAYOUT=spares views
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	signoff run $(SIGNOFF_ECO) || status=1; \
 	signoff run $(SIGNOFF_HOLD) || status=1; \
+	signoff run $(SIGNOFF_SPARES) || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	$(MAKE) --no-print-directory LAYOUT=hold own || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=spares own || status=1; \
 	$(MAKE) --no-print-directory LANES=7 signoff || status=1; \
 	exit $$status
 
-all: views hold
+all: views hold spares
 	$(MAKE) --no-print-directory LAYOUT=hold views
+	$(MAKE) --no-print-directory LAYOUT=spares views
 	$(MAKE) --no-print-directory LANES=7 all
 else
 signoff: final views
@@ -414,7 +476,7 @@ endif
 TEST_DESIGN_STEPS := placed equivalence early own-floorplan
 TEST_AFTER_PLACED := equivalence early own-floorplan
 TEST_LINES        := checks base 7lanes
-TEST_LINE_checks  := check-cases landing-checks 7lanes-landing-checks hold-landing-checks
+TEST_LINE_checks  := check-cases landing-checks 7lanes-landing-checks hold-landing-checks spares-landing-checks
 TEST_LINE_base    := $(TEST_DESIGN_STEPS)
 TEST_LINE_7lanes  := $(addprefix 7lanes-,$(TEST_DESIGN_STEPS))
 TEST_STEPS        := $(foreach line,$(TEST_LINES),$(TEST_LINE_$(line)))
@@ -446,6 +508,13 @@ endif
 hold-landing-checks: hold-sources
 	signoff validate $(SIGNOFF_HOLD)
 	signoff run $(SIGNOFF_HOLD) --out $(CURDIR)/build/signoff/hold_landing --only lock,design,bench -j $(NUM_CORES)
+
+# The spare configuration reads the lane hold's sources and bench, which
+# hold-landing-checks has run, so its bench is not run a second time.
+.PHONY: spares-landing-checks
+spares-landing-checks: hold-sources
+	signoff validate $(SIGNOFF_SPARES)
+	signoff run $(SIGNOFF_SPARES) --out $(CURDIR)/build/signoff/spares_landing --only lock,design -j $(NUM_CORES)
 
 # $(call test_line,LINE): starts one line in the background on its own cores
 define test_line
@@ -547,7 +616,9 @@ VIEW_RULE    := ================================================================
 # The released block hands off its ECO's layout. The derivative has no ECO,
 # so its views come from its final base layout, and their file and library
 # names carry its configuration name around the same cell name. LAYOUT=hold
-# takes the lane hold layout of release 1.3 in the same way.
+# takes the lane hold layout of release 1.3 in the same way, and
+# LAYOUT=spares the spare layout of release 1.4, whose views also hold the
+# spare map.
 LAYOUT ?= eco
 ifeq ($(LANES)$(LAYOUT),6hold)
 VIEWS           := $(HOLD_DIR)/views
@@ -556,6 +627,14 @@ VIEW_STAGE      := hold
 VIEW_LOGS       := $(HOLD_DIR)/logs
 VIEW_NAME       := $(DESIGN)_hold
 COMMITTED_VIEWS := views/hold
+else ifeq ($(LANES)$(LAYOUT),6spares)
+VIEWS           := $(SPARES_DIR)/views
+VIEW_LAYOUT     := $(SPARES_DIR)
+VIEW_STAGE      := spares
+VIEW_LOGS       := $(SPARES_DIR)/logs
+VIEW_NAME       := $(DESIGN)_spares
+COMMITTED_VIEWS := views/spares
+SPARE_MAP       := $(VIEWS)/$(VIEW_NAME)_map.txt
 else ifeq ($(LANES),6)
 VIEW_LAYOUT     := $(ECO_DIR)
 VIEW_STAGE      := eco
@@ -588,8 +667,13 @@ views: $(VIEW_STAGE)
 	      > $(VIEW_LOGS)/views_$$mode.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
 	  done; \
 	  $(foreach mode,$(VIEW_MODES),$(call write_views,fast,$(mode));) \
-	  python3 scripts/clear_gds_dates.py $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/$(VIEW_NAME).gds)
+	  python3 scripts/clear_gds_dates.py $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/$(VIEW_NAME).gds \
+	  $(if $(SPARE_MAP),; $(call write_spare_map,$(SPARE_MAP)) > $(VIEW_LOGS)/spare_map.log || { tail -20 $(VIEW_LOGS)/spare_map.log; exit 1; }))
 	@$(MAKE) --no-print-directory check-views
+
+# $(call write_spare_map,OUT_FILE): the spare map and the reach of the spares
+write_spare_map = python3 scripts/spare_map.py --def $(SPARES_DIR)/6_final.def --plan $(SPARES_PLAN)/spare_map.txt \
+                    --clock $(SPARES_PLAN)/clock.txt --reach 25 --out $(1)
 
 # The GDS carries no dates and the other large views no stamp that changes
 # from run to run, so a rebuild of one database gives the same checksums.
@@ -649,7 +733,7 @@ vt-maps:
 # run that made the layout is named on the command line, because nothing in
 # the layout tells it: make integration-tables RUN=r07
 # The derivative's tables and the lane hold's go to files of their own.
-INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes)$(if $(filter 6hold,$(LANES)$(LAYOUT)),_hold).rst
+INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes)$(if $(filter 6hold,$(LANES)$(LAYOUT)),_hold)$(if $(filter 6spares,$(LANES)$(LAYOUT)),_spares).rst
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
 	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \
@@ -670,20 +754,30 @@ clean:
 # The parasitics are extracted only for the routed ones. The derivative has
 # no ECO, so it reads its final base layout and leaves out own-recovery,
 # which judges the ECO against that layout. LAYOUT=hold reads the lane hold
-# layout, with the patched RTL for the reset run and the latencies.
+# layout, with the patched RTL for the reset run and the latencies, and
+# LAYOUT=spares the spare layout in the same way, with the spare map and
+# reach check added.
 OWN := $(BUILD)/own
+PATCHED_LAYOUT := $(filter 6hold 6spares,$(LANES)$(LAYOUT))
 ifeq ($(LANES)$(LAYOUT),6hold)
 OWN         := $(HOLD_DIR)/own
 OWN_DEF     ?= $(HOLD_DIR)/6_final.def
 OWN_NETLIST ?= $(HOLD_DIR)/6_final.v
 OWN_SPEF    ?= $(HOLD_DIR)/6_final.spef
 OWN_RESET_JSON := designs/$(DESIGN)_hold.json
+else ifeq ($(LANES)$(LAYOUT),6spares)
+OWN         := $(SPARES_DIR)/own
+OWN_DEF     ?= $(SPARES_DIR)/6_final.def
+OWN_NETLIST ?= $(SPARES_DIR)/6_final.v
+OWN_SPEF    ?= $(SPARES_DIR)/6_final.spef
+OWN_RESET_JSON := designs/$(DESIGN)_hold.json
+OWN_SPARE_CHECKS := spares
 else ifeq ($(LANES),6)
 OWN_ECO_DEF    := $(wildcard $(ECO_DIR)/6_final.def)
 OWN_ECO_CHECKS := recovery
 endif
 OWN_RESET_JSON ?= $(DESIGN_JSON)
-OWN_RESET_DIR  := $(if $(filter 6hold,$(LANES)$(LAYOUT)),$(HOLD_DIR)/reset,$(BUILD)/reset)
+OWN_RESET_DIR  := $(if $(PATCHED_LAYOUT),$(dir $(OWN))reset,$(BUILD)/reset)
 ifneq ($(OWN_DEF),)
 else ifneq ($(OWN_ECO_DEF),)
 OWN_DEF     ?= $(ECO_DIR)/6_final.def
@@ -699,12 +793,13 @@ OWN_NETLIST ?= $(FLOW_OUT)/placed/placed.v
 OWN_SPEF    ?=
 endif
 
-OWN_CHECKS         := scan timing power $(OWN_ECO_CHECKS) latency floorplan reset model paths
+OWN_CHECKS         := scan timing power $(OWN_ECO_CHECKS) latency floorplan reset model paths $(OWN_SPARE_CHECKS)
 OWN_KEYS_scan      := scan_bit_errors scan_chain_length_max
 OWN_KEYS_timing    := slvt_pct utilization_pct skew_ports_slow_ps
 OWN_KEYS_power     := idle_power_ratio_pct leakage_cut_SS_pct
 OWN_KEYS_latency   := bank_access_cycles adaptation_loop_cycles
 OWN_KEYS_floorplan := density_west_lanes_pct density_gap_junction_pct
+OWN_KEYS_spares    := spare_cells spare_reach_um
 LATENCY_BENCHES    := bank_access adaptation_loop
 
 .PHONY: own own-recovery $(addprefix own-,$(OWN_CHECKS))
@@ -769,7 +864,7 @@ own-recovery:
 	  --base $(RECOVERY)/leakage_base_{SS,TT,FF}.log $(RECOVERY)/power_base.log \
 	  --eco $(RECOVERY)/leakage_eco_{SS,TT,FF}.log $(RECOVERY)/power_eco.log
 
-ifeq ($(LANES)$(LAYOUT),6hold)
+ifneq ($(PATCHED_LAYOUT),)
 own-latency:
 	@$(MAKE) --no-print-directory hold-latency
 else
@@ -791,12 +886,18 @@ endif
 own-floorplan: placed
 	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed/placed.def $(FLOW_CONFIG)
 
-own-reset: $(if $(filter 6hold,$(LANES)$(LAYOUT)),hold-sources)
+own-reset: $(if $(PATCHED_LAYOUT),hold-sources)
 	SIM_TOOL='$(SIM_TOOL)' DESIGN_JSON=$(OWN_RESET_JSON) RTL_DEFINES='$(RTL_DEFINES)' \
 	  bash tools/reset_sim.sh $(OWN_RESET_DIR)
 
 own-model:
 	@$(MAKE) --no-print-directory timing-model
+
+# The spare map of the layout against the plan, and the reach of the spares
+# over every standard-cell site
+own-spares:
+	@mkdir -p $(OWN)/spares
+	$(call write_spare_map,$(OWN)/spares/spare_map.txt)
 
 own-paths:
 	@$(MAKE) --no-print-directory worst-paths
@@ -837,7 +938,7 @@ own:
 	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || { verdict=FAIL; failed=$$((failed + 1)); }; \
 	  figures=""; \
 	  for key in $(OWN_KEYS_scan) $(OWN_KEYS_timing) $(OWN_KEYS_power) $(OWN_KEYS_latency) \
-	             $(OWN_KEYS_floorplan); do \
+	             $(OWN_KEYS_floorplan) $(OWN_KEYS_spares); do \
 	    value=$$(awk -v key=$$key '$$1 == "FIGURE" && $$2 == key {print $$3; exit}' $(OWN)/$$check.log); \
 	    if [ -n "$$value" ]; then figures="$$figures $$key=$$value"; fi; \
 	  done; \
