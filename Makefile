@@ -378,6 +378,21 @@ spares: hold
 	  grep -h '^ECO timing .*:' $(SPARES_DIR)/logs/check_*.log; \
 	  [ $$status -eq 0 ])
 
+# ---- spare trial ----
+# The SET_HOLD decoder and hold register of the lane hold mapped onto the
+# spares of the spare layout, as a metal fix would take them, with the
+# distances and an estimate of the setup slack through them.
+SPARES_TRIAL := $(SPARES_DIR)/trial
+
+.PHONY: spares-trial
+spares-trial: spares
+	@mkdir -p $(SPARES_TRIAL)
+	$(call spares_session,eco/hold/slack.tcl,trial_slack,ECO_DB=$(SPARES_DIR)/6_final.odb ECO_SPEF=$(SPARES_DIR)/6_final.spef \
+	  ECO_MODE=func ECO_CORNER=slow HOLD_SLACK=$(SPARES_TRIAL)/slack.txt HOLD_PIN_SLACK=$(SPARES_TRIAL)/pin_slack.txt)
+	python3 scripts/spare_trial.py --slack $(SPARES_TRIAL)/slack.txt --pin-slack $(SPARES_TRIAL)/pin_slack.txt \
+	  --change $(HOLD_DERIVE)/change.tcl --spare-map $(SPARES_PLAN)/spare_map.txt --clock $(SPARES_PLAN)/clock.txt \
+	  --layout $(SPARES_DIR)/6_final.def --out $(SPARES_TRIAL)/trial.txt
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.
