@@ -52,6 +52,19 @@ if {[info exists ::env(LAYOUT_SPEF)] && [file exists $::env(LAYOUT_SPEF)]} {
     give_up "no parasitic annotation report"
   }
   set nets [llength [get_nets *]]
+
+  # A spare gate's output is on no net, and the report counts it among the
+  # unannotated drivers, so open outputs are taken off the count.
+  set open_outputs 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr open_outputs
+      }
+    }
+  }
+  figure open_outputs $open_outputs
+  set unannotated [expr {max(0, $unannotated - $open_outputs)}]
   figure unannotated_drivers [expr {$unannotated + $partial}]
   if {$unannotated + $partial > 0.01 * $nets} {
     give_up "the SPEF reaches too few of the $nets nets: $unannotated drivers unannotated, $partial partly"
