@@ -63,3 +63,19 @@ spur_canceller_hold,setup_slack_ns,0.014506
 spur_canceller_hold,synth_cells,65236
 spur_canceller_hold,timed_endpoints,69648
 spur_canceller_hold,wire_length_um,695324
+spur_canceller_spares,bench_cycles_per_sample,16
+spur_canceller_spares,bench_idle_end_ns,32586.6
+spur_canceller_spares,bench_idle_start_ns,30552.1
+spur_canceller_spares,cell_area_um2,13178.7
+spur_canceller_spares,core_area_um2,39269.8
+spur_canceller_spares,die_area_um2,41007.7
+spur_canceller_spares,excepted_endpoints,132
+spur_canceller_spares,exceptions,8
+spur_canceller_spares,hold_slack_ns,0.009355
+spur_canceller_spares,max_delays_ns,1.01725
+spur_canceller_spares,period_ns,1.01725
+spur_canceller_spares,power_mw,113.934
+spur_canceller_spares,setup_slack_ns,0.013625
+spur_canceller_spares,synth_cells,65236
+spur_canceller_spares,timed_endpoints,69988
+spur_canceller_spares,wire_length_um,698301
