@@ -29,11 +29,23 @@ if {$::env(LAYOUT_SPEF) ne ""} {
     exit 1
   }
   set nets [llength [get_nets *]]
+
+  # A spare gate's output is on no net, and the report counts it among the
+  # unannotated drivers, so open outputs are taken off the count.
+  set open_outputs 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr open_outputs
+      }
+    }
+  }
+  set unannotated [expr {max(0, $unannotated - $open_outputs)}]
   if {$unannotated + $partial > 0.01 * $nets} {
     puts "ERROR the SPEF reaches too few of the $nets nets: $unannotated drivers unannotated, $partial partly"
     exit 1
   }
-  puts "PARASITICS extracted, [expr {$unannotated + $partial}] of $nets drivers unannotated"
+  puts "PARASITICS extracted, [expr {$unannotated + $partial}] of $nets drivers unannotated, $open_outputs outputs open"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

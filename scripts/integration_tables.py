@@ -277,7 +277,16 @@ link_design {design}
 read_sdc {{{sdc}}}
 set_propagated_clock [all_clocks]
 read_spef {{{spef}}}
-report_parasitic_annotation
+with_output_to_variable annotation {{ report_parasitic_annotation -report_unannotated }}
+puts $annotation
+set open_outputs 0
+foreach line [split $annotation "\n"] {{
+  set pin [get_pins -quiet [string trim $line]]
+  if {{$pin ne "" && [get_nets -quiet -of_objects $pin] in {{"" NULL}}}} {{
+    incr open_outputs
+  }}
+}}
+puts "OPEN_OUTPUTS $open_outputs"
 puts "CELLS [llength [get_cells *]]"
 
 # The SRAM views hold no flop group, so all_registers leaves their clock
@@ -335,14 +344,17 @@ def insertion_delays(tool, corner, design, netlist, spef, sdc, work, timeout):
     if result.returncode != 0 or "ARRIVALS DONE" not in output:
         raise TableError(f"the timing tool failed at {corner} (see {log_path})")
     # Unused outputs of the adder cells carry no wire and stay unannotated,
-    # so a few per thousand cells pass. A lookup by the wrong names leaves
-    # most of the nets without parasitics.
+    # so a few per thousand cells pass, and spare gate outputs on no net are
+    # taken off the count. A lookup by the wrong names leaves most of the
+    # nets without parasitics.
     cells = re.search(r"^CELLS (\d+)$", output, re.M)
+    open_outputs = re.search(r"^OPEN_OUTPUTS (\d+)$", output, re.M)
     unannotated = re.search(r"^Found (\d+) unannotated drivers", output, re.M)
     partial = re.search(r"^Found (\d+) partially unannotated drivers", output, re.M)
-    if not (cells and unannotated and partial):
+    if not (cells and open_outputs and unannotated and partial):
         raise TableError(f"no parasitic annotation report at {corner} (see {log_path})")
-    if int(partial.group(1)) > 0 or int(unannotated.group(1)) > int(cells.group(1)) / 1000:
+    missing = int(unannotated.group(1)) - int(open_outputs.group(1))
+    if int(partial.group(1)) > 0 or missing > int(cells.group(1)) / 1000:
         raise TableError(f"{unannotated.group(1)} drivers without parasitics and {partial.group(1)}"
                          f" partly without at {corner} (see {log_path})")
     arrivals = {"flop": [], "sram": [], "root": []}

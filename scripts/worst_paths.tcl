@@ -49,11 +49,20 @@ if {$extracted} {
   set parasitics extracted
 
   # Unused carry outputs of the full adders drive no net and stay without
-  # parasitics, 38 of them in run r06.
-  with_output_to_variable annotation { report_parasitic_annotation }
+  # parasitics, 38 of them in run r06, and so do the outputs of the spare
+  # gates. Pins on no net are taken off the count.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    give_up "no count of unannotated drivers ([string trim $annotation])"
+    give_up "no count of unannotated drivers ([string trim [string range $annotation 0 200]])"
   }
+  set open_outputs 0
+  foreach line [split $annotation "\n"] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open_outputs
+    }
+  }
+  set unannotated [expr {$unannotated - $open_outputs}]
   if {$unannotated > 100} {
     give_up "$unannotated drivers have no parasitics in $::env(LAYOUT_SPEF)"
   }
