@@ -627,3 +627,146 @@ scan pins of section 10.5, and the scan shift simulation through all 64
 chains of run r10b found no error. The floorplan check of section 9 holds the
 seven-lane placement to the same rules with the seven-lane flow settings
 (``make LANES=7 own-floorplan``).
+
+11 Spare cells, release 1.4
+===========================
+
+11.1 Rule
+---------
+
+Release 1.4 adds spare modules to the routed layout of release 1.3, so that
+a later functional fix can be made in metal only. The modules take free
+sites, which held fill, and no start cell moves (Spur canceller constraints
+and layout flow, section 11). Their count, places and clocks follow from the
+placed design by the rule of this section, and ``eco/spares/plan.py`` fixes
+them from a survey of the start layout before the layout run.
+
+A module holds the cells of the following table, 15 in all, in 1.74 um2.
+The block plan counts 16 cells to a module, but its own list of the mix
+gives 15, and the list is built.
+
+==================  ========================  ===============================
+Cell                Master                    Use
+==================  ========================  ===============================
+2 scan flops        ``SDFHx1`` RVT            a register of the fix, on the
+                                              chains from this release on
+NAND, NOR           ``NAND2xp5``, ``NOR2xp33``  two-input logic; the NAND is
+                                              the fast gate of the module
+AND, OR             ``AND2x2``, ``OR2x2``     two-input logic with drive
+AND-OR              ``AO22x1``                a multiplexer with an inverter
+AND-OR-invert       ``AOI22xp5``              a multiplexer or an AND-OR
+XOR                 ``XOR2xp5``               compare and parity
+2 inverters         ``INVx1``, ``INVx2``      ``INVx1`` is the fast one
+2 buffers           ``BUFx2``, ``BUFx4``      drive 2 and 4 for long wires
+tie-high, tie-low   ``TIEHIx1``, ``TIELOx1``  hold every spare input
+==================  ========================  ===============================
+
+Every gate is RVT, the base flavour after the leakage ECO, except the fast
+NAND and inverter. These are LVT, or SLVT in a region whose SLVT share is
+at least the block's own (4.0%), because the leakage ECO left SLVT only on
+paths that need it and a metal fix cannot change a flavour. The lanes, the
+error unit, the crossbar and the pin channels qualify, so 55 modules have an
+SLVT pair and 30 an LVT pair: 1,105 RVT, 60 LVT and 110 SLVT cells.
+
+11.2 Keep-outs
+--------------
+
+No spare cell stands in the places of the following table, which are wire
+bound or must stay free.
+
+======================  ========================================================
+Keep-out                Box
+======================  ========================================================
+Macro halos             every macro grown by 2.0 um on each side
+Crossbar strips         10.8 um west and east of the bank block, over its
+                        height (the placement regions ``crossbar_west`` and
+                        ``crossbar_east``)
+Gap junction            the centre gap across the row gap, (105.314, 78.720)
+                        to (116.114, 89.664) um
+Port registers          2 um around each of the registers within two cells of
+                        a port, 66 in all
+======================  ========================================================
+
+11.3 Count and places
+---------------------
+
+Each region of the block plan gets its modules first. The unit of a cell
+follows from its instance path, and a region's modules are placed at the
+centres of a k-means split of its cells: the reference ingress (its packet
+and configuration registers and their decoders), the tap sequencer, the
+basis generator, the core control (``u_canceller_core`` outside its units,
+the frame and activity control), the error unit, the receive alignment,
+the clean egress and the readback registers (``rb_*``). A lane's two
+modules stand among its update registers. Each bank pin channel gets one
+module in each bank row, midway along the channel, away from the junction.
+
+The modules for reach follow. Sample points on every fourth site row, a
+micron apart, cover every row of the core outside the junction. A module is
+added where it reaches the most points that no module reaches yet, within
+23.5 um of its place, which leaves 1.5 um for the spread of its cells, and
+a module so added is dropped again when the others reach all of its
+points. The region of such a module is the unit with the most cells within
+10 um of it. The count by region is given in the following table.
+
+==============================  =========  ===========  =======
+Region                          Minimum    For reach    Modules
+==============================  =========  ===========  =======
+Reference ingress and decoder   8          0            8
+Tap sequencer                   4          0            4
+Basis generator                 2          0            2
+Core control                    2          6            8
+Crossbar select                 0          3            3
+Lane 0                          2          7            9
+Lane 1                          2          5            7
+Lane 2                          2          3            5
+Lane 3                          2          5            7
+Lane 4                          2          5            7
+Lane 5                          2          5            7
+Error and step unit             3          3            6
+Receive alignment               2          1            3
+Clean egress                    2          1            3
+Readback                        2          0            2
+Bank pin channels               4          0            4
+Total                           41         44           85
+==============================  =========  ===========  =======
+
+The 85 modules hold 1,275 cells (1.96% of the 65,236 synthesized cells of
+release 1.3) and 147.5 um2. This count was fixed before the layout run and
+is the goal on ``cells_added`` of the spare configuration. Measured on the
+routed layout of run r12a by ``scripts/spare_map.py``, every site outside
+the junction lies within 23.2 um of a spare cell, the farthest in the east
+crossbar strip at (162.4, 113.8) um, and the junction's own sites within
+13.7 um.
+
+.. figure:: ../runs/r12a_spares.png
+   :width: 420
+
+   Placed cells of run r12a with the 1,275 spare cells marked, metal and
+   supply hidden.
+
+11.4 Clocks and chains
+----------------------
+
+A spare flop hangs on an existing leaf net of the clock tree, beside the
+sink of that leaf nearest its module, and never below an enable clock gate.
+A leaf takes at most two spare flops and is used only where its worst clock
+slew at TT, and that of every leaf below its clock gates, is at most 40 ps,
+where its registers launch with at least the start layout's worst launch
+slack plus 2 ps (8.2 ps in the flow's timer), and where no register of the
+lane hold hangs. Among the leaves that qualify within 15 um, then 25 um, of
+the module, the one with the most launch slack is taken.
+
+A module's first flop goes on a free-running leaf with registers and its
+second on its region's idle-gated branch (the lane, basis, sequencer or
+error root gate, and the nearest idle-gated leaf for the units on the free
+clock). The free clock has 13 leaves that serve registers, all in the
+centre column, and the lane hold loaded four of them, so only 16 modules
+find one within reach. Seven of them are ingress modules, beside the
+configuration registers, where a fix that must run through an idle gap is
+made. The other 69 modules have two flops on idle-gated leaves of different
+nets. The block plan asks for a free-running flop in every module, and that
+is not met (Spur canceller plan review findings, row P2).
+
+Each spare flop is stitched into the chain of a register of its own leaf,
+right in front of that register, so that the scan hop has no more skew than
+the registers of one leaf. The longest chain grows from 273 to 278 flops.

@@ -43,7 +43,8 @@ Core                               217.080 x 180.900 um (section 7)
 A seven-lane derivative is built from the same RTL and this specification,
 and section 13 gives the figures in which it differs. Release 1.3 adds a
 lane hold to the six-lane block as a functional ECO on the routed layout of
-release 1.1 (section 14).
+release 1.1 (section 14), and release 1.4 adds spare cells to that layout
+(section 15).
 
 2 Clocking and reset
 ====================
@@ -638,3 +639,57 @@ Power of the workload at TT     113.655 mW       113.701 mW
 The clock slew rose on the clock gate's leaf net of the first ingress entry,
 which took six new registers, and stays under the limit of 60 ps. The power
 rests on the typical-only SRAM views and is an estimate.
+
+15 Spare cells, release 1.4
+===========================
+
+15.1 Scope
+----------
+
+Release 1.4 adds an array of spare cells to the routed layout of release
+1.3, so that a later functional fix can be made in metal only. The function,
+the RTL, the testbench, the ports, the pins, the outline and every cell of
+release 1.3 stay as they are. The seven-lane derivative keeps the layout of
+release 1.2 and takes spares only with its next layout.
+
+The array holds 85 modules of 15 cells: two scan flops, a NAND, NOR, AND and
+OR gate, an AND-OR and an AND-OR-invert gate, an XOR gate, two inverters,
+two buffers and a tie-high and a tie-low cell. Every spare input is tied to
+its module's tie cells and every output is open. The modules stand in every
+unit, at least as many as the block plan asks for each region, and every
+standard-cell site outside the junction of the centre gap and the row gap
+lies within 25 um of a spare cell. The count, the places, the flavours, the
+clock leaves and the chain links are derived in the Spur canceller
+floorplan, section 11, and the insertion in the Spur canceller constraints
+and layout flow, section 11.
+
+Each spare flop hangs on an existing leaf of the clock tree and stands in a
+scan chain in front of a register of its own leaf, so that a fix changes
+only its data input and its loads. No spare flop hangs below an enable clock
+gate. The free clock serves registers through 13 leaves, all in the centre
+column, so 16 modules have a flop on the free clock and the other 69 have
+both flops on idle-gated leaves.
+
+15.2 Sign-off and targets
+-------------------------
+
+The spare layout has its own sign-off configuration,
+``spur_canceller_spares``, with the six-lane locked limits, the lane hold's
+patched RTL and testbench, and the synthesis of the patched copy as the
+equivalence reference. Its frozen table keeps the ports, pins, pin order,
+outline, placement and clock tree of release 1.3, with the spares excepted.
+Its own targets are listed in the following table.
+
+===============================  ==============================================
+Target                           Value
+===============================  ==============================================
+Setup at SS, mode func           at least +10 ps
+Hold at SS and FF, both modes    at least 0
+Worst clock slew at TT           release 1.3's 49.0 ps
+Cells added                      at most 1,275, the count fixed before the
+                                 layout run
+Cells removed                    none
+Idle power                       within 15% of full load, as for every release
+Other locked limits and checks   as for release 1.3
+===============================  ==============================================
+
