@@ -15,17 +15,21 @@ the case, its severity, the fix now in the specification (or the reason for
 none) and the test or run that covers it. Findings R1 to R11 come from the
 first review, C1 to C6 from a second reading of the plan, and S1 onwards from
 the work on the specification itself. Findings D1 to D6 come from the review
-of the seven-lane derivative's plan, and E1 to E3 from the review of the
-lane hold of release 1.3.
+of the seven-lane derivative's plan, E1 to E3 from the review of the lane
+hold of release 1.3, and P1 to P7 from the review of the spare cells of
+release 1.4.
 
 A section cited as "interface" is one of the Spur canceller interface
-datasheet, and one cited as "specification" is one of the Spur canceller
-block specification. Bench runs are numbered as in the Spur canceller
-verification plan, section 4, and runs r01 to r10 are the implementation
-runs. Runs r10a and r10b are the first placement and the first routed
+datasheet, one cited as "specification" is one of the Spur canceller block
+specification, one cited as "floorplan" is one of the Spur canceller
+floorplan, and one cited as "layout flow" is one of the Spur canceller
+constraints and layout flow. Bench runs are numbered as in the Spur
+canceller verification plan, section 4, and runs r01 to r10 are the
+implementation runs. Runs r10a and r10b are the first placement and the first routed
 layout of the seven-lane derivative, and run r11a is the lane hold ECO on
 the routed layout of release 1.1. Lane hold runs are numbered as in the
-verification plan, section 4.10.
+verification plan, section 4.10. Run r12a is the spare cell ECO on the
+routed layout of release 1.3, and r12 the release run of release 1.4.
 
 2 Findings
 ==========
@@ -196,3 +200,38 @@ The following table lists every finding.
      - With the hold gating the coefficient write, coefficients 12 to 15 of a frame's update, written in slots 0 to 3 of the next frame, would follow the next sample's setting, and whether a hold splits an update would depend on a one-frame stall.
      - The hold gates the update at the issue of its operands, where the adaptation flag does, and the decision travels with the update through its write lag. The write slot that a LOAD takes over is never gated (specification, section 6).
      - The lane hold case ``release`` at each sample phase, without stalls (run 12) and with the stalls of seeds 1 and 3 (runs 2 and 5), exact against the stall-free model. The lane hold unit bench sets and releases the hold in each of the 16 slots of a frame: 277 frames applied whole, 469 dropped whole, none split. A copy that gates the write splits 80 frames, and the release case fails on it at cleaned sample 56 (verification plan, sections 4.9 and 4.13).
+   * - P1
+     - serious
+     - Without spares in the bank block, its pin channels and the crossbar strips, the sites of the pin channels and the centre gap between y 59.7 and 108.7 um lie beyond the 25 um reach, and the centre of the gap junction lies 49.5 um from a spare site. A fix to a bank register or an SRAM hold buffer on the five-cycle bank path would then add up to 100 um of wire, about 25 ps.
+     - Each bank pin channel holds one module in each bank row, away from the gap junction, and the reach is measured over every standard-cell site outside the junction (floorplan, sections 11.2 and 11.3).
+     - Spare map check on the layout of run r12a (``make LAYOUT=spares own``): four pin channel modules, every site outside the junction within 23.2 um of a spare cell against 25 um, the farthest at (162.4, 113.8) um, and no site of the junction farther than that. A copy of the DEF without the four north-east modules fails the check at 64.7 um.
+   * - P2
+     - serious
+     - With every spare flop on an idle-gated leaf, a fix that adds a configuration bit beside the decoder finds only flops that stop in a DRX gap, and a packet applied in the gap is lost. A flop below an enable gate loads only while that enable is high, and the fix's equivalence fails. The preference saves little, since a spare flop on a free leaf costs about 1.3 uW at TT.
+     - Each module has one flop on a free-running leaf and one on its region's idle-gated branch, none below an enable gate, and the spare map records each flop's clock (floorplan, section 11.4). The fix is not met in full: only 16 of the 85 modules have a free-running flop, seven of them in the ingress. The free clock has 13 leaves with registers, all in the centre column, of which the lane hold loaded four, one launches below the slack floor of P3 and eight take the two spare flops that a leaf may carry. The other 69 modules have two flops on different idle-gated leaves.
+     - Spare map of run r12a: 16 flops on free-running leaves, 154 on idle-gated leaves, none below an enable gate. Idle power 6.12% of full load at TT on the spare layout against 6.09% for release 1.3 (own check). The sign-off workload power at TT is 113.934 mW against 113.701 mW for release 1.3, with a clock power of 8.121 against 8.076 mW (estimates).
+   * - P3
+     - serious
+     - Two spare flops a leaf, chosen by nearness, add 120 to 180 sinks to leaves whose margin the lane hold has used. Its 42 sinks raised the worst clock slew at TT from 31.9 to 49.0 ps and left setup 4.5 ps above its goal of +10 ps, and the choice of leaf alone moved the flow timer's worst setup by 1.9 ps.
+     - Leaves are chosen by the launch slack of their registers and their slew margin, the lane hold's leaves are skipped, a leaf takes at most two spare flops, each beside the leaf's sinks, and the worst clock slew at TT must stay at release 1.3's figure, which the plan gives as 49.0 ps (floorplan, section 11.4).
+     - Run r12a. A flop pair on the four-sink free leaf ``clknet_leaf_27_clk`` delayed the worst path by 1.7 ps and stopped the stage at +4.47 ps in the flow's timer, so leaves launching within 2 ps of the start layout's worst launch slack are skipped. Sign-off on the final layout reads setup of +13.6 ps in func at SS (release 1.3: +14.5 ps) and a worst clock slew at TT of 49.027 ps against release 1.3's 49.025 ps, on a leaf below a clock gate whose own leaf took no spare flop. New wires beside both nets added 0.0006 fF to each. The goal holds the plan's 49.0 ps to its 0.1 ps (at most 49.049 ps) and passes, while the figure itself is 0.002 ps above release 1.3's (layout flow, section 11.7).
+   * - P4
+     - serious, in part
+     - The lane hold's decoder and hold register alone would not fit in four ingress modules, which hold 8 flops, 28 gates and 12 buffers and inverters, and a spare buffer placed 25 um from a driver with little slack costs about 6 ps.
+     - At least 8 modules in the ingress and decoder, beside the drivers of the packet and configuration registers, each with two buffers. The array is sized for a fix of about half the lane hold's ingress share, and a change the size of the whole lane hold stays an all-layer ECO, so the 15 ingress modules that would carry it were not taken.
+     - Floorplan, section 11.3: 8 ingress modules. Spare trial of run r12a (``make spares-trial``), all figures estimates: the SET_HOLD decoder and hold register as derived for the lane hold (6 registers, 70 gates, 35 of them buffers and inverters) decompose into 93 spare gates and 6 flops, and every cell is carried over 27 modules, 50 spares from the 8 ingress modules, which alone are short of 19 AND2, 3 OR2, 7 AO22 and 5 inverters. Largest distance 67.5 um, 4,111 um of extra wire, setup slack +159.5 ps to the hold register and +3.9 ps on the own paths of the tapped net ``_0752_``. The trial's PASS ignores distance and maps AND trees onto AND2 gates while the NAND2 and AOI22 spares stay unused.
+   * - P5
+     - serious
+     - A used spare flop that a metal fix stitches into the nearest chain can stand behind a flop of another clock branch. In the lane hold such a hop gave 36 ps of skew and -10.0 ps of shift hold, and a metal fix has little room to add delay.
+     - The spare flops are stitched into the chains in release 1.4, each right in front of a register of its own leaf whose scan enable it shares, so that shift hold is signed off now. A later fix rewires only a flop's data input and output loads (layout flow, section 11.6).
+     - Run r12a: hold in mode shift +24.6 ps at SS and +9.4 ps at FF, the worst hop at FF ending at a spare flop's scan input. Scan shift simulation through all 64 chains without a bit error, longest chain 278 flops against 273 for release 1.3 and about 276 in the plan. The spare map check finds each spare flop's output on the scan input of its planned register alone.
+   * - P6
+     - minor
+     - At 14 to 16 cells a module, 60 to 90 modules come to 1.3 to 2.2% of the block's cells rather than the 1 to 1.5% stated, and a goal on the cells added cannot be set without a count fixed before the run.
+     - 1,000 to 1,400 cells, the count fixed from the placed design before the layout run and held by a goal on cells added. The module built has 15 cells: the plan states 16, but its own list of the mix gives 15 (floorplan, section 11.1).
+     - Run r12a: 85 modules and 1,275 cells (1.96% of the 65,236 synthesized cells), fixed by the plan before the layout run. Sign-off goals: 1,275 cells added against at most 1,275, none removed.
+   * - P7
+     - minor
+     - After the leakage ECO the base flavour is RVT (59,171 RVT cells against 12,678 LVT), and an LVT cell leaks about 6.5 times as much at SS, so LVT spares would add leakage for cells that may never be used.
+     - Spare gates are RVT. The NAND and one inverter of each module are LVT, or SLVT in a region whose SLVT share is at least the block's (floorplan, section 11.1).
+     - Run r12a: 1,105 RVT, 60 LVT and 110 SLVT spare cells. SLVT share 3.86% of the standard cells against 3.77% for release 1.3 (own timing figures). Leakage at TT in the sign-off power check 1.878 mW against 1.877 mW, the SRAMs included (estimates). The leakage by flavour at SS has not been measured on the spare layout.

@@ -760,8 +760,9 @@ A module's first flop goes on a free-running leaf with registers and its
 second on its region's idle-gated branch (the lane, basis, sequencer or
 error root gate, and the nearest idle-gated leaf for the units on the free
 clock). The free clock has 13 leaves that serve registers, all in the
-centre column, and the lane hold loaded four of them, so only 16 modules
-find one within reach. Seven of them are ingress modules, beside the
+centre column. The lane hold loaded four of them, one launches below the
+floor, and the other eight take two spare flops each, so only 16 modules
+have one. Seven of them are ingress modules, beside the
 configuration registers, where a fix that must run through an idle gap is
 made. The other 69 modules have two flops on idle-gated leaves of different
 nets. The block plan asks for a free-running flop in every module, and that

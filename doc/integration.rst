@@ -592,3 +592,118 @@ Static IR drop, worst rail     1.37% ``VSS``     1.37% ``VSS``
 The cell powers and the idle ratio come from the project's idle power check
 under the conditions of section 8.3. The power and the IR drop rest on the
 typical-only SRAM views and are estimates.
+
+13 Spare cells, release 1.4
+===========================
+
+13.1 What changed
+-----------------
+
+Release 1.4 of the six-lane block adds 85 spare modules, 1,275 cells in
+all, to the layout of release 1.3, so that a later functional fix can be
+made in metal only (Spur canceller floorplan, section 11). The function is
+that of release 1.3, the lane hold included. Every cell of release 1.3
+keeps its name, master and place, and the outline, the pins and their
+order, the supply pins and the power grid are those of releases 1.1 and
+1.3, so the placement, the flips and the pin tables of sections 3 and 4
+hold unchanged. The port budgets, the reset sequence and the scan ports of
+sections 6, 7 and 9 are unchanged. Every spare input is tied and every
+spare output is open. The 170 spare flops hang on existing leaves of the
+clock tree and are stitched into the 64 chains, whose longest grows from
+273 to 278 flops. The seven-lane derivative keeps the layout of release
+1.2.
+
+13.2 Hand-off views
+-------------------
+
+``make LAYOUT=spares views`` writes the views of release 1.4 from the
+layout of run r12a into ``build/spares/views``, together with the spare map
+(section 13.3). They are kept in ``views/spares``, with the checksums of the
+large views in ``views/spares/SHA256SUMS``. Every file and library name
+begins with ``spur_canceller_spares``, while the cell inside them is still
+``spur_canceller``, so a top takes one release's views for both copies,
+never a mix.
+
+The ``SIZE`` and ``PIN`` statements of ``spur_canceller_spares.lef`` were
+compared with those of ``views/spur_canceller.lef`` (release 1.1) and
+``views/hold/spur_canceller_hold.lef`` (release 1.3). The size (221.4 by
+185.22 um) and the 303 pins, in the same order and with the same
+directions, uses, shapes and layers, equal those of both releases exactly.
+Only the obstructions differ, on M2 to M7 and the Vt layers, where the
+spare cells and their wires stand. Against release 1.3, 3,129 rectangles
+are new and 2,022 gone of about 70,600, and the obstructions on M1, M8 and
+M9 are unchanged.
+
+The timing models keep every pin and timing arc of release 1.3 in both
+modes. Their values move with the clock tree, whose mean insertion to the
+flops grew by 0.1 ps at SS and FF (270.4 against 270.3 ps at SS, by the
+project's timing figures), while the capacitance of the ``clk`` pin is
+unchanged (9.930 fF at SS, 10.387 fF at FF). On the views of run r12a the
+project's timing model check found the models within 3.3 ps of flat timing
+at every port, over both modes at SS and FF. The layout figures of the
+release 1.4 views are generated into the spare layout's integration tables
+(``make LAYOUT=spares integration-tables``, into
+``doc/integration_tables_spares.rst``).
+
+13.3 Spare map
+--------------
+
+``views/spares/spur_canceller_spares_map.txt`` lists every spare cell of
+release 1.4 with its place, tie net, clock and chain, from which a later
+metal fix is planned. ``scripts/spare_map.py`` writes it from the final DEF
+and checks it against the plan. It holds a comment line, a header line and
+one line for each of the 1,275 spare cells, with the columns of the
+following table.
+
+==============  ==================================================================
+Column          Content
+==============  ==================================================================
+``instance``    cell name, ``spare_NN_ROLE``, where ``spare_NN`` is the module
+``master``      library cell
+``vt``          ``RVT``, ``LVT`` or ``SLVT``
+``x_um``        placement origin of the cell in x, in um from the block's lower
+                left corner
+``y_um``        the same in y
+``orient``      orientation of the row (``N`` or ``FS``)
+``region``      unit or channel that the module serves (``ingress``,
+                ``sequencer``, ``basis``, ``core``, ``crossbar``, ``error``,
+                ``rx_align``, ``clean_egress``, ``readback``, ``lane0`` to
+                ``lane5``, ``pin_channel``)
+``module``      module name, ``spare_00`` to ``spare_84``
+``tie_net``     net that holds the cell's inputs, or that a tie cell drives
+``clock_net``   leaf net of a spare flop's clock, ``-`` for other cells
+``clock_kind``  ``free`` for a free-running leaf, ``idle:GATE`` for a leaf below
+                the root clock gate ``GATE``, which closes in a DRX gap
+``chain``       scan input port of a spare flop's chain
+``ahead_of``    register whose scan input the spare flop's output drives
+==============  ==================================================================
+
+Of the 170 spare flops, 16 hang on free-running leaves and stay clocked in
+a DRX gap, seven of them in the ingress modules, and 154 sit on leaves
+below root clock gates. No spare flop hangs below an enable clock gate.
+
+13.4 Power and timing
+---------------------
+
+The figures of run r12a are given in the following table against release
+1.3 (run r11a).
+
+=============================  ================  ================
+Figure                         Release 1.3       Release 1.4
+=============================  ================  ================
+Power of the workload at TT    113.701 mW        113.934 mW
+Clock power at TT, workload    8.076 mW          8.121 mW
+Leakage at TT, SRAMs included  1.877 mW          1.878 mW
+Idle over full load            6.09%             6.12%
+Setup at SS, mode func         +14.5 ps          +13.6 ps
+Hold at FF, both modes         +9.5 ps           +9.4 ps
+Clock slew at TT, worst pin    49.025 ps         49.027 ps
+Static IR drop, worst rail     1.37% ``VSS``     1.37% ``VSS``
+=============================  ================  ================
+
+The power figures and the IR drop come from the sign-off command and rest
+on the typical-only SRAM views, so they are estimates. The idle ratio is
+the project's own figure at TT (cell power 31.140 mW at full load and
+1.906 mW in idle). The worst clock slew is 0.002 ps above release 1.3's
+figure, and within the ECO's goal of release 1.3's 49.0 ps held to 0.1 ps
+(Spur canceller constraints and layout flow, section 11.7).

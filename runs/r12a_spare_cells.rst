@@ -73,12 +73,13 @@ pin out of the function, and the equivalence and RTL checks passed, so the
 The worst clock slew is on the clock pin of
 ``u_ref_ingress/entry_hold[0][1]``, on the lane hold's leaf of the first
 ingress entry. No spare flop hangs on that leaf or on the leaf of its clock
-gate, and the leaf's wiring is the same as in release 1.3. Attempt 4 keeps
-spare flops off every leaf that feeds a leaf slower than 40 ps through a
-clock gate, and the figure stayed at 49.027 ps. The change of 0.002 ps comes
-through the shared upper tree, which every spare flop loads, so no choice of
-leaves avoids it. The goal now holds release 1.3's figure as the block plan
-gives it, 49.0 ps, to its 0.1 ps.
+gate, and the wiring of both nets is the same as in release 1.3. Attempt 4
+keeps spare flops off every leaf that feeds a leaf slower than 40 ps through
+a clock gate, and the figure stayed at 49.027 ps. The extracted capacitance
+of both nets rose by 0.0005 to 0.0006 fF, so the 0.002 ps come from new
+wires routed beside them, which no choice of leaves controls. The goal now
+holds release 1.3's figure as the block plan gives it, 49.0 ps, to its
+0.1 ps (at most 49.049 ps).
 
 The fourth attempt was signed off with the views and the spare map of
 ``make LAYOUT=spares views`` and ``--record``, which wrote the

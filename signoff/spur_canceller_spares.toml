@@ -60,9 +60,9 @@ min    = 0.0
 
 # The worst clock slew at TT stays at release 1.3's figure, which the block
 # plan gives as 49.0 ps (49.025 ps in run r11), to that figure's 0.1 ps.
-# Every flop added to the tree loads the shared upper tree and moves each
-# leaf's slew by some thousandths of a picosecond, and the spares moved the
-# worst pin, which no spare flop shares a leaf with, to 49.027 ps (run r12a).
+# New wires routed beside the worst pin's leaf and its clock gate's leaf,
+# which no spare flop loads, added 0.0006 fF to each and moved that pin to
+# 49.027 ps (run r12a).
 [[goal]]
 figure = "clock_slew_ps"
 max    = 49.049

@@ -11,7 +11,7 @@ import re
 import sys
 
 # ---- module mix ----
-# Role, master stem and flavour class of the 16 cells of a module. The fast
+# Role, master stem and flavour class of the 15 cells of a module. The fast
 # class takes LVT, or SLVT in a region whose paths use SLVT.
 MIX = [
     ("flop_a", "SDFHx1", "base"),
