@@ -1101,6 +1101,24 @@ first failing lines of the hold test were, for H14, E3 and H12::
 The second and third were seen with ``+case=order +hold=loads``, in which
 the hold test follows the order case.
 
+4.14 Spare layout
+-----------------
+
+The spare cells of release 1.4 change no function, so the spare sign-off
+configuration (``signoff/spur_canceller_spares.toml``) takes the lane hold's
+design description, its patched RTL and its testbench with the runs of
+section 4.10 unchanged. Continuous integration validates the configuration
+and runs its ``lock`` and ``design`` checks, but not its bench, because
+``hold-landing-checks`` already runs the same bench on the same sources.
+The full sign-off of the spare layout runs the bench, the mutants and the
+coverage again, and the runs on its synthesized and final netlists, whose
+spare cells have tied inputs and open outputs.
+
+Each spare flop stands in a scan chain in front of a register of its own
+clock leaf, so the scan shift simulation of the own checks covers the spare
+flops too. On the spare layout of run r12a it shifted through all 64 chains,
+the longest of 278 flops, without a bit error.
+
 5 Reset bench
 =============
 

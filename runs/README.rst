@@ -37,6 +37,7 @@ r10b  sign-off, PASS  +22.9     0      +8.2      0         0      22,107      20
 r10   sign-off, PASS  +22.9     0      +8.2      0         0      22,107      2026-12-23  ``89affd6`` (4)
 r11a  sign-off, PASS  +14.5     0      +9.5      0         0      20,054      2026-12-24  ``99038ef`` (5)
 r11   sign-off, PASS  +14.5     0      +9.5      0         0      20,054      2026-12-24  ``c1b1fd9`` (6)
+r12a  sign-off, FAIL  +13.6     0      +9.4      0         0      20,201      2026-12-24  ``86e468d`` (7)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -72,6 +73,12 @@ in its record. The row gives the sign-off figures of the last attempt.
 (6) Run r11 rebuilt all four layouts from a clean checkout. The row gives
 the lane hold's figures; the other layouts repeat r09 and r10.
 
+(7) Run r12a is the spare-cell ECO on the layout of r11, made in four
+attempts of ``make spares`` in the working tree. The row gives the sign-off
+of the last attempt, which failed only the clock slew goal as it then
+stood (49.027 against 49.025 ps), since set to release 1.3's 49.0 ps to
+its 0.1 ps.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -88,3 +95,4 @@ The records are the following:
 - ``r10_release.rst``, both designs from a clean checkout, and release 1.2
 - ``r11a_lane_hold_eco.rst``, lane hold ECO on the layout of release 1.1
 - ``r11_release.rst``, four layouts from a clean checkout, and release 1.3
+- ``r12a_spare_cells.rst``, spare cells on the layout of release 1.3
