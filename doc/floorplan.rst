@@ -645,21 +645,20 @@ A module holds the cells of the following table, 15 in all, in 1.74 um2.
 The block plan counts 16 cells to a module, but its own list of the mix
 gives 15, and the list is built.
 
-==================  ========================  ===============================
-Cell                Master                    Use
-==================  ========================  ===============================
-2 scan flops        ``SDFHx1`` RVT            a register of the fix, on the
-                                              chains from this release on
-NAND, NOR           ``NAND2xp5``, ``NOR2xp33``  two-input logic; the NAND is
-                                              the fast gate of the module
-AND, OR             ``AND2x2``, ``OR2x2``     two-input logic with drive
-AND-OR              ``AO22x1``                a multiplexer with an inverter
-AND-OR-invert       ``AOI22xp5``              a multiplexer or an AND-OR
-XOR                 ``XOR2xp5``               compare and parity
-2 inverters         ``INVx1``, ``INVx2``      ``INVx1`` is the fast one
-2 buffers           ``BUFx2``, ``BUFx4``      drive 2 and 4 for long wires
-tie-high, tie-low   ``TIEHIx1``, ``TIELOx1``  hold every spare input
-==================  ========================  ===============================
+==================  ============================  ==========================================
+Cell                Master                        Use
+==================  ============================  ==========================================
+2 scan flops        ``SDFHx1`` RVT                a register of the fix, on the chains from
+                                                  this release on
+NAND, NOR           ``NAND2xp5``, ``NOR2xp33``    two-input logic, the NAND the fast gate
+AND, OR             ``AND2x2``, ``OR2x2``         two-input logic with drive
+AND-OR              ``AO22x1``                    a multiplexer with an inverter
+AND-OR-invert       ``AOI22xp5``                  a multiplexer or an AND-OR
+XOR                 ``XOR2xp5``                   compare and parity
+2 inverters         ``INVx1``, ``INVx2``          ``INVx1`` is the fast one
+2 buffers           ``BUFx2``, ``BUFx4``          drive 2 and 4 for long wires
+tie-high, tie-low   ``TIEHIx1``, ``TIELOx1``      hold every spare input
+==================  ============================  ==========================================
 
 Every gate is RVT, the base flavour after the leakage ECO, except the fast
 NAND and inverter. These are LVT, or SLVT in a region whose SLVT share is

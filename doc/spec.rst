@@ -693,3 +693,25 @@ Idle power                       within 15% of full load, as for every release
 Other locked limits and checks   as for release 1.3
 ===============================  ==============================================
 
+15.3 Result
+-----------
+
+Run r12a made the spare layout, and the release run r12 rebuilt it bit for
+bit from a clean checkout and signed it off (SIGNOFF PASS under
+``spur_canceller_spares``). The main figures are given in the following
+table against release 1.3.
+
+==============================  ===============  ===============
+Figure                          Release 1.3      Release 1.4
+==============================  ===============  ===============
+Setup at SS, mode func          +14.5 ps         +13.6 ps
+Hold at FF, both modes          +9.5 ps          +9.4 ps
+Cells added                     186              1,275 (goal 1,275)
+Clock slew at TT                49.025 ps        49.027 ps
+Longest scan chain              273              278
+Idle over full load at TT       6.09%            6.12%
+Power of the workload at TT     113.701 mW       113.934 mW
+==============================  ===============  ===============
+
+The power rests on the typical-only SRAM views and is an estimate.
+

@@ -38,6 +38,7 @@ r10   sign-off, PASS  +22.9     0      +8.2      0         0      22,107      20
 r11a  sign-off, PASS  +14.5     0      +9.5      0         0      20,054      2026-12-24  ``99038ef`` (5)
 r11   sign-off, PASS  +14.5     0      +9.5      0         0      20,054      2026-12-24  ``c1b1fd9`` (6)
 r12a  sign-off, FAIL  +13.6     0      +9.4      0         0      20,201      2026-12-24  ``86e468d`` (7)
+r12   sign-off, PASS  +13.6     0      +9.4      0         0      20,201      2026-12-24  ``54ccda7`` (8)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -79,6 +80,9 @@ of the last attempt, which failed only the clock slew goal as it then
 stood (49.027 against 49.025 ps), since set to release 1.3's 49.0 ps to
 its 0.1 ps.
 
+(8) Run r12 rebuilt all five layouts from a clean checkout. The row gives
+the spare layout's figures; the other layouts repeat r09, r10 and r11.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -96,3 +100,4 @@ The records are the following:
 - ``r11a_lane_hold_eco.rst``, lane hold ECO on the layout of release 1.1
 - ``r11_release.rst``, four layouts from a clean checkout, and release 1.3
 - ``r12a_spare_cells.rst``, spare cells on the layout of release 1.3
+- ``r12_release.rst``, five layouts from a clean checkout, and release 1.4
