@@ -92,8 +92,8 @@ Reset run, timing models        pass, pass    pass, pass    pass, pass    pass, 
 ``signoff run --release`` was then run on each configuration of the same
 build, one at a time, in the clone beside the locked files. It runs every
 check as well as the release bars, and planted the faults of each
-configuration in a copy. The four runs that have ended are listed below.
-Nothing was open, and every planted fault was caught:
+configuration in a copy. Nothing was open, and every planted fault was
+caught:
 
 .. code-block:: text
 
@@ -126,9 +126,13 @@ Nothing was open, and every planted fault was caught:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS spur_canceller: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The release run of the leakage ECO's configuration (``spur_canceller_eco``)
-was still running when this record was written, and its verdict is not
-given here.
+   spur_canceller_eco (leakage ECO, release 1.1), 20 minutes
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  frozen       24 of 24 items passed, 402 s
+   PASS  faults       2 of 2 items passed, 24 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spur_canceller_eco: 32 passed; not applicable: antenna, levels
 
 4 Continuous integration
 ========================
