@@ -393,6 +393,40 @@ spares-trial: spares
 	  --change $(HOLD_DERIVE)/change.tcl --spare-map $(SPARES_PLAN)/spare_map.txt --clock $(SPARES_PLAN)/clock.txt \
 	  --layout $(SPARES_DIR)/6_final.def --out $(SPARES_TRIAL)/trial.txt
 
+# ---- hold edit ----
+# Release 1.5 adds the packet HOLD_EDIT as a metal-only fix on the spare
+# layout. Its RTL and testbench are copies with the lane hold's patches and
+# then the hold edit's applied, in build/hold_edit/src.
+HOLD_EDIT_DIR     := $(CURDIR)/build/hold_edit
+HOLD_EDIT_SRC     := $(HOLD_EDIT_DIR)/src
+HOLD_EDIT_PATCHES := eco/hold/rtl.patch eco/hold/bench.patch eco/hold_edit/rtl.patch \
+                     $(wildcard eco/hold_edit/bench.patch)
+
+.PHONY: hold-edit-sources
+hold-edit-sources:
+	@rm -rf $(HOLD_EDIT_DIR)/src.new
+	@mkdir -p $(HOLD_EDIT_DIR)/src.new $(HOLD_EDIT_SRC)
+	@cp -r rtl tb $(HOLD_EDIT_DIR)/src.new/
+	@for patch_file in $(HOLD_EDIT_PATCHES); do \
+	  patch -s -p1 -d $(HOLD_EDIT_DIR)/src.new --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	@rsync -rc --delete $(HOLD_EDIT_DIR)/src.new/ $(HOLD_EDIT_SRC)/
+	@rm -rf $(HOLD_EDIT_DIR)/src.new
+
+# The twice-patched RTL is synthesized as the released block was. That
+# netlist is the reference of the fix's equivalence proof and sign-off.
+HOLD_EDIT_RTL_FILES := $(subst rtl/,build/hold_edit/src/rtl/,$(RTL_FILES))
+HOLD_EDIT_SYNTH     := $(HOLD_EDIT_DIR)/synth
+
+.PHONY: hold-edit-synth
+hold-edit-synth: hold-edit-sources
+	$(call stage,hold-edit-synth,eco/hold/rtl.patch eco/hold_edit/rtl.patch $(RTL_FILES) $(CONSTRAINTS) \
+	    tools/synth.tcl <(echo $(RTL_DEFINES)), \
+	  mkdir -p $(HOLD_EDIT_DIR); \
+	  $(call synthesize,$(HOLD_EDIT_SYNTH),$(FLOW_SDC),$(HOLD_EDIT_RTL_FILES)) > $(HOLD_EDIT_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(HOLD_EDIT_DIR)/synth.log; exit 1; }; \
+	  cat $(HOLD_EDIT_SYNTH)/reports/units.txt)
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.
