@@ -349,8 +349,8 @@ SPARES_MARGIN := 5
 
 .PHONY: spares
 spares: hold
-	$(call stage,spares,$(STAMPS)/hold $(SPARES_SCRIPTS) eco/hold/route.tcl eco/hold/finish.tcl eco/check.tcl \
-	    eco/design.tcl $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl <(echo $(SPARES_HOLD_REGISTERS)), \
+	$(call stage,spares,$(STAMPS)/hold $(SPARES_SCRIPTS) eco/hold/route.tcl eco/hold/finish.tcl eco/hold/fill_flavour.tcl \
+	    eco/check.tcl eco/design.tcl $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl <(echo $(SPARES_HOLD_REGISTERS)), \
 	  rm -rf $(SPARES_DIR); mkdir -p $(SPARES_DIR)/logs $(SPARES_PLAN); \
 	  ( $(call spares_session,eco/spares/survey.tcl,survey,$(SPARES_START) ECO_CORNER=slow SPARES_SURVEY=$(SPARES_PLAN)) ) & survey=$$!; \
 	  ( $(call spares_session,eco/spares/slew.tcl,slew,$(SPARES_START) ECO_CORNER=typical \

@@ -12,6 +12,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # ----------------------------------------------------------------------------
 set kit_corner TT
 source [file join [file dirname [info script]] kit_views.tcl]
+source [file join [file dirname [info script]] open_outputs.tcl]
 
 read_def $::env(LAYOUT_DEF)
 read_sdc $::env(FUNC_SDC)
@@ -32,14 +33,7 @@ if {$::env(LAYOUT_SPEF) ne ""} {
 
   # A spare gate's output is on no net, and the report counts it among the
   # unannotated drivers, so open outputs are taken off the count.
-  set open_outputs 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-        incr open_outputs
-      }
-    }
-  }
+  set open_outputs [open_outputs_in_block]
   set unannotated [expr {max(0, $unannotated - $open_outputs)}]
   if {$unannotated + $partial > 0.01 * $nets} {
     puts "ERROR the SPEF reaches too few of the $nets nets: $unannotated drivers unannotated, $partial partly"

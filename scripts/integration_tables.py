@@ -14,6 +14,7 @@ import sys
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT_VIEWS_TCL = os.path.join(PROJECT, "scripts", "kit_views.tcl")
+OPEN_OUTPUTS_TCL = os.path.join(PROJECT, "scripts", "open_outputs.tcl")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 EDGE_GAP_UM = 5.0
 DIRECTIONS = {"input": "in", "output": "out"}
@@ -272,6 +273,7 @@ def clock_pin_liberty(path, pin):
 ARRIVAL_TCL = """\
 set kit_corner {corner}
 source {{{kit_views}}}
+source {{{open_outputs}}}
 read_verilog {{{netlist}}}
 link_design {design}
 read_sdc {{{sdc}}}
@@ -279,14 +281,7 @@ set_propagated_clock [all_clocks]
 read_spef {{{spef}}}
 with_output_to_variable annotation {{ report_parasitic_annotation -report_unannotated }}
 puts $annotation
-set open_outputs 0
-foreach line [split $annotation "\n"] {{
-  set pin [get_pins -quiet [string trim $line]]
-  if {{$pin ne "" && [get_nets -quiet -of_objects $pin] in {{"" NULL}}}} {{
-    incr open_outputs
-  }}
-}}
-puts "OPEN_OUTPUTS $open_outputs"
+puts "OPEN_OUTPUTS [open_outputs_in_report $annotation]"
 puts "CELLS [llength [get_cells *]]"
 
 # The SRAM views hold no flop group, so all_registers leaves their clock
@@ -327,7 +322,8 @@ def insertion_delays(tool, corner, design, netlist, spef, sdc, work, timeout):
     script = os.path.join(work, f"arrivals_{corner}.tcl")
     log_path = os.path.join(work, f"arrivals_{corner}.log")
     with open(script, "w") as handle:
-        handle.write(ARRIVAL_TCL.format(corner=corner, kit_views=KIT_VIEWS_TCL, design=design,
+        handle.write(ARRIVAL_TCL.format(corner=corner, kit_views=KIT_VIEWS_TCL,
+                                        open_outputs=OPEN_OUTPUTS_TCL, design=design,
                                         netlist=os.path.abspath(netlist), sdc=os.path.abspath(sdc),
                                         spef=os.path.abspath(spef)))
     command = shlex.split(tool) + ["-no_init", "-no_splash", "-threads", "4", "-exit", script]
@@ -421,7 +417,7 @@ def main():
     try:
         if not re.fullmatch(r"r\d+\w*", args.run):
             raise TableError(f"run name {args.run!r} is not of the form r06")
-        for path in list(inputs.values()) + [KIT_VIEWS_TCL]:
+        for path in list(inputs.values()) + [KIT_VIEWS_TCL, OPEN_OUTPUTS_TCL]:
             if not os.path.isfile(path):
                 raise TableError(f"missing input {path}")
         os.makedirs(args.work, exist_ok=True)

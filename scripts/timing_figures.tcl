@@ -31,6 +31,7 @@ set corner_tag [dict get {slow SS fast FF} $corner]
 # ----------------------------------------------------------------------------
 set kit_corner $corner_tag
 source [file join [file dirname [info script]] kit_views.tcl]
+source [file join [file dirname [info script]] open_outputs.tcl]
 
 if {![file exists $::env(LAYOUT_DEF)]} {
   give_up "no layout $::env(LAYOUT_DEF)"
@@ -55,14 +56,7 @@ if {[info exists ::env(LAYOUT_SPEF)] && [file exists $::env(LAYOUT_SPEF)]} {
 
   # A spare gate's output is on no net, and the report counts it among the
   # unannotated drivers, so open outputs are taken off the count.
-  set open_outputs 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-        incr open_outputs
-      }
-    }
-  }
+  set open_outputs [open_outputs_in_block]
   figure open_outputs $open_outputs
   set unannotated [expr {max(0, $unannotated - $open_outputs)}]
   figure unannotated_drivers [expr {$unannotated + $partial}]

@@ -36,6 +36,7 @@ foreach name $inputs {
 # ----------------------------------------------------------------------------
 set kit_corner $corner_tag
 source [file join [file dirname [info script]] kit_views.tcl]
+source [file join [file dirname [info script]] open_outputs.tcl]
 
 # The extracted parasitics name the flat instances as the netlist does, and
 # OpenSTA finds almost none of them in a design read from the DEF. A layout
@@ -55,14 +56,7 @@ if {$extracted} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     give_up "no count of unannotated drivers ([string trim [string range $annotation 0 200]])"
   }
-  set open_outputs 0
-  foreach line [split $annotation "\n"] {
-    set pin [get_pins -quiet [string trim $line]]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
-      incr open_outputs
-    }
-  }
-  set unannotated [expr {$unannotated - $open_outputs}]
+  set unannotated [expr {$unannotated - [open_outputs_in_report $annotation]}]
   if {$unannotated > 100} {
     give_up "$unannotated drivers have no parasitics in $::env(LAYOUT_SPEF)"
   }

@@ -527,53 +527,8 @@ foreach inst [$block getInsts] {
 puts "hold fill: $kept kept in place, $removed taken out under new cells, $added new around them"
 
 # ---- new fill flavour ----
-# New fill takes the flavour of the nearest logic cell on its left in the
-# row (on its right at the row's start), as the leakage ECO set the old fill.
-set fill_rows [dict create]
-foreach inst [$block getInsts] {
-  if {[string match HOLD_FILL_* [$inst getName]]} {
-    dict set fill_rows [lindex [$inst getLocation] 1] 1
-  }
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  if {[dict exists $fill_rows $y] && ![[$inst getMaster] isBlock]} {
-    dict lappend rows $y [list $x $inst]
-  }
-}
-set flavoured 0
-dict for {y entries} $rows {
-  set row [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
-  set masters [lmap inst $row {[$inst getMaster] getName}]
-  set count [llength $row]
-  for {set index 0} {$index < $count} {incr index} {
-    set inst [lindex $row $index]
-    if {![string match HOLD_FILL_* [$inst getName]]} {
-      continue
-    }
-    set neighbour ""
-    foreach step {-1 1} {
-      for {set other [expr {$index + $step}]} {$other >= 0 && $other < $count} {incr other $step} {
-        if {![regexp {^(FILLER|DECAP)} [lindex $masters $other]]} {
-          set neighbour [lindex $masters $other]
-          break
-        }
-      }
-      if {$neighbour ne ""} {
-        break
-      }
-    }
-    if {![regexp {_ASAP7_75t_(SL|L|R)$} $neighbour -> vt]} {
-      continue
-    }
-    set target [regsub {_ASAP7_75t_(SL|L|R)$} [lindex $masters $index] "_ASAP7_75t_$vt"]
-    if {$target ne [lindex $masters $index]} {
-      $inst swapMaster [$db findMaster $target]
-      incr flavoured
-    }
-  }
-}
+source [file join [file dirname [info script]] fill_flavour.tcl]
+set flavoured [flavour_new_fill HOLD_FILL_]
 puts "hold fill: $flavoured new fill cells took their neighbour's flavour"
 
 global_connect
