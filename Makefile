@@ -427,6 +427,23 @@ hold-edit-synth: hold-edit-sources
 	    || { tail -30 $(HOLD_EDIT_DIR)/synth.log; exit 1; }; \
 	  cat $(HOLD_EDIT_SYNTH)/reports/units.txt)
 
+# ---- hold edit bench ----
+# The hold edit's configuration runs the locked and lane hold cases on the
+# twice-patched copy, with the hold edit cases behind four of its runs.
+.PHONY: hold-edit-landing-checks
+hold-edit-landing-checks: hold-edit-sources
+	signoff validate $(SIGNOFF_HOLD_EDIT)
+	signoff run $(SIGNOFF_HOLD_EDIT) --out $(CURDIR)/build/signoff/hold_edit_landing \
+	  --only lock,design,bench -j $(NUM_CORES)
+
+# The sign-off command's draw of mutants may miss the few lines of the hold
+# edit, so written mutants of the patched ingress run the hold edit cases.
+# Every one must be killed, and the unchanged copy must pass.
+.PHONY: hold-edit-mutants
+hold-edit-mutants: hold-edit-sources
+	python3 eco/hold_edit/mutants.py --verilate '$(VERILATE)' --design designs/$(DESIGN)_hold_edit.json \
+	  --sources $(HOLD_EDIT_SRC) --out $(HOLD_EDIT_DIR)/mutants --jobs 4
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.
@@ -485,6 +502,7 @@ check-cases:
 # The seven-lane derivative follows in the same way, on its final layout.
 SIGNOFF_HOLD   := signoff/$(DESIGN)_hold.toml
 SIGNOFF_SPARES := signoff/$(DESIGN)_spares.toml
+SIGNOFF_HOLD_EDIT := signoff/$(DESIGN)_hold_edit.toml
 ifeq ($(LANES),6)
 signoff: final eco views hold spares
 	$(MAKE) --no-print-directory LAYOUT=hold views
@@ -525,7 +543,8 @@ endif
 TEST_DESIGN_STEPS := placed equivalence early own-floorplan
 TEST_AFTER_PLACED := equivalence early own-floorplan
 TEST_LINES        := checks base 7lanes
-TEST_LINE_checks  := check-cases landing-checks 7lanes-landing-checks hold-landing-checks spares-landing-checks
+TEST_LINE_checks  := check-cases landing-checks 7lanes-landing-checks hold-landing-checks spares-landing-checks \
+                     hold-edit-landing-checks
 TEST_LINE_base    := $(TEST_DESIGN_STEPS)
 TEST_LINE_7lanes  := $(addprefix 7lanes-,$(TEST_DESIGN_STEPS))
 TEST_STEPS        := $(foreach line,$(TEST_LINES),$(TEST_LINE_$(line)))

@@ -31,15 +31,17 @@ other lane (sections 4.4 and 4.5).
 
 Release 1.3 of the six-lane block adds the lane hold, which keeps the
 coefficients of chosen lanes while the others adapt. It is set by one more
-packet, SET_HOLD (sections 3.4 and 6.7). The seven-lane derivative keeps the
-function of release 1.2, in which that opcode is unknown.
+packet, SET_HOLD (sections 3.4 and 6.7). Release 1.5 adds HOLD_EDIT, which
+sets and clears chosen bits of the hold mask in the block. The seven-lane
+derivative keeps the function of release 1.2, in which both opcodes are
+unknown.
 
 Every result at the ports is defined per sample by the arithmetic of
 section 6 and does not depend on when beats arrive or how long a stream
 stalls. The exceptions are the frame in which a coefficient load is written,
 the value of a readback word whose coefficient changes during the readback,
-and which updates of samples already accepted a SET_HOLD drops (sections
-4.4, 4.5 and 6.7).
+and which updates of samples already accepted a SET_HOLD or HOLD_EDIT drops
+(sections 4.4, 4.5 and 6.7).
 
 2 Ports
 =======
@@ -287,13 +289,26 @@ lane.
      - SET_HOLD
      - 1
      - Argument bits 5:0 replace the hold mask, bit k for lane k
-       (section 6.7). Release 1.3 of the six-lane block only.
+       (section 6.7). Six-lane block from release 1.3.
+   * - 11
+     - HOLD_EDIT
+     - 2
+     - Beat 2 bits 5:0 are the set mask and bits 21:16 the clear mask, bit
+       k for lane k. The hold mask becomes ``set | (mask & ~clear)``, so a
+       lane named in both is held. The lane field, the argument and beat 2
+       bits 15:6 and 31:22 are ignored (section 6.7). Six-lane block from
+       release 1.5.
+
+The unknown opcodes are 0, 9 and 12 to 15 in release 1.5 of the six-lane
+block, 0, 9 and 11 to 15 in releases 1.3 and 1.4, and 0 and 9 to 15 in the
+earlier releases and in the seven-lane derivative.
 
 A packet is applied in the cycle after its last beat, and only if all of the
 following hold. Any other packet is dropped whole and has no effect.
 
 - The marker is correct.
-- The opcode is one of 1 to 8, or 10 in release 1.3 of the six-lane block.
+- The opcode is one of 1 to 8, or 10 in the six-lane block from release 1.3
+  on, or 11 from release 1.5 on.
 - The number of configuration beats equals the opcode's.
 - For SET_TAPS, LOAD and READBACK, the lane is below ``LANES``, which is 0
   to 5 with six lanes and 0 to 6 with seven.
@@ -346,9 +361,9 @@ value on every reset.
      - SET_ADAPT
      - 0 (off)
      - enables the coefficient update
-   * - hold mask, release 1.3 of the six-lane block
+   * - hold mask, six-lane block from release 1.3
      - 6
-     - SET_HOLD
+     - SET_HOLD, HOLD_EDIT
      - 0 (no lane held)
      - bit k stops the coefficient update of lane k
 
@@ -668,10 +683,10 @@ the change flag. An update that does not apply is dropped, not deferred. A
 change of taps or gain state therefore suppresses the two updates that
 would cross it, in every lane.
 
-In release 1.3 of the six-lane block, lane k also drops the update at sample
-n when bit k of the hold mask is set in the configuration copy of sample n
-or in the hold register at the start of the filter frame of sample n. With
-A the application cycle of a SET_HOLD, the cycle after its beat, the
+From release 1.3 of the six-lane block on, lane k also drops the update at
+sample n when bit k of the hold mask is set in the configuration copy of
+sample n or in the hold register at the start of the filter frame of sample
+n. With A the application cycle of a SET_HOLD, the cycle after its beat, the
 register holds its mask at the start of every frame that starts at A + 2 or
 later, the frame in which a LOAD applied in the same cycle would be written
 (section 4.4). A held lane keeps filtering with its
@@ -688,20 +703,30 @@ The updates at samples accepted while the lane was held stay dropped, and
 those at samples accepted after the releasing packet apply as the rules
 above allow.
 
+From release 1.5 a HOLD_EDIT acts exactly as a SET_HOLD applied in the same
+cycle, the cycle after beat 2, whose mask is ``set | (mask & ~clear)`` with
+mask the value of the register in that cycle. Every rule of this section
+therefore holds for each bit. A bit that the edit turns on acts as a set
+bit from A + 2, a bit that it turns off follows stream order as a cleared
+bit, and a bit that keeps its value changes nothing, whether or not a field
+names it. The register already holds every packet ahead of the edit in
+stream order, so an edit right behind a SET_HOLD edits the new mask.
+
 The update of lane k at sample n is decided exactly when bit k is set in the
-copy of sample n, or when no SET_HOLD is applied between the acceptance of
-sample n and the start of its filter frame. Otherwise it depends on timing
-which of these updates a SET_HOLD drops, as it does which sample first
-filters with a loaded value (section 4.4), and so do the coefficients of the
-lane and the cleaned samples filtered with them. A test that needs them
-exactly sets the hold with adaptation off or during a gap.
+copy of sample n, or when no SET_HOLD or HOLD_EDIT is applied between the
+acceptance of sample n and the start of its filter frame. Otherwise it
+depends on timing which of these updates the packet drops, as it does which
+sample first filters with a loaded value (section 4.4), and so do the
+coefficients of the lane and the cleaned samples filtered with them. A test
+that needs them exactly sets the hold with adaptation off or during a gap.
 
 7 Concurrent requests
 =====================
 
 Wherever two requests can meet on one coefficient, one buffer or one stream,
 the outcome is fixed or the order is free, as in the following table. The
-rows on SET_HOLD and held lanes apply to release 1.3 of the six-lane block.
+rows on SET_HOLD and held lanes apply to the six-lane block from release 1.3
+on, and those on HOLD_EDIT from release 1.5 on.
 
 .. list-table::
    :header-rows: 1
@@ -760,25 +785,28 @@ rows on SET_HOLD and held lanes apply to release 1.3 of the six-lane block.
        The packet is unaffected.
    * - Configuration packet while unsynchronized
      - Applied as when synchronized.
-   * - SET_HOLD with samples accepted before it
+   * - SET_HOLD or HOLD_EDIT that holds a lane, with samples accepted before
+       it
      - A lane that the packet holds drops the updates at those samples too,
        from the first filter frame that starts with its bit in the register
        (section 6.7). Which of them are dropped depends on timing. The
        updates at samples accepted after the packet are dropped exactly.
-   * - SET_HOLD that releases a lane
+   * - SET_HOLD or HOLD_EDIT that releases a lane
      - Follows stream order. The updates at samples accepted while the lane
        was held stay dropped, those at later samples apply as section 6.7
        allows, and no dropped update is made up.
    * - LOAD into a held lane
      - Written in its write slot as in section 4.4, since the hold never
-       gates the write of a load. A LOAD sent after the SET_HOLD is written
-       in a frame that the hold already acts on, so it costs no update and
-       keeps its value exactly while the lane stays held.
+       gates the write of a load. A LOAD sent after the SET_HOLD or
+       HOLD_EDIT that holds the lane is written in a frame that the hold
+       already acts on, so it costs no update and keeps its value exactly
+       while the lane stays held.
    * - READBACK of a held lane
-     - Served as in section 4.5. A READBACK applied after the SET_HOLD reads
-       only values that the hold keeps, so two readbacks of one gain state
+     - Served as in section 4.5. A READBACK applied after the SET_HOLD or
+       HOLD_EDIT that holds the lane reads only values that the hold keeps,
+       so two readbacks of one gain state
        return equal words when no LOAD to the lane falls between them. A
-       readback in progress at the SET_HOLD can return words that updates
+       readback in progress at that packet can return words that updates
        before the first held frame changed.
    * - SET_GAIN or SET_TAPS with a lane held
      - The held lane filters with the new setting from its stored
@@ -789,6 +817,27 @@ rows on SET_HOLD and held lanes apply to release 1.3 of the six-lane block.
    * - SET_ADAPT turning adaptation off with a lane held
      - Every lane stops, held or not, and the hold mask is kept. A held lane
        stays held when adaptation is turned on again.
+   * - HOLD_EDIT with adaptation off
+     - The mask is edited as with adaptation on. No update applies in any
+       lane, so the edit changes no coefficient until adaptation is on, and
+       the result is exact whatever the timing.
+   * - HOLD_EDIT and SET_HOLD
+     - Applied in stream order, each in the cycle after its own last beat,
+       so never in the same cycle. An edit behind a SET_HOLD edits the
+       SET_HOLD's mask, and a SET_HOLD behind an edit replaces the edited
+       mask whole. A reference sample between them takes the mask left by
+       the first.
+   * - Two HOLD_EDIT packets
+     - Applied in stream order, the second to the mask that the first
+       left.
+   * - HOLD_EDIT while a LOAD waits
+     - The edit cannot be accepted, because ``ref_tready`` is low until the
+       load is written. It is applied after the write, in stream order.
+   * - HOLD_EDIT during a DRX gap or in idle
+     - Applied as in traffic, since the reference ingress and the
+       configuration registers keep their clock in idle. No sample is in
+       flight, so its set bits act exactly from the first sample after the
+       gap, and a RESTART keeps the mask.
    * - Reset in the middle of a packet
      - The partial packet is dropped. The next configuration beat after the
        reset is taken as a header, so the rest of a cut packet forms a new
@@ -802,6 +851,11 @@ rows on SET_HOLD and held lanes apply to release 1.3 of the six-lane block.
    * - Reset with a lane held
      - The hold mask returns to zero with the other registers of
        section 3.5, and every coefficient is cleared. A lane is held again
-       only by a new SET_HOLD.
+       only by a new SET_HOLD or HOLD_EDIT, and an edit after the reset
+       edits the zero mask, so it holds exactly the lanes of its set field.
+   * - Reset in the middle of a HOLD_EDIT
+     - The edit is dropped and the mask returns to zero. Beat 2, if still
+       sent, is taken as the header of a one-beat packet, which the marker
+       check drops unless its bits 31:24 hold ``0xC5``.
    * - Cleaned samples and readback words on the output stream
      - The interleaving is free. Each kind keeps its own order.

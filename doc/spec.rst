@@ -43,8 +43,9 @@ Core                               217.080 x 180.900 um (section 7)
 A seven-lane derivative is built from the same RTL and this specification,
 and section 13 gives the figures in which it differs. Release 1.3 adds a
 lane hold to the six-lane block as a functional ECO on the routed layout of
-release 1.1 (section 14), and release 1.4 adds spare cells to that layout
-(section 15).
+release 1.1 (section 14), release 1.4 adds spare cells to that layout
+(section 15), and release 1.5 adds an edit of the hold mask in metal only on
+the spare layout (section 16).
 
 2 Clocking and reset
 ====================
@@ -715,3 +716,63 @@ Power of the workload at TT     113.701 mW       113.934 mW
 
 The power rests on the typical-only SRAM views and is an estimate.
 
+16 Hold edit, release 1.5
+=========================
+
+16.1 Function
+-------------
+
+The hold mask of release 1.3 can only be replaced whole by SET_HOLD, and it
+cannot be read back. Firmware that holds lanes for two purposes at once, for
+example a calibration loaded into one lane while another lane is held for a
+measurement, must keep its own copy of the mask, and one task's SET_HOLD
+overwrites the other's bits. Release 1.5 adds a two-beat packet, HOLD_EDIT
+(opcode 11), that sets and clears chosen bits of the mask in the block. Beat
+2 carries a set mask and a clear mask, and the new mask is
+``set | (mask & ~clear)``, so a lane named in both stays held (interface,
+section 3.4). An opcode-11 packet of any other length is dropped whole.
+
+The edit is applied in the cycle after its last beat, exactly as a SET_HOLD
+with the resulting mask would be. The frame and stream-order rules of the
+lane hold therefore hold unchanged for each bit. A lane that the edit holds
+stops its updates from the first filter frame that starts two or more
+cycles after the application, and a lane that it releases adapts again
+from the first reference sample after the packet (interface, sections 6.7
+and 7). Every other packet keeps its meaning. The committed cases send
+opcode 11 only as one-beat packets, which every release drops, so every
+committed case keeps its expected output. The seven-lane derivative keeps
+the function of release 1.2, in which opcodes 10 and 11 are unknown.
+
+16.2 RTL change
+---------------
+
+The frozen RTL and the lane hold's patch stay as they are. The change is a
+patch in ``eco/hold_edit/``, which the build applies to the copy that
+already holds the lane hold's patch, and the synthesized netlist of that
+copy is the reference for equivalence. It changes only the packet check,
+which gives opcode 11 a length of two beats, and the next state of the hold
+register. It adds no register.
+
+The masks are read from the input beat register of the reference ingress,
+the register from which SET_TAPS takes its two tap delays. A packet is
+applied in the cycle after its last beat, while that beat stands in the
+register, so at the application of a two-beat packet the register holds
+beat 2. It keeps all 32 bits of the beat, so both masks stay where the
+block plan places them, bits 5:0 and 21:16, at the low ends of the two tap
+delay fields of SET_TAPS, and no bit of beat 2 needs a flop of its own. Had
+the register kept fewer bits, the plan would have moved the fields into the
+bits that it keeps.
+
+16.3 Test
+---------
+
+The reference model learns HOLD_EDIT and still reproduces every committed
+case. The release's testbench runs every locked case and every lane hold
+case unchanged, and the hold edit cases, which lie in a folder of their own,
+behind four of its runs. An edit that holds a lane in mid-traffic drops a
+number of updates that depends on timing, so the testbench checks it on its
+own terms, as it does the lane hold. The sign-off command draws its mutants
+over the whole RTL and may miss the few changed lines, so written mutants of
+the patched ingress check that the cases see each fault that the design
+review foresaw (Spur canceller verification plan, sections 3.3 and 4.15 to
+4.17).

@@ -32,6 +32,14 @@ configuration copy of sample n holds, or that the hold register holds at the
 start of the filter frame of sample n. With seven lanes opcode 10 stays
 unknown, as in release 1.2 of the derivative.
 
+With six lanes the model also knows the hold edit of release 1.5, the
+two-beat packet HOLD_EDIT (opcode 11). It takes the set mask from bits 5:0
+and the clear mask from bits 21:16 of beat 2 and applies the mask
+``set | (mask & ~clear)`` as a SET_HOLD would, with mask the register as the
+packets ahead of it left it. The committed cases of earlier releases send
+opcode 11 only as one-beat packets, which every release drops, so the model
+reproduces them unchanged. With seven lanes opcode 11 stays unknown.
+
 The model knows nothing of cycles, so it cannot say when an output appears,
 only which outputs appear and in what order within each kind. Latencies,
 handshakes, clock gating and the two-cycle reset entry belong to the
@@ -73,6 +81,10 @@ SET_HOLD                       holds from the first reference sample after
                                packet, may or may not be held by the
                                register. The case is refused when that
                                decides whether an applied update is dropped
+HOLD_EDIT                      applies its resulting mask as a SET_HOLD, with
+                               the same refusals. An edit in mid-traffic is
+                               therefore exact when it turns no lane on, or
+                               when no sample in flight applies an update
 READBACK word                  exact when no update changes the coefficient
                                between the barriers around the request and no
                                load changes it after the request, else ``-``
@@ -110,6 +122,8 @@ The model takes the following readings where the specification leaves room.
 - SET_HOLD ignores its lane field and argument bits 15:6, so bit 6 names no
   lane. It sets no change flag, a RESTART keeps the mask and a reset clears
   it.
+- HOLD_EDIT ignores its lane field, its argument and beat 2 bits 15:6 and
+  31:22, so bit 6 of either field names no lane. It sets no change flag.
 - A sample is taken as filtered before a packet once six reference samples
   follow it ahead of the packet. At most three wait in the reference buffer,
   one is admitted per frame and the filter frame is the third of an admitted
@@ -150,8 +164,8 @@ prints these figures whenever it writes the cases.
 
 A case NAME consists of ``NAME.stim`` and ``NAME.expect`` in ``tests/cases``
 for the six-lane block, in ``tests/cases/seven_lanes`` for the seven-lane
-derivative and in ``tests/cases/lane_hold`` for the lane hold of the six-lane
-block.
+derivative, in ``tests/cases/lane_hold`` for the lane hold of the six-lane
+block and in ``tests/cases/hold_edit`` for its hold edit.
 Both are text with one item per line, tokens separated by white space and
 hexadecimal numbers written without a prefix. A line that starts with ``#``
 is a comment, and the first line of each file is a comment that names the
@@ -201,15 +215,16 @@ of a case and come from the testbench timing options.
 3 Cases
 =======
 
-``model/make_cases.py`` writes every case of the three sets from a fixed
+``model/make_cases.py`` writes every case of the four sets from a fixed
 seed (``make cases``), and ``model/make_cases.py --check`` regenerates them
 into a temporary folder and fails on any difference, a missing file or an
 extra one in any folder (``make check-cases``, one of the checks of every
-landing). The six-lane files are unchanged by the seven-lane and lane hold
-sets and by the model's lane hold, byte for byte. The cases are listed in
-the following table with the design review findings and the sections of the
-Spur canceller interface that they cover. A section marked "spec" is one of the Spur
-canceller block specification.
+landing). The six-lane files are unchanged by the seven-lane, lane hold and
+hold edit sets and by the model's lane hold and hold edit, byte for byte,
+and so are the seven-lane and lane hold files by the hold edit. The cases
+are listed in the following table with the design review findings and the
+sections of the Spur canceller interface that they cover. A section marked
+"spec" is one of the Spur canceller block specification.
 
 ============  =======  ========  ===============================================  ===============
 Case          Samples  Barriers  Content                                          Covers
@@ -372,6 +387,69 @@ The frozen RTL drops SET_HOLD as an unknown opcode and fails each case at
 its first hold (cleaned sample 61 of lanes, 42 of release, readback word 3
 of loads and cleaned sample 41 of changes), so every case depends on the
 hold.
+
+3.3 Hold edit cases
+-------------------
+
+The hold edit set holds four six-lane cases for release 1.5. They run on the
+twice-patched RTL, behind the locked cases of four runs (section 4.15). Each
+case has its own seed, 31 to 33 and 35, and every readback word of the set
+is exact: 512 words in the edits case, 96 in the phases case, 192 in the
+malformed case and 208 in the reset case. Edits in mid-traffic turn lanes
+off only, or run with adaptation off, because an edit that holds a lane
+there drops a number of updates that depends on timing (section 4.16). The
+cases are listed in the following table with the design review findings and
+the sections of the interface that they cover.
+
+=========  =======  ========  =================================================  ========
+Case       Samples  Barriers  Content                                            Covers
+=========  =======  ========  =================================================  ========
+edits      944      41        lanes held by a set alone and added to, a clear    3.4, 6.7,
+                              alone in mid-traffic, free and held lanes named    7
+                              in both masks, both masks zero, HOLD_EDIT right
+                              behind SET_HOLD and the reverse. Edits with lane
+                              field 15, argument ``ffff`` and every ignored
+                              bit of beat 2 set, and with lane fields 6 and 7
+                              and bit 6 of both fields. Each held lane read
+                              back behind its edit. LOADs of the active state
+                              right behind an edit that holds the lane, with
+                              no sample and with two samples buffered. An
+                              edit in a gap before a RESTART, edits with
+                              adaptation off, a release with a reference
+                              sample between its beats, and the adapted
+                              state 0 of every lane read back
+phases     345      31        eight rounds, each holding lanes by an edit        6.7, 7
+                              behind two buffered samples and changing them
+                              by a second edit in mid-traffic, two at each
+                              sample phase mod 4 and behind 0 to 3 packets
+                              that restate the step. The second edit releases
+                              every lane, keeps part of the mask, names a
+                              held lane in both masks or also clears free
+                              lanes. Then every lane held and released one
+                              lane at a time, one to three samples apart, and
+                              the adapted state 0 of every lane read back
+malformed  192      17        opcode-11 packets of one and of three to six       H4, 3.4
+                              beats and two-beat packets of opcodes 3, 9, 10
+                              and 15 with beat 2 set to ``0000003f``, and a
+                              two-beat edit with a bad marker, while every
+                              lane adapts. With every lane held, the same
+                              packets with ``003f0000``, the one-beat header
+                              with lane field 15 (ones in bits 21:16), and a
+                              valid SET_STEP, whose header has ones in bits
+                              21:20. State 0 read back while held, then a
+                              release by a valid edit
+reset      182      24        every lane held by an edit and two released in     5, 7
+                              mid-traffic, then a reset, after which every
+                              lane adapts again. An edit then holds lane 2
+                              alone. A HOLD_EDIT cut by a reset after its
+                              header, whose beat 2 then arrives alone and is
+                              dropped
+=========  =======  ========  =================================================  ========
+
+The RTL of release 1.3, with the lane hold alone, drops HOLD_EDIT as an
+unknown opcode and fails each case at its first edit (cleaned sample 61 of
+edits, 42 of phases, 89 of malformed and 41 of reset), so every case
+depends on the edit.
 
 4 Bench runs
 ============
@@ -1119,6 +1197,199 @@ clock leaf, so the scan shift simulation of the own checks covers the spare
 flops too. On the spare layout of run r12a it shifted through all 64 chains,
 the longest of 278 flops, without a bit error.
 
+4.15 Hold edit runs
+-------------------
+
+The hold edit design (``designs/spur_canceller_hold_edit.json``) reads the
+copy that ``make hold-edit-sources`` writes into ``build/hold_edit/src``:
+``rtl/`` and ``tb/`` with the lane hold's RTL and bench patches and then
+``eco/hold_edit/rtl.patch`` and ``eco/hold_edit/bench.patch``. The locked
+bench, the lane hold's patches and every committed case stay as they are.
+The bench patch adds the option ``+edit=NAME,NAME``, which runs the named
+cases of ``tests/cases/hold_edit`` after the run's own case and its lane
+hold cases, each after a reset of 8 cycles and with the checks of sections
+4.1 and 4.2. A run without stalls that takes hold edit cases starts them
+with the edit test of section 4.16.
+
+The twelve runs are those of section 4.10, with hold edit cases behind four
+of them. They are listed in the following table with their results from
+``signoff run signoff/spur_canceller_hold_edit.toml --only
+lock,design,bench --out build/signoff/hold_edit_bench -j 4`` on commit
+7717445 with the hold edit's model, cases, bench patch and design
+description added.
+
+====  ========  ======================  =====================  ====================  ======  ==============
+Run   Case      Testbench timing        Lane hold              Hold edit             Result  Cycles/sample
+====  ========  ======================  =====================  ====================  ======  ==============
+1     workload  no stalls               none                   none                  pass    16.000
+2     workload  stalls, seed 1          release                phases                pass    n/a
+3     workload  stalls, seed 2          loads, changes         edits, malformed      pass    n/a
+4     gains     no stalls               none                   none                  pass    16.000
+5     gains     stalls, seed 3          release, lanes         phases, reset         pass    n/a
+6     readback  no stalls               none                   none                  pass    16.000
+7     burst     no stalls               none                   none                  pass    16.000
+8     drx       no stalls               none                   none                  pass    16.000
+9     order     no stalls               none                   none                  pass    16.000
+10    packets   no stalls               none                   edit test, edits,     pass    16.000
+                                                               phases, malformed,
+                                                               reset
+11    reset     no stalls               none                   none                  pass    16.000
+12    taps      no stalls               hold test, lanes,      none                  pass    16.000
+                                        release, loads,
+                                        changes
+====  ========  ======================  =====================  ====================  ======  ==============
+
+The command ended with the following lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  bench        15 of 15 items passed, 39 s
+   figures: bench_cycles_per_sample=16 bench_idle_start_ns=30552 bench_idle_end_ns=32587
+
+Every locked and lane hold case prints the same case, self-test, FIGURE and
+hold test lines as under the lane hold's bench on the RTL of release 1.3,
+in all twelve runs, which a Verilator build of each bench showed line for
+line. Run 1 still measures one admitted sample every 16 cycles, and its
+idle start stays at 30,552 ns. The phases case runs with the stalls of
+seeds 1 and 3 and without stalls, and the other three cases once with
+stalls and once without. The twelve runs took 3.21 s of simulation
+together, against 2.05 s for those of section 4.10, so ``bench.seconds``
+stays at 10.
+
+4.16 Edit test
+--------------
+
+An edit that holds a lane while updates are in flight drops a number of
+them that depends on timing, as a SET_HOLD does, so no case can hold it
+exactly. The edit test is the hold test of section 4.11 with both SET_HOLD
+packets replaced by HOLD_EDIT. The first edit has beat 2 ``00020001``,
+which sets lane 0 and clears lane 1, and the release has ``00010000``,
+which clears lane 0. Lane 1 is free, so its clear changes nothing, but an
+edit that read the wrong field would hold lane 1 or release lane 0. A is the
+cycle after beat 2, and the sequence, the 48 offsets and the checks are
+those of section 4.11. The test runs in run 10, the only run without stalls
+that takes hold edit cases, and printed the following line::
+
+   edit test: 48 offsets checked, 2 to 5 of 6 updates kept ahead of the hold
+
+It was seen to fail on three mutants of section 4.17, each run with
+``+case=order +edit=reset`` so that no hold edit case runs before it. The
+first failing lines were, for the swapped fields, the ignored clear field
+and the late edit::
+
+   ERROR at 12753.263 ns (cycle 12537): edit test: offset 0, lane 0 held word 1 expected 007efc08007efc08 (2 updates), got 013d7614013d7614 (5 steps)
+   ERROR at 12753.263 ns (cycle 12537): edit test: offset 0, lane 0 released word 0 expected 03f8952003f84a20 (8 updates), got 0000a50000005a00 (0 steps)
+   ERROR at 12753.263 ns (cycle 12537): edit test: offset 0, lane 0 released word 0 expected 03f8952003f84a20 (8 updates), got 0379971c03794c1c (7 steps)
+
+4.17 Hand mutants of the hold edit
+----------------------------------
+
+``make hold-edit-mutants`` runs ``eco/hold_edit/mutants.py``. For each
+written mutant of the patched reference ingress it copies the sources,
+changes the copy, builds the testbench in Verilator as the sign-off command
+does, and runs the hold edit cases alone in two runs. Run 1,
+``+case=hold_edit/edits +edit=phases,malformed,reset``, has no stalls and
+takes the edit test. Run 2, ``+case=hold_edit/phases +stall=1 +seed=1
++edit=edits,malformed,reset``, has the stalls of seed 1. A mutant is killed
+when either run fails, and both runs go on after a failure, so each mutant
+is also seen to fail in a case when the self-test catches it first. The
+unchanged copy must pass both runs, and a survivor, a change whose text is
+not found or a failed build fails the target. It takes about 12 s on four
+threads.
+
+The four decode mutants match opcode 11 with one bit left open, as a
+``casez`` item behind the known opcodes, so that an alias that is a known
+opcode keeps its own length. SET_HOLD (10) and SET_STEP (3) then edit as
+well, with their header read as beat 2. The mutants and the first failure
+of each run are listed in the following table, from the run on commit
+7717445 with the files of section 4.15. A number is the cleaned sample of
+the case named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Mutant
+     - Change
+     - Run 1, no stalls
+     - Run 2, stalls
+   * - ``opcode_bit_0``
+     - decode ignores opcode bit 0, so SET_HOLD also edits
+     - edits, 434
+     - edits, 434
+   * - ``opcode_bit_1``
+     - decode ignores opcode bit 1, so a two-beat opcode 9 edits
+     - malformed, 49
+     - malformed, 51
+   * - ``opcode_bit_2``
+     - decode ignores opcode bit 2, so a two-beat opcode 15 edits
+     - malformed, 53
+     - malformed, 53
+   * - ``opcode_bit_3``
+     - decode ignores opcode bit 3, so SET_STEP also edits
+     - self-test, load replace with 0 updates in slot 8
+     - malformed, 119
+   * - ``beat_count_wraps``
+     - beat counter wraps at four, so a six-beat packet ends at position 2
+     - malformed, 46
+     - malformed, 47
+   * - ``masks_swapped``
+     - set and clear fields swapped
+     - edits, 61
+     - phases, 42
+   * - ``clear_ignored``
+     - clear field ignored
+     - edits, 182
+     - phases, 57
+   * - ``set_ignored``
+     - set field ignored
+     - edits, 61
+     - phases, 42
+   * - ``clear_wins``
+     - a lane in both fields is released
+     - edits, 236
+     - phases, 86
+   * - ``mask_replaced``
+     - set field replaces the mask, as SET_HOLD does
+     - edits, 143
+     - phases, 255
+   * - ``set_from_argument``
+     - set field read from the header's argument
+     - edits, 61
+     - phases, 42
+   * - ``clear_field_shifted``
+     - clear field read from bits 22:17
+     - edits, 182
+     - phases, 57
+   * - ``no_last_beat``
+     - edit applied at its second beat without the last-beat check
+     - malformed, 39
+     - malformed, 39
+   * - ``lane_checked``
+     - lane field checked against ``LANES`` as for SET_TAPS
+     - edits, 550
+     - edits, 550
+   * - ``edit_late``
+     - edit applied one cycle after a SET_HOLD would be
+     - edits, 182
+     - phases, 100
+   * - ``lane_only``
+     - edit changes only the bit of the lane named
+     - edits, 61
+     - phases, 71
+
+Every mutant is killed, and the unchanged copy passes. The load replace
+test of the self-test sends SET_STEP with argument ``ffff``, which the
+``opcode_bit_3`` copy also takes as an edit that sets every lane. In run 2
+the self-test leaves that test out, and the malformed case catches the copy
+at its SET_STEP behind a full mask, whose header clears lanes 4 and 5. The
+late edit is caught by the cases as well as by the edit test, because a
+reference sample taken right behind an edit copies the mask before the late
+update. The runner was seen to fail with ``+case=burst`` as
+its only run, which sends no edit: ``masks_swapped`` and ``set_ignored``
+passed, and it printed ``0 of 2 mutants killed, unchanged copy passed:
+FAIL``.
+
 5 Reset bench
 =============
 
@@ -1232,3 +1503,25 @@ where at all, only on its own terms.
   its reset bench and its scan shift simulation were not run for this plan,
   which ran the sign-off command with ``--only
   lock,design,bench,coverage,mutants``.
+
+The hold edit leaves the following open.
+
+- An edit that holds a lane while updates are in flight. The cases set
+  lanes only behind a barrier, in front of buffered samples or with
+  adaptation off. The edit test covers the mid-traffic set for lane 0, gain
+  state 0, one constant error and runs without stalls, with the offset of
+  A + 2 measured on the lane hold's RTL.
+- The sign-off command's coverage and mutant checks on the hold edit
+  configuration, its runs on the synthesized and final netlists, the reset
+  bench on the twice-patched copy and the scan shift simulation. This plan
+  ran ``--only lock,design,bench``. Whether the command's draw lands in the
+  changed lines is therefore not known, and the written mutants of section
+  4.17 stand in for it.
+- The written mutants run in the two-state Verilator build, so a fault that
+  shows only as an unknown value would not be seen. None of the sixteen is
+  of that kind.
+- A beat 2 that arrives alone after a reset cut its HOLD_EDIT is sent in
+  the reset case with zero in bits 31:24. A beat 2 whose bits 31:24 hold
+  ``0xC5`` would start a packet and is not sent.
+- The seven-lane derivative keeps release 1.2, and no run sends it a
+  two-beat opcode 11.

@@ -21,6 +21,7 @@ CASE_DIR = os.path.join(ROOT, "tests", "cases")
 GENERATOR = "model/make_cases.py"
 
 LANE_HOLD_FOLDER = "lane_hold"
+HOLD_EDIT_FOLDER = "hold_edit"
 
 
 # ----------------------------------------------------------------------------
@@ -164,6 +165,15 @@ class Case:
 
     def hold(self, mask, lane=0, ignored=0):
         self.packet(model.SET_HOLD, lane, (ignored << 6) | mask)
+
+    def edit_word(self, set_mask, clear_mask, ignored=0):
+        fields = (0x3F << model.EDIT_CLEAR_SHIFT) | (0x3F << model.EDIT_SET_SHIFT)
+        return ((ignored & ~fields) | (clear_mask << model.EDIT_CLEAR_SHIFT)
+                | (set_mask << model.EDIT_SET_SHIFT))
+
+    def edit(self, set_mask=0, clear_mask=0, lane=0, argument=0, ignored=0):
+        self.packet(model.HOLD_EDIT, lane, argument,
+                    data=[self.edit_word(set_mask, clear_mask, ignored)])
 
     def sample(self, phase, count, received, spur=None):
         self.reference(phase, count)
@@ -1042,8 +1052,272 @@ def case_hold_changes(lanes):
 
 HOLD_CASES = [case_hold_lanes, case_hold_release, case_hold_loads, case_hold_changes]
 
+
+# ----------------------------------------------------------------------------
+# Hold edit cases
+# ----------------------------------------------------------------------------
+
+def read_held(case, source, lanes):
+    for lane in lanes:
+        case.packet(model.READBACK, lane=lane, argument=0)
+        case.traffic(source, 24)
+        case.barrier()
+
+
+def load_active_state(case, lane):
+    for address in range(16):
+        case.load(lane, address, random_coefficient(case.rng, 24), random_coefficient(case.rng, 24))
+
+
+def adapted_readback(case, source):
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 4)
+    case.barrier()
+    read_back_all(case, 0)
+
+
+def case_edit_masks(lanes):
+    case = Case("edits", 31, lanes)
+    taps, source = hold_source(case, 0x0E1D)
+    adapting_start(case, taps, source, 60)
+
+    case.note("set alone, lanes 0 and 2 held")
+    case.barrier()
+    case.edit(set_mask=0x05)
+    case.traffic(source, 10)
+    read_held(case, source, (0, 2, 0))
+
+    case.note("set alone adds lane 3 to the mask")
+    case.edit(set_mask=0x08)
+    case.traffic(source, 10)
+    read_held(case, source, (3,))
+
+    case.note("clear alone in mid-traffic releases lane 2")
+    case.traffic(source, 5)
+    case.edit(clear_mask=0x04)
+    case.traffic(source, 30)
+    read_held(case, source, (0,))
+
+    case.note("lanes 1 and 4 free and in both masks, lane 0 cleared, lane 3 kept")
+    case.edit(set_mask=0x12, clear_mask=0x13)
+    case.traffic(source, 10)
+    read_held(case, source, (1, 4, 3))
+
+    case.note("lane 3 held and lane 5 free, both in both masks, lane 1 cleared")
+    case.edit(set_mask=0x28, clear_mask=0x2A)
+    case.traffic(source, 10)
+    read_held(case, source, (3, 5))
+
+    case.note("both masks zero")
+    case.edit()
+    case.traffic(source, 10)
+    read_held(case, source, (4, 5))
+
+    case.note("HOLD_EDIT right behind SET_HOLD")
+    case.hold(0x03)
+    case.edit(set_mask=0x04, clear_mask=0x01)
+    case.traffic(source, 10)
+    read_held(case, source, (1, 2))
+
+    case.note("SET_HOLD right behind HOLD_EDIT")
+    case.edit(set_mask=0x30)
+    case.hold(0x09)
+    case.traffic(source, 10)
+    read_held(case, source, (0, 3))
+
+    case.note("lane field, argument and the other bits of beat 2 are ignored")
+    case.edit(set_mask=0x02, clear_mask=0x08, lane=15, argument=0xFFFF, ignored=0xFFFFFFFF)
+    case.traffic(source, 10)
+    read_held(case, source, (0, 1))
+    case.edit(set_mask=0x04, clear_mask=0x01, lane=lanes, ignored=1 << 6 | 1 << 22)
+    case.traffic(source, 10)
+    case.edit(lane=7, argument=0x003F, ignored=0xFFC0FFC0)
+    case.traffic(source, 10)
+    read_held(case, source, (1, 2))
+
+    case.note("HOLD_EDIT and LOADs of the held lane's active state with no sample in flight")
+    case.edit(set_mask=0x01, clear_mask=0x06)
+    load_active_state(case, 0)
+    case.packet(model.READBACK, lane=0, argument=0)
+    case.traffic(source, 24)
+    case.barrier()
+    read_held(case, source, (0,))
+
+    case.note("HOLD_EDIT and LOADs behind two buffered samples, lane 0 released")
+    buffered(case, source, lambda: (case.edit(set_mask=0x10, clear_mask=0x01),
+                                    load_active_state(case, 4)))
+    case.traffic(source, 4)
+    read_held(case, source, (4,))
+
+    case.note("HOLD_EDIT in a gap, then a restart")
+    case.gap(300)
+    case.edit(set_mask=0x20, clear_mask=0x10)
+    source.restart()
+    case.restart()
+    case.traffic(source, 30)
+    read_held(case, source, (5,))
+
+    case.note("edits in mid-traffic with adaptation off")
+    case.packet(model.SET_ADAPT, argument=0)
+    case.traffic(source, 8)
+    case.edit(set_mask=0x06, clear_mask=0x21)
+    case.traffic(source, 10)
+    case.edit(set_mask=0x08, clear_mask=0x02)
+    case.traffic(source, 6)
+    case.packet(model.SET_ADAPT, argument=1)
+    case.traffic(source, 20)
+    read_held(case, source, (2, 3))
+
+    case.note("every lane released by an edit with a reference sample between its beats")
+    case.beat(1, 0, case.header(model.HOLD_EDIT))
+    phase, count, spur, received = source.next()
+    case.reference(phase, count)
+    case.receive(received)
+    case.spur_log.append(spur)
+    case.beat(1, 1, case.edit_word(0x00, 0x3F))
+    case.traffic(source, 40)
+    adapted_readback(case, source)
+    return case
+
+
+def case_edit_phases(lanes):
+    case = Case("phases", 32, lanes)
+    rng = case.rng
+    everything = (1 << lanes) - 1
+    taps, source = hold_source(case, 0x0C1B)
+    adapting_start(case, taps, source, 41)
+
+    # Each round holds lanes by an edit behind two buffered samples, and a
+    # second edit releases some of them in mid-traffic after sample n, with
+    # n mod 4 equal to the round's phase. An edit in mid-traffic only clears
+    # lanes or sets lanes that are held already, since a set is decided by
+    # the register for the samples in flight.
+    rounds = [(0x01, 0x00, 0x01), (0x06, 0x02, 0x06), (0x38, 0x00, 0x38), (everything, 0x10, 0x2F),
+              (0x24, 0x00, everything), (0x11, 0x01, 0x11), (0x0A, 0x00, 0x02), (0x02, 0x00, 0x02)]
+    for number, (held, set_mask, clear_mask) in enumerate(rounds):
+        phase = number % 4
+        kept = set_mask | (held & ~clear_mask)
+        case.note(f"lanes {held:02x} held, edit with set {set_mask:02x} and clear {clear_mask:02x} "
+                  f"at sample phase {phase}")
+        buffered(case, source, lambda: case.edit(set_mask=held, clear_mask=everything & ~held))
+        samples = 10 + rng.randrange(4)
+        while (len(case.spur_log) + samples) % 4 != phase:
+            samples += 1
+        case.traffic(source, samples)
+        for _ in range(number % 4):
+            case.packet(model.SET_STEP, argument=2048)
+        case.edit(set_mask=set_mask, clear_mask=clear_mask)
+        case.traffic(source, 14)
+        if kept:
+            case.barrier()
+            case.edit(clear_mask=kept)
+            case.traffic(source, 6)
+
+    case.note("every lane released in mid-traffic by edits, one lane at a time")
+    buffered(case, source, lambda: case.edit(set_mask=everything))
+    case.traffic(source, 6)
+    for lane in (4, 1, 3, 0, 5, 2)[:lanes]:
+        case.traffic(source, 1 + lane % 3)
+        case.edit(clear_mask=1 << lane)
+    case.traffic(source, 20)
+    adapted_readback(case, source)
+    return case
+
+
+def case_edit_malformed(lanes):
+    case = Case("malformed", 33, lanes)
+    everything = (1 << lanes) - 1
+    taps, source = hold_source(case, 0x0A5A)
+    adapting_start(case, taps, source, 40)
+
+    # Every packet below would hold all lanes if it were taken as an edit.
+    # The header of the one-beat packet has the set field in its argument.
+    case.note("opcode 11 with one and three to six beats, masks that set every lane")
+    for beats in (1, 3, 4, 5, 6):
+        case.packet(model.HOLD_EDIT, argument=everything,
+                    data=[case.edit_word(everything, 0)] * (beats - 1))
+        case.traffic(source, 2)
+    case.note("two-beat packets of opcodes 3, 9, 10 and 15 with beat 2 set to 0000003f")
+    for opcode in (model.SET_STEP, 9, model.SET_HOLD, 15):
+        case.packet(opcode, argument=everything, data=[0x0000003F])
+        case.traffic(source, 2)
+    case.packet(model.HOLD_EDIT, data=[case.edit_word(everything, 0)], marker=0xC4)
+    case.traffic(source, 30)
+    case.barrier()
+
+    # With every lane held, the same packets with the clear field set would
+    # release them. The one-beat header names lane 15, which fills bits
+    # 21:16 with ones.
+    case.note("every lane held by an edit")
+    case.edit(set_mask=everything)
+    case.traffic(source, 10)
+    case.note("opcode 11 with one and three to six beats, masks that clear every lane")
+    for beats in (1, 3, 4, 5, 6):
+        case.packet(model.HOLD_EDIT, lane=15,
+                    data=[case.edit_word(0, everything)] * (beats - 1))
+        case.traffic(source, 2)
+    case.note("two-beat packets of opcodes 3, 9, 10 and 15 with beat 2 set to 003f0000")
+    for opcode in (model.SET_STEP, 9, model.SET_HOLD, 15):
+        case.packet(opcode, data=[0x003F0000])
+        case.traffic(source, 2)
+    case.packet(model.HOLD_EDIT, data=[case.edit_word(0, everything)], marker=0xC4)
+    case.traffic(source, 2)
+
+    # Opcode 3 differs from 11 in one bit, and the header of SET_STEP has
+    # ones in bits 21:20, in the clear field of an edit.
+    case.note("a valid SET_STEP that restates the step")
+    case.packet(model.SET_STEP, argument=2048)
+    case.traffic(source, 30)
+    case.barrier()
+    read_back_all(case, 0)
+
+    case.note("every lane released by a valid edit")
+    case.edit(clear_mask=everything)
+    case.traffic(source, 40)
+    adapted_readback(case, source)
+    return case
+
+
+def case_edit_reset(lanes):
+    case = Case("reset", 35, lanes)
+    everything = (1 << lanes) - 1
+    taps, source = hold_source(case, 0x0D3C)
+    adapting_start(case, taps, source, 40)
+
+    case.note("edits, then a reset in mid-traffic")
+    case.barrier()
+    case.edit(set_mask=everything)
+    case.traffic(source, 10)
+    case.edit(clear_mask=0x09)
+    case.traffic(source, 10)
+    case.reset(8)
+
+    case.note("the mask is zero after the reset, every lane adapts")
+    source.restart()
+    adapting_start(case, taps, source, 40)
+    adapted_readback(case, source)
+
+    case.note("an edit sets lane 2 alone from the cleared mask")
+    case.packet(model.SET_ADAPT, argument=1)
+    case.edit(set_mask=0x04)
+    case.traffic(source, 10)
+    read_held(case, source, (2,))
+
+    case.note("HOLD_EDIT cut by a reset after its header")
+    case.beat(1, 0, case.header(model.HOLD_EDIT))
+    case.reset(11)
+    case.beat(1, 1, case.edit_word(everything, 0))
+    source.restart()
+    adapting_start(case, taps, source, 40)
+    adapted_readback(case, source)
+    return case
+
+
+EDIT_CASES = [case_edit_masks, case_edit_phases, case_edit_malformed, case_edit_reset]
+
 # Lane count, folder and cases of each case set
-CASE_SETS = [(6, "", CASES), (7, "seven_lanes", CASES), (6, LANE_HOLD_FOLDER, HOLD_CASES)]
+CASE_SETS = [(6, "", CASES), (7, "seven_lanes", CASES), (6, LANE_HOLD_FOLDER, HOLD_CASES),
+             (6, HOLD_EDIT_FOLDER, EDIT_CASES)]
 
 
 # ----------------------------------------------------------------------------
@@ -1132,8 +1406,9 @@ def check():
 def main():
     parser = argparse.ArgumentParser(
         description="Write the six-lane cases into tests/cases, the seven-lane "
-                    "cases into tests/cases/seven_lanes and the lane hold cases "
-                    "into tests/cases/lane_hold.")
+                    "cases into tests/cases/seven_lanes, the lane hold cases "
+                    "into tests/cases/lane_hold and the hold edit cases into "
+                    "tests/cases/hold_edit.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate every set into a temporary folder and compare")
     args = parser.parse_args()

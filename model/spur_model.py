@@ -26,6 +26,7 @@ LOAD = 6
 READBACK = 7
 RESTART = 8
 SET_HOLD = 10
+HOLD_EDIT = 11
 
 PACKET_BEATS = {SET_TAPS: 2, SET_GAIN: 1, SET_STEP: 1, SET_FLOOR: 1,
                 SET_ADAPT: 1, LOAD: 3, READBACK: 1, RESTART: 1}
@@ -34,10 +35,16 @@ CHANGE_OPCODES = (SET_TAPS, SET_GAIN, RESTART)
 
 ZERO = (0, 0)
 
-# Lane counts whose block knows SET_HOLD. The six-lane block has it from
-# release 1.3, and the seven-lane derivative keeps release 1.2, where
-# opcode 10 is unknown.
+# Lane counts whose block knows SET_HOLD and HOLD_EDIT. The six-lane block
+# has them from releases 1.3 and 1.5, and the seven-lane derivative keeps
+# release 1.2, where opcodes 10 and 11 are unknown. The committed cases of
+# releases before 1.5 send opcode 11 only as one-beat packets, which every
+# release drops.
 HOLD_LANE_COUNTS = (6,)
+
+# Fields of the second beat of HOLD_EDIT
+EDIT_SET_SHIFT = 0
+EDIT_CLEAR_SHIFT = 16
 
 # A sample with this many reference samples behind it ahead of a packet has
 # begun its filter frame at least a frame before the packet is applied. At
@@ -150,6 +157,7 @@ class SpurModel:
         self.packet_beats = dict(PACKET_BEATS)
         if lanes in HOLD_LANE_COUNTS:
             self.packet_beats[SET_HOLD] = 1
+            self.packet_beats[HOLD_EDIT] = 2
         self.epoch = 0
         self.expect = []
         self.records = []
@@ -287,6 +295,11 @@ class SpurModel:
             self.restart()
         elif opcode == SET_HOLD:
             self.set_hold(argument & ((1 << self.lanes) - 1))
+        elif opcode == HOLD_EDIT:
+            lane_bits = (1 << self.lanes) - 1
+            set_mask = (beats[1] >> EDIT_SET_SHIFT) & lane_bits
+            clear_mask = (beats[1] >> EDIT_CLEAR_SHIFT) & lane_bits
+            self.set_hold(set_mask | (self.config.hold & ~clear_mask))
 
     def restart(self):
         if self.last_kind != "B":
@@ -324,7 +337,7 @@ class SpurModel:
             if sample.config.hold >> lane & 1:
                 continue
             if len({mask >> lane & 1 for mask in sample.hold_masks}) > 1:
-                self.fail(f"SET_HOLD of lane {lane} races the update at sample "
+                self.fail(f"hold of lane {lane} races the update at sample "
                           f"{sample.number}; whether it applies depends on timing")
 
     def load(self, lane, address, real, imag):
