@@ -427,6 +427,71 @@ hold-edit-synth: hold-edit-sources
 	    || { tail -30 $(HOLD_EDIT_DIR)/synth.log; exit 1; }; \
 	  cat $(HOLD_EDIT_SYNTH)/reports/units.txt)
 
+# ---- hold edit mapping ----
+# The changed cone of the twice-patched RTL mapped onto the spare gates of
+# release 1.4 before any layout. The survey reads the spare layout with
+# its timing, the mapping writes the change file, the report and estimated
+# parasitics, the change applied to the database gives the netlist that is
+# proven equal to the patched synthesis, and the edited netlist is timed
+# at SS in mode func. The stage fails when a gate has no spare within the
+# bound, when the proof fails or when the estimate misses its margin.
+HOLD_EDIT_MAP         := $(HOLD_EDIT_DIR)/map
+HOLD_EDIT_MAP_SCRIPTS := $(addprefix eco/hold_edit/,map.py survey.tcl apply.tcl estimate.tcl)
+HOLD_EDIT_MAP_VARS    := RESULTS_DIR=$(HOLD_EDIT_MAP) LOG_DIR=$(HOLD_EDIT_MAP)/logs REPORTS_DIR=$(HOLD_EDIT_MAP)/reports \
+                         OBJECTS_DIR=$(HOLD_EDIT_MAP)/objects $(ECO_TOOL_VARS)
+HOLD_EDIT_MAP_START   := MAP_DB=$(SPARES_DIR)/6_final.odb MAP_SPEF=$(SPARES_DIR)/6_final.spef
+
+# Timing is surveyed for drivers inside this window (um), which holds the
+# ingress, the hold registers and every module that the mapping may use.
+HOLD_EDIT_MAP_WINDOW := 60 125 165 185
+
+# The estimate keeps +5 ps through the fix in the flow's timer, which read
+# the spare layout 8 ps under sign-off, against the goal of +10 ps.
+HOLD_EDIT_MAP_MARGIN := 5
+
+# $(call map_session,SCRIPT,LOG,VARIABLES)
+map_session = $(call flow,run,finish) $(HOLD_EDIT_MAP_VARS) NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/$(1) \
+                RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1 || { tail -20 $(HOLD_EDIT_MAP)/logs/$(2).log; exit 1; }
+
+# $(call map_cone,OUT_DIR,OPTIONS)
+map_cone = python3 eco/hold_edit/map.py map --survey $(HOLD_EDIT_MAP)/survey.txt --def $(SPARES_DIR)/6_final.def \
+             --spef $(SPARES_DIR)/6_final.spef --spare-map views/spares/$(DESIGN)_spares_map.txt \
+             --set-rc $(PLATFORM_DIR)/setRC.tcl $(addprefix --lib ,$(EQUIV_LIBS)) --out $(1) $(2)
+
+.PHONY: hold-edit-map hold-edit-map-without-ingress
+hold-edit-map: hold-edit-synth
+	$(call stage,hold-edit-map,$(STAMPS)/spares $(STAMPS)/hold-edit-synth views/spares/$(DESIGN)_spares_map.txt \
+	    $(HOLD_EDIT_MAP_SCRIPTS) $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl tools/prove_change.sh, \
+	  rm -rf $(HOLD_EDIT_MAP); mkdir -p $(HOLD_EDIT_MAP)/logs; \
+	  $(call map_session,eco/hold_edit/survey.tcl,survey,$(HOLD_EDIT_MAP_START) \
+	    MAP_SURVEY=$(HOLD_EDIT_MAP)/survey.txt MAP_WINDOW="$(HOLD_EDIT_MAP_WINDOW)"); \
+	  $(call map_cone,$(HOLD_EDIT_MAP)) > $(HOLD_EDIT_MAP)/logs/map.log 2>&1 \
+	    || { tail -20 $(HOLD_EDIT_MAP)/logs/map.log; exit 1; }; \
+	  cat $(HOLD_EDIT_MAP)/logs/map.log; \
+	  $(call map_session,eco/hold_edit/apply.tcl,apply,MAP_DB=$(SPARES_DIR)/6_final.odb \
+	    MAP_CHANGE=$(HOLD_EDIT_MAP)/change.txt MAP_EDITED=$(HOLD_EDIT_MAP)/edited.v); \
+	  python3 eco/hold_edit/map.py proof-netlist --netlist $(HOLD_EDIT_MAP)/edited.v --out $(HOLD_EDIT_MAP)/candidate.v; \
+	  $(call prove_change,$(HOLD_EDIT_SYNTH)/synth.v,$(HOLD_EDIT_MAP)/candidate.v,$(HOLD_EDIT_MAP)/proof) \
+	    || { echo "hold-edit-map: the change is not proven equal to the patched synthesis"; exit 1; }; \
+	  $(call map_session,eco/hold_edit/estimate.tcl,estimate,$(HOLD_EDIT_MAP_START) \
+	    MAP_CHANGE=$(HOLD_EDIT_MAP)/change.txt MAP_ESTIMATE_SPEF=$(HOLD_EDIT_MAP)/estimate.spef \
+	    MAP_TIMING=$(HOLD_EDIT_MAP)/timing.txt MAP_PATHS=$(HOLD_EDIT_MAP)/paths.txt MAP_MARGIN=$(HOLD_EDIT_MAP_MARGIN)); \
+	  grep -h '^hold edit estimate' $(HOLD_EDIT_MAP)/logs/estimate.log; \
+	  python3 eco/hold_edit/map.py report --dir $(HOLD_EDIT_MAP) --timing $(HOLD_EDIT_MAP)/timing.txt \
+	    --paths $(HOLD_EDIT_MAP)/paths.txt)
+
+# The bound shown to fail: without the ingress modules no spare lies
+# within the stub bound of the old next state's driver, and the mapping
+# must stop. The target passes only when the mapping fails.
+hold-edit-map-without-ingress: hold-edit-map
+	@mkdir -p $(HOLD_EDIT_MAP)/without_ingress
+	@if $(call map_cone,$(HOLD_EDIT_MAP)/without_ingress,--without-region ingress) \
+	    > $(HOLD_EDIT_MAP)/without_ingress/map.log 2>&1; then \
+	  echo "hold-edit-map-without-ingress: the mapping passed without the ingress modules"; exit 1; \
+	fi
+	@cat $(HOLD_EDIT_MAP)/without_ingress/map.log
+	@echo "hold-edit-map-without-ingress: the mapping fails without the ingress modules, as it must"
+
 # ---- hold edit bench ----
 # The hold edit's configuration runs the locked and lane hold cases on the
 # twice-patched copy, with the hold edit cases behind four of its runs.

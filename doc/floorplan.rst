@@ -770,3 +770,251 @@ is not met (Spur canceller plan review findings, row P2).
 Each spare flop is stitched into the chain of a register of its own leaf,
 right in front of that register, so that the scan hop has no more skew than
 the registers of one leaf. The longest chain grows from 273 to 278 flops.
+
+12 Hold edit mapping, release 1.5
+=================================
+
+12.1 Cone
+---------
+
+The hold edit changes only the next state of the six hold registers
+(``u_ref_ingress/hold[k]``), which are ``SDFHx1`` flops with only an
+inverted output. Bit k takes the following value, where E is the accepted
+second beat of a HOLD_EDIT packet with reset low, b is ``beat_data[k]``, c
+is ``beat_data[16+k]`` and D is the next state that the lane hold's logic
+already gives on the flop's data pin::
+
+    next = E & b | D & ~(E & c)
+
+E is the AND of twelve register outputs: ``beat_valid``, ``beat_user``,
+``beat_last``, ``in_packet``, ``header_marker``, ``header_opcode`` equal
+to 11, ``beats_seen`` equal to 1, and the reset low. One existing net, the
+output of ``u_ref_ingress/_1960_``, already holds five of these terms, so
+the decode takes eight leaves. Every other operand is taken at a register's
+QN net or at a buffer or inverter on it. ``make hold-edit-map`` writes the
+mapping, the change file and the report before the layout run, and the
+figures of this section are its own.
+
+12.2 Length bound
+-----------------
+
+A new connection is held to 30 um, Manhattan from pin to pin, by the
+spacing of the ingress modules. Seven of the eight stand 8.1 to 13.1 um
+from their nearest neighbour, and their spanning tree has the links of the
+following table. A connection must be able to pass over one module whose
+spares are taken, so the bound is twice the longest link (2 x 14.6 um),
+rounded up to 30 um. Module ``spare_24`` stands 34.3 um from its nearest
+neighbour, more than twice the median spacing of 11.7 um, so it stands
+apart and takes no part in the fix.
+
+============  ============  ==========
+Module        Module        Link (um)
+============  ============  ==========
+spare_22      spare_23      9.2
+spare_23      spare_25      8.1
+spare_25      spare_29      11.1
+spare_29      spare_27      14.6
+spare_27      spare_28      12.2
+spare_28      spare_26      13.1
+============  ============  ==========
+
+The stub from an existing net to its first spare is bounded on its own to
+5 um from the driver pin or from an M1 to M4 shape of the net in release
+1.4's DEF, because a 30 um stub on an ``SDFHx1`` output adds about 38 ps at
+SS. A buffer's output may take a stub up to the connection bound. A net
+that loses its pin to the fix keeps none of its wire for the new one, so
+its stub is measured from the driver pin alone.
+
+12.3 Usable spares
+------------------
+
+A module is usable when one of its gates lies within the bound of a
+beat-2 flop (``beat_data[5:0]`` or ``beat_data[21:16]``), of a header or
+packet flop and of a hold flop. The ingress, basis and sequencer modules
+are counted in the following table, with the length from the nearest gate
+input to the nearest flop of each group.
+
+==========  ==========  ==========  ===========  =========  ======
+Region      Module      Beat 2      Header (um)  Hold (um)  Usable
+                        (um)
+==========  ==========  ==========  ===========  =========  ======
+ingress     spare_22    16.6        9.6          1.3        yes
+ingress     spare_23    9.1         3.1          9.1        yes
+ingress     spare_24    35.6        53.5         69.2       no
+ingress     spare_25    3.1         2.5          16.6       yes
+ingress     spare_26    3.2         33.2         50.1       no
+ingress     spare_27    11.4        14.6         31.5       no
+ingress     spare_28    7.1         26.9         43.8       no
+ingress     spare_29    7.6         13.2         28.0       yes
+basis       spare_00    23.4        17.8         20.5       yes
+basis       spare_01    3.3         24.2         35.8       no
+sequencer   spare_81    54.7        45.8         30.9       no
+sequencer   spare_82    26.0        16.5         4.0        yes
+sequencer   spare_83    27.7        44.5         38.1       no
+sequencer   spare_84    16.5        19.5         29.0       yes
+==========  ==========  ==========  ===========  =========  ======
+
+Four ingress modules are usable, with 44 gates: 4 each of NAND2, NOR2,
+AND2, OR2, AO22, AOI22 and XOR2, and 8 inverters and 8 buffers. The
+fallback adds the basis module ``spare_00`` and the sequencer modules
+``spare_82`` and ``spare_84``, 33 gates of the same mix. Only ``spare_22``
+lies within 5 um of the drivers of the old next states, so each bit's old
+next state enters the fix at a gate of that module. That module has one
+AO22, so only one bit takes the two-gate form in which the AO22 itself
+reads the old next state, and the other bits take a third or fourth gate.
+
+12.4 Gates
+----------
+
+The mapping takes 32 spare gates, 26 in the ingress modules and 6 in the
+fallback modules ``spare_00`` and ``spare_82``, in the following table. The
+fan-in lengths follow the order of the function's inputs. A tap's length is
+its stub, and every other length is the new connection, pin to pin. A
+relay is a buffer (an XOR with its second input on the tie-low net is one)
+beside a tap, where the gate that needs the value stands beyond the stub
+bound.
+
+============  ======================================  =================  ========  ===  ==================  ==============================
+Gate          Function                                Spare              Master    Vt   Fan-in (um)         Fan-out (um)
+============  ======================================  =================  ========  ===  ==================  ==============================
+E             AND(decode5, decode6)                   spare_25_ao        AO22x1    RVT  10.1 1.5            1.3 14.3 8.7 19.0 24.9 23.7
+                                                                                                            24.9 26.0 24.3 10.4 9.7 10.6
+decode1       AND(opcode[3], ~opcode[2])              spare_25_and       AND2x2    RVT  3.1 2.7             8.3
+decode2       NAND(opcode[1], opcode[0])              spare_25_aoi       AOI22xp5  RVT  5.0 2.5             0.5
+decode3       AND(_1960_, beat_last)                  spare_23_ao        AO22x1    RVT  2.0 3.5             1.7
+decode4       OR(~header_marker, reset)               spare_25_or        OR2x2     RVT  4.6 3.5             0.4
+decode5       AND(decode1, decode3)                   spare_23_and       AND2x2    RVT  8.3 1.7             10.1
+decode6       NOR(decode2, decode4)                   spare_25_nor       NOR2xp33  RVT  0.5 0.4             1.5
+keep0         NAND(E, beat_data[16])                  spare_25_nand      NAND2xp5  LVT  1.3 2.5             13.1
+next0         AO22(E, beat_data[0], D0, keep0)        spare_22_ao        AO22x1    RVT  14.3 4.4 3.9 13.1   8.4
+relay_clear1  BUF(beat_data[17])                      spare_25_buf4      BUFx4     RVT  2.2                 7.8
+keep1         NAND(E, relay_clear1)                   spare_23_nand      NAND2xp5  LVT  8.7 7.8             12.0
+sum1          AOI22(E, beat_data[1], D1, keep1)       spare_22_aoi       AOI22xp5  RVT  19.0 2.4 4.6 12.0   4.3
+next1         INV(sum1)                               spare_22_inv_fast  INVx1     LVT  4.3                 3.9
+relay_clear2  BUF(beat_data[18])                      spare_22_xor       XOR2xp5   RVT  4.2                 7.9
+keep2         NAND(E, relay_clear2)                   spare_82_aoi       AOI22xp5  RVT  24.9 7.9            1.0
+relay2        BUF(D2)                                 spare_22_buf2      BUFx2     RVT  4.2                 4.2
+next2         AO22(E, beat_data[2], relay2, keep2)    spare_82_ao        AO22x1    RVT  23.7 3.6 4.2 1.0    10.2
+relay_clear3  BUF(beat_data[19])                      spare_23_buf2      BUFx2     RVT  4.7                 17.0
+relay_set3    BUF(beat_data[3])                       spare_23_xor       XOR2xp5   RVT  2.6                 17.4
+clear3        AND(E, relay_clear3)                    spare_00_and       AND2x2    RVT  24.9 17.0           0.6
+inverse3      INV(D3)                                 spare_22_inv       INVx2     RVT  4.1                 22.4
+kept3         NOR(inverse3, clear3)                   spare_00_nor       NOR2xp33  RVT  22.4 0.6            0.4 0.5
+next3         AO22(E, relay_set3, kept3, kept3)       spare_00_ao        AO22x1    RVT  26.0 17.4 0.4 0.5   24.9
+relay_clear4  BUF(beat_data[20])                      spare_22_buf4      BUFx4     RVT  2.9                 10.5
+keep4         NAND(E, relay_clear4)                   spare_82_nand      NAND2xp5  LVT  24.3 10.5           4.6
+kept4         AND(D4, keep4)                          spare_22_and       AND2x2    RVT  4.4 4.6             30.0 29.9
+next4         AO22(E, beat_data[4], kept4, kept4)     spare_29_ao        AO22x1    RVT  10.4 0.7 30.0 29.9  29.7
+relay_clear5  BUF(beat_data[21])                      spare_25_xor       XOR2xp5   RVT  0.1                 10.1
+keep5         NAND(E, relay_clear5)                   spare_23_aoi       AOI22xp5  RVT  9.7 10.1            11.9
+set5          NAND(E, beat_data[5])                   spare_29_aoi       AOI22xp5  RVT  10.6 0.0            0.6
+kept5         NAND(D5, keep5)                         spare_22_nand      NAND2xp5  LVT  4.7 11.9            28.5
+next5         NAND(kept5, set5)                       spare_29_nand      NAND2xp5  LVT  28.5 0.6            28.6
+============  ======================================  =================  ========  ===  ==================  ==============================
+
+An AO22 used as an AND and an AOI22 used as a NAND take the A pair and
+keep the B pair on the tie-low net, and an XOR used as a buffer keeps its B
+input there. The longest new connection is 30.0 um (``kept4`` to
+``next4``), and the longest stub 5.0 um.
+
+12.5 Nets touched and ties broken
+---------------------------------
+
+The fix touches 34 existing nets of release 1.4, which are the goal on
+nets rerouted, and adds 32 nets. Their layers in release 1.4's DEF are
+given in the following table. The tapped nets gain a pin, the old next
+states lose the hold register's data pin and gain a spare's, and the tie
+nets lose the spare inputs that the fix takes.
+
+============================  ==========  ==============================
+Net                           Role        Layers
+============================  ==========  ==============================
+_0078_                        tap         M1 to M4, V1 to V3
+_0770_                        tap         M1 to M3, V1 and V2
+_0787_                        tap         M1 to M6, V1 to V5
+_0795_                        tap         M1 to M4, V1 to V3
+_0822_                        tap         M1 to M6, V1 to V5
+hold_eco_net41                tap         M1 to M6, V1 to V5
+net6751                       tap         M1 to M5, V1 to V4
+u_ref_ingress/_0780_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0781_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0782_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0783_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0786_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0816_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0818_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0820_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0822_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0824_          tap         M1 to M5, V1 to V4
+u_ref_ingress/_0826_          tap         M1 to M5, V1 to V4
+u_ref_ingress/hold_eco_net79  tap         M1 to M3, V1 and V2
+u_ref_ingress/hold_eco_net81  tap         M1 to M4, V1 to V3
+u_ref_ingress/hold_eco_net37  old D0      M1 to M5, V1 to V4
+u_ref_ingress/hold_eco_net39  old D1      M1 to M5, V1 to V4
+u_ref_ingress/hold_eco_net41  old D2      M1 to M5, V1 to V4
+u_ref_ingress/hold_eco_net43  old D3      M1 to M4, V1 to V3
+u_ref_ingress/hold_eco_net45  old D4      M1 to M5, V1 to V4
+u_ref_ingress/hold_eco_net47  old D5      M1 to M4, V1 to V3
+spare_00_tiehi_one            tie         M1 to M3, V1 and V2
+spare_00_tielo_zero           tie         M1 to M5, V1 to V4
+spare_22_tielo_zero           tie         M1 to M4, V1 to V3
+spare_23_tielo_zero           tie         M1 to M5, V1 to V4
+spare_25_tiehi_one            tie         M1 to M3, V1 and V2
+spare_25_tielo_zero           tie         M1 to M5, V1 to V4
+spare_29_tielo_zero           tie         M1 to M4, V1 to V3
+spare_82_tielo_zero           tie         M1 to M4, V1 to V3
+============================  ==========  ==============================
+
+Four of the old next states (bits 0, 1, 2 and 4) reach their hold register
+over V4 and M5, and a cut of the wire that led only to the data pin would
+change those layers, which the fix must keep. Every input that the fix
+uses leaves its module's tie net, 65 pins in all: the NOR2 and OR2 inputs
+leave the tie-high net and all others the tie-low net. The fix takes both
+the NOR2 and the OR2 of ``spare_25``, so ``spare_25_tiehi_one`` keeps its
+tie cell and no load. Spares are marked don't-touch, which forbids every
+connection in the database, so the edit lifts the mark while it connects a
+pin and sets it again.
+
+12.6 Proof and timing before layout
+-----------------------------------
+
+The change applied to a copy of the spare layout's database is proven
+equal to the synthesis of the twice-patched RTL, register by register,
+with the scan outputs tied low as synthesis has them (exit status 0). The
+same proof of the unchanged spare layout, and of the change with the set
+input of bit 0 moved to ``beat_data[1]``, ends without a proof (exit status
+2), and the stage fails on any status but 0. The checker's list of
+differing registers then names lane registers, not the hold registers, so
+it does not locate such a fault.
+
+The edited netlist is timed at SS in mode func with release 1.4's
+parasitics on every net that the fix leaves alone. The new nets and the
+old next states take the Manhattan spanning tree of their pins, the tapped
+nets keep their own networks with each stub hung from the nearest existing
+pin, and wires take the highest resistance and capacitance per um of M2 to
+M4 in the platform's extraction settings (46.2 ohm and 0.189 fF). The
+release's own routes in the ingress are 0.99 times their Manhattan length
+(median of 635 two-pin nets), so no detour is added. The results are
+given in the following table, in the flow's timer, which read the spare
+layout 8 ps under sign-off.
+
+=====================================================  ========
+Figure                                                 Value
+=====================================================  ========
+Worst setup slack of the block, release 1.4            +5.8 ps
+Worst setup slack of the block, with the fix           +5.8 ps
+Worst slack of a path through a new net                +104.9 ps
+Worst slack through a tapped net (``_0787_``)          +7.0 ps
+Added delay of a tap, lowest to highest                -3.3 to +12.0 ps
+=====================================================  ========
+
+The tap on ``_0787_`` (the true value of ``beat_data[17]``) binds, because
+its own paths held only 10.5 ps, and the mapping reaches it through a
+``BUFx4`` 2.2 um away. The mapping keeps 25 ps on the fix's paths and 5 ps
+on a tapped net's own paths in its own delay model, and the stage fails
+when the estimate leaves less than 5 ps through the fix.
+
+``make hold-edit-map-without-ingress`` maps the cone without the ingress
+modules and passes only when the mapping fails. It fails because no spare
+of the basis or sequencer modules lies within 5 um of an old next state's
+driver, and it names the bits and operands that have none.
