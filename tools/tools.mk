@@ -42,6 +42,16 @@ VIEW_SDC_TOOL = openroad
 # $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(2) $(1)
 
+# Pins that the detailed router found no way into, as INSTANCE PIN lines,
+# from the log of a routing session. $(call closed_pins,LOG)
+closed_pins = sed -n 's|.*No access point for \([^ ]*\)/\([^ /]*\) .*|\1 \2|p' $(1)
+
+# Wiring faults and rule violations of a routed database, by the router's
+# own checks, with a file of nets whose dead ends pass.
+# $(call check_routing,DATABASE,REPORT,DEAD_END_NETS)
+check_routing = ROUTING_DB=$(1) ROUTING_REPORT=$(2) ROUTING_DEAD_ENDS=$(3) $(PNR_TOOL) -exit -no_init -no_splash \
+                  -threads $(NUM_CORES) tools/routing_check.tcl
+
 # ---- timing and power ----
 # Scripts in OpenROAD's Tcl that read a DEF, a netlist or a SPEF and run the
 # timer's commands, called with OpenROAD's command-line flags.
