@@ -509,6 +509,146 @@ hold-edit-mutants: hold-edit-sources
 	python3 eco/hold_edit/mutants.py --verilate '$(VERILATE)' --design designs/$(DESIGN)_hold_edit.json \
 	  --sources $(HOLD_EDIT_SRC) --out $(HOLD_EDIT_DIR)/mutants --jobs 4
 
+# ---- hold edit layout ----
+# The fix in metal only on the spare layout. The plan moves the pins of the
+# change file, cuts the wire that led only to a pin that a net loses, and
+# lends each touched net's nearest pin to a stub net. The routing session
+# holds every other wire as fixed metal and routes the new nets and the
+# stubs on M2 to M4, and the splice adds their wiring to the database of
+# release 1.4, where every other wire stays as it was.
+HOLD_EDIT_LAYOUT  := $(HOLD_EDIT_DIR)/layout
+HOLD_EDIT_CHANGE  ?= $(HOLD_EDIT_DIR)/map/change.txt
+HOLD_EDIT_SCRIPTS := $(addprefix eco/hold_edit/,layout.py plan.py route.tcl splice.py splice.tcl check_wires.py)
+HOLD_EDIT_VARS    := RESULTS_DIR=$(HOLD_EDIT_DIR) LOG_DIR=$(HOLD_EDIT_DIR)/logs REPORTS_DIR=$(HOLD_EDIT_DIR)/reports \
+                     OBJECTS_DIR=$(HOLD_EDIT_DIR)/objects $(ECO_TOOL_VARS)
+
+# $(call hold_edit_session,SCRIPT,LOG,VARIABLES)
+hold_edit_session = $(call flow,run,finish) $(HOLD_EDIT_VARS) RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
+                      $(3) > /dev/null 2>&1 || { tail -20 $(HOLD_EDIT_DIR)/logs/$(2).log; exit 1; }
+
+# The goal is +10 ps of setup in func at SS, and the stage stops under
+# +5 ps in the flow's timer, as the spare stage does. The four timing
+# sessions share the stage's cores.
+HOLD_EDIT_MARGIN      := 5
+HOLD_EDIT_CHECK_CORES := $(shell echo $$(( $(NUM_CORES) / 4 > 0 ? $(NUM_CORES) / 4 : 1 )))
+
+# A pin that held wires close in is traded for a symmetric pin of its cell,
+# or else its tie net is routed anew, and the routing session runs again,
+# at most this many times in all.
+HOLD_EDIT_ROUNDS := 1 2 3 4 5
+
+.PHONY: hold-edit
+hold-edit: hold-edit-map
+	@test -f $(HOLD_EDIT_CHANGE) || { echo "hold-edit: no change file $(HOLD_EDIT_CHANGE)"; exit 1; }
+	$(call stage,hold-edit,$(STAMPS)/spares $(HOLD_EDIT_CHANGE) $(HOLD_EDIT_SCRIPTS) eco/hold/finish.tcl eco/check.tcl \
+	    eco/design.tcl $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl tools/routing_check.tcl, \
+	  rm -rf $(HOLD_EDIT_DIR)/6_* $(HOLD_EDIT_DIR)/hold_edit_routed.odb $(HOLD_EDIT_DIR)/logs $(HOLD_EDIT_DIR)/reports \
+	    $(HOLD_EDIT_DIR)/objects $(HOLD_EDIT_LAYOUT); \
+	  mkdir -p $(HOLD_EDIT_DIR)/logs $(HOLD_EDIT_DIR)/reports $(HOLD_EDIT_LAYOUT); \
+	  touch $(HOLD_EDIT_LAYOUT)/blocked.txt; \
+	  for round in $(HOLD_EDIT_ROUNDS); do \
+	    python3 eco/hold_edit/plan.py --def $(SPARES_DIR)/6_final.def --change $(HOLD_EDIT_CHANGE) \
+	      --blocked $(HOLD_EDIT_LAYOUT)/blocked.txt --scratch $(HOLD_EDIT_LAYOUT)/scratch.def \
+	      --plan $(HOLD_EDIT_LAYOUT)/plan.txt --report $(HOLD_EDIT_LAYOUT)/plan_report.txt \
+	      > $(HOLD_EDIT_DIR)/logs/plan.log 2>&1 || { tail -30 $(HOLD_EDIT_DIR)/logs/plan.log; exit 1; }; \
+	    grep -h '^swap\|^reroute\|^hold edit plan' $(HOLD_EDIT_DIR)/logs/plan.log; \
+	    status=0; \
+	    $(call flow,run,finish) $(HOLD_EDIT_VARS) RUN_SCRIPT=$(CURDIR)/eco/hold_edit/route.tcl RUN_LOG_NAME_STEM=route \
+	      HOLD_EDIT_SCRATCH=$(HOLD_EDIT_LAYOUT)/scratch.def HOLD_EDIT_PLAN=$(HOLD_EDIT_LAYOUT)/plan.txt \
+	      HOLD_EDIT_ROUTED=$(HOLD_EDIT_LAYOUT)/routed.def > /dev/null 2>&1 || status=1; \
+	    [ $$status -eq 0 ] && break; \
+	    $(call closed_pins,$(HOLD_EDIT_DIR)/logs/route.log) \
+	      | sort -u | comm -23 - <(sort -u $(HOLD_EDIT_LAYOUT)/blocked.txt) > $(HOLD_EDIT_LAYOUT)/blocked.new; \
+	    if [ ! -s $(HOLD_EDIT_LAYOUT)/blocked.new ] || [ $$round = $(lastword $(HOLD_EDIT_ROUNDS)) ]; then \
+	      tail -20 $(HOLD_EDIT_DIR)/logs/route.log; exit 1; \
+	    fi; \
+	    sed 's/^/hold edit route: no way into /' $(HOLD_EDIT_LAYOUT)/blocked.new; \
+	    cat $(HOLD_EDIT_LAYOUT)/blocked.new >> $(HOLD_EDIT_LAYOUT)/blocked.txt; \
+	  done; \
+	  grep -h '^hold edit route' $(HOLD_EDIT_DIR)/logs/route.log; \
+	  python3 eco/hold_edit/splice.py --def $(SPARES_DIR)/6_final.def --plan $(HOLD_EDIT_LAYOUT)/plan.txt \
+	    --routed $(HOLD_EDIT_LAYOUT)/routed.def --drc $(HOLD_EDIT_DIR)/reports/hold_edit_route_drc.rpt \
+	    --out $(HOLD_EDIT_LAYOUT)/edit.txt > $(HOLD_EDIT_DIR)/logs/splice_plan.log 2>&1 \
+	    || { tail -30 $(HOLD_EDIT_DIR)/logs/splice_plan.log; exit 1; }; \
+	  cat $(HOLD_EDIT_DIR)/logs/splice_plan.log; \
+	  $(call hold_edit_session,eco/hold_edit/splice.tcl,splice,HOLD_EDIT_START=$(SPARES_DIR)/6_final.odb \
+	    HOLD_EDIT_WIRES=$(HOLD_EDIT_LAYOUT)/edit.txt HOLD_EDIT_ROUTED=$(HOLD_EDIT_DIR)/hold_edit_routed.odb); \
+	  grep -h '^hold edit splice' $(HOLD_EDIT_DIR)/logs/splice.log; \
+	  $(call hold_edit_session,eco/hold/finish.tcl,finish,HOLD_ROUTED=$(HOLD_EDIT_DIR)/hold_edit_routed.odb); \
+	  $(call flow,do-gds,finish) $(HOLD_EDIT_VARS) > $(HOLD_EDIT_DIR)/logs/gds.out 2>&1 \
+	    || { tail -20 $(HOLD_EDIT_DIR)/logs/gds.out; exit 1; }; \
+	  python3 eco/hold_edit/check_wires.py --start $(SPARES_DIR)/6_final.def --result $(HOLD_EDIT_DIR)/6_final.def \
+	    --plan $(HOLD_EDIT_LAYOUT)/plan.txt > $(HOLD_EDIT_DIR)/reports/wires.txt 2>&1 \
+	    || { grep -v '^  [-+] ' $(HOLD_EDIT_DIR)/reports/wires.txt | tail -40; exit 1; }; \
+	  grep -v '^  [-+] ' $(HOLD_EDIT_DIR)/reports/wires.txt; \
+	  sed -n 's/^dead_end //p' $(HOLD_EDIT_LAYOUT)/plan.txt > $(HOLD_EDIT_LAYOUT)/dead_ends.txt; \
+	  $(call check_routing,$(HOLD_EDIT_DIR)/6_final.odb,$(HOLD_EDIT_DIR)/reports/routing_drc.rpt,$(HOLD_EDIT_LAYOUT)/dead_ends.txt) \
+	    > $(HOLD_EDIT_DIR)/logs/routing_check.log 2>&1 || { grep '^routing check' $(HOLD_EDIT_DIR)/logs/routing_check.log; exit 1; }; \
+	  grep '^routing check: [0-9]' $(HOLD_EDIT_DIR)/logs/routing_check.log; \
+	  status=0; pids=""; \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      ( $(call hold_edit_session,eco/check.tcl,check_$${mode}_$$corner,NUM_CORES=$(HOLD_EDIT_CHECK_CORES) \
+	          ECO_DB=$(HOLD_EDIT_DIR)/6_final.odb ECO_SPEF=$(HOLD_EDIT_DIR)/6_final.spef ECO_MODE=$$mode \
+	          ECO_CORNER=$$corner ECO_SETUP_MARGIN=$(HOLD_EDIT_MARGIN)) ) & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -h '^ECO timing .*:' $(HOLD_EDIT_DIR)/logs/check_*.log; \
+	  [ $$status -eq 0 ])
+
+# Spare gate inputs that the router cannot reach once they leave their tie
+# net, probed one input of each gate at a time, for the mapping to avoid.
+# A probe's routing session stops at its first closed pin and names them
+# all, and a session that stops for any other reason fails the target.
+HOLD_EDIT_ACCESS         := $(HOLD_EDIT_DIR)/access
+HOLD_EDIT_ACCESS_MODULES := $(shell awk 'NR > 2 && ($$7 == "ingress" || $$7 == "basis" || $$7 == "sequencer") \
+                              {print $$8}' views/spares/$(DESIGN)_spares_map.txt 2>/dev/null | sort -u)
+
+.PHONY: hold-edit-access
+hold-edit-access:
+	@rm -rf $(HOLD_EDIT_ACCESS)
+	@mkdir -p $(HOLD_EDIT_ACCESS)
+	python3 eco/hold_edit/access.py --def $(SPARES_DIR)/6_final.def $(addprefix --module ,$(HOLD_EDIT_ACCESS_MODULES)) \
+	  --out $(HOLD_EDIT_ACCESS)
+	@for probe in $(HOLD_EDIT_ACCESS)/probe_*.txt; do \
+	  work=$${probe%.txt}; \
+	  mkdir -p $$work/logs; \
+	  python3 eco/hold_edit/plan.py --def $(SPARES_DIR)/6_final.def --change $$probe --scratch $$work/scratch.def \
+	    --plan $$work/plan.txt --report $$work/report.txt > $$work/plan.log 2>&1 || { tail -5 $$work/plan.log >&2; exit 1; }; \
+	  status=0; \
+	  $(call flow,run,finish) RESULTS_DIR=$$work LOG_DIR=$$work/logs REPORTS_DIR=$$work OBJECTS_DIR=$$work \
+	    RUN_SCRIPT=$(CURDIR)/eco/hold_edit/route.tcl RUN_LOG_NAME_STEM=route HOLD_EDIT_SCRATCH=$$work/scratch.def \
+	    HOLD_EDIT_PLAN=$$work/plan.txt HOLD_EDIT_ROUTED=$$work/routed.def > /dev/null 2>&1 || status=1; \
+	  $(call closed_pins,$$work/logs/route.log) > $$work/closed.txt; \
+	  if [ $$status -ne 0 ] && [ ! -s $$work/closed.txt ]; then tail -5 $$work/logs/route.log >&2; exit 1; fi; \
+	  cat $$work/closed.txt; \
+	  rm -f $$work/scratch.def $$work/routed.def; \
+	done | sort -u > $(HOLD_EDIT_ACCESS)/closed_pins.txt
+	@cat $(HOLD_EDIT_ACCESS)/closed_pins.txt
+	@echo "hold-edit-access: $$(wc -l < $(HOLD_EDIT_ACCESS)/closed_pins.txt) spare inputs closed in"
+
+# Both fixed latencies on the twice-patched core, as hold-latency gives
+# them for the lane hold. The core's ports are those of the lane hold, so
+# the lane hold's patch of the unit benches serves.
+HOLD_EDIT_LATENCY := $(HOLD_EDIT_DIR)/latency
+
+.PHONY: hold-edit-latency
+hold-edit-latency: hold-edit-sources
+	@mkdir -p $(HOLD_EDIT_LATENCY) $(HOLD_EDIT_SRC)/tests
+	@cp -r tests/unit $(HOLD_EDIT_SRC)/tests/
+	@patch -s -p1 -d $(HOLD_EDIT_SRC) --no-backup-if-mismatch < eco/hold/unit.patch
+	@for bench in $(LATENCY_BENCHES); do \
+	  printf '%s\n' --timescale 1ns/1ps $(HOLD_EDIT_SRC)/rtl/*.sv $(HOLD_EDIT_SRC)/tb/models/*.v \
+	    $(HOLD_EDIT_SRC)/tests/unit/$${bench}_tb.sv > $(HOLD_EDIT_LATENCY)/$$bench.f; \
+	  status=0; \
+	  timeout 900 $(call simulate,$(HOLD_EDIT_LATENCY)/$$bench.f,$${bench}_tb,1) \
+	    > $(HOLD_EDIT_LATENCY)/$$bench.log 2>&1 || status=$$?; \
+	  echo "SIMULATOR EXIT $$status" >> $(HOLD_EDIT_LATENCY)/$$bench.log; \
+	done
+	python3 scripts/fixed_latencies.py $(foreach bench,$(LATENCY_BENCHES),$(HOLD_EDIT_LATENCY)/$(bench).log)
+
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read.
@@ -561,31 +701,36 @@ check-cases:
 	python3 model/make_cases.py --check
 
 # ---- sign-off ----
-# The base layout, the ECO's, the lane hold's and the spare layout are signed
-# off in turn, and the project's own checks then run on the three ECOs'
-# layouts, whatever the verdicts. Any of them failing fails the target.
-# The seven-lane derivative follows in the same way, on its final layout.
-SIGNOFF_HOLD   := signoff/$(DESIGN)_hold.toml
-SIGNOFF_SPARES := signoff/$(DESIGN)_spares.toml
+# The base layout, the ECO's, the lane hold's, the spare layout and the hold
+# edit's are signed off in turn, and the project's own checks then run on
+# the four ECOs' layouts, whatever the verdicts. Any of them failing fails
+# the target. The seven-lane derivative follows in the same way, on its
+# final layout.
+SIGNOFF_HOLD      := signoff/$(DESIGN)_hold.toml
+SIGNOFF_SPARES    := signoff/$(DESIGN)_spares.toml
 SIGNOFF_HOLD_EDIT := signoff/$(DESIGN)_hold_edit.toml
 ifeq ($(LANES),6)
-signoff: final eco views hold spares
+signoff: final eco views hold spares hold-edit
 	$(MAKE) --no-print-directory LAYOUT=hold views
 	$(MAKE) --no-print-directory LAYOUT=spares views
+	$(MAKE) --no-print-directory LAYOUT=hold_edit views
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	signoff run $(SIGNOFF_ECO) || status=1; \
 	signoff run $(SIGNOFF_HOLD) || status=1; \
 	signoff run $(SIGNOFF_SPARES) || status=1; \
+	signoff run $(SIGNOFF_HOLD_EDIT) || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	$(MAKE) --no-print-directory LAYOUT=hold own || status=1; \
 	$(MAKE) --no-print-directory LAYOUT=spares own || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=hold_edit own || status=1; \
 	$(MAKE) --no-print-directory LANES=7 signoff || status=1; \
 	exit $$status
 
-all: views hold spares
+all: views hold spares hold-edit
 	$(MAKE) --no-print-directory LAYOUT=hold views
 	$(MAKE) --no-print-directory LAYOUT=spares views
+	$(MAKE) --no-print-directory LAYOUT=hold_edit views
 	$(MAKE) --no-print-directory LANES=7 all
 else
 signoff: final views
@@ -751,7 +896,8 @@ VIEW_RULE    := ================================================================
 # names carry its configuration name around the same cell name. LAYOUT=hold
 # takes the lane hold layout of release 1.3 in the same way, and
 # LAYOUT=spares the spare layout of release 1.4, whose views also hold the
-# spare map.
+# spare map. LAYOUT=hold_edit takes the metal fix of release 1.5, with the
+# spare map of its layout.
 LAYOUT ?= eco
 ifeq ($(LANES)$(LAYOUT),6hold)
 VIEWS           := $(HOLD_DIR)/views
@@ -768,6 +914,16 @@ VIEW_LOGS       := $(SPARES_DIR)/logs
 VIEW_NAME       := $(DESIGN)_spares
 COMMITTED_VIEWS := views/spares
 SPARE_MAP       := $(VIEWS)/$(VIEW_NAME)_map.txt
+else ifeq ($(LANES)$(LAYOUT),6hold_edit)
+VIEWS           := $(HOLD_EDIT_DIR)/views
+VIEW_LAYOUT     := $(HOLD_EDIT_DIR)
+VIEW_STAGE      := hold-edit
+VIEW_LOGS       := $(HOLD_EDIT_DIR)/logs
+VIEW_NAME       := $(DESIGN)_hold_edit
+COMMITTED_VIEWS := views/hold_edit
+SPARE_MAP       := $(VIEWS)/$(VIEW_NAME)_map.txt
+SPARE_MAP_DEF   := $(HOLD_EDIT_DIR)/6_final.def
+SPARE_MAP_FIX   := --fix
 else ifeq ($(LANES),6)
 VIEW_LAYOUT     := $(ECO_DIR)
 VIEW_STAGE      := eco
@@ -805,8 +961,11 @@ views: $(VIEW_STAGE)
 	@$(MAKE) --no-print-directory check-views
 
 # $(call write_spare_map,OUT_FILE): the spare map and the reach of the spares
-write_spare_map = python3 scripts/spare_map.py --def $(SPARES_DIR)/6_final.def --plan $(SPARES_PLAN)/spare_map.txt \
-                    --clock $(SPARES_PLAN)/clock.txt --reach 25 --out $(1)
+# The hold edit's map also marks each used spare with the fix's nets and
+# counts the free spares by region.
+SPARE_MAP_DEF ?= $(SPARES_DIR)/6_final.def
+write_spare_map = python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --plan $(SPARES_PLAN)/spare_map.txt \
+                    --clock $(SPARES_PLAN)/clock.txt --reach 25 $(SPARE_MAP_FIX) --out $(1)
 
 # The GDS carries no dates and the other large views no stamp that changes
 # from run to run, so a rebuild of one database gives the same checksums.
@@ -889,9 +1048,12 @@ clean:
 # which judges the ECO against that layout. LAYOUT=hold reads the lane hold
 # layout, with the patched RTL for the reset run and the latencies, and
 # LAYOUT=spares the spare layout in the same way, with the spare map and
-# reach check added.
+# reach check added. LAYOUT=hold_edit reads the metal fix with the
+# twice-patched RTL and the spare map of the fixed layout.
 OWN := $(BUILD)/own
-PATCHED_LAYOUT := $(filter 6hold 6spares,$(LANES)$(LAYOUT))
+PATCHED_LAYOUT := $(filter 6hold 6spares 6hold_edit,$(LANES)$(LAYOUT))
+OWN_SOURCES    := hold-sources
+OWN_LATENCY    := hold-latency
 ifeq ($(LANES)$(LAYOUT),6hold)
 OWN         := $(HOLD_DIR)/own
 OWN_DEF     ?= $(HOLD_DIR)/6_final.def
@@ -905,6 +1067,15 @@ OWN_NETLIST ?= $(SPARES_DIR)/6_final.v
 OWN_SPEF    ?= $(SPARES_DIR)/6_final.spef
 OWN_RESET_JSON := designs/$(DESIGN)_hold.json
 OWN_SPARE_CHECKS := spares
+else ifeq ($(LANES)$(LAYOUT),6hold_edit)
+OWN         := $(HOLD_EDIT_DIR)/own
+OWN_DEF     ?= $(HOLD_EDIT_DIR)/6_final.def
+OWN_NETLIST ?= $(HOLD_EDIT_DIR)/6_final.v
+OWN_SPEF    ?= $(HOLD_EDIT_DIR)/6_final.spef
+OWN_RESET_JSON := designs/$(DESIGN)_hold_edit.json
+OWN_SPARE_CHECKS := spares
+OWN_SOURCES := hold-edit-sources
+OWN_LATENCY := hold-edit-latency
 else ifeq ($(LANES),6)
 OWN_ECO_DEF    := $(wildcard $(ECO_DIR)/6_final.def)
 OWN_ECO_CHECKS := recovery
@@ -932,7 +1103,7 @@ OWN_KEYS_timing    := slvt_pct utilization_pct skew_ports_slow_ps
 OWN_KEYS_power     := idle_power_ratio_pct leakage_cut_SS_pct
 OWN_KEYS_latency   := bank_access_cycles adaptation_loop_cycles
 OWN_KEYS_floorplan := density_west_lanes_pct density_gap_junction_pct
-OWN_KEYS_spares    := spare_cells spare_reach_um
+OWN_KEYS_spares    := spare_cells spare_reach_um spare_used_cells
 LATENCY_BENCHES    := bank_access adaptation_loop
 
 .PHONY: own own-recovery $(addprefix own-,$(OWN_CHECKS))
@@ -999,7 +1170,7 @@ own-recovery:
 
 ifneq ($(PATCHED_LAYOUT),)
 own-latency:
-	@$(MAKE) --no-print-directory hold-latency
+	@$(MAKE) --no-print-directory $(OWN_LATENCY)
 else
 own-latency:
 	@mkdir -p $(OWN)/latency
@@ -1019,7 +1190,7 @@ endif
 own-floorplan: placed
 	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed/placed.def $(FLOW_CONFIG)
 
-own-reset: $(if $(PATCHED_LAYOUT),hold-sources)
+own-reset: $(if $(PATCHED_LAYOUT),$(OWN_SOURCES))
 	SIM_TOOL='$(SIM_TOOL)' DESIGN_JSON=$(OWN_RESET_JSON) RTL_DEFINES='$(RTL_DEFINES)' \
 	  bash tools/reset_sim.sh $(OWN_RESET_DIR)
 

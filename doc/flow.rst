@@ -1153,3 +1153,213 @@ spare flops each, the most that a leaf may take. Seven of the eight ingress
 modules have one. A module holds 15 cells, as the plan's own list of the mix
 gives, where the plan states 16. The logic kind is left out of the frozen
 table.
+
+12 Hold edit, a metal-only fix
+==============================
+
+12.1 Start and scope
+--------------------
+
+Release 1.5 adds the packet HOLD_EDIT to the six-lane block in metal only,
+on the spare layout of release 1.4. The stage starts from that layout's
+database and DEF (``build/spares/6_final.odb`` and ``6_final.def``) and
+from the change file of the mapping (``build/hold_edit/map/change.txt``),
+which names the fix's new nets and every pin that moves. A line of the
+change file is either ``net NAME``, a new net of the fix (named
+``hold_edit_*``), or ``connect INSTANCE PIN NET``, which puts the pin on
+``NET`` and takes it off the net that it was on. The function and its
+mapping onto the spares are given in the Spur canceller block plan,
+section 14.
+
+The stage may change the following:
+
+- the connections of the pins that the change file names,
+- the new nets of the fix, routed on M2 to M4 with vias V1 to V3,
+- stubs on M2 to M4 with vias V1 to V3 that join a new pin of an existing
+  net to that net,
+- the segments and vias on M1 to M4 and V1 to V3 that led only to a pin
+  that its net loses.
+
+It must not add, remove, move, resize or change the flavour of any cell,
+fill cell included, and it must not change the ports, pins, outline, power
+grid or clock tree. Every other wire and via of every existing net stays as
+it is, on every layer, and nothing on V4 to M9 changes. The spares stay
+marked don't-touch, and a used spare's unused inputs stay on its module's
+tie net.
+
+12.2 Steps
+----------
+
+``make hold-edit`` runs the steps of the following table into
+``build/hold_edit``, after the mapping (``make hold-edit-map``). It reruns
+them only when the content of their inputs changes: the spare stage's
+stamp, the change file, the scripts of the stage, the lane hold's
+``finish.tcl``, the ECO's ``check.tcl`` and ``design.tcl``, the
+constraints and the tools files that it uses. The intermediate files are
+kept in ``build/hold_edit/layout``.
+
+========================  ==================================================================
+Script                    Step
+========================  ==================================================================
+``plan.py``               checks the change file against the start DEF, lists the cuts,
+                          chooses each stub's anchor and writes the routing session's DEF
+``route.tcl``             holds every other net as fixed metal and routes the new nets
+                          and the stubs on M2 to M4
+``splice.py``             adds the routes to the touched nets' start wiring less the cuts,
+                          checks that every such net joins all its pins, and writes the
+                          edit file
+``splice.tcl``            moves the pins and encodes the touched nets' wiring anew in
+                          the database of release 1.4
+hold ``finish.tcl``       parasitics, database, DEF and netlist
+flow ``do-gds``           the GDS merge
+``check_wires.py``        every net of the result against the start DEF
+``routing_check.tcl``     the router's own wiring and rule checks (tools folder)
+``check.tcl``             setup and hold in both modes at SS and FF, and the limits
+========================  ==================================================================
+
+``layout.py`` holds what the three Python scripts share: the DEF and LEF
+readers, the wire elements and their shapes, and the walk that finds the
+wire leading to a pin.
+
+The stage fails under +5 ps of setup in func at SS in the flow's timer, as
+the spare stage does, and its four timing sessions share the stage's cores.
+
+12.3 Ties and cuts
+------------------
+
+A spare input is taken off its tie net by the ``connect`` line that puts it
+on a net of the fix. The tie net then loses that pin, and with it the wire
+that led only there. ``plan.py`` reads each touched net of the start DEF as
+wire elements (one segment, via or patch for each ``NEW`` of the DEF), with
+points at the ends of segments and on both metals of each via. The
+elements whose metal touches a lost pin go first. Wire is then taken away
+from the loose ends inwards, edge by edge, while an end lies on no pin that
+the net keeps. A segment goes once all its edges have gone, and a patch
+goes with the last edge at its point. Elements that were loose in the start
+layout already are not counted as leading to the lost pin, and stay.
+
+The walk stops at every element on V4 or above and at every edge that ends
+on one, so that the held layers never change and no held via loses its
+landing. A net that loses a pin whose wire runs on M5 (such as the data net
+of a hold register that the fix takes over) therefore keeps that wire from
+its driver to the last held via, as a dead end, and the plan lists it for
+the router's wiring check. A net that keeps a single pin and has no held
+wire loses all its wire, because a lone via on its driver would break the
+minimum area of M2.
+
+12.4 Stubs
+----------
+
+A pin that joins an existing net must reach that net's wiring on M1 to M4
+without touching the rest. The router joins pins only: it takes the fixed
+metal of a net as an obstacle, even for that net, and it moves the ordinary
+wire of any net that it routes. Each new pin of an existing net is
+therefore given an anchor, the net's nearest pin that it keeps (by the
+Manhattan distance between pin centres). In the routing session the anchor
+and its new pins form a stub net of their own (``hold_edit_stub_N_M``).
+Only the vias and patches that touch the anchor pin are lent to the stub,
+so that every other wire of the net stays in the way of the other new nets.
+Lending the whole branch to the anchor let other new nets run where it had
+been, and the branch shorted them once it was put back. The splice adds the
+stub's route to the net's whole start wiring, lent vias included, and fails
+when another net's new wire lies within the layer's spacing of a lent via.
+A stub segment that runs along a segment of the net on the same track is
+cut to the part that is new metal, because the router's wiring check counts
+the overlap as a fault.
+
+12.5 Pin access
+---------------
+
+Held wire can close a spare pin in. A tie net often runs on one M2 track
+across all the inputs of its cell, and where the other tracks over a pin
+carry neighbours' wires, the router finds no way into that pin once it
+leaves the tie net. The routing session then stops and names the pin.
+The stage adds it to ``blocked.txt`` and plans again, trading
+the pin for a symmetric one of the same cell that the router can reach: A
+and B of a two-input gate, and A1 with A2, B1 with B2 or the pair A with
+the pair B of an AO22 or AOI22. Where no symmetric choice is free, the tie
+net that the pin leaves is routed anew on M2 to M4, with all its old
+elements listed as cuts. A tie net holds no wire above M4 and counts among
+the touched nets, so the frozen layers and the count of rerouted nets
+hold. The stage tries at most five rounds and fails when a pin stays
+closed in, so that the mapping must take another spare.
+
+Pin access is therefore a limit of the mapping. On the spare layout,
+``spare_22_ao`` cannot take four different nets. Its pins B1 and B2 lie
+under three M2 tracks, of which y = 146.421 and 146.457 um carry
+``net4240`` and ``u_ref_ingress/hold_eco_net30``. Both pins must use the
+third track (y = 146.493 um, the tie net's own), where the ends of two
+different nets lie 26 nm apart against an end-to-end rule of 31 nm.
+``make hold-edit-access`` probes every gate input of the ingress, basis and
+sequencer modules, taking one input of each gate off its tie net at a time
+onto a net with the gate's own output, and lists the inputs that the router
+cannot reach in ``build/hold_edit/access/closed_pins.txt``. On the spare
+layout these are A and B of ``spare_01_or``, B1 and B2 of ``spare_22_ao``,
+A2 and B2 of ``spare_23_ao``, A2 of ``spare_26_ao`` and B of
+``spare_29_nand``. A probe that stops for another reason fails the target.
+
+12.6 Routing and splice
+-----------------------
+
+``route.tcl`` reads the routing session's DEF into a scratch database. Every
+net that is not routed is made special, with each shape of its wire as a
+special box, because the router treats special wiring as fixed metal and
+moves the wires of ordinary nets to make way for new ones, whatever their
+wire type or don't-touch flag. The new nets, the stubs and any rerouted tie
+net stay ordinary and have no wire. They are routed globally and in detail
+between M2 and M4, with M1 for pin access only. The held boxes are then
+dropped and the routes written as a DEF. A violation of a routed net fails
+the stage. A violation between held nets alone, which a lent via can leave
+in the scratch database, is left to the router's check of the result.
+
+``splice.py`` builds each touched net's wiring from the start DEF less its
+cuts, plus the routes of its stubs, and each new net's wiring from its
+route. It fails when a route uses a layer above M4 or when a net's metal
+does not join all its pins. ``splice.tcl`` then reads the database of
+release 1.4, moves the pins (lifting a spare's don't-touch mark for the
+move and setting it again), and encodes each touched net's wiring anew,
+element by element, with the start layout's elements first and in their
+order. Every other net keeps the wire of release 1.4 as it is.
+
+12.7 Checks
+-----------
+
+``check_wires.py`` compares the DEF of the result with the start DEF. It
+fails when a net of the start is missing, when a wire or via of an existing
+net is missing or moved and is not a listed cut, when a net gains wire
+without gaining a pin, when new wire lies on V4 or above, when a listed cut
+lies there, or when the components, pins, special nets, vias, non-default
+rules or regions differ. It checks that the metal of every changed net joins
+all its pins, and it lists the routed nets by layer and every element added
+and cut (``build/hold_edit/reports/wires.txt``). A listed cut that a net's
+own stub lays again is noted, not failed. A copy of the result's DEF with
+one segment of M5 moved by one track and one via of M2 to M3 replaced by a
+segment fails it on both nets, which it also finds open.
+
+The router's own checks then run on the result's database
+(``routing_check.tcl`` in the tools folder). Its wiring check must find no
+open, ring or overlap, and no dead end except on a net of under two pins or
+on a net that the plan lists (section 12.3), and its rule check must count
+no other violation. The timing sessions follow as for the spare stage. The
+sign-off configuration ``signoff/spur_canceller_hold_edit.toml`` freezes
+``base_layers`` and the layers V4 to M9 against the start DEF, with the
+ports, pins, pin order, outline and clock tree.
+
+12.8 Rerunning the fix
+----------------------
+
+A new change file is taken by ``make hold-edit``, and
+``HOLD_EDIT_CHANGE=FILE`` gives another path. With the same inputs and
+``NUM_CORES`` the stage repeats its database, DEF, netlist and SPEF bit for
+bit. The merged GDS carries the dates of the merge, and equals the earlier
+one once ``scripts/clear_gds_dates.py`` has cleared them, as the views do.
+
+After the stage, ``make LAYOUT=hold_edit views`` writes the views of release
+1.5 into ``build/hold_edit/views``, with the spare map of the fixed layout,
+and ``make LAYOUT=hold_edit own`` runs the own checks of the spare layout on
+the fix, with the twice-patched RTL for the reset run and the latencies.
+That spare map adds two columns, ``use`` (free or used) and ``fix_nets``
+(each pin of a used spare that is off its tie net or drives a net, with
+that net), and ends with the free spares by region and master, tie cells
+left out. A copy of the result's DEF with an unused input of a used spare
+taken off its tie net fails the map check.

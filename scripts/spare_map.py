@@ -32,6 +32,7 @@ PLAN_COLUMNS = ("instance", "master", "vt", "x_um", "y_um", "orient", "region", 
                 "tie", "clock_leaf", "chain", "ahead_of")
 MAP_COLUMNS = ("instance", "master", "vt", "x_um", "y_um", "orient", "region", "module",
                "tie_net", "clock_net", "clock_kind", "chain", "ahead_of")
+FIX_COLUMNS = ("use", "fix_nets")
 
 # DEF sections that hold nothing that the map needs
 SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS",
@@ -334,8 +335,13 @@ class Layout:
 # ----------------------------------------------------------------------------
 # Spare checks
 # ----------------------------------------------------------------------------
-def check_spares(plan, layout, masters, leaves, errors):
-    """One map line per planned spare found in the layout."""
+def check_spares(plan, layout, masters, leaves, errors, fix=False):
+    """One map line per planned spare found in the layout.
+
+    With fix set, the layout carries a metal fix: a spare input off its tie
+    net, an output that drives a net or a scan output with more loads than
+    its SI marks the spare as used, with those pins and nets.
+    """
     dbu = layout.units
     rows = []
 
@@ -374,6 +380,7 @@ def check_spares(plan, layout, masters, leaves, errors):
         pins = masters[master]
         is_flop = master.startswith(FLOP)
         own_tie = tie_pin(master)
+        fix_pins = []
 
         # Tie net
         tie_net = "-"
@@ -393,14 +400,19 @@ def check_spares(plan, layout, masters, leaves, errors):
             tied = ["D"] if is_flop else pins["inputs"]
             for pin in tied:
                 found = layout.pin_net.get((name, pin), "-")
-                if found != tie_net or tie_net == "-":
+                if fix and found not in ("-", tie_net) and tie_net != "-":
+                    fix_pins.append((pin, found))
+                elif found != tie_net or tie_net == "-":
                     errors.append("%s/%s is on %s, not on its module's tie net %s" % (name, pin, found, tie_net))
 
         # Open outputs
         driving = {own_tie} if own_tie else ({"QN"} if is_flop else set())
         for pin in pins["outputs"]:
             if pin not in driving and (name, pin) in layout.pin_net:
-                errors.append("%s/%s drives net %s, it must stay open" % (name, pin, layout.pin_net[(name, pin)]))
+                if fix:
+                    fix_pins.append((pin, layout.pin_net[(name, pin)]))
+                else:
+                    errors.append("%s/%s drives net %s, it must stay open" % (name, pin, layout.pin_net[(name, pin)]))
 
         # Clock, scan enable and chain
         clock_net = clock_kind = chain = ahead_of = "-"
@@ -424,6 +436,9 @@ def check_spares(plan, layout, masters, leaves, errors):
             chain, ahead_of = entry["chain"], entry["ahead_of"]
             scan_net = layout.pin_net.get((name, "QN"))
             loads = [pin for pin in layout.nets.get(scan_net, []) if pin != (name, "QN")]
+            if fix and scan_net is not None and (ahead_of, "SI") in loads and len(loads) > 1:
+                fix_pins.append(("QN", scan_net))
+                loads = [(ahead_of, "SI")]
             if scan_net is None:
                 errors.append("%s: QN drives no net" % name)
             elif [pin for instance, pin in loads] != ["SI"]:
@@ -447,6 +462,8 @@ def check_spares(plan, layout, masters, leaves, errors):
             "orient": component["orient"], "region": entry["region"], "module": module,
             "tie_net": tie_net, "clock_net": clock_net, "clock_kind": clock_kind, "chain": chain,
             "ahead_of": ahead_of,
+            "use": "used" if fix_pins else "free",
+            "fix_nets": ",".join("%s=%s" % item for item in fix_pins) or "-",
             "centre": (component["x"] + width / 2, component["y"] + height / 2),
             "moved": abs(component["x"] / dbu - entry["x_um"]) + abs(component["y"] / dbu - entry["y_um"]),
         })
@@ -598,17 +615,40 @@ def reach(layout, sites, centres, junction):
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
-def write_map(path, rows):
-    widths = [max([len(column)] + [len(row[column]) for row in rows]) for column in MAP_COLUMNS]
+def write_map(path, rows, fix=False):
+    columns = MAP_COLUMNS + FIX_COLUMNS if fix else MAP_COLUMNS
+    widths = [max([len(column)] + [len(row[column]) for row in rows]) for column in columns]
     try:
         with open(path, "w") as out:
-            out.write("# written by scripts/spare_map.py from the spare layout's DEF\n")
-            out.write(" ".join(column.ljust(width) for column, width in zip(MAP_COLUMNS, widths)).rstrip() + "\n")
+            out.write("# written by scripts/spare_map.py from the %s layout's DEF\n" % ("fixed" if fix else "spare"))
+            out.write(" ".join(column.ljust(width) for column, width in zip(columns, widths)).rstrip() + "\n")
             for row in rows:
                 out.write(" ".join(row[column].ljust(width)
-                                   for column, width in zip(MAP_COLUMNS, widths)).rstrip() + "\n")
+                                   for column, width in zip(columns, widths)).rstrip() + "\n")
+            if fix:
+                out.write("# free spares by region and master\n")
+                for line in free_table(rows):
+                    out.write("# " + line + "\n")
     except OSError as error:
         raise CheckError("cannot write %s: %s" % (path, error.strerror))
+
+
+def free_table(rows):
+    """Free spares by region, one column per master family, tie cells left out."""
+    def family(master):
+        return master.split("_ASAP7")[0]
+
+    rows = [row for row in rows if not tie_pin(row["master"])]
+    families = sorted({family(row["master"]) for row in rows})
+    regions = sorted({row["region"] for row in rows})
+    counts = collections.Counter((row["region"], family(row["master"])) for row in rows if row["use"] == "free")
+    width = max(len(region) for region in regions + ["region"])
+    lines = ["%-*s %s %6s" % (width, "region", " ".join("%10s" % name for name in families), "free")]
+    for region in regions:
+        total = sum(counts[(region, name)] for name in families)
+        lines.append("%-*s %s %6d" % (width, region, " ".join("%10d" % counts[(region, name)] for name in families),
+                                      total))
+    return lines
 
 
 def show_errors(errors):
@@ -632,6 +672,7 @@ def main():
     parser.add_argument("--clock", required=True, help="clock survey of the start layout")
     parser.add_argument("--out", required=True, help="spare map to write")
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance to a spare (um)")
+    parser.add_argument("--fix", action="store_true", help="the layout carries a metal fix on the spares")
     options = parser.parse_args()
 
     errors = []
@@ -640,8 +681,8 @@ def main():
         plan = read_plan(options.plan)
         leaves = read_clock(options.clock)
         layout = Layout(options.def_path)
-        rows = check_spares(plan, layout, masters, leaves, errors)
-        write_map(options.out, rows)
+        rows = check_spares(plan, layout, masters, leaves, errors, options.fix)
+        write_map(options.out, rows, options.fix)
         junction = gap_junction(layout, masters)
         figures = reach(layout, sites, [row["centre"] for row in rows], junction)
     except CheckError as error:
@@ -680,6 +721,17 @@ def main():
     if distance > options.reach:
         print("ERROR reach %.3f um over the %.3f um limit" % (distance, options.reach))
 
+    if options.fix:
+        used = [row for row in rows if row["use"] == "used"]
+        print("used spares and the fix's nets")
+        for row in used:
+            print("  %-18s %-22s %-12s %s" % (row["instance"], row["master"], row["region"], row["fix_nets"]))
+        print("free spares by region and master")
+        for line in free_table(rows):
+            print("  " + line)
+        free = [row for row in rows if row["use"] == "free" and not tie_pin(row["master"])]
+        print("FIGURE spare_used_cells %d" % len(used))
+        print("FIGURE spare_free_cells %d" % len(free))
     print("FIGURE spare_cells %d" % len(rows))
     print("FIGURE spare_modules %d" % len(modules))
     print("FIGURE spare_reach_um %.3f" % distance)
