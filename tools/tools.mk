@@ -46,6 +46,15 @@ run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) 
 # from the log of a routing session. $(call closed_pins,LOG)
 closed_pins = sed -n 's|.*No access point for \([^ ]*\)/\([^ /]*\) .*|\1 \2|p' $(1)
 
+# Nets named by the violations in the detailed router's report, one a line.
+# $(call violation_nets,REPORT)
+violation_nets = sed -n 's/^[[:space:]]*srcs://p' $(1) | tr ' ' '\n' | sed -n 's/^net://p' | sort -u
+
+# Box of each violation in the same report, as X1 Y1 X2 Y2 NET... lines in
+# um. $(call violation_boxes,REPORT)
+violation_boxes = awk '/^[[:space:]]*srcs:/ { sub(/^[[:space:]]*srcs:[[:space:]]*/, ""); gsub(/net:/, ""); nets = $$0 } \
+                    /bbox =/ { gsub(/[(),]/, " "); print $$3, $$4, $$6, $$7, nets }' $(1)
+
 # Wiring faults and rule violations of a routed database, by the router's
 # own checks, with a file of nets whose dead ends pass.
 # $(call check_routing,DATABASE,REPORT,DEAD_END_NETS)
