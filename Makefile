@@ -428,15 +428,55 @@ hold-edit-synth: hold-edit-sources
 	  cat $(HOLD_EDIT_SYNTH)/reports/units.txt)
 
 # ---- hold edit mapping ----
+# Spare gate inputs that the router cannot reach once they leave their tie
+# net, probed one input of each gate at a time, for the mapping to avoid.
+# The probe reads only the spare layout and the layout scripts, so it runs
+# ahead of the mapping and again only when those change. A probe's routing
+# session stops at its first closed pin and names them all, and a session
+# that stops for any other reason fails the stage.
+HOLD_EDIT_ACCESS         := $(HOLD_EDIT_DIR)/access
+HOLD_EDIT_ACCESS_MODULES := $(shell awk 'NR > 2 && ($$7 == "ingress" || $$7 == "basis" || $$7 == "sequencer") \
+                              {print $$8}' views/spares/$(DESIGN)_spares_map.txt 2>/dev/null | sort -u)
+HOLD_EDIT_ACCESS_SCRIPTS := $(addprefix eco/hold_edit/,access.py layout.py plan.py route.tcl)
+HOLD_EDIT_CLOSED_PINS    := $(HOLD_EDIT_ACCESS)/closed_pins.txt
+
+.PHONY: hold-edit-access
+hold-edit-access:
+	$(call stage,hold-edit-access,$(STAMPS)/spares views/spares/$(DESIGN)_spares_map.txt $(HOLD_EDIT_ACCESS_SCRIPTS) \
+	    tools/tools.mk, \
+	  rm -rf $(HOLD_EDIT_ACCESS); mkdir -p $(HOLD_EDIT_ACCESS); \
+	  python3 eco/hold_edit/access.py --def $(SPARES_DIR)/6_final.def $(addprefix --module ,$(HOLD_EDIT_ACCESS_MODULES)) \
+	    --out $(HOLD_EDIT_ACCESS) || exit 1; \
+	  for probe in $(HOLD_EDIT_ACCESS)/probe_*.txt; do \
+	    work=$${probe%.txt}; \
+	    mkdir -p $$work/logs; \
+	    python3 eco/hold_edit/plan.py --def $(SPARES_DIR)/6_final.def --change $$probe --scratch $$work/scratch.def \
+	      --plan $$work/plan.txt --report $$work/report.txt > $$work/plan.log 2>&1 || { tail -5 $$work/plan.log; exit 1; }; \
+	    status=0; \
+	    $(call flow,run,finish) RESULTS_DIR=$$work LOG_DIR=$$work/logs REPORTS_DIR=$$work OBJECTS_DIR=$$work \
+	      NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/eco/hold_edit/route.tcl RUN_LOG_NAME_STEM=route \
+	      HOLD_EDIT_SCRATCH=$$work/scratch.def HOLD_EDIT_PLAN=$$work/plan.txt HOLD_EDIT_ROUTED=$$work/routed.def \
+	      > /dev/null 2>&1 || status=1; \
+	    $(call closed_pins,$$work/logs/route.log) > $$work/closed.txt; \
+	    if [ $$status -ne 0 ] && [ ! -s $$work/closed.txt ]; then tail -5 $$work/logs/route.log; exit 1; fi; \
+	    rm -f $$work/scratch.def $$work/routed.def; \
+	  done; \
+	  cat $(HOLD_EDIT_ACCESS)/probe_*/closed.txt | sort -u > $(HOLD_EDIT_CLOSED_PINS); \
+	  cat $(HOLD_EDIT_CLOSED_PINS); \
+	  echo "hold-edit-access: $$(wc -l < $(HOLD_EDIT_CLOSED_PINS)) spare inputs closed in")
+
 # The changed cone of the twice-patched RTL mapped onto the spare gates of
 # release 1.4 before any layout. The survey reads the spare layout with
 # its timing, the mapping writes the change file, the report and estimated
-# parasitics, the change applied to the database gives the netlist that is
-# proven equal to the patched synthesis, and the edited netlist is timed
-# at SS in mode func. The stage fails when a gate has no spare within the
-# bound, when the proof fails or when the estimate misses its margin.
+# parasitics, leaving the probe's closed inputs on their ties, and each
+# mapping is routed on trial. The change applied to the database gives the
+# netlist that is proven equal to the patched synthesis, and the edited
+# netlist is timed at SS in mode func. The stage fails when a gate has no
+# spare within the bound, when the proof fails or when the estimate misses
+# its margin.
 HOLD_EDIT_MAP         := $(HOLD_EDIT_DIR)/map
-HOLD_EDIT_MAP_SCRIPTS := $(addprefix eco/hold_edit/,map.py survey.tcl apply.tcl estimate.tcl)
+HOLD_EDIT_MAP_SCRIPTS := $(addprefix eco/hold_edit/,map.py survey.tcl apply.tcl estimate.tcl layout.py plan.py route.tcl)
+HOLD_EDIT_TRIAL       := $(HOLD_EDIT_MAP)/trial
 HOLD_EDIT_MAP_VARS    := RESULTS_DIR=$(HOLD_EDIT_MAP) LOG_DIR=$(HOLD_EDIT_MAP)/logs REPORTS_DIR=$(HOLD_EDIT_MAP)/reports \
                          OBJECTS_DIR=$(HOLD_EDIT_MAP)/objects $(ECO_TOOL_VARS)
 HOLD_EDIT_MAP_START   := MAP_DB=$(SPARES_DIR)/6_final.odb MAP_SPEF=$(SPARES_DIR)/6_final.spef
@@ -456,18 +496,68 @@ map_session = $(call flow,run,finish) $(HOLD_EDIT_MAP_VARS) NUM_CORES=4 RUN_SCRI
 # $(call map_cone,OUT_DIR,OPTIONS)
 map_cone = python3 eco/hold_edit/map.py map --survey $(HOLD_EDIT_MAP)/survey.txt --def $(SPARES_DIR)/6_final.def \
              --spef $(SPARES_DIR)/6_final.spef --spare-map views/spares/$(DESIGN)_spares_map.txt \
-             --set-rc $(PLATFORM_DIR)/setRC.tcl $(addprefix --lib ,$(EQUIV_LIBS)) --out $(1) $(2)
+             --set-rc $(PLATFORM_DIR)/setRC.tcl $(addprefix --lib ,$(EQUIV_LIBS)) \
+             --closed-pins $(HOLD_EDIT_CLOSED_PINS) --closed-pins $(HOLD_EDIT_MAP)/closed_ties.txt \
+             --closed-taps $(HOLD_EDIT_MAP)/closed_taps.txt --out $(1) $(2)
+
+# Each mapping is routed once as the layout stage routes it. A stub that
+# the router leaves in violation of a held wire where it leaves its anchor
+# pin closes that tap. A violation on a tie net, where the wire cut from a
+# spare input leaves too little metal on the next one, closes that input.
+# The cone is then mapped again, at most this many times in all.
+HOLD_EDIT_MAP_ROUNDS := 1 2 3 4 5 6
+
+# $(call stub_anchors,PLAN,SCRATCH_DEF,STUB_NETS): NET INSTANCE PIN of each
+# stub's anchor, which the plan puts first on the stub net
+stub_anchors = awk -v stubs="$(3)" 'BEGIN { split(stubs, list, " "); for (i in list) wanted[list[i]] = 1 } \
+                 FILENAME == ARGV[1] && $$1 == "route" && ($$2 in wanted) { net[$$2] = $$3; next } \
+                 FILENAME == ARGV[2] && $$1 == "-" && ($$2 in net) && $$3 == "(" { print net[$$2], $$4, $$5 }' $(1) $(2)
 
 .PHONY: hold-edit-map hold-edit-map-without-ingress
-hold-edit-map: hold-edit-synth
+hold-edit-map: hold-edit-access hold-edit-synth
 	$(call stage,hold-edit-map,$(STAMPS)/spares $(STAMPS)/hold-edit-synth views/spares/$(DESIGN)_spares_map.txt \
-	    $(HOLD_EDIT_MAP_SCRIPTS) $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl tools/prove_change.sh, \
-	  rm -rf $(HOLD_EDIT_MAP); mkdir -p $(HOLD_EDIT_MAP)/logs; \
+	    $(HOLD_EDIT_CLOSED_PINS) $(HOLD_EDIT_MAP_SCRIPTS) $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl tools/prove_change.sh, \
+	  rm -rf $(HOLD_EDIT_MAP); mkdir -p $(HOLD_EDIT_MAP)/logs $(HOLD_EDIT_TRIAL)/logs; \
 	  $(call map_session,eco/hold_edit/survey.tcl,survey,$(HOLD_EDIT_MAP_START) \
 	    MAP_SURVEY=$(HOLD_EDIT_MAP)/survey.txt MAP_WINDOW="$(HOLD_EDIT_MAP_WINDOW)"); \
-	  $(call map_cone,$(HOLD_EDIT_MAP)) > $(HOLD_EDIT_MAP)/logs/map.log 2>&1 \
-	    || { tail -20 $(HOLD_EDIT_MAP)/logs/map.log; exit 1; }; \
-	  cat $(HOLD_EDIT_MAP)/logs/map.log; \
+	  : > $(HOLD_EDIT_MAP)/closed_taps.txt; : > $(HOLD_EDIT_MAP)/closed_ties.txt; \
+	  for round in $(HOLD_EDIT_MAP_ROUNDS); do \
+	    $(call map_cone,$(HOLD_EDIT_MAP)) > $(HOLD_EDIT_MAP)/logs/map.log 2>&1 \
+	      || { tail -20 $(HOLD_EDIT_MAP)/logs/map.log; exit 1; }; \
+	    cat $(HOLD_EDIT_MAP)/logs/map.log; \
+	    python3 eco/hold_edit/plan.py --def $(SPARES_DIR)/6_final.def --change $(HOLD_EDIT_MAP)/change.txt \
+	      --blocked $(HOLD_EDIT_CLOSED_PINS) --scratch $(HOLD_EDIT_TRIAL)/scratch.def --plan $(HOLD_EDIT_TRIAL)/plan.txt \
+	      --report $(HOLD_EDIT_TRIAL)/report.txt > $(HOLD_EDIT_TRIAL)/plan.log 2>&1 \
+	      || { tail -20 $(HOLD_EDIT_TRIAL)/plan.log; exit 1; }; \
+	    status=0; rm -f $(HOLD_EDIT_TRIAL)/hold_edit_route_drc.rpt; \
+	    $(call flow,run,finish) RESULTS_DIR=$(HOLD_EDIT_TRIAL) LOG_DIR=$(HOLD_EDIT_TRIAL)/logs \
+	      REPORTS_DIR=$(HOLD_EDIT_TRIAL) OBJECTS_DIR=$(HOLD_EDIT_TRIAL) NUM_CORES=4 \
+	      RUN_SCRIPT=$(CURDIR)/eco/hold_edit/route.tcl RUN_LOG_NAME_STEM=route \
+	      HOLD_EDIT_SCRATCH=$(HOLD_EDIT_TRIAL)/scratch.def HOLD_EDIT_PLAN=$(HOLD_EDIT_TRIAL)/plan.txt \
+	      HOLD_EDIT_ROUTED=$(HOLD_EDIT_TRIAL)/routed.def > /dev/null 2>&1 || status=1; \
+	    touch $(HOLD_EDIT_TRIAL)/hold_edit_route_drc.rpt; \
+	    stubs=$$($(call violation_nets,$(HOLD_EDIT_TRIAL)/hold_edit_route_drc.rpt) \
+	      | grep '^hold_edit_stub_' | tr '\n' ' ' || true); \
+	    if [ $$status -ne 0 ]; then break; fi; \
+	    $(call stub_anchors,$(HOLD_EDIT_TRIAL)/plan.txt,$(HOLD_EDIT_TRIAL)/scratch.def,$$stubs) | sort -u \
+	      | comm -23 - <(sort -u $(HOLD_EDIT_MAP)/closed_taps.txt) > $(HOLD_EDIT_TRIAL)/closed_taps.new; \
+	    $(call violation_boxes,$(HOLD_EDIT_TRIAL)/hold_edit_route_drc.rpt) > $(HOLD_EDIT_TRIAL)/violations.txt; \
+	    python3 eco/hold_edit/map.py closed-ties --survey $(HOLD_EDIT_MAP)/survey.txt --change $(HOLD_EDIT_MAP)/change.txt \
+	      --violations $(HOLD_EDIT_TRIAL)/violations.txt | sort -u \
+	      | comm -23 - <(sort -u $(HOLD_EDIT_MAP)/closed_ties.txt) > $(HOLD_EDIT_TRIAL)/closed_ties.new; \
+	    if [ ! -s $(HOLD_EDIT_TRIAL)/closed_taps.new ] && [ ! -s $(HOLD_EDIT_TRIAL)/closed_ties.new ]; then \
+	      [ -z "$$stubs" ] && break; \
+	      echo "hold-edit-map: stubs left in violation: $$stubs"; exit 1; \
+	    fi; \
+	    if [ $$round = $(lastword $(HOLD_EDIT_MAP_ROUNDS)) ]; then \
+	      echo "hold-edit-map: the trial route still closes taps or inputs after $$round mappings"; exit 1; \
+	    fi; \
+	    sed 's/^/hold edit map: closed tap /' $(HOLD_EDIT_TRIAL)/closed_taps.new; \
+	    sed 's/^/hold edit map: closed input /' $(HOLD_EDIT_TRIAL)/closed_ties.new; \
+	    cat $(HOLD_EDIT_TRIAL)/closed_taps.new >> $(HOLD_EDIT_MAP)/closed_taps.txt; \
+	    cat $(HOLD_EDIT_TRIAL)/closed_ties.new >> $(HOLD_EDIT_MAP)/closed_ties.txt; \
+	  done; \
+	  rm -f $(HOLD_EDIT_TRIAL)/scratch.def $(HOLD_EDIT_TRIAL)/routed.def; \
 	  $(call map_session,eco/hold_edit/apply.tcl,apply,MAP_DB=$(SPARES_DIR)/6_final.odb \
 	    MAP_CHANGE=$(HOLD_EDIT_MAP)/change.txt MAP_EDITED=$(HOLD_EDIT_MAP)/edited.v); \
 	  python3 eco/hold_edit/map.py proof-netlist --netlist $(HOLD_EDIT_MAP)/edited.v --out $(HOLD_EDIT_MAP)/candidate.v; \
@@ -534,18 +624,20 @@ HOLD_EDIT_CHECK_CORES := $(shell echo $$(( $(NUM_CORES) / 4 > 0 ? $(NUM_CORES) /
 
 # A pin that held wires close in is traded for a symmetric pin of its cell,
 # or else its tie net is routed anew, and the routing session runs again,
-# at most this many times in all.
+# at most this many times in all. The probe's closed pins are blocked from
+# the first round, so that no trade lands on one.
 HOLD_EDIT_ROUNDS := 1 2 3 4 5
 
 .PHONY: hold-edit
 hold-edit: hold-edit-map
 	@test -f $(HOLD_EDIT_CHANGE) || { echo "hold-edit: no change file $(HOLD_EDIT_CHANGE)"; exit 1; }
-	$(call stage,hold-edit,$(STAMPS)/spares $(HOLD_EDIT_CHANGE) $(HOLD_EDIT_SCRIPTS) eco/hold/finish.tcl eco/check.tcl \
-	    eco/design.tcl $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl tools/routing_check.tcl, \
+	$(call stage,hold-edit,$(STAMPS)/spares $(HOLD_EDIT_CHANGE) $(HOLD_EDIT_CLOSED_PINS) $(HOLD_EDIT_SCRIPTS) \
+	    eco/hold/finish.tcl eco/check.tcl eco/design.tcl $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl \
+	    tools/routing_check.tcl, \
 	  rm -rf $(HOLD_EDIT_DIR)/6_* $(HOLD_EDIT_DIR)/hold_edit_routed.odb $(HOLD_EDIT_DIR)/logs $(HOLD_EDIT_DIR)/reports \
 	    $(HOLD_EDIT_DIR)/objects $(HOLD_EDIT_LAYOUT); \
 	  mkdir -p $(HOLD_EDIT_DIR)/logs $(HOLD_EDIT_DIR)/reports $(HOLD_EDIT_LAYOUT); \
-	  touch $(HOLD_EDIT_LAYOUT)/blocked.txt; \
+	  sort -u $(HOLD_EDIT_CLOSED_PINS) > $(HOLD_EDIT_LAYOUT)/blocked.txt; \
 	  for round in $(HOLD_EDIT_ROUNDS); do \
 	    python3 eco/hold_edit/plan.py --def $(SPARES_DIR)/6_final.def --change $(HOLD_EDIT_CHANGE) \
 	      --blocked $(HOLD_EDIT_LAYOUT)/blocked.txt --scratch $(HOLD_EDIT_LAYOUT)/scratch.def \
@@ -597,37 +689,6 @@ hold-edit: hold-edit-map
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  grep -h '^ECO timing .*:' $(HOLD_EDIT_DIR)/logs/check_*.log; \
 	  [ $$status -eq 0 ])
-
-# Spare gate inputs that the router cannot reach once they leave their tie
-# net, probed one input of each gate at a time, for the mapping to avoid.
-# A probe's routing session stops at its first closed pin and names them
-# all, and a session that stops for any other reason fails the target.
-HOLD_EDIT_ACCESS         := $(HOLD_EDIT_DIR)/access
-HOLD_EDIT_ACCESS_MODULES := $(shell awk 'NR > 2 && ($$7 == "ingress" || $$7 == "basis" || $$7 == "sequencer") \
-                              {print $$8}' views/spares/$(DESIGN)_spares_map.txt 2>/dev/null | sort -u)
-
-.PHONY: hold-edit-access
-hold-edit-access:
-	@rm -rf $(HOLD_EDIT_ACCESS)
-	@mkdir -p $(HOLD_EDIT_ACCESS)
-	python3 eco/hold_edit/access.py --def $(SPARES_DIR)/6_final.def $(addprefix --module ,$(HOLD_EDIT_ACCESS_MODULES)) \
-	  --out $(HOLD_EDIT_ACCESS)
-	@for probe in $(HOLD_EDIT_ACCESS)/probe_*.txt; do \
-	  work=$${probe%.txt}; \
-	  mkdir -p $$work/logs; \
-	  python3 eco/hold_edit/plan.py --def $(SPARES_DIR)/6_final.def --change $$probe --scratch $$work/scratch.def \
-	    --plan $$work/plan.txt --report $$work/report.txt > $$work/plan.log 2>&1 || { tail -5 $$work/plan.log >&2; exit 1; }; \
-	  status=0; \
-	  $(call flow,run,finish) RESULTS_DIR=$$work LOG_DIR=$$work/logs REPORTS_DIR=$$work OBJECTS_DIR=$$work \
-	    RUN_SCRIPT=$(CURDIR)/eco/hold_edit/route.tcl RUN_LOG_NAME_STEM=route HOLD_EDIT_SCRATCH=$$work/scratch.def \
-	    HOLD_EDIT_PLAN=$$work/plan.txt HOLD_EDIT_ROUTED=$$work/routed.def > /dev/null 2>&1 || status=1; \
-	  $(call closed_pins,$$work/logs/route.log) > $$work/closed.txt; \
-	  if [ $$status -ne 0 ] && [ ! -s $$work/closed.txt ]; then tail -5 $$work/logs/route.log >&2; exit 1; fi; \
-	  cat $$work/closed.txt; \
-	  rm -f $$work/scratch.def $$work/routed.def; \
-	done | sort -u > $(HOLD_EDIT_ACCESS)/closed_pins.txt
-	@cat $(HOLD_EDIT_ACCESS)/closed_pins.txt
-	@echo "hold-edit-access: $$(wc -l < $(HOLD_EDIT_ACCESS)/closed_pins.txt) spare inputs closed in"
 
 # Both fixed latencies on the twice-patched core, as hold-latency gives
 # them for the lane hold. The core's ports are those of the lane hold, so
@@ -1024,8 +1085,8 @@ vt-maps:
 # Tables of the integration notes from the final layout and its views. The
 # run that made the layout is named on the command line, because nothing in
 # the layout tells it: make integration-tables RUN=r07
-# The derivative's tables and the lane hold's go to files of their own.
-INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes)$(if $(filter 6hold,$(LANES)$(LAYOUT)),_hold)$(if $(filter 6spares,$(LANES)$(LAYOUT)),_spares).rst
+# The derivative's tables and each ECO layout's go to files of their own.
+INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes)$(if $(filter 6hold,$(LANES)$(LAYOUT)),_hold)$(if $(filter 6spares,$(LANES)$(LAYOUT)),_spares)$(if $(filter 6hold_edit,$(LANES)$(LAYOUT)),_hold_edit).rst
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
 	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \

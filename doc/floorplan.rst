@@ -857,89 +857,163 @@ sequencer   spare_84    16.5        19.5         29.0       yes
 Four ingress modules are usable, with 44 gates: 4 each of NAND2, NOR2,
 AND2, OR2, AO22, AOI22 and XOR2, and 8 inverters and 8 buffers. The
 fallback adds the basis module ``spare_00`` and the sequencer modules
-``spare_82`` and ``spare_84``, 33 gates of the same mix. Only ``spare_22``
-lies within 5 um of the drivers of the old next states, so each bit's old
-next state enters the fix at a gate of that module. That module has one
-AO22, so only one bit takes the two-gate form in which the AO22 itself
-reads the old next state, and the other bits take a third or fourth gate.
+``spare_82`` and ``spare_84``, 33 gates of the same mix. A module that
+fails this count may still hold a gate that reaches no hold flop, and the
+mapping takes one such gate of ``spare_01``. Only ``spare_22`` lies within
+5 um of the drivers of the old next states, so each bit's old next state
+enters the fix at a gate of that module.
+
+Nine spare inputs are closed, and each stays on its tie. The router cannot
+reach eight of them once they leave their tie net, and the cut of the
+ninth's tie wire would leave too little metal on the input beside it (flow
+document, section 12.5). They are given in the following table with the
+use that is left to their gate.
+
+=================  ====  ============  ====================
+Spare              Pin   Found by      Use left to the gate
+=================  ====  ============  ====================
+``spare_01_or``    A     access probe  none
+``spare_01_or``    B     access probe  none
+``spare_22_ao``    B1    access probe  AND of A1 and A2
+``spare_22_ao``    B2    access probe  AND of A1 and A2
+``spare_23_ao``    A2    access probe  none
+``spare_23_ao``    B2    access probe  none
+``spare_25_ao``    B2    trial route   AND of A1 and A2
+``spare_26_ao``    A2    access probe  AND of B1 and B2
+``spare_29_nand``  B     access probe  none
+=================  ====  ============  ====================
+
+Both closed pins of ``spare_23_ao`` lie in different pairs, so that gate
+can give only a constant. The AO22 of ``spare_22`` can no longer take
+four nets, so no bit takes the two-gate form in which that AO22 reads the
+old next state, and every bit takes three to six gates.
 
 12.4 Gates
 ----------
 
-The mapping takes 32 spare gates, 26 in the ingress modules and 6 in the
-fallback modules ``spare_00`` and ``spare_82``, in the following table. The
-fan-in lengths follow the order of the function's inputs. A tap's length is
-its stub, and every other length is the new connection, pin to pin. A
-relay is a buffer (an XOR with its second input on the tie-low net is one)
-beside a tap, where the gate that needs the value stands beyond the stub
-bound.
+The mapping takes 34 spare gates, 27 in the ingress modules and 7 in the
+fallback modules ``spare_00``, ``spare_01`` and ``spare_82``, in the
+following table. The fan-in lengths follow the order of the function's
+inputs. A tap's length is its stub, and every other length is the new
+connection, pin to pin. A relay is a buffer (an XOR with its other input on
+the tie-low net is one) beside a tap, where the gate that needs the value
+stands beyond the stub bound. D0 to D5 are the old next states.
 
-============  ======================================  =================  ========  ===  ==================  ==============================
-Gate          Function                                Spare              Master    Vt   Fan-in (um)         Fan-out (um)
-============  ======================================  =================  ========  ===  ==================  ==============================
-E             AND(decode5, decode6)                   spare_25_ao        AO22x1    RVT  10.1 1.5            1.3 14.3 8.7 19.0 24.9 23.7
-                                                                                                            24.9 26.0 24.3 10.4 9.7 10.6
-decode1       AND(opcode[3], ~opcode[2])              spare_25_and       AND2x2    RVT  3.1 2.7             8.3
-decode2       NAND(opcode[1], opcode[0])              spare_25_aoi       AOI22xp5  RVT  5.0 2.5             0.5
-decode3       AND(_1960_, beat_last)                  spare_23_ao        AO22x1    RVT  2.0 3.5             1.7
-decode4       OR(~header_marker, reset)               spare_25_or        OR2x2     RVT  4.6 3.5             0.4
-decode5       AND(decode1, decode3)                   spare_23_and       AND2x2    RVT  8.3 1.7             10.1
-decode6       NOR(decode2, decode4)                   spare_25_nor       NOR2xp33  RVT  0.5 0.4             1.5
-keep0         NAND(E, beat_data[16])                  spare_25_nand      NAND2xp5  LVT  1.3 2.5             13.1
-next0         AO22(E, beat_data[0], D0, keep0)        spare_22_ao        AO22x1    RVT  14.3 4.4 3.9 13.1   8.4
-relay_clear1  BUF(beat_data[17])                      spare_25_buf4      BUFx4     RVT  2.2                 7.8
-keep1         NAND(E, relay_clear1)                   spare_23_nand      NAND2xp5  LVT  8.7 7.8             12.0
-sum1          AOI22(E, beat_data[1], D1, keep1)       spare_22_aoi       AOI22xp5  RVT  19.0 2.4 4.6 12.0   4.3
-next1         INV(sum1)                               spare_22_inv_fast  INVx1     LVT  4.3                 3.9
-relay_clear2  BUF(beat_data[18])                      spare_22_xor       XOR2xp5   RVT  4.2                 7.9
-keep2         NAND(E, relay_clear2)                   spare_82_aoi       AOI22xp5  RVT  24.9 7.9            1.0
-relay2        BUF(D2)                                 spare_22_buf2      BUFx2     RVT  4.2                 4.2
-next2         AO22(E, beat_data[2], relay2, keep2)    spare_82_ao        AO22x1    RVT  23.7 3.6 4.2 1.0    10.2
-relay_clear3  BUF(beat_data[19])                      spare_23_buf2      BUFx2     RVT  4.7                 17.0
-relay_set3    BUF(beat_data[3])                       spare_23_xor       XOR2xp5   RVT  2.6                 17.4
-clear3        AND(E, relay_clear3)                    spare_00_and       AND2x2    RVT  24.9 17.0           0.6
-inverse3      INV(D3)                                 spare_22_inv       INVx2     RVT  4.1                 22.4
-kept3         NOR(inverse3, clear3)                   spare_00_nor       NOR2xp33  RVT  22.4 0.6            0.4 0.5
-next3         AO22(E, relay_set3, kept3, kept3)       spare_00_ao        AO22x1    RVT  26.0 17.4 0.4 0.5   24.9
-relay_clear4  BUF(beat_data[20])                      spare_22_buf4      BUFx4     RVT  2.9                 10.5
-keep4         NAND(E, relay_clear4)                   spare_82_nand      NAND2xp5  LVT  24.3 10.5           4.6
-kept4         AND(D4, keep4)                          spare_22_and       AND2x2    RVT  4.4 4.6             30.0 29.9
-next4         AO22(E, beat_data[4], kept4, kept4)     spare_29_ao        AO22x1    RVT  10.4 0.7 30.0 29.9  29.7
-relay_clear5  BUF(beat_data[21])                      spare_25_xor       XOR2xp5   RVT  0.1                 10.1
-keep5         NAND(E, relay_clear5)                   spare_23_aoi       AOI22xp5  RVT  9.7 10.1            11.9
-set5          NAND(E, beat_data[5])                   spare_29_aoi       AOI22xp5  RVT  10.6 0.0            0.6
-kept5         NAND(D5, keep5)                         spare_22_nand      NAND2xp5  LVT  4.7 11.9            28.5
-next5         NAND(kept5, set5)                       spare_29_nand      NAND2xp5  LVT  28.5 0.6            28.6
-============  ======================================  =================  ========  ===  ==================  ==============================
+============  ======================================  =================  ========  ===  ====================  ==============================
+Gate          Function                                Spare              Master    Vt   Fan-in (um)           Fan-out (um)
+============  ======================================  =================  ========  ===  ====================  ==============================
+E             AND(decode5, decode6)                   spare_25_and       AND2x2    RVT  8.5 0.7               0.4 22.2 7.4 17.6 23.8 24.5
+                                                                                                              23.3 23.8 23.5 11.9 22.8 12.2
+decode1       AND(opcode[3], ~opcode[2])              spare_25_ao        AO22x1    RVT  4.7 4.1               9.6
+decode2       NAND(opcode[1], opcode[0])              spare_25_aoi       AOI22xp5  RVT  4.8 2.5               0.5
+decode3       AND(_1960_, beat_last)                  spare_22_ao        AO22x1    RVT  0.0 11.4              5.9
+decode4       OR(~header_marker, reset)               spare_25_or        OR2x2     RVT  4.6 3.5               0.4
+decode5       AND(decode1, decode3)                   spare_23_and       AND2x2    RVT  9.6 5.9               8.5
+decode6       NOR(decode2, decode4)                   spare_25_nor       NOR2xp33  RVT  0.5 0.4               0.7
+keep0         NAND(E, beat_data[16])                  spare_25_nand      NAND2xp5  LVT  0.4 2.5               22.6
+relay0        BUF(D0)                                 spare_23_xor       XOR2xp5   RVT  4.9                   15.4
+next0         AO22(E, beat_data[0], relay0, keep0)    spare_82_ao        AO22x1    RVT  22.2 3.9 15.4 22.6    4.1
+relay_clear1  BUF(beat_data[17])                      spare_25_buf4      BUFx4     RVT  2.2                   7.8
+keep1         NAND(E, relay_clear1)                   spare_23_nand      NAND2xp5  LVT  7.4 7.8               12.0
+sum1          AOI22(E, beat_data[1], D1, keep1)       spare_22_aoi       AOI22xp5  RVT  17.6 2.4 4.6 12.0     4.3
+next1         INV(sum1)                               spare_22_inv_fast  INVx1     LVT  4.3                   3.9
+relay_clear2  BUF(beat_data[18])                      spare_25_xor       XOR2xp5   RVT  2.3                   25.4
+keep2         NAND(E, relay_clear2)                   spare_00_nand      NAND2xp5  LVT  23.8 25.4             0.8
+relay_set2    BUF(beat_data[2])                       spare_23_buf4      BUFx4     RVT  3.1                   17.6
+relay2        BUF(D2)                                 spare_22_buf2      BUFx2     RVT  4.2                   19.0
+next2         AO22(E, relay_set2, relay2, keep2)      spare_00_ao        AO22x1    RVT  24.5 17.6 19.0 0.8    26.8
+relay_clear3  INV(~beat_data[19])                     spare_25_inv_fast  INVx1     LVT  3.8                   23.2
+keep3         NAND(E, relay_clear3)                   spare_01_aoi       AOI22xp5  RVT  23.3 23.2             25.5
+relay_set3    BUF(beat_data[3])                       spare_23_buf2      BUFx2     RVT  3.0                   17.2
+relay3        BUF(D3)                                 spare_22_xor       XOR2xp5   RVT  4.6                   22.7
+sum3          AOI22(E, relay_set3, relay3, keep3)     spare_00_aoi       AOI22xp5  RVT  23.8 17.2 22.7 25.5   17.6
+next3         INV(sum3)                               spare_23_inv_fast  INVx1     LVT  17.6                  8.9
+relay_clear4  BUF(beat_data[20])                      spare_25_buf2      BUFx2     RVT  1.6                   23.1
+keep4         NAND(E, relay_clear4)                   spare_82_aoi       AOI22xp5  RVT  23.5 23.1             5.1
+kept4         AND(D4, keep4)                          spare_22_and       AND2x2    RVT  4.4 5.1               30.0 29.9
+next4         AO22(E, beat_data[4], kept4, kept4)     spare_29_ao        AO22x1    RVT  11.9 0.7 30.0 29.9    29.7
+relay_clear5  BUF(beat_data[21])                      spare_22_buf4      BUFx4     RVT  3.3                   10.5
+keep5         NAND(E, relay_clear5)                   spare_82_nand      NAND2xp5  LVT  22.8 10.5             5.5
+kept5         NAND(D5, keep5)                         spare_22_nand      NAND2xp5  LVT  4.7 5.5               11.5
+set5          NAND(E, beat_data[5])                   spare_29_aoi       AOI22xp5  RVT  12.2 0.0              19.1
+next5         NAND(kept5, set5)                       spare_23_aoi       AOI22xp5  RVT  11.5 19.1             11.2
+============  ======================================  =================  ========  ===  ====================  ==============================
 
-An AO22 used as an AND and an AOI22 used as a NAND take the A pair and
-keep the B pair on the tie-low net, and an XOR used as a buffer keeps its B
-input there. The longest new connection is 30.0 um (``kept4`` to
-``next4``), and the longest stub 5.0 um.
+An AO22 used as an AND and an AOI22 used as a NAND take one pair and keep
+the other on the tie-low net. ``decode2`` and ``set5`` take the B pair and
+the other five take the A pair. An XOR used as a buffer keeps its other
+input on the tie-low net. The longest new connection is 30.0 um (``kept4``
+to ``next4``).
+
+The taps and their stubs are given in the following table. The stub is the
+mapping's length from the new pin to the driver pin or the nearest M1 to M4
+shape of the net. The anchor is the pin of the net that the layout joins
+the new pin to (flow document, section 12.4), and the routed length is the
+wire that the layout adds to the net. The added delay is the mapping's
+estimate at SS. A buffer's output takes the connection bound of 30 um.
+
+============================  ========  ==================  =====  ======  ======  =====
+Net                           Driver    New load            Stub   Anchor  Routed  Added
+                                                            (um)   (um)    (um)    (ps)
+============================  ========  ==================  =====  ======  ======  =====
+_0018_                        SDFHx1    spare_25_inv_fast   3.8    4.33    4.38    +9.7
+_0078_                        SDFHx1    spare_25_or A       4.6    4.51    4.64    +9.4
+_0770_                        INVx1     spare_25_ao A1      4.7    4.62    4.54    +9.8
+_0787_                        INVx2     spare_25_buf4       2.2    2.21    2.20    +3.8
+_0822_                        INVx2     spare_25_nand B     2.5    4.71    4.73    +3.8
+hold_eco_net41                INVx1     spare_25_ao A2      4.1    4.15    4.19    +6.6
+hold_eco_net68                BUFx2     spare_22_ao A2      11.4   11.41   11.95   +9.3
+net6751                       BUFx4     spare_25_or B       3.5    3.66    3.56    +2.4
+u_ref_ingress/_0780_          INVx1     spare_22_buf4       3.3    3.34    3.31    +7.9
+u_ref_ingress/_0781_          INVx1     spare_25_buf2       1.6    4.13    4.12    +5.4
+u_ref_ingress/_0782_          INVx1     spare_25_xor A      2.3    4.31    4.07    +9.1
+u_ref_ingress/_0786_          AND4x1    spare_22_ao A1      0.0    4.39    4.45    +2.5
+u_ref_ingress/_0816_          INVx2     spare_82_ao B1      3.9    4.01    3.91    +4.7
+u_ref_ingress/_0818_          INVx2     spare_22_aoi A2     2.4    2.44    2.36    +4.0
+u_ref_ingress/_0820_          INVx2     spare_23_buf4       3.1    3.18    3.11    +4.6
+u_ref_ingress/_0822_          INVx2     spare_23_buf2       3.0    3.12    3.01    +4.2
+u_ref_ingress/_0824_          INVx2     spare_29_ao A2      0.7    2.32    2.25    +2.0
+u_ref_ingress/_0826_          INVx2     spare_29_aoi B2     0.0    1.53    1.69    +2.1
+u_ref_ingress/hold_eco_net37  AO32x1    spare_23_xor B      4.9    4.88    4.81    +2.3
+u_ref_ingress/hold_eco_net39  AO32x1    spare_22_aoi B1     4.6    4.58    5.20    -3.3
+u_ref_ingress/hold_eco_net41  AO32x1    spare_22_buf2       4.2    4.21    4.21    -1.4
+u_ref_ingress/hold_eco_net43  AO32x1    spare_22_xor B      4.6    4.62    4.45    +2.9
+u_ref_ingress/hold_eco_net45  AO32x1    spare_22_and A      4.4    4.39    4.70    -0.2
+u_ref_ingress/hold_eco_net47  AO32x1    spare_22_nand B     4.7    4.72    4.88    +0.9
+u_ref_ingress/hold_eco_net79  INVx1     spare_25_aoi B1     4.8    4.75    4.64    +12.0
+u_ref_ingress/hold_eco_net81  INVx1     spare_25_aoi B2     2.5    2.49    2.41    +8.3
+============================  ========  ==================  =====  ======  ======  =====
+
+Every stub and every anchor lies within 5 um except the buffer's. The
+routed wire of ``u_ref_ingress/hold_eco_net39`` (the old next state D1) is
+5.20 um, so that net keeps the bound in the mapping and at the anchor but
+not in drawn metal. The net loses the hold register's data pin, and the
+estimate gives its driver 3.3 ps less delay than before.
 
 12.5 Nets touched and ties broken
 ---------------------------------
 
-The fix touches 34 existing nets of release 1.4, which are the goal on
-nets rerouted, and adds 32 nets. Their layers in release 1.4's DEF are
-given in the following table. The tapped nets gain a pin, the old next
-states lose the hold register's data pin and gain a spare's, and the tie
-nets lose the spare inputs that the fix takes.
+The fix touches 34 existing nets of release 1.4 and adds 34 nets, so it
+touches 68 nets in all, which is the goal on nets rerouted. The existing
+nets are 20 tapped nets, the six old next states and eight tie nets. Their
+layers in release 1.4's DEF are given in the following table. The tapped
+nets gain a pin, the old next states lose the hold register's data pin and
+gain a spare's, and the tie nets lose the spare inputs that the fix takes.
 
 ============================  ==========  ==============================
 Net                           Role        Layers
 ============================  ==========  ==============================
+_0018_                        tap         M1 to M3, V1 and V2
 _0078_                        tap         M1 to M4, V1 to V3
 _0770_                        tap         M1 to M3, V1 and V2
 _0787_                        tap         M1 to M6, V1 to V5
-_0795_                        tap         M1 to M4, V1 to V3
 _0822_                        tap         M1 to M6, V1 to V5
 hold_eco_net41                tap         M1 to M6, V1 to V5
+hold_eco_net68                tap         M1 to M4, V1 to V3
 net6751                       tap         M1 to M5, V1 to V4
 u_ref_ingress/_0780_          tap         M1 to M5, V1 to V4
 u_ref_ingress/_0781_          tap         M1 to M5, V1 to V4
 u_ref_ingress/_0782_          tap         M1 to M5, V1 to V4
-u_ref_ingress/_0783_          tap         M1 to M5, V1 to V4
 u_ref_ingress/_0786_          tap         M1 to M5, V1 to V4
 u_ref_ingress/_0816_          tap         M1 to M5, V1 to V4
 u_ref_ingress/_0818_          tap         M1 to M5, V1 to V4
@@ -955,20 +1029,20 @@ u_ref_ingress/hold_eco_net41  old D2      M1 to M5, V1 to V4
 u_ref_ingress/hold_eco_net43  old D3      M1 to M4, V1 to V3
 u_ref_ingress/hold_eco_net45  old D4      M1 to M5, V1 to V4
 u_ref_ingress/hold_eco_net47  old D5      M1 to M4, V1 to V3
-spare_00_tiehi_one            tie         M1 to M3, V1 and V2
 spare_00_tielo_zero           tie         M1 to M5, V1 to V4
+spare_01_tielo_zero           tie         M1 to M5, V1 to V4
 spare_22_tielo_zero           tie         M1 to M4, V1 to V3
 spare_23_tielo_zero           tie         M1 to M5, V1 to V4
 spare_25_tiehi_one            tie         M1 to M3, V1 and V2
 spare_25_tielo_zero           tie         M1 to M5, V1 to V4
-spare_29_tielo_zero           tie         M1 to M4, V1 to V3
+spare_29_tielo_zero           tie         M1 to M5, V1 to V4
 spare_82_tielo_zero           tie         M1 to M4, V1 to V3
 ============================  ==========  ==============================
 
 Four of the old next states (bits 0, 1, 2 and 4) reach their hold register
 over V4 and M5, and a cut of the wire that led only to the data pin would
 change those layers, which the fix must keep. Every input that the fix
-uses leaves its module's tie net, 65 pins in all: the NOR2 and OR2 inputs
+uses leaves its module's tie net, 66 pins in all: the NOR2 and OR2 inputs
 leave the tie-high net and all others the tie-low net. The fix takes both
 the NOR2 and the OR2 of ``spare_25``, so ``spare_25_tiehi_one`` keeps its
 tie cell and no load. Spares are marked don't-touch, which forbids every
@@ -1003,7 +1077,7 @@ Figure                                                 Value
 =====================================================  ========
 Worst setup slack of the block, release 1.4            +5.8 ps
 Worst setup slack of the block, with the fix           +5.8 ps
-Worst slack of a path through a new net                +104.9 ps
+Worst slack of a path through a new net (``hold[3]``)  +43.0 ps
 Worst slack through a tapped net (``_0787_``)          +7.0 ps
 Added delay of a tap, lowest to highest                -3.3 to +12.0 ps
 =====================================================  ========

@@ -1190,11 +1190,16 @@ tie net.
 12.2 Steps
 ----------
 
+The fix is built in three stages, which make runs in this order from a
+clean checkout: the probe of the spare inputs (``make hold-edit-access``,
+section 12.5), the mapping (``make hold-edit-map``, which reads the probe's
+list) and the layout (``make hold-edit``, which reads the mapping's change
+file). Each stage reruns only when the content of its inputs changes.
+
 ``make hold-edit`` runs the steps of the following table into
-``build/hold_edit``, after the mapping (``make hold-edit-map``). It reruns
-them only when the content of their inputs changes: the spare stage's
-stamp, the change file, the scripts of the stage, the lane hold's
-``finish.tcl``, the ECO's ``check.tcl`` and ``design.tcl``, the
+``build/hold_edit``. Its inputs are the spare stage's stamp, the change
+file, the probe's list of closed pins, the scripts of the stage, the lane
+hold's ``finish.tcl``, the ECO's ``check.tcl`` and ``design.tcl``, the
 constraints and the tools files that it uses. The intermediate files are
 kept in ``build/hold_edit/layout``.
 
@@ -1257,8 +1262,11 @@ wire of any net that it routes. Each new pin of an existing net is
 therefore given an anchor, the net's nearest pin that it keeps (by the
 Manhattan distance between pin centres). In the routing session the anchor
 and its new pins form a stub net of their own (``hold_edit_stub_N_M``).
-Only the vias and patches that touch the anchor pin are lent to the stub,
-so that every other wire of the net stays in the way of the other new nets.
+Only the vias and patches that touch the anchor pin, and those stacked on
+such a via, are lent to the stub, so that every other wire of the net stays
+in the way of the other new nets. A held M2 pad over the anchor pin would
+keep the stub off the pin's own track and push it into a neighbour's line
+end, as it did at ``u_ref_ingress/clockgate$_1`` ENA.
 Lending the whole branch to the anchor let other new nets run where it had
 been, and the branch shorted them once it was put back. The splice adds the
 stub's route to the net's whole start wiring, lent vias included, and fails
@@ -1273,30 +1281,85 @@ the overlap as a fault.
 Held wire can close a spare pin in. A tie net often runs on one M2 track
 across all the inputs of its cell, and where the other tracks over a pin
 carry neighbours' wires, the router finds no way into that pin once it
-leaves the tie net. The routing session then stops and names the pin.
-The stage adds it to ``blocked.txt`` and plans again, trading
-the pin for a symmetric one of the same cell that the router can reach: A
-and B of a two-input gate, and A1 with A2, B1 with B2 or the pair A with
-the pair B of an AO22 or AOI22. Where no symmetric choice is free, the tie
-net that the pin leaves is routed anew on M2 to M4, with all its old
-elements listed as cuts. A tie net holds no wire above M4 and counts among
-the touched nets, so the frozen layers and the count of rerouted nets
-hold. The stage tries at most five rounds and fails when a pin stays
-closed in, so that the mapping must take another spare.
-
-Pin access is therefore a limit of the mapping. On the spare layout,
-``spare_22_ao`` cannot take four different nets. Its pins B1 and B2 lie
+leaves the tie net. ``spare_22_ao`` is such a cell. Its pins B1 and B2 lie
 under three M2 tracks, of which y = 146.421 and 146.457 um carry
-``net4240`` and ``u_ref_ingress/hold_eco_net30``. Both pins must use the
-third track (y = 146.493 um, the tie net's own), where the ends of two
-different nets lie 26 nm apart against an end-to-end rule of 31 nm.
+``net4240`` and ``u_ref_ingress/hold_eco_net30``, so both must use the
+third (y = 146.493 um, the tie net's own), where the ends of two different
+nets lie 26 nm apart against an end-to-end rule of 31 nm. Held wire can
+also crowd the pin where a stub leaves its anchor, and the cut of a tie
+net's wire can leave too little metal on the input that keeps the tie.
+Three steps keep the fix off such places, in the order in which make runs
+them.
+
 ``make hold-edit-access`` probes every gate input of the ingress, basis and
 sequencer modules, taking one input of each gate off its tie net at a time
 onto a net with the gate's own output, and lists the inputs that the router
-cannot reach in ``build/hold_edit/access/closed_pins.txt``. On the spare
-layout these are A and B of ``spare_01_or``, B1 and B2 of ``spare_22_ao``,
-A2 and B2 of ``spare_23_ao``, A2 of ``spare_26_ao`` and B of
-``spare_29_nand``. A probe that stops for another reason fails the target.
+cannot reach in ``build/hold_edit/access/closed_pins.txt``. It reads only
+the spare layout, the spare map, the layout scripts and the tools include,
+so it is a stage of its own that reruns only when one of them changes. A
+probe that stops for another reason fails the stage. On the spare layout
+it closes eight inputs: A and B of ``spare_01_or``, B1 and B2 of
+``spare_22_ao``, A2 and B2 of ``spare_23_ao``, A2 of ``spare_26_ao`` and B
+of ``spare_29_nand``.
+
+The mapping (``map.py --closed-pins``) puts no signal on a closed input,
+which stays on its tie. A gate with a closed input is used only where the
+tie value leaves it a function that the cone needs: an AO22 or AOI22 as
+the AND or NAND of its other pair, and an XOR2 as a buffer through its
+other input. A two-input gate with a closed input is not used. The
+equivalent pins of a gate (A and B, A1 and A2, B1 and B2, and the A pair
+and the B pair) are all open to the mapper, so a signal moves off a closed
+pin where its gate allows.
+
+The mapping stage then routes each mapping once on trial, with
+``plan.py`` and ``route.tcl`` as the layout stage runs them, into
+``build/hold_edit/map/trial``. Two faults of the trial send the cone back
+to the mapper. A stub that the router leaves in violation of a held wire
+closes the tap at its anchor (``closed_taps.txt``, one ``NET INSTANCE PIN``
+a line), and the mapper then takes no new pin whose anchor on that net
+would be that pin. A violation on a tie net closes the input nearest to it
+of those that the change takes off that net (``closed_ties.txt``), because
+the cut of that input's wire left the violation. The stage maps at most six
+times, and fails when a stub stays in violation. The trial runs at four
+threads and the layout at ``NUM_CORES``, and both routed this mapping
+without a violation.
+
+The layout stage starts its list of blocked pins (``blocked.txt``) with
+the probe's list. Where its routing session still stops at a pin, the stage
+adds that pin and plans again, trading it for a symmetric pin of the same
+cell that is not blocked, or else routing anew the tie net that the pin
+leaves, with all its old elements listed as cuts. Such a tie net must hold
+no wire above M4, and it counts among the touched nets, so the frozen
+layers and the count of rerouted nets hold. The stage tries at most five
+rounds and fails when a pin stays closed in.
+
+The mapping was made three times. The attempts are given in the following
+table.
+
+=========================  ===========================================  ==============================================
+Mapping                    Spares                                       Result
+=========================  ===========================================  ==============================================
+first                      32 gates, ``next0`` on all four pins of      routing stopped, no way into B1 and B2 of
+                           ``spare_22_ao``                              ``spare_22_ao``, and no symmetric pin was free
+variant of the first       roles of ``spare_22_ao`` and                 routed and passed sign-off (nets rerouted
+                           ``spare_25_ao`` exchanged                    66 = 34 + 32), but two tapped nets took stubs
+                                                                        of 9.5 and 13.2 um against the 5 um bound
+closed pins avoided        34 gates (floorplan document, section 12.4)  first trial: stubs of ``u_ref_ingress/_0781_``
+                                                                        and ``u_ref_ingress/_0786_`` in end-of-line
+                                                                        violation of ``net6928`` and ``net5988``
+=========================  ===========================================  ==============================================
+
+The violation at ``u_ref_ingress/_0786_`` came from a held M2 pad stacked
+on the anchor pin's lent via, and is mended by lending the stack with the
+via (section 12.4). Its anchor, ``u_ref_ingress/clockgate$_1`` ENA, is the
+only pin of the net within 5 um of ``spare_22_ao`` A1, and with that tap
+closed the mapper finds no mapping at all. The third mapping then took three trial
+routes. The first closed the tap of ``u_ref_ingress/_0781_`` at
+``u_ref_ingress/_2662_`` B1 and the input B2 of ``spare_25_ao``, whose cut
+left a bare via pad on A2 of the same cell under the minimum area of M2.
+The second closed the tap of ``u_ref_ingress/_0782_`` at
+``u_ref_ingress/_2658_`` B1, and the third routed clean. The layout of that
+mapping passes every check of the stage (section 12.7).
 
 12.6 Routing and splice
 -----------------------
@@ -1363,3 +1426,53 @@ That spare map adds two columns, ``use`` (free or used) and ``fix_nets``
 that net), and ends with the free spares by region and master, tie cells
 left out. A copy of the result's DEF with an unused input of a used spare
 taken off its tie net fails the map check.
+
+12.9 Result
+-----------
+
+The mapping of the floorplan document (section 12.4) was built with
+``make hold-edit`` at ``NUM_CORES=8``, after the probe and the mapping
+stage, and the stage's own checks pass. The plan made no pin trade, and the
+routing session left no violation. The sign-off command then ran its
+frozen, routing and slack checks alone on the result (runs
+``hold_edit_frozen2``, ``hold_edit_routing2`` and ``hold_edit_slack2``),
+and each gave ``PASS`` with the run as a whole ``SIGNOFF PARTIAL``, because
+the other checks were not run. The figures are given in the following
+table.
+
+=================================  ===========================================  ======
+Check                              Figure                                       Result
+=================================  ===========================================  ======
+``check_wires.py``                 68 nets changed, 1,013 elements added,       pass
+                                   173 cut, nothing on V4 or above
+router's wiring and rule check     0 wiring faults, 40 dead ends passed         pass
+                                   (old next states), 0 violations
+flow's timer, func SS              setup +5.33 ps, hold +25.54 ps               pass
+flow's timer, func FF              setup +249.91 ps, hold +9.83 ps              pass
+flow's timer, shift SS             setup +137.15 ps, hold +25.54 ps             pass
+flow's timer, shift FF             setup +274.09 ps, hold +9.83 ps              pass
+sign-off ``frozen``                16 of 16 items, cells added, removed,        PASS
+                                   moved and resized 0, nets rerouted 68
+sign-off ``routing``               6 of 6 items, 0 opens, 0 shorts,             PASS
+                                   0 rule violations
+sign-off ``slack``                 36 of 36 items, setup func SS +13.6 ps,      PASS
+                                   hold func FF +9.4 ps, hold SS +24.6 ps
+=================================  ===========================================  ======
+
+The 68 nets rerouted are the 34 existing nets that the fix touches and its
+34 new nets, as counted before the run (floorplan document, section 12.5).
+The sign-off command marks the paths through the SRAMs as estimates,
+because their timing views are typical only.
+
+The three stages were built a second time from empty stamps into another
+folder, with the same inputs and ``NUM_CORES``. The probe closed the same
+eight inputs, the mapping took the same three trial routes to the same
+change file, and the layout repeated ``6_final.def`` (SHA-256
+``75008738...``) and ``6_final.v`` (``076d8dd3...``) bit for bit.
+
+Not run on this layout: the other checks of the sign-off configuration
+(equivalence, the bench, DRC, LVS, antennas, power and IR drop among
+them), the views of ``make LAYOUT=hold_edit views`` and the own checks of
+``make LAYOUT=hold_edit own``. The drawn stub of
+``u_ref_ingress/hold_eco_net39`` is 5.20 um against the bound of 5 um
+(floorplan document, section 12.4).

@@ -3,9 +3,10 @@
 # ============================================================================
 # openroad -no_init -exit scripts/layout_picture.tcl, with DEF, PNG and
 # optionally RESOLUTION (um per pixel), CELLS_ONLY (1: hide metal),
-# NO_SUPPLY (1: hide the supply nets) and MARK (instance name patterns to
-# highlight) set in the environment; the display must be offscreen
-# (QT_QPA_PLATFORM).
+# NO_SUPPLY (1: hide the supply nets), MARK (instance name patterns to
+# highlight), MARK_NETS (net name patterns to highlight) and AREA (x0 y0 x1
+# y1 in um, the window drawn) set in the environment; the display must be
+# offscreen (QT_QPA_PLATFORM).
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 foreach lef [list asap7_tech_1x_201209.lef \
@@ -38,6 +39,15 @@ gui::show {
       select -type Inst -name $pattern -highlight 0
     }
   }
-  save_image -resolution $resolution $::env(PNG)
+  if {[info exists ::env(MARK_NETS)]} {
+    foreach pattern $::env(MARK_NETS) {
+      select -type Net -name $pattern -highlight 1
+    }
+  }
+  if {[info exists ::env(AREA)]} {
+    save_image -area $::env(AREA) -resolution $resolution $::env(PNG)
+  } else {
+    save_image -resolution $resolution $::env(PNG)
+  }
   exit
 } false

@@ -269,6 +269,15 @@ def main():
                 lent_here = sorted(index for index in remaining
                                    if any(layout.touching(shape, pin) for shape in element_shapes[index]
                                           for pin in shapes[anchor]))
+                # The vias and patches stacked on a lent via go with it,
+                # because a held M2 pad over the anchor pin keeps the stub
+                # off the pin's own track.
+                stacked = {(elements[index][2], elements[index][3]) for index in lent_here
+                           if elements[index][0] == "via"}
+                lent_here = sorted(set(lent_here) | {
+                    index for index in remaining
+                    if elements[index][0] != "seg" and (elements[index][2], elements[index][3]) in stacked
+                    and all(layer in layout.OPEN_LAYERS for layer in layout.element_layers(elements[index], library))})
                 lent |= set(lent_here)
                 scratch_pins.remove(anchor)
                 stub = "hold_edit_stub_%d_%d" % (touched.index(name), number)
