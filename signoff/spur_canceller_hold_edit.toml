@@ -72,6 +72,14 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The nets that the fix touches, counted from the change file and release
+# 1.4's DEF before the layout run: 34 existing nets (20 tapped, 6 old next
+# states of the hold register, 8 tie nets) and 34 new nets (Spur canceller
+# floorplan, section 12). The sign-off figure counts both kinds.
+[[goal]]
+figure = "nets_rerouted"
+max    = 68
+
 # The worst clock slew at TT stays at release 1.4's 49.027 ps (run r12), to
 # the report's precision of 1 fs.
 [[goal]]
