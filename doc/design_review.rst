@@ -16,8 +16,8 @@ none) and the test or run that covers it. Findings R1 to R11 come from the
 first review, C1 to C6 from a second reading of the plan, and S1 onwards from
 the work on the specification itself. Findings D1 to D6 come from the review
 of the seven-lane derivative's plan, E1 to E3 from the review of the lane
-hold of release 1.3, and P1 to P7 from the review of the spare cells of
-release 1.4.
+hold of release 1.3, P1 to P7 from the review of the spare cells of
+release 1.4, and H1 to H4 from the review of the hold edit of release 1.5.
 
 A section cited as "interface" is one of the Spur canceller interface
 datasheet, one cited as "specification" is one of the Spur canceller block
@@ -30,6 +30,8 @@ layout of the seven-lane derivative, and run r11a is the lane hold ECO on
 the routed layout of release 1.1. Lane hold runs are numbered as in the
 verification plan, section 4.10. Run r12a is the spare cell ECO on the
 routed layout of release 1.3, and r12 the release run of release 1.4.
+Runs r13a to r13c are the attempts at the hold edit on the spare layout,
+and r13 the release run of release 1.5.
 
 2 Findings
 ==========
@@ -235,3 +237,23 @@ The following table lists every finding.
      - After the leakage ECO the base flavour is RVT (59,171 RVT cells against 12,678 LVT), and an LVT cell leaks about 6.5 times as much at SS, so LVT spares would add leakage for cells that may never be used.
      - Spare gates are RVT. The NAND and one inverter of each module are LVT, or SLVT in a region whose SLVT share is at least the block's (floorplan, section 11.1).
      - Run r12a: 1,105 RVT, 60 LVT and 110 SLVT spare cells. SLVT share 3.86% of the standard cells against 3.77% for release 1.3 (own timing figures). Leakage at TT in the sign-off power check 1.878 mW against 1.877 mW, the SRAMs included (estimates). The leakage by flavour at SS has not been measured on the spare layout.
+   * - H1
+     - serious
+     - A touched net routed anew inside M1 to M4 loses the V4 via or the M5 to M7 segment that release 1.4 gave it. The hold mask and packet nets run 30 to 80 um from the ingress to the lanes, so the frozen check on V4 to M9 would fail for such a net.
+     - Every existing net keeps its wiring on every layer. The fix adds stubs on M2 to M4 from each new pin to an existing pin of the net, cuts only the wire that led to a pin the net loses, and never cuts an element on V4 or above. Every other wire is held as fixed metal while the stubs are routed, and the routes are spliced into release 1.4's database (layout flow, sections 12.3 to 12.6).
+     - Run r13c: the 34 touched nets and their layers are listed from release 1.4's DEF before the run (floorplan, section 12.5). The frozen check passes 16 of 16 items, with V4 to M9, the base layers and the clock tree unchanged and 68 nets rerouted against the goal of 68. The wire check finds 1,013 elements added and 173 cut, none on V4 or above. Five old next-state nets of the hold register keep their M5 wire as a dead end, which the router's wiring check passes by name. A DEF copy with one M5 segment moved fails the wire check.
+   * - H2
+     - serious
+     - A 30 um stub to a spare on an ``SDFHx1`` output adds about 6 fF and 38 ps at SS, so a path of +30 ps from a beat-2, header or hold flop ends near -8 ps, and no cell may be resized in metal.
+     - The stub from a tapped net to its first spare is held to 5 um from the driver or an existing shape of the net, a buffer's output may take a stub up to the 30 um connection bound, and the edited netlist is timed with estimated wires before routing, with each tap's added delay listed (floorplan, sections 12.2 and 12.4).
+     - Run r13c: 26 taps, mapped stubs up to 4.9 um, and 11.4 um on the output of a buffer. Estimated added delay per tap -3.3 to +12.0 ps, the binding tap ``_0787_`` leaving its own paths +7.0 ps in the flow's timer. Sign-off setup in func at SS +13.6 ps against the goal of +10 ps, hold at FF +9.4 ps. The drawn stub of ``u_ref_ingress/hold_eco_net39`` is 5.2 um, since the layout joins a stub at the nearest pin while the mapping measures to the nearest wire, and no check holds the bound on drawn metal. Run r13b, which exchanged two AO22 roles, drew stubs of 9.5 and 13.2 um and was not taken.
+   * - H3
+     - minor
+     - The eight ingress modules were counted as 88 spare gates, but 40 are inverters, buffers and XOR gates, one module stands about 35 um from the others, and the inverted-output flops need about one AO22 and one OR2 per mask bit, so the count overstated what the mask can use.
+     - Usable spares are counted by type within the length bound of the actual beat-2, header and hold flops before the mapping, with the nearest basis and sequencer modules as the fallback (floorplan, section 12.3).
+     - Run r13c: four ingress modules are usable (44 gates), with ``spare_00``, ``spare_82`` and ``spare_84`` as fallback. The access probe closes nine spare inputs, which stay tied. The mapping takes 34 gates, 27 in the ingress and 7 in the fallback, the longest connection 30.0 um against the 30 um bound. Without the ingress modules the mapping fails, as ``make hold-edit-map-without-ingress`` shows.
+   * - H4
+     - minor
+     - Equivalence compares the layout with the synthesis of the patched RTL, so a fault of the patch passes it. A decode that ignores one opcode bit would apply a two-beat opcode 3, 9 or 15 as HOLD_EDIT, and a beat counter that wraps at four would apply a six-beat packet.
+     - The cases add two-beat packets of opcodes 3, 9, 10 and 15 with beat 2 set to 0x0000003f and opcode-11 packets of one and of three to six beats, and written mutants of the patched ingress run the hold edit cases (specification, section 16.3).
+     - Hold edit case ``malformed``, run behind bench runs 3 and 10 under the fix's configuration (bench 15 of 15 items in run r13c). ``make hold-edit-mutants`` kills all 16 written mutants, among them each of the four opcode-bit decodes and a beat counter that wraps at four, and the unchanged copy passes (verification plan, section 4.17).

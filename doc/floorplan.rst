@@ -1092,3 +1092,24 @@ when the estimate leaves less than 5 ps through the fix.
 modules and passes only when the mapping fails. It fails because no spare
 of the basis or sequencer modules lies within 5 um of an old next state's
 driver, and it names the bits and operands that have none.
+
+12.7 Used spares
+----------------
+
+The following picture shows the ingress window of the fixed layout of run
+r13c (x 66 to 104 um, y 136 to 178 um) with the cells only. The 34 spare
+gates of the fix are marked, and the 34 new nets of the fix are drawn in
+yellow. The stubs on existing nets are short and lie beside the marked
+cells. ``scripts/layout_picture.tcl`` draws it from
+``build/hold_edit/6_final.def`` with ``MARK`` set to the used spares,
+``MARK_NETS`` to ``hold_edit_*`` and ``AREA`` to the window.
+
+.. figure:: ../runs/r13c_hold_edit.png
+   :width: 420
+
+   Used spares and new nets of the hold edit, run r13c.
+
+The fixed layout's spare map (``views/hold_edit``) marks each used spare
+with its nets and counts the free spares by region and master. The fix
+leaves 77 free spare cells in the ingress, 22 in the basis generator and
+49 in the tap sequencer, tie cells left out.

@@ -63,6 +63,22 @@ spur_canceller_hold,setup_slack_ns,0.014506
 spur_canceller_hold,synth_cells,65236
 spur_canceller_hold,timed_endpoints,69648
 spur_canceller_hold,wire_length_um,695324
+spur_canceller_hold_edit,bench_cycles_per_sample,16
+spur_canceller_hold_edit,bench_idle_end_ns,32586.6
+spur_canceller_hold_edit,bench_idle_start_ns,30552.1
+spur_canceller_hold_edit,cell_area_um2,13178.7
+spur_canceller_hold_edit,core_area_um2,39269.8
+spur_canceller_hold_edit,die_area_um2,41007.7
+spur_canceller_hold_edit,excepted_endpoints,132
+spur_canceller_hold_edit,exceptions,8
+spur_canceller_hold_edit,hold_slack_ns,0.009355
+spur_canceller_hold_edit,max_delays_ns,1.01725
+spur_canceller_hold_edit,period_ns,1.01725
+spur_canceller_hold_edit,power_mw,113.935
+spur_canceller_hold_edit,setup_slack_ns,0.013625
+spur_canceller_hold_edit,synth_cells,65346
+spur_canceller_hold_edit,timed_endpoints,69988
+spur_canceller_hold_edit,wire_length_um,698900
 spur_canceller_spares,bench_cycles_per_sample,16
 spur_canceller_spares,bench_idle_end_ns,32586.6
 spur_canceller_spares,bench_idle_start_ns,30552.1
