@@ -707,3 +707,84 @@ the project's own figure at TT (cell power 31.140 mW at full load and
 1.906 mW in idle). The worst clock slew is 0.002 ps above release 1.3's
 figure, and within the ECO's goal of release 1.3's 49.0 ps held to 0.1 ps
 (Spur canceller constraints and layout flow, section 11.7).
+
+14 Hold edit, release 1.5
+=========================
+
+14.1 What changed
+-----------------
+
+Release 1.5 of the six-lane block adds the packet HOLD_EDIT (opcode 11),
+which sets and clears chosen bits of the hold mask (interface, sections 3.4
+and 6.7). It is a metal-only fix on the layout of release 1.4. Every cell,
+master, place and filler of release 1.4 stays, and the fix uses 34 of the
+spare gates, which now carry the new logic, with the other inputs of a used
+spare still tied. The ports, pins, pin order, outline, supply pins, power
+grid and clock tree are those of release 1.4, so every table of sections 3
+to 9 holds unchanged. The seven-lane derivative keeps the layout and
+function of release 1.2.
+
+Only the masks of M1 to M4 and V1 to V3 change. Every layer from V4 up, the
+signal layers M5 to M7 and the M8 and M9 grid included, and every base
+layer are those of release 1.4, as the sign-off command's frozen check
+shows. A top that has taken release 1.4 therefore takes new masks for M1
+to M4 and V1 to V3 alone.
+
+14.2 Hand-off views
+-------------------
+
+``make LAYOUT=hold_edit views`` writes the views of release 1.5 from the
+layout of run r13c into ``build/hold_edit/views``. They are kept in
+``views/hold_edit``, with the checksums of the large views in
+``views/hold_edit/SHA256SUMS``. Every file and library name begins with
+``spur_canceller_hold_edit``, while the cell inside them is still
+``spur_canceller``.
+
+The ``SIZE`` and ``PIN`` statements of ``spur_canceller_hold_edit.lef``
+equal those of release 1.4's abstract exactly: 221.4 by 185.22 um and the
+303 pins in the same order, with the same directions, uses, shapes and
+layers. Only the obstructions differ, on M3 (54 rectangles new and 86
+gone) and M4 (27 new and 33 gone) of about 70,600.
+
+The timing models keep every pin and timing arc of release 1.4 in both
+modes, and no table changes its size. Their values move by at most 1.16 ps
+in mode func at SS, on the clock-to-output of ``ref_tready``, by at most
+0.52 ps at FF, and by at most 1.35 ps in mode shift at SS, on the setup of
+``scan_en``. The layout figures of these views are generated into
+``doc/integration_tables_hold_edit.rst``
+(``make LAYOUT=hold_edit integration-tables``).
+
+14.3 Spare map
+--------------
+
+``views/hold_edit/spur_canceller_hold_edit_map.txt`` keeps the columns of
+section 13.3 and adds two. ``use`` is ``free`` or ``used``, and
+``fix_nets`` gives each pin of a used spare that has left its tie net with
+its net. The map ends with the free spares by region and master, tie cells
+left out. The next fix is planned from it. The hold edit used 27 gates of
+the ingress modules ``spare_22``, ``spare_23``, ``spare_25`` and
+``spare_29``, and 7 of ``spare_00``, ``spare_01`` and ``spare_82``. No
+spare flop is used.
+
+14.4 Power and timing
+---------------------
+
+The figures of run r13c are given in the following table against release
+1.4 (run r12).
+
+=============================  ================  ================
+Figure                         Release 1.4       Release 1.5
+=============================  ================  ================
+Power of the workload at TT    113.934 mW        113.935 mW
+Idle over full load            6.12%             6.12%
+Cell power at TT, full load    31.140 mW         31.142 mW
+Cell power at TT, idle         1.906 mW          1.906 mW
+Setup at SS, mode func         +13.6 ps          +13.6 ps
+Hold at FF, both modes         +9.4 ps           +9.4 ps
+Clock slew at TT, worst pin    49.027 ps         49.027 ps
+Static IR drop, worst rail     1.37% ``VSS``     1.37% ``VSS``
+=============================  ================  ================
+
+The power figures and the IR drop come from the sign-off command and rest
+on the typical-only SRAM views, so they are estimates. The idle ratio and
+the cell power are the project's own figures at TT.

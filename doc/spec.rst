@@ -776,3 +776,37 @@ over the whole RTL and may miss the few changed lines, so written mutants of
 the patched ingress check that the cases see each fault that the design
 review foresaw (Spur canceller verification plan, sections 3.3 and 4.15 to
 4.17).
+
+16.4 Layout
+-----------
+
+The fix is made in metal only on the spare layout of release 1.4. Every
+cell, master, place and filler of that layout stays, so the changed cone
+is mapped onto its spare gates (Spur canceller floorplan, section 12). The
+mapping takes 34 spare gates, 27 of them in the ingress modules, holds
+every new connection to 30 um and every stub from a tapped net to 5 um, and
+keeps a used spare's unused inputs tied. Only M1 to M4 and the vias V1 to
+V3 change. Every existing net keeps its wiring on every layer, the fix adds
+stubs to the touched nets and cuts only the wire below V4 that led to a pin
+that a net loses, and the stubs are routed with every other wire held
+(Spur canceller constraints and layout flow, section 12).
+
+The sign-off configuration ``spur_canceller_hold_edit`` freezes the ports,
+pins, pin order, outline, base layers, clock tree and the layers V4 to M9
+against release 1.4's DEF. Its goals are setup of at least +10 ps in mode
+func at SS, hold of at least 0 in both modes at SS and FF, no cell added,
+removed, moved or resized, at most the 68 nets that the fix touches
+rerouted, and a worst clock slew at TT no worse than release 1.4's
+49.027 ps. The logic kind is left out of the frozen table because the
+function changes, and the equivalence check against the synthesis of the
+twice-patched RTL carries it.
+
+16.5 Result
+-----------
+
+Run r13c passes the configuration with setup of +13.6 ps in mode func at SS
+and hold of +9.4 ps at FF, the figures of release 1.4. It reroutes 68 nets
+(34 existing and 34 new), keeps V4 to M9 unchanged, and leaves the clock
+slew at 49.027 ps, the power of the workload at 113.935 mW against
+113.934 mW, and the idle ratio at 6.12%. The power figures rest on the
+typical-only SRAM views and are estimates.

@@ -1214,9 +1214,10 @@ with the edit test of section 4.16.
 The twelve runs are those of section 4.10, with hold edit cases behind four
 of them. They are listed in the following table with their results from
 ``signoff run signoff/spur_canceller_hold_edit.toml --only
-lock,design,bench --out build/signoff/hold_edit_bench -j 4`` on commit
-7717445 with the hold edit's model, cases, bench patch and design
-description added.
+lock,design,bench --out build/signoff/hold_edit_bench -j 4`` on the
+files of commit ``c7e25cb``. The whole configuration ran the same bench on
+the fixed layout's sources in run r13c with the same verdict, 15 of 15
+items.
 
 ====  ========  ======================  =====================  ====================  ======  ==============
 Run   Case      Testbench timing        Lane hold              Hold edit             Result  Cycles/sample
@@ -1301,8 +1302,8 @@ The four decode mutants match opcode 11 with one bit left open, as a
 ``casez`` item behind the known opcodes, so that an alias that is a known
 opcode keeps its own length. SET_HOLD (10) and SET_STEP (3) then edit as
 well, with their header read as beat 2. The mutants and the first failure
-of each run are listed in the following table, from the run on commit
-7717445 with the files of section 4.15. A number is the cleaned sample of
+of each run are listed in the following table, from the run on the files
+of commit ``c7e25cb``. A number is the cleaned sample of
 the case named.
 
 .. list-table::
