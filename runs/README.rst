@@ -42,6 +42,7 @@ r12   sign-off, PASS  +13.6     0      +9.4      0         0      20,201      20
 r13a  route, FAIL     --        --     --        --        --     20,201      2026-12-24  ``5e1e1ea`` (9)
 r13b  sign-off, PASS  +13.6     0      +9.4      0         0      20,201      2026-12-24  ``58dacd9`` (9)
 r13c  sign-off, PASS  +13.6     0      +9.4      0         0      20,201      2026-12-24  ``63c342c`` (9)
+r13   sign-off, PASS  +13.6     0      +9.4      0         0      20,201      2026-12-25  ``e22f045`` (10)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -93,6 +94,9 @@ record check, for which the copy had no row, but it broke the 5 um stub
 bound and was not taken. r13c was signed off with ``--record``, so its
 record check was not compared.
 
+(10) Run r13 rebuilt all six layouts from a clean checkout. The row gives
+the hold edit's figures, as in r13c; the other layouts repeat r09 to r12.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -112,3 +116,4 @@ The records are the following:
 - ``r12a_spare_cells.rst``, spare cells on the layout of release 1.3
 - ``r12_release.rst``, five layouts from a clean checkout, and release 1.4
 - ``r13a_hold_edit.rst``, the hold edit in metal on the spare layout (runs r13a to r13c)
+- ``r13_release.rst``, six layouts from a clean checkout, and release 1.5
