@@ -120,14 +120,55 @@ move by at most 1.16 ps in mode func at SS (the clock-to-output of
 obstructions change on M3 (54 rectangles new, 86 gone) and M4 (27 new, 33
 gone) of about 70,600.
 
-4 Not checked
+4 Routed nets and paths through the fix
+=======================================
+
+The wire check of run r13's rebuild of r13c (``reports/wires.txt`` of
+``make hold-edit``) gives the wire that the fix added by layer. It adds no
+wire on M1, and the eight tie nets that lose pins gain no wire.
+
+=========================  =========  =========  =========  =====  =====  =====
+Nets                       M2 (um)    M3 (um)    M4 (um)    V1     V2     V3
+=========================  =========  =========  =========  =====  =====  =====
+34 new nets                40.8       291.4      185.9      74     152    151
+26 tapped existing nets    28.9       57.6       21.2       42     63     40
+=========================  =========  =========  =========  =====  =====  =====
+
+``eco/hold_edit/fix_paths.tcl`` timed the routed layout of run r13 (its
+netlist and extracted SPEF, clocks propagated) in the timer of the views and
+own checks, which reads about 8 ps of setup under sign-off, and listed the
+five worst paths through the 34 new nets and through the 26 tapped nets.
+The worst of each is given in the following table.
+
+=====================  ==========  ==========  ====================================================
+Check                  New nets    Tapped      Worst path through the new nets
+=====================  ==========  ==========  ====================================================
+Setup, func, SS        +44.0 ps    +6.4 ps     ``beat_data[17]`` to ``hold[3]``, through
+                                               ``spare_22_xor``, ``spare_00_aoi``, ``spare_23_inv_fast``
+Hold, func, FF         +80.0 ps    +32.2 ps    ``beat_data[1]`` to ``hold[1]``
+Hold, shift, FF        +80.0 ps    --          as in mode func
+=====================  ==========  ==========  ====================================================
+
+The worst setup path through a tapped net is the lane hold's path from the
+ingress's beat register into the receive alignment (``beat_data[17]`` to
+``u_rx_align/beats[0][14]``). The block's worst setup path in this
+timer, +5.3 ps from ``beat_data[22]`` to the same register, runs through
+no tapped net, so the taps do not set the block's worst path. The hold paths through the tapped nets end at the ingress's
+packet registers. Paths through the tapped nets were not listed in mode
+shift. The script was run once for each check, corner and set of nets, with
+the inputs that its header names and the timer of ``tools/tools.mk``. On
+release 1.4's netlist, which has no net of the fix, it fails with
+``fix paths: FAIL: the netlist has no net hold_edit_*``.
+
+5 Not checked
 =============
 
 No check holds the 5 um stub bound on the drawn metal. The mapping
 measures a stub to the net's nearest wire, while the layout joins it at
 the nearest pin, and the drawn stub of ``u_ref_ingress/hold_eco_net39`` is
 5.2 um. The added delay of each tap is the mapping's estimate before
-routing, and was not measured tap by tap on the routed layout.
+routing, and was not measured tap by tap on the routed layout; section 4
+gives the worst paths through the tapped nets as routed.
 
 .. figure:: r13c_hold_edit.png
    :width: 420
