@@ -192,6 +192,10 @@ script took 344 s:
    14 passed, 0 failed
    CI: pass
 
+The commits after ``e22f045`` add the records of this run and the report
+script ``eco/hold_edit/fix_paths.tcl``, which no make target runs; no input
+of a layout, view or sign-off configuration changed.
+
 5 What stays open
 =================
 
@@ -203,7 +207,3 @@ are the mapping's estimates before routing; the surviving mutants 11, 17
 and 108 of the sign-off command's draw; the written mutants of the hold
 edit, which run in a two-state build; and the estimates that rest on the
 typical-only SRAM views.
-
-The commits after ``e22f045`` add the records of this run and the report
-script ``eco/hold_edit/fix_paths.tcl``, which no make target runs; no input
-of a layout, view or sign-off configuration changed.
