@@ -192,9 +192,11 @@ script took 344 s:
    14 passed, 0 failed
    CI: pass
 
-The commits after ``e22f045`` add the records of this run and the report
-script ``eco/hold_edit/fix_paths.tcl``, which no make target runs; no input
-of a layout, view or sign-off configuration changed.
+The commits after ``e22f045`` add the records of this run and give
+``scripts/worst_paths.tcl`` the optional ``THROUGH_NETS``, which lists
+paths through named nets; without it, the script's table on the r13 build
+equals the own check's of this run line for line. No input of a layout,
+view or sign-off configuration changed.
 
 5 What stays open
 =================

@@ -134,10 +134,12 @@ Nets                       M2 (um)    M3 (um)    M4 (um)    V1     V2     V3
 26 tapped existing nets    28.9       57.6       21.2       42     63     40
 =========================  =========  =========  =========  =====  =====  =====
 
-``eco/hold_edit/fix_paths.tcl`` timed the routed layout of run r13 (its
-netlist and extracted SPEF, clocks propagated) in the timer of the views and
-own checks, which reads about 8 ps of setup under sign-off, and listed the
-five worst paths through the 34 new nets and through the 26 tapped nets.
+``scripts/worst_paths.tcl``, the own check's path listing, timed the
+routed layout of run r13 (its netlist and extracted SPEF, clocks
+propagated) in the timer of the views and own checks, which reads about
+8 ps of setup under sign-off, and listed the five worst paths through the
+34 new nets (``THROUGH_NETS`` set to ``hold_edit_*``) and through the 26
+tapped nets (the existing nets to which ``reports/wires.txt`` adds wire).
 The worst of each is given in the following table.
 
 =====================  ==========  ==========  ====================================================
@@ -155,10 +157,11 @@ ingress's beat register into the receive alignment (``beat_data[17]`` to
 timer, +5.3 ps from ``beat_data[22]`` to the same register, runs through
 no tapped net, so the taps do not set the block's worst path. The hold paths through the tapped nets end at the ingress's
 packet registers. Paths through the tapped nets were not listed in mode
-shift. The script was run once for each check, corner and set of nets, with
-the inputs that its header names and the timer of ``tools/tools.mk``. On
-release 1.4's netlist, which has no net of the fix, it fails with
-``fix paths: FAIL: the netlist has no net hold_edit_*``.
+shift. The script was run once for each check, corner and set of nets, as
+``make worst-paths`` runs it, with ``THROUGH_NETS`` and ``THROUGH_NAME``
+added. On release 1.4's netlist, which has no net of the fix, it fails with
+``worst paths: FAIL: no net hold_edit_* in the design``. Without
+``THROUGH_NETS`` it gives the own check's table of run r13 line for line.
 
 5 Not checked
 =============

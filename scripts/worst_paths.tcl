@@ -99,10 +99,31 @@ if {[info exists ::env(VIEW_TIMER_TCL)]} {
 set path_count 5
 set delay_kind [dict get {setup max hold min} $check]
 set name ${check}_${mode}_$::env(CORNER)
+
+# THROUGH_NETS, when set, keeps only the paths through one of the nets that
+# it names (patterns allowed), and THROUGH_NAME tags the files and figure:
+# the hold edit's record lists the paths through its new and tapped nets.
+set through {}
+set through_text ""
+if {[info exists ::env(THROUGH_NETS)] && $::env(THROUGH_NETS) ne ""} {
+  if {![info exists ::env(THROUGH_NAME)] || ![regexp {^\w+$} $::env(THROUGH_NAME)]} {
+    give_up "THROUGH_NETS is set, but THROUGH_NAME is not a plain name"
+  }
+  foreach pattern $::env(THROUGH_NETS) {
+    set nets [get_nets -quiet $pattern]
+    if {[llength $nets] == 0} {
+      give_up "no net $pattern in the design"
+    }
+    lappend through {*}$nets
+  }
+  set through [list -through $through]
+  set name $::env(THROUGH_NAME)_$name
+  set through_text ", through [llength [lindex $through 1]] $::env(THROUGH_NAME) nets"
+}
 set report_file $::env(PATHS_OUT)/$name.rpt
 file mkdir $::env(PATHS_OUT)
 file delete $report_file
-report_checks -path_delay $delay_kind -group_path_count $path_count -endpoint_path_count 1 \
+report_checks -path_delay $delay_kind {*}$through -group_path_count $path_count -endpoint_path_count 1 \
   -sort_by_slack -format full -digits 1 -no_line_splits > $report_file
 if {![file exists $report_file]} {
   give_up "no report written to $report_file"
@@ -218,7 +239,7 @@ set start_width [tcl::mathfunc::max 11 {*}[lmap row $rows {string length [lindex
 set end_width   [tcl::mathfunc::max 9 {*}[lmap row $rows {string length [lindex $row 3]}]]
 set columns "%-4s %8s  %-${start_width}s  %-${end_width}s %8s %5s  %s"
 set lines [list \
-  "worst $check paths, mode $mode, corner $corner_tag, $parasitics, clocks $clocks" \
+  "worst $check paths, mode $mode, corner $corner_tag, $parasitics, clocks $clocks$through_text" \
   "layout $layout" \
   [format $columns rank slack_ps "start point" "end pin" data_ps cells "cells on the data path (count x type, share of data delay)"]]
 foreach row $rows {
