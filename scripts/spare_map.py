@@ -419,7 +419,19 @@ def check_spares(plan, layout, masters, leaves, errors, fix=False):
         if is_flop:
             clock_net = layout.pin_net.get((name, "CLK"), "-")
             leaf = leaves.get(clock_net)
-            if clock_net != entry["clock_leaf"]:
+            # A plan made ahead of the clock tree names a net above the tree
+            # and leaves the chain open, so the flop's leaf must be of the
+            # planned net's kind, and its scan output may also reach the next
+            # register through a buffer that repair put on the link.
+            ahead_of_tree = entry["chain"] == "-"
+            planned = leaves.get(entry["clock_leaf"])
+            if ahead_of_tree:
+                if planned is None:
+                    errors.append("%s: planned clock net %s is no net of the clock survey" % (name, entry["clock_leaf"]))
+                elif leaf is not None and (leaf["kind"], leaf["gate"]) != (planned["kind"], planned["gate"]):
+                    errors.append("%s: CLK on a %s leaf of %s, the plan has %s of %s" % (
+                        name, leaf["kind"], leaf["gate"], planned["kind"], planned["gate"]))
+            elif clock_net != entry["clock_leaf"]:
                 errors.append("%s: CLK on %s, the plan has %s" % (name, clock_net, entry["clock_leaf"]))
             if leaf is None:
                 errors.append("%s: CLK net %s is no leaf of the clock survey" % (name, clock_net))
@@ -436,19 +448,21 @@ def check_spares(plan, layout, masters, leaves, errors, fix=False):
             chain, ahead_of = entry["chain"], entry["ahead_of"]
             scan_net = layout.pin_net.get((name, "QN"))
             loads = [pin for pin in layout.nets.get(scan_net, []) if pin != (name, "QN")]
+            if ahead_of_tree and len(loads) == 1:
+                ahead_of = loads[0][0]
             if fix and scan_net is not None and (ahead_of, "SI") in loads and len(loads) > 1:
                 fix_pins.append(("QN", scan_net))
                 loads = [(ahead_of, "SI")]
             if scan_net is None:
                 errors.append("%s: QN drives no net" % name)
-            elif [pin for instance, pin in loads] != ["SI"]:
+            elif [pin for instance, pin in loads] != ["SI"] and not (ahead_of_tree and len(loads) == 1):
                 errors.append("%s: QN net %s has loads %s, one SI expected" % (
                     name, scan_net, " ".join("%s/%s" % load for load in loads) or "none"))
             elif loads[0][0] != ahead_of:
                 errors.append("%s: QN drives the SI of %s, the plan has %s" % (name, loads[0][0], ahead_of))
-            if (ahead_of, "CLK") not in layout.nets.get(clock_net, []):
+            if not ahead_of_tree and (ahead_of, "CLK") not in layout.nets.get(clock_net, []):
                 errors.append("%s: %s is not on its leaf %s" % (name, ahead_of, clock_net))
-            if enable_net and (ahead_of, "SE") not in layout.nets.get(enable_net, []):
+            if not ahead_of_tree and enable_net and (ahead_of, "SE") not in layout.nets.get(enable_net, []):
                 errors.append("%s: %s does not share its scan enable %s" % (name, ahead_of, enable_net))
         elif entry["clock_leaf"] != "-" or entry["chain"] != "-" or entry["ahead_of"] != "-":
             errors.append("%s is no flop but has a clock or chain in the plan" % name)
