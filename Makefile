@@ -9,21 +9,31 @@ NUM_CORES := 8
 # The six-lane block is the default. LANES=7 builds the seven-lane
 # derivative from the same RTL and scripts, with its own design description,
 # flow settings and sign-off configuration, in a build folder of its own.
-LANES ?= 6
-ifeq ($(LANES),6)
+# REVISION=compact builds release 1.6, the six-lane block at 80% of its
+# area, from the twice-patched RTL copy (the hold edit's design description),
+# with its own flow settings and sign-off configuration, in build/compact.
+LANES    ?= 6
+REVISION ?= base
+ifeq ($(LANES)$(REVISION),6base)
 CONFIG_NAME  := $(DESIGN)
 DESIGN_JSON  := design.json
 FLOW_CONFIG  := flow/config.mk
 FLOW_CONFIG_FILES := flow/config.mk
 BUILD        := $(CURDIR)/build
-else ifeq ($(LANES),7)
+else ifeq ($(LANES)$(REVISION),6compact)
+CONFIG_NAME  := $(DESIGN)_compact
+DESIGN_JSON  := designs/$(DESIGN)_hold_edit.json
+FLOW_CONFIG  := flow/$(CONFIG_NAME).mk
+FLOW_CONFIG_FILES := flow/config.mk $(FLOW_CONFIG)
+BUILD        := $(CURDIR)/build/compact
+else ifeq ($(LANES)$(REVISION),7base)
 CONFIG_NAME  := $(DESIGN)_7lanes
 DESIGN_JSON  := designs/$(CONFIG_NAME).json
 FLOW_CONFIG  := flow/$(CONFIG_NAME).mk
 FLOW_CONFIG_FILES := flow/config.mk $(FLOW_CONFIG)
 BUILD        := $(CURDIR)/build/7lanes
 else
-$(error LANES must be 6 or 7)
+$(error LANES must be 6 or 7, and REVISION base or compact with 6 lanes)
 endif
 
 FLOW_OUT  := $(BUILD)/flow
@@ -103,7 +113,8 @@ flow = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_VARS) $(addprefix -o $(ORFS_RESUL
 # configuration, so a routing setting does not redo the placement.
 settings = tools/tools.mk <(python3 scripts/stage_settings.py $(1) $(FLOW_CONFIG_FILES) || echo missing)
 HOOKS_floorplan := $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl netlist_edits.tcl)
-HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl flow/netlist_edits.tcl
+HOOKS_place     := flow/placement.tcl flow/scan_stitch.tcl flow/netlist_edits.tcl \
+                   $(if $(filter compact,$(REVISION)),flow/spares.tcl flow/spare_plan.py eco/spares/plan.py)
 HOOKS_cts       := flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/netlist_edits.tcl
 HOOKS_route     := flow/route.tcl flow/fill.tcl
 HOOKS_final     := flow/final.tcl
@@ -112,7 +123,8 @@ HOOKS_final     := flow/final.tcl
         bench sim cases check-cases views check-views timing-model integration-tables clean \
         test landing-checks check-tools
 
-synth:
+# The compact revision synthesizes the twice-patched copy of the RTL.
+synth: $(if $(filter compact,$(REVISION)),hold-edit-sources)
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL found"; exit 1; }
 	$(call stage,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl <(echo $(RTL_DEFINES)), \
 	  $(call synthesize,$(FLOW_OUT)/synth,$(FLOW_SDC),$(RTL_FILES)) > $(FLOW_OUT)/synth.log 2>&1 || { tail -30 $(FLOW_OUT)/synth.log; exit 1; }; \
@@ -185,15 +197,36 @@ define eco_round
 	$(call eco_checks,$(ECO_DIR)/round_$(1).odb,round_$(1))
 endef
 
+# The compact revision's spares keep their place and flavour through the
+# rounds, being don't-touch. After them, the fast pair of each module takes
+# SLVT or LVT by the SLVT share that recovery left in its region, and the
+# planned spare map is rewritten with those masters. The built clock tree's
+# leaves are then surveyed for the map's check of each spare flop's clock.
+SPARE_PLAN       := $(FLOW_OUT)/spares
+ECO_SPARE_PLAN   := $(ECO_DIR)/spare_plan
+ECO_SPARE_INPUTS := $(if $(filter compact,$(REVISION)),eco/compact/spare_vt.tcl eco/spares/survey.tcl $(SPARE_PLAN)/spare_map.txt)
+ECO_LAST         := $(ECO_DIR)/$(if $(filter compact,$(REVISION)),spare_vt,round_2).odb
+eco_spares = \
+	  mkdir -p $(ECO_SPARE_PLAN); \
+	  $(call eco_session,compact/spare_vt.tcl,spare_vt,ECO_DB=$(ECO_DIR)/round_2.odb ECO_OUT=$(ECO_DIR)/spare_vt.odb \
+	    SPARES_MAP=$(SPARE_PLAN)/spare_map.txt SPARES_MAP_OUT=$(ECO_SPARE_PLAN)/spare_map.txt); \
+	  grep -h '^spares' $(ECO_DIR)/logs/spare_vt.log;
+eco_spare_clock = \
+	  ; $(call eco_session,spares/survey.tcl,spare_survey,ECO_DB=$(ECO_DIR)/6_final.odb ECO_MODE=func ECO_CORNER=slow \
+	    SPARES_SURVEY=$(ECO_DIR)/spare_survey); \
+	  cat $(SPARE_PLAN)/clock.txt $(ECO_DIR)/spare_survey/clock.txt > $(ECO_SPARE_PLAN)/clock.txt
+
 eco: final
-	$(call stage,eco,$(ECO_BASE) $(ECO_SCRIPTS) $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl, \
+	$(call stage,eco,$(ECO_BASE) $(ECO_SCRIPTS) $(ECO_SPARE_INPUTS) $(CONSTRAINTS) tools/tools.mk tools/views_timer.tcl, \
 	  rm -rf $(ECO_DIR); mkdir -p $(ECO_DIR)/logs; \
 	  $(call eco_session,extract.tcl,extract,ECO_BASE=$(ECO_BASE)); \
 	  $(call eco_round,1,SL,L,$(ECO_BASE)); \
 	  $(call eco_round,2,L,R,$(ECO_DIR)/round_1.odb); \
-	  $(call eco_session,finish.tcl,finish,ECO_DB=$(ECO_DIR)/round_2.odb); \
+	  $(if $(filter compact,$(REVISION)),$(eco_spares)) \
+	  $(call eco_session,finish.tcl,finish,ECO_DB=$(ECO_LAST)); \
 	  grep -h '^ECO ' $(ECO_DIR)/logs/finish.log; \
-	  $(call flow,do-gds,finish) $(ECO_VARS) > $(ECO_DIR)/logs/gds.out 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.out; exit 1; })
+	  $(call flow,do-gds,finish) $(ECO_VARS) > $(ECO_DIR)/logs/gds.out 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.out; exit 1; } \
+	  $(if $(filter compact,$(REVISION)),$(eco_spare_clock)))
 
 # ---- lane hold ----
 # Release 1.3 adds the lane hold mask as a functional ECO on the leakage
@@ -203,17 +236,20 @@ HOLD_DIR := $(CURDIR)/build/hold
 HOLD_SRC := $(HOLD_DIR)/src
 
 # The copies are made aside and only files whose content differs are
-# replaced, so that a run reading them is never left without them.
+# replaced, so that a run reading them is never left without them. Each
+# make has a scratch folder of its own, because the test lines make the
+# copies side by side, and the copy into place is taken one at a time.
 .PHONY: hold-sources
 hold-sources:
-	@rm -rf $(HOLD_DIR)/src.new
-	@mkdir -p $(HOLD_DIR)/src.new $(HOLD_SRC)
-	@cp -r rtl tb $(HOLD_DIR)/src.new/
-	@for patch_file in eco/hold/rtl.patch $(wildcard eco/hold/bench.patch); do \
-	  patch -s -p1 -d $(HOLD_DIR)/src.new --no-backup-if-mismatch < $$patch_file || exit 1; \
-	done
-	@rsync -rc --delete $(HOLD_DIR)/src.new/ $(HOLD_SRC)/
-	@rm -rf $(HOLD_DIR)/src.new
+	@mkdir -p $(HOLD_DIR)
+	@scratch=$$(mktemp -d $(HOLD_DIR)/src.new.XXXXXX); \
+	cp -r rtl tb $$scratch/; \
+	for patch_file in eco/hold/rtl.patch $(wildcard eco/hold/bench.patch); do \
+	  patch -s -p1 -d $$scratch --no-backup-if-mismatch < $$patch_file || { rm -rf $$scratch; exit 1; }; \
+	done; \
+	mkdir -p $(HOLD_SRC); \
+	flock $(HOLD_DIR)/sources.lock rsync -rc --delete $$scratch/ $(HOLD_SRC)/; \
+	status=$$?; rm -rf $$scratch; exit $$status
 
 # ---- lane hold unit test ----
 # One lane's updates under the hold mask, on the patched core. A run that
@@ -404,14 +440,15 @@ HOLD_EDIT_PATCHES := eco/hold/rtl.patch eco/hold/bench.patch eco/hold_edit/rtl.p
 
 .PHONY: hold-edit-sources
 hold-edit-sources:
-	@rm -rf $(HOLD_EDIT_DIR)/src.new
-	@mkdir -p $(HOLD_EDIT_DIR)/src.new $(HOLD_EDIT_SRC)
-	@cp -r rtl tb $(HOLD_EDIT_DIR)/src.new/
-	@for patch_file in $(HOLD_EDIT_PATCHES); do \
-	  patch -s -p1 -d $(HOLD_EDIT_DIR)/src.new --no-backup-if-mismatch < $$patch_file || exit 1; \
-	done
-	@rsync -rc --delete $(HOLD_EDIT_DIR)/src.new/ $(HOLD_EDIT_SRC)/
-	@rm -rf $(HOLD_EDIT_DIR)/src.new
+	@mkdir -p $(HOLD_EDIT_DIR)
+	@scratch=$$(mktemp -d $(HOLD_EDIT_DIR)/src.new.XXXXXX); \
+	cp -r rtl tb $$scratch/; \
+	for patch_file in $(HOLD_EDIT_PATCHES); do \
+	  patch -s -p1 -d $$scratch --no-backup-if-mismatch < $$patch_file || { rm -rf $$scratch; exit 1; }; \
+	done; \
+	mkdir -p $(HOLD_EDIT_SRC); \
+	flock $(HOLD_EDIT_DIR)/sources.lock rsync -rc --delete $$scratch/ $(HOLD_EDIT_SRC)/; \
+	status=$$?; rm -rf $$scratch; exit $$status
 
 # The twice-patched RTL is synthesized as the released block was. That
 # netlist is the reference of the fix's equivalence proof and sign-off.
@@ -730,6 +767,17 @@ equivalence: placed
 	  $(call check_equivalence,$(EQUIV_DIR)) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }; \
 	  tail -3 $(EQUIV_DIR)/run.log)
 
+# ---- floorplan judgement ----
+# Global route of the placement with its clock tree, ahead of any detailed
+# routing, for the congestion report and the tightest area. The routing
+# stage runs afresh afterwards.
+.PHONY: global-route
+global-route: cts
+	rm -rf $(ORFS_RESULTS)/[5-6]_* $(ORFS_LOGS)/[5-6]_* $(STAMPS)/route $(STAMPS)/final
+	$(call flow,grt,route) > $(FLOW_OUT)/global_route.log 2>&1 || { tail -20 $(FLOW_OUT)/global_route.log; exit 1; }
+	sed -n '/Final congestion report/,/GRT-0018/p' $(ORFS_LOGS)/5_1_grt.log
+	grep -h 'GRT-9010' $(ORFS_LOGS)/5_1_grt.log || true
+
 early: placed
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/early --early $(FLOW_OUT)/placed/placed.def
 
@@ -770,7 +818,7 @@ check-cases:
 SIGNOFF_HOLD      := signoff/$(DESIGN)_hold.toml
 SIGNOFF_SPARES    := signoff/$(DESIGN)_spares.toml
 SIGNOFF_HOLD_EDIT := signoff/$(DESIGN)_hold_edit.toml
-ifeq ($(LANES),6)
+ifeq ($(LANES)$(REVISION),6base)
 signoff: final eco views hold spares hold-edit
 	$(MAKE) --no-print-directory LAYOUT=hold views
 	$(MAKE) --no-print-directory LAYOUT=spares views
@@ -786,6 +834,7 @@ signoff: final eco views hold spares hold-edit
 	$(MAKE) --no-print-directory LAYOUT=spares own || status=1; \
 	$(MAKE) --no-print-directory LAYOUT=hold_edit own || status=1; \
 	$(MAKE) --no-print-directory LANES=7 signoff || status=1; \
+	$(MAKE) --no-print-directory REVISION=compact signoff || status=1; \
 	exit $$status
 
 all: views hold spares hold-edit
@@ -793,6 +842,7 @@ all: views hold spares hold-edit
 	$(MAKE) --no-print-directory LAYOUT=spares views
 	$(MAKE) --no-print-directory LAYOUT=hold_edit views
 	$(MAKE) --no-print-directory LANES=7 all
+	$(MAKE) --no-print-directory REVISION=compact all
 else
 signoff: final views
 	status=0; \
@@ -804,38 +854,46 @@ all: views
 endif
 
 # ---- tests of every landing ----
-# The steps run in three lines side by side: the bench and configuration
+# The steps run in four lines side by side: the bench and configuration
 # checks, and the layout of each design through placement with the checks
 # that read it. A line runs its steps in order, whatever the one before gave,
 # and each step writes its own log in build/test. The steps that read the
 # placed design fail at once when its placement failed, since each of them
 # would start the placement again. A step named 7lanes-TARGET runs TARGET
-# on the seven-lane derivative.
+# on the seven-lane derivative, and compact-TARGET on the compact revision.
 TEST_DESIGN_STEPS := placed equivalence early own-floorplan
 TEST_AFTER_PLACED := equivalence early own-floorplan
-TEST_LINES        := checks base 7lanes
+TEST_LINES        := checks base 7lanes compact
 TEST_LINE_checks  := check-cases landing-checks 7lanes-landing-checks hold-landing-checks spares-landing-checks \
-                     hold-edit-landing-checks
+                     hold-edit-landing-checks compact-landing-checks
 TEST_LINE_base    := $(TEST_DESIGN_STEPS)
 TEST_LINE_7lanes  := $(addprefix 7lanes-,$(TEST_DESIGN_STEPS))
+TEST_LINE_compact := $(addprefix compact-,$(TEST_DESIGN_STEPS))
 TEST_STEPS        := $(foreach line,$(TEST_LINES),$(TEST_LINE_$(line)))
 TEST_LOGS         := $(CURDIR)/build/test
 
 # Cores of each line, 15 in all. Each line is bound to cores of its own, and
 # its steps get the count as NUM_CORES. The early sign-off times every mode
 # and corner at once on all the cores that it is allowed, so the binding is
-# what keeps two of them and the mutants within the machine.
-TEST_CORES_checks := 4
-TEST_CORES_base   := 5
-TEST_CORES_7lanes := 6
+# what keeps three of them and the mutants within the machine.
+TEST_CORES_checks  := 3
+TEST_CORES_base    := 4
+TEST_CORES_7lanes  := 4
+TEST_CORES_compact := 4
 
 # A passing step's log is shortened to its last lines in the report.
 TEST_TAIL := 40
 
-ifeq ($(LANES),6)
+ifeq ($(LANES)$(REVISION),6base)
 landing-checks:
 	signoff validate $(SIGNOFF_ECO)
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+else ifeq ($(REVISION),compact)
+# The compact revision runs the hold edit's bench, which
+# hold-edit-landing-checks has run, so its bench is not run a second time.
+landing-checks: hold-edit-sources
+	signoff validate $(SIGNOFF)
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/landing --only lock,design -j $(NUM_CORES)
 else
 landing-checks:
 	signoff validate $(SIGNOFF)
@@ -872,12 +930,13 @@ test:
 	@mkdir -p $(TEST_LOGS)
 	@start=$$SECONDS; \
 	run_line() { \
-	  local cores=$$1 unplaced=0 step target lanes begin status verdict; \
+	  local cores=$$1 unplaced=0 step target design begin status verdict; \
 	  shift; \
 	  for step in "$$@"; do \
 	    case $$step in \
-	      7lanes-*) target=$${step#7lanes-}; lanes=7 ;; \
-	      *) target=$$step; lanes=6 ;; \
+	      7lanes-*) target=$${step#7lanes-}; design="LANES=7" ;; \
+	      compact-*) target=$${step#compact-}; design="REVISION=compact" ;; \
+	      *) target=$$step; design="LANES=6" ;; \
 	    esac; \
 	    begin=$$SECONDS; \
 	    status=0; \
@@ -885,7 +944,7 @@ test:
 	      echo "no placed design to check" > $(TEST_LOGS)/$$step.log; \
 	      status=1; \
 	    else \
-	      $(MAKE) --no-print-directory LANES=$$lanes NUM_CORES=$$cores $$target \
+	      $(MAKE) --no-print-directory $$design NUM_CORES=$$cores $$target \
 	        < /dev/null > $(TEST_LOGS)/$$step.log 2>&1 || status=1; \
 	    fi; \
 	    if [ $$status -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
@@ -985,6 +1044,15 @@ COMMITTED_VIEWS := views/hold_edit
 SPARE_MAP       := $(VIEWS)/$(VIEW_NAME)_map.txt
 SPARE_MAP_DEF   := $(HOLD_EDIT_DIR)/6_final.def
 SPARE_MAP_FIX   := --fix
+else ifeq ($(LANES)$(REVISION),6compact)
+VIEW_LAYOUT     := $(ECO_DIR)
+VIEW_STAGE      := eco
+VIEW_LOGS       := $(ECO_DIR)/logs
+VIEW_NAME       := $(CONFIG_NAME)
+COMMITTED_VIEWS := views/compact
+SPARE_MAP       := $(VIEWS)/$(VIEW_NAME)_map.txt
+SPARE_MAP_DEF   := $(ECO_DIR)/6_final.def
+SPARE_PLAN_DIR  := $(ECO_DIR)/spare_plan
 else ifeq ($(LANES),6)
 VIEW_LAYOUT     := $(ECO_DIR)
 VIEW_STAGE      := eco
@@ -1025,8 +1093,9 @@ views: $(VIEW_STAGE)
 # The hold edit's map also marks each used spare with the fix's nets and
 # counts the free spares by region.
 SPARE_MAP_DEF ?= $(SPARES_DIR)/6_final.def
-write_spare_map = python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --plan $(SPARES_PLAN)/spare_map.txt \
-                    --clock $(SPARES_PLAN)/clock.txt --reach 25 $(SPARE_MAP_FIX) --out $(1)
+SPARE_PLAN_DIR ?= $(SPARES_PLAN)
+write_spare_map = python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --plan $(SPARE_PLAN_DIR)/spare_map.txt \
+                    --clock $(SPARE_PLAN_DIR)/clock.txt --reach 25 $(SPARE_MAP_FIX) --out $(1)
 
 # The GDS carries no dates and the other large views no stamp that changes
 # from run to run, so a rebuild of one database gives the same checksums.
@@ -1112,7 +1181,8 @@ clean:
 # reach check added. LAYOUT=hold_edit reads the metal fix with the
 # twice-patched RTL and the spare map of the fixed layout.
 OWN := $(BUILD)/own
-PATCHED_LAYOUT := $(filter 6hold 6spares 6hold_edit,$(LANES)$(LAYOUT))
+PATCHED_LAYOUT := $(filter 6hold 6spares 6hold_edit,$(LANES)$(LAYOUT)) $(filter 6compact,$(LANES)$(REVISION))
+PATCHED_LAYOUT := $(strip $(PATCHED_LAYOUT))
 OWN_SOURCES    := hold-sources
 OWN_LATENCY    := hold-latency
 ifeq ($(LANES)$(LAYOUT),6hold)
@@ -1137,6 +1207,12 @@ OWN_RESET_JSON := designs/$(DESIGN)_hold_edit.json
 OWN_SPARE_CHECKS := spares
 OWN_SOURCES := hold-edit-sources
 OWN_LATENCY := hold-edit-latency
+else ifeq ($(LANES)$(REVISION),6compact)
+OWN_ECO_DEF      := $(wildcard $(ECO_DIR)/6_final.def)
+OWN_ECO_CHECKS   := recovery
+OWN_SPARE_CHECKS := spares
+OWN_SOURCES      := hold-edit-sources
+OWN_LATENCY      := hold-edit-latency
 else ifeq ($(LANES),6)
 OWN_ECO_DEF    := $(wildcard $(ECO_DIR)/6_final.def)
 OWN_ECO_CHECKS := recovery

@@ -54,9 +54,15 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# Gaps of the bank block (um): the crossbar's centre gap and the row gap
-export BANK_CENTRE_GAP = 10.8
-export BANK_ROW_GAP    = 10.8
+# Gaps of the bank block (um): the pin channel between facing banks, the
+# crossbar's centre gap and the row gap
+export BANK_PIN_CHANNEL = 10.8
+export BANK_CENTRE_GAP  = 10.8
+export BANK_ROW_GAP     = 10.8
+
+# Share of the free height that lies north of the bank block, where the
+# ingress, basis generator and sequencer stand
+export BANK_NORTH_SHARE = 0.6
 
 # Must equal the width of scan_in and scan_out in the RTL.
 export SCAN_CHAINS = 64

@@ -18,10 +18,11 @@ set row_h   [ord::dbu_to_microns [$site getHeight]]
 # ----------------------------------------------------------------------------
 # Gaps and halos (um)
 # ----------------------------------------------------------------------------
-set pin_channel  10.8
+set pin_channel  $::env(BANK_PIN_CHANNEL)
 set centre_gap   $::env(BANK_CENTRE_GAP)
 set row_gap      $::env(BANK_ROW_GAP)
-set north_share  0.6
+# Share of the rows above and below the bank block that lies north of it
+set north_share  $::env(BANK_NORTH_SHARE)
 
 # The halo is the distance at which the tap step cuts the rows
 set halo_x $::env(MACRO_ROWS_HALO_X)
@@ -101,9 +102,15 @@ set bank_slots {
   0 {0 1 MY}  1 {1 1 R0}  4 {2 1 MY}  5 {3 1 R0}
   2 {0 0 MY}  3 {1 0 R0}  6 {2 0 MY}  7 {3 0 R0}
 }
+# A setting of 1 turns the lower row over, so that its read-data pins, at
+# the foot of a bank, face the row gap as those of the upper row do.
+set lower_row_flipped [expr {[info exists ::env(BANK_LOWER_ROW_FLIPPED)] && $::env(BANK_LOWER_ROW_FLIPPED)}]
 foreach entry $banks {
   lassign $entry index inst
   lassign [dict get $bank_slots $index] column row orient
+  if {$row == 0 && $lower_row_flipped} {
+    set orient [dict get {MY R180 R0 MX} $orient]
+  }
   place_locked $inst [lindex $column_x $column] [lindex $row_y $row] $orient $halo_x $halo_y
 }
 

@@ -12,6 +12,10 @@ import sys
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+# The specification's outline: 48% at the start, held within 45 to 51%, and
+# a region limit of 60% at legalized placement. A derivative with an outline
+# of its own states its band and limit in its flow settings as
+# FLOORPLAN_UTILIZATION_BAND (two percentages) and FLOORPLAN_REGION_LIMIT.
 UTILIZATION_BAND = (45.0, 51.0)
 SCAN_CHAINS = 64
 SCAN_CHAIN_MAX = 300
@@ -227,7 +231,18 @@ def area_in(box, region):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_utilization(layout, masters, core, macros):
+def targets(config):
+    """Utilization band and region limit of the outline, from the settings."""
+    band = config.get("FLOORPLAN_UTILIZATION_BAND", "")
+    limit = config.get("FLOORPLAN_REGION_LIMIT", "")
+    band = tuple(float(v) for v in band.split()) if band else UTILIZATION_BAND
+    limit = float(limit) / 100.0 if limit else REGION_DENSITY_MAX
+    if len(band) != 2 or not band[0] < band[1] or not 0 < limit < 1:
+        raise ValueError("FLOORPLAN_UTILIZATION_BAND or FLOORPLAN_REGION_LIMIT is malformed")
+    return band, limit
+
+
+def check_utilization(layout, masters, core, macros, band):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     for name, component in layout["components"].items():
@@ -236,8 +251,8 @@ def check_utilization(layout, masters, core, macros):
             cell_area += width * height
     percent = 100.0 * cell_area / core_area
     message = "utilization %.1f%% (cells and macros %.0f um2 over core %.0f um2), band %.0f-%.0f%%" % (
-        percent, cell_area, core_area, *UTILIZATION_BAND)
-    (ok if UTILIZATION_BAND[0] <= percent <= UTILIZATION_BAND[1] else fail)(message)
+        percent, cell_area, core_area, *band)
+    (ok if band[0] <= percent <= band[1] else fail)(message)
 
 
 def check_outline(core, config):
@@ -507,12 +522,15 @@ def check_layers(layout, config):
             "%s pins on %s" % (net, ", ".join(sorted(l or "?" for l in pin_layers)) or "nothing"))
 
 
-def check_regions(layout, masters, core, macros, boxes):
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def regions_of(layout, core, macros, boxes):
+    """Regions of the floorplan around the bank block, or None without it."""
     banks = [boxes[n] for n in macros if layout["components"][n]["master"] == BANK]
-    coefs = [boxes[n] for n in macros if layout["components"][n]["master"] == COEF]
     if len(banks) != 8:
-        fail("regions not judged, %d banks found in place of 8" % len(banks))
-        return
+        return None
     left = min(b[0] for b in banks)
     right = max(b[2] for b in banks)
     bottom = min(b[1] for b in banks)
@@ -522,7 +540,7 @@ def check_regions(layout, masters, core, macros, boxes):
     edges = [c + width for c in columns]
     low_row_top = min(b[3] for b in banks)
     high_row_bottom = max(b[1] for b in banks)
-    regions = [
+    return [
         ("west lanes", (core[0], core[1], left, core[3])),
         ("east lanes", (right, core[1], core[2], core[3])),
         ("north band", (left, top, right, core[3])),
@@ -533,6 +551,15 @@ def check_regions(layout, masters, core, macros, boxes):
         ("row gap", (left, low_row_top, right, high_row_bottom)),
         ("gap junction", (edges[1], low_row_top, columns[2], high_row_bottom)),
     ]
+
+
+def check_regions(layout, masters, core, macros, boxes, limit):
+    banks = [boxes[n] for n in macros if layout["components"][n]["master"] == BANK]
+    coefs = [boxes[n] for n in macros if layout["components"][n]["master"] == COEF]
+    regions = regions_of(layout, core, macros, boxes)
+    if regions is None:
+        fail("regions not judged, %d banks found in place of 8" % len(banks))
+        return
     print("      %-18s %10s %10s %8s %6s" % ("region", "free um2", "cells um2", "density", "limit"))
     for label, region in regions:
         free = (region[2] - region[0]) * (region[3] - region[1])
@@ -548,8 +575,8 @@ def check_regions(layout, masters, core, macros, boxes):
             fail("%-18s has no free area" % label)
             continue
         density = used / free
-        (ok if density <= REGION_DENSITY_MAX else fail)("%-18s %10.0f %10.0f %7.1f%% %5.0f%%" % (
-            label, free, used, 100 * density, 100 * REGION_DENSITY_MAX))
+        (ok if density <= limit else fail)("%-18s %10.0f %10.0f %7.1f%% %5.0f%%" % (
+            label, free, used, 100 * density, 100 * limit))
         print("FIGURE density_%s_pct %.1f" % (label.replace(" ", "_"), 100 * density))
 
 
@@ -573,6 +600,7 @@ def main(argv):
 
     try:
         config = read_config(config_path)
+        band, limit = targets(config)
     except (OSError, ValueError) as error:
         print("FAIL  flow settings unread: %s" % error)
         return 1
@@ -590,13 +618,13 @@ def main(argv):
     macros = {name for name, c in layout["components"].items() if c["master"] in (BANK, COEF)}
 
     check_outline(core, config)
-    check_utilization(layout, masters, core, macros)
+    check_utilization(layout, masters, core, macros, band)
     boxes = check_macros(layout, masters, core, macros)
     check_orientations(layout, masters, core, macros, boxes, config)
     check_pins(layout, core, boxes)
     check_scan(layout, config)
     check_layers(layout, config)
-    check_regions(layout, masters, core, macros, boxes)
+    check_regions(layout, masters, core, macros, boxes, limit)
 
     print("%d passed, %d failed" % (len(passes), len(failures)))
     return 1 if failures else 0
