@@ -9,6 +9,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # ---- design ----
 # The RTL is the twice-patched copy, which the design description names.
 
+# ---- libraries ----
+# Repair turned 563 clock gates to SLVT at this density (release 1.0.1: 220),
+# and leakage recovery leaves clock gates as they are, so run r14b cut
+# leakage by 27% only. With SLVT gates barred, repair took the DC gates,
+# whose clock pin is 2.7 times as large, and the clock's power rose by
+# 1.4 mW (run r14c). Both are barred, so the enables fall to small LVT gates
+# and to logic that recovery can raise.
+override DONT_USE_CELLS += ICG*_ASAP7_75t_SL ICG*DC_ASAP7_75t_*
+
 # ---- floorplan ----
 # The outline of the revision, fixed before its first synthesis: the largest
 # 1.2:1 core in whole rows whose die is within 80% of the six-lane die
