@@ -420,7 +420,11 @@ spares: hold
 # distances and an estimate of the setup slack through them.
 SPARES_TRIAL := $(SPARES_DIR)/trial
 
+# REVISION=compact takes the compact revision's trial, in the next section.
 .PHONY: spares-trial
+ifeq ($(REVISION),compact)
+spares-trial: spares-trial-compact
+else
 spares-trial: spares
 	@mkdir -p $(SPARES_TRIAL)
 	$(call spares_session,eco/hold/slack.tcl,trial_slack,ECO_DB=$(SPARES_DIR)/6_final.odb ECO_SPEF=$(SPARES_DIR)/6_final.spef \
@@ -428,6 +432,43 @@ spares-trial: spares
 	python3 scripts/spare_trial.py --slack $(SPARES_TRIAL)/slack.txt --pin-slack $(SPARES_TRIAL)/pin_slack.txt \
 	  --change $(HOLD_DERIVE)/change.tcl --spare-map $(SPARES_PLAN)/spare_map.txt --clock $(SPARES_PLAN)/clock.txt \
 	  --layout $(SPARES_DIR)/6_final.def --out $(SPARES_TRIAL)/trial.txt
+endif
+
+# ---- compact spare trial ----
+# The same fix on the spares of the compact revision. Its taps are nets of
+# release 1.1's netlist, so each is first restated as the compact net of the
+# same function over the registers and ports behind it, and the compact's
+# own next-state logic of the hold register, which the fix replaces, leaves
+# the register's loads. The compact's spare map was planned before the clock
+# tree, so each spare flop takes the leaf that it hangs on in the layout.
+# COMPACT_TRIAL_BOUND (um) holds every connection of a fix cell to a bound.
+ifeq ($(REVISION),compact)
+COMPACT_TRIAL       := $(BUILD)/spares_trial
+COMPACT_TRIAL_BOUND ?=
+BASE_ECO_NETLIST    := $(CURDIR)/build/eco/6_final.v
+
+.PHONY: spares-trial-compact
+spares-trial-compact: eco
+	@for input in $(HOLD_DERIVE)/change.tcl $(BASE_ECO_NETLIST); do \
+	  test -f $$input || { echo "spares-trial: $$input is missing; the six-lane hold stage makes it"; exit 1; }; \
+	done
+	@mkdir -p $(COMPACT_TRIAL)/logs
+	$(call flow,run,finish) $(ECO_TOOL_VARS) RESULTS_DIR=$(COMPACT_TRIAL) LOG_DIR=$(COMPACT_TRIAL)/logs \
+	  REPORTS_DIR=$(COMPACT_TRIAL)/reports OBJECTS_DIR=$(COMPACT_TRIAL)/objects RUN_SCRIPT=$(CURDIR)/eco/hold/slack.tcl \
+	  RUN_LOG_NAME_STEM=slack ECO_DB=$(ECO_DIR)/6_final.odb ECO_SPEF=$(ECO_DIR)/6_final.spef ECO_MODE=func ECO_CORNER=slow \
+	  HOLD_SLACK=$(COMPACT_TRIAL)/slack.txt HOLD_PIN_SLACK=$(COMPACT_TRIAL)/pin_slack.txt \
+	  > /dev/null 2>&1 || { tail -20 $(COMPACT_TRIAL)/logs/slack.log; exit 1; }
+	python3 scripts/translate_change.py --change $(HOLD_DERIVE)/change.tcl --source $(BASE_ECO_NETLIST) \
+	  --target $(ECO_DIR)/6_final.v --layout $(ECO_DIR)/6_final.def $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --slack $(COMPACT_TRIAL)/slack.txt --clock $(ECO_SPARE_PLAN)/clock.txt --out $(COMPACT_TRIAL)/change.tcl \
+	  --report $(COMPACT_TRIAL)/translation.txt > $(COMPACT_TRIAL)/logs/translation.log 2>&1 \
+	  || { tail -20 $(COMPACT_TRIAL)/logs/translation.log; exit 1; }
+	sed -n '/^summary/,$$p' $(COMPACT_TRIAL)/translation.txt
+	python3 scripts/spare_trial.py --slack $(COMPACT_TRIAL)/slack.txt --pin-slack $(COMPACT_TRIAL)/pin_slack.txt \
+	  --change $(COMPACT_TRIAL)/change.tcl --spare-map $(ECO_SPARE_PLAN)/spare_map.txt --clock $(ECO_SPARE_PLAN)/clock.txt \
+	  --built-leaves --layout $(ECO_DIR)/6_final.def $(if $(COMPACT_TRIAL_BOUND),--bound $(COMPACT_TRIAL_BOUND)) \
+	  --out $(COMPACT_TRIAL)/trial.txt
+endif
 
 # ---- hold edit ----
 # Release 1.5 adds the packet HOLD_EDIT as a metal-only fix on the spare
@@ -1155,7 +1196,7 @@ vt-maps:
 # run that made the layout is named on the command line, because nothing in
 # the layout tells it: make integration-tables RUN=r07
 # The derivative's tables and each ECO layout's go to files of their own.
-INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes)$(if $(filter 6hold,$(LANES)$(LAYOUT)),_hold)$(if $(filter 6spares,$(LANES)$(LAYOUT)),_spares)$(if $(filter 6hold_edit,$(LANES)$(LAYOUT)),_hold_edit).rst
+INTEGRATION_TABLES := doc/integration_tables$(if $(filter 7,$(LANES)),_7lanes)$(if $(filter 6hold,$(LANES)$(LAYOUT)),_hold)$(if $(filter 6spares,$(LANES)$(LAYOUT)),_spares)$(if $(filter 6hold_edit,$(LANES)$(LAYOUT)),_hold_edit)$(if $(filter compact,$(REVISION)),_compact).rst
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, as in RUN=r07"; exit 1; }
 	python3 scripts/integration_tables.py --run $(RUN) --design $(DESIGN) --timing-tool '$(TIMING_TOOL)' \

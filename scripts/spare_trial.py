@@ -187,7 +187,11 @@ def read_change(path):
         output = outputs[0]
         inputs = {pin: net for pin, net in connections.items() if pin != output}
         gates.append({"name": item[0], "master": item[1], "inputs": inputs, "output": connections[output]})
-    return registers, gates
+
+    # Cells of the layout that the fix takes out, where the change was
+    # restated on a layout that has its own logic for the fix registers
+    superseded = [item[0] for item in lists.get("hold_superseded", [])]
+    return registers, gates, superseded
 
 
 def fix_cone(registers, gates, pattern):
@@ -688,7 +692,7 @@ class Trial:
     # ---- fix cells ----
     def read_fix(self):
         report = self.report
-        registers, gates = read_change(self.args.change)
+        registers, gates, superseded = read_change(self.args.change)
         fix_registers, cone, boundary = fix_cone(registers, gates, self.args.register)
         report("fix: %d registers (%s to %s), %d gates of the change in their cone, %d fan-in nets"
                % (len(fix_registers), fix_registers[0]["name"], fix_registers[-1]["name"], len(cone), len(boundary)))
@@ -697,8 +701,12 @@ class Trial:
         report("  %-28s %5s" % ("master", "cells"))
         for master, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
             report("  %-28s %5d" % (master, count))
+        if superseded:
+            report("  %d cells of the layout are taken out by the fix; their pins are no loads of it"
+                   % len(superseded))
         report()
         self.fix_names = {key(register["name"]) for register in fix_registers} | {key(gate["name"]) for gate in cone}
+        self.fix_names |= {key(name) for name in superseded}
 
         # Decomposition
         units = []
@@ -761,6 +769,24 @@ class Trial:
             raise TrialError("%d spares of the map are not in the layout as mapped, first %s"
                              % (len(absent), absent[0]))
 
+        # A map written before the clock tree names the net at its root or
+        # gate, so each spare flop takes the leaf that it hangs on in the
+        # layout, which must be of the planned kind.
+        checked = 0
+        if args.built_leaves:
+            for net, kind in list(self.kinds.items()):
+                self.kinds.setdefault(key(net), kind)
+            for spare in self.spares:
+                if spare["type"] != "FLOP":
+                    continue
+                built = layout.pin_net.get((key(spare["instance"]), "CLK"))
+                planned = self.kinds.get(spare["leaf"])
+                if built is None or self.kinds.get(built) != planned:
+                    raise TrialError("%s hangs on %s of kind %s, planned on %s of kind %s"
+                                     % (spare["instance"], built, self.kinds.get(built), spare["leaf"], planned))
+                spare["leaf"] = built
+                checked += 1
+
         self.existing_driver = {}
         for net in self.fan_in_nets:
             found = layout.driver(key(net))
@@ -804,6 +830,9 @@ class Trial:
                     % (self.offer["ingress"]["FLOP"], flop_total["ingress"],
                        self.offer["array"]["FLOP"], flop_total["array"]))
         self.report("  the hold register keeps configuration through an idle gap, so only these can take it")
+        if checked:
+            self.report("  %d spare flops take the leaf that they hang on in the layout, each of its planned kind"
+                        % checked)
         self.report()
 
     # ---- placement ----
@@ -1026,6 +1055,10 @@ class Trial:
             for value, other in fan_in + fan_out:
                 if value > self.largest[0]:
                     self.largest = (value, "%s to %s" % (name, other))
+            longest = max(fan_in + fan_out, default=(0.0, ""))
+            if self.args.bound is not None and longest[0] > self.args.bound:
+                self.not_carried.append("%s %s: %.1f um to %s, past the bound of %.1f um"
+                                        % (name, cell["master"], longest[0], longest[1], self.args.bound))
             if cell["type"] == "FLOP":
                 end = self.endpoints.get(name)
                 figure = end[1] - end[0] if end else None
@@ -1185,6 +1218,8 @@ def run(args, report):
     report("  spare map %s, clock leaves %s" % (args.spare_map, args.clock))
     report("  layout %s" % args.layout)
     report("  slack %s, pin slack %s" % (args.slack, args.pin_slack))
+    if args.bound is not None:
+        report("  every connection of a fix cell held to %.1f um" % args.bound)
     report()
     trial = Trial(args, report)
     trial.read_fix()
@@ -1215,6 +1250,9 @@ def main():
     parser.add_argument("--load", type=float, default=1.0, help="load of the table point (fF)")
     parser.add_argument("--default-latency", type=float, default=0.0,
                         help="capture latency of a leaf with no timed register (ps)")
+    parser.add_argument("--built-leaves", action="store_true",
+                        help="spare flops take the clock leaf that they hang on in the layout")
+    parser.add_argument("--bound", type=float, help="longest connection of a fix cell (um)")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
 
