@@ -18,6 +18,9 @@ the work on the specification itself. Findings D1 to D6 come from the review
 of the seven-lane derivative's plan, E1 to E3 from the review of the lane
 hold of release 1.3, P1 to P7 from the review of the spare cells of
 release 1.4, and H1 to H4 from the review of the hold edit of release 1.5.
+The review of the compact revision of release 1.6 numbered its findings C1
+to C5 afresh, so they are listed in a table of their own (section 3) and
+cited as compact rows C1 to C5.
 
 A section cited as "interface" is one of the Spur canceller interface
 datasheet, one cited as "specification" is one of the Spur canceller block
@@ -31,7 +34,9 @@ the routed layout of release 1.1. Lane hold runs are numbered as in the
 verification plan, section 4.10. Run r12a is the spare cell ECO on the
 routed layout of release 1.3, and r12 the release run of release 1.4.
 Runs r13a to r13c are the attempts at the hold edit on the spare layout,
-and r13 the release run of release 1.5.
+and r13 the release run of release 1.5. Runs r14a to r14d are the
+floorplans and layouts of the compact revision, and r14 the release run of
+release 1.6.
 
 2 Findings
 ==========
@@ -257,3 +262,45 @@ The following table lists every finding.
      - Equivalence compares the layout with the synthesis of the patched RTL, so a fault of the patch passes it. A decode that ignores one opcode bit would apply a two-beat opcode 3, 9 or 15 as HOLD_EDIT, and a beat counter that wraps at four would apply a six-beat packet.
      - The cases add two-beat packets of opcodes 3, 9, 10 and 15 with beat 2 set to 0x0000003f and opcode-11 packets of one and of three to six beats, and written mutants of the patched ingress run the hold edit cases (specification, section 16.3).
      - Hold edit case ``malformed``, run behind bench runs 3 and 10 under the fix's configuration (bench 15 of 15 items in run r13c). ``make hold-edit-mutants`` kills all 16 written mutants, among them each of the four opcode-bit decodes and a beat counter that wraps at four, and the unchanged copy passes (verification plan, section 4.17).
+
+3 Compact revision
+==================
+
+The findings of the review of the compact revision (specification, section
+17) are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious, in part
+     - The cells at scan twins and the macros fill 60.5% of the compact core at the start (61% with spares), against the specification's 48% and the floorplan check's band of 45 to 51%. A region limit derived from the compact placement's own densities could not fail, since the logic regions already average 59% at placement.
+     - Not upheld as to the outline: the released block keeps and meets the 48% outline, and the compact revision is a derivative whose outline is set by area, with its own band of 58 to 64% in its settings (specification, section 17.1). Upheld as to the region limit: 66% at legalized placement, fixed from release 1.5's routed north band before the first compact placement, and the first global route judges the floorplan (floorplan, sections 13.1 to 13.3).
+     - Run r14a: the limit and band in the settings before the first placement (commit ``b34e763`` and its record), the first placement at 62.1% with every region under 66%, and six floorplans judged at the global route, the first three tracks over the adjusted capacity, the kept one one track. Run r14d: utilization 62.5% at placement, the densest region the north band at 60.2%, floorplan check passed. The target of no global-route overflow is not met: with the spares, three gcell edges end one track over the adjusted capacity at the first global route and two after repair, all within the raw track supply, and the detailed route ends with no violation.
+   * - C2
+     - serious
+     - Spare modules fixed before global placement cannot stand beside the ingress drivers, within a lane's update registers or clear of port registers, because no unit has a place yet, and a gated flop on one lane's branch surrounded by another lane stays stopped when only that lane's gate opens.
+     - The modules are planned from the globally placed cells by the rule of section 15 and fixed before detailed placement. Each module's second flop takes the root idle gate of the unit around it, and the clock tree and chains are built with both flops of every module (layout flow, section 13.3).
+     - Run r14d: 85 modules (41 by the region rule, 35 spread, 9 moved for reach), reach 22.842 um on the final layout, 85 flops on free-running leaves and 85 on idle-gated ones (lane gates 54, sequencer 18, error 8, basis 5), every module with a free-running flop, 64 chains of 260 or 261 flops (spare map in ``views/compact``). Trial (``make REVISION=compact spares-trial``): the lane hold's SET_HOLD decoder and hold register, restated on the compact netlist, map onto 27 modules with the six registers on free-running spare flops, the longest connection 69.7 um and an estimated +8.3 ps on the own paths of a tapped net. With a bound of 30 um, as the hold edit used, 29 cells are not carried and the trial fails, so a fix of that size in the compact revision needs connections of up to 70 um, as in release 1.4 (67.5 um).
+   * - C3
+     - minor
+     - A third of the new core is 53.73 um, so a 28 um coefficient macro centred in it stands 12.87 um from the north or south edge, against the rule of flush or at least 14 um.
+     - The outer coefficient macros stand at least 14 um from the edges and the middle one between them, and the receive and cleaned pins take the free spans of the lower third beside the lowest macro (floorplan, sections 13.4 and 13.6).
+     - Floorplan check of runs r14a to r14d: nearest macro edge 14.06 um (lane 2, south), no port beside a macro, 66 receive and 68 cleaned pins in the lower third. The check fails a macro 1e-3 to 14 um from an edge.
+   * - C4
+     - minor
+     - The die-area window of 32,600 to 32,806.2 um2 also accepts a 596-row die (32,622.3 um2), so it does not hold the fixed outline.
+     - The locked limits hold the die area between 32,728.8 and 32,729.8 um2.
+     - Sign-off goal ``die_area_um2`` of ``spur_canceller_compact``: 32,729.3 um2 in runs r14b to r14d.
+   * - C5
+     - minor
+     - The spare gates' flavour follows the SLVT share of the module's region after leakage recovery, which is known only after routing, while the spares are fixed and don't-touch from placement on.
+     - The recovery stage sets each module's fast pair to SLVT where its region's share is at least the block's and to LVT elsewhere, and the spare map records it (layout flow, section 13.4).
+     - Run r14d: block SLVT share after recovery 3.43% of 67,497 logic cells. The lanes (3.65 to 4.10%), the crossbar and the pin channels (4.94%) reach it, so 49 modules have an SLVT pair and 36 an LVT pair, 98 cells changed flavour, and the spare map lists 1,105 RVT, 72 LVT and 98 SLVT spare cells. The ingress (0.34%) and the sequencer (0.06%) take LVT.
+

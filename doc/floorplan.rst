@@ -1113,3 +1113,188 @@ The fixed layout's spare map (``views/hold_edit``) marks each used spare
 with its nets and counts the free spares by region and master. The fix
 leaves 77 free spare cells in the ingress, 22 in the basis generator and
 49 in the tap sequencer, tie cells left out.
+
+13 Compact revision, release 1.6
+================================
+
+13.1 Outline
+------------
+
+The compact revision (``REVISION`` = compact) is the six-lane block with the
+function of release 1.5 in a die of 80% of the six-lane die's area
+(specification, section 17). Its outline was fixed before its first
+synthesis and is derived in the following table.
+
+=============================================  ==========================
+Item                                           Value
+=============================================  ==========================
+Six-lane die                                   41,007.7 um2
+80% of it                                      32,806.2 um2
+Rows, the most whose 1.2:1 die fits            597
+Core                                           193.428 x 161.190 um
+Core area                                      31,178.6 um2
+Margin to the die edge                         2.16 um
+Die                                            197.748 x 165.510 um
+Die area                                       32,729.3 um2
+Cells at scan twins, first synthesis           11,843.6 um2
+Macros                                         7,022.4 um2
+Utilization at the floorplan                   60.5%
+Utilization after placement, spares included   62.5%
+=============================================  ==========================
+
+The floorplan check holds this outline's own band of 58 to 64%
+(``FLOORPLAN_UTILIZATION_BAND``), three points either side of the 61% at
+the start, as the band of section 9 lies around 48%.
+
+13.2 Region limit
+-----------------
+
+The region limit was fixed at 66% at legalized placement before the first
+compact placement, from the routed layout of release 1.5, which routed
+without overflow. ``scripts/region_routing.py`` reads that layout's DEF and
+gives, for each region of section 4, the density of its 5.4 um tiles and the
+share of each signal layer's usable tracks (the supply less the capacity
+adjustment of the routing script) that its wires take in the busiest 5% of
+those tiles. The densest region of release 1.5 with more than a few tiles
+is the north band, listed with the others in the following table.
+
+==================  ========  ==============  ======================
+Region              Density   Busiest layer   Usable share, p95
+==================  ========  ==============  ======================
+West lanes          43.6%     M4              53.2%
+East lanes          43.0%     M3              53.0%
+North band          45.4%     M4              61.6%
+South band          38.8%     M4              62.1%
+Pin channels        34-38%    M5, M6          57.0-59.5%
+Centre gap          34.6%     M5              65.7%
+Row gap             44.1%     M6              77.1%
+==================  ========  ==============  ======================
+
+If the wiring of the north band grew in step with its cells, its busiest
+tiles would fill M4's usable tracks at 43.4% / 0.616 = 70.5% (the check's
+density of the band). Its cells grew by 6.9% from legalized placement to
+the final layout (40.6% to 43.4%), so the limit at placement is
+70.5% / 1.069 = 66%. M2, which carries most of the pin access, took 34% in
+those tiles, so pin access does not bind first. The pin channels and gaps
+carry the bank block's through wiring and reach their bound sooner, at 53 to
+57% routed, so they are kept at the six-lane widths or wider.
+
+13.3 Bank block and target density
+----------------------------------
+
+The bank block, its gaps and the placer's target density follow from the
+cells of release 1.5's regions. ``scripts/region_forecast.py`` takes the
+cells of each region of release 1.5's final layout over the free area of
+the same region at this outline. The band cells stand 63% north of the
+bank block (2,216 against 1,283 um2), so 63.3% of the free height lies north
+of it (``BANK_NORTH_SHARE``). The lane columns, 47 um wide in place of
+59 um, are then the densest regions at 61% with the six-lane gaps, so the
+target density is 0.63.
+
+The first global route (run r14a) overflowed by three tracks at the foot of
+the lower banks, where their read-data pins leave into the thinner south
+band, and at the foot of the centre gap. The lower bank row is therefore
+turned over (``BANK_LOWER_ROW_FLIPPED``), so that the read-data pins of
+every bank face the row gap and the crossbar, and the pin channels are
+widened to 12.96 um (``BANK_PIN_CHANNEL``) for the write data and addresses
+that now run down them to the foot of the lower banks. The six-lane values
+of the three settings are 0.6, not flipped and 10.8 um.
+
+13.4 Macros
+-----------
+
+The macros stand as listed in the following table. The banks keep the
+arrangement of section 3 with the lower row turned over, and the
+coefficient macros stand flush with the west and east core edges, the outer
+ones at least 14 um from the north and south edges and the middle ones
+evenly between.
+
+==============  ======  ========  ========================  ==========
+Macro           Orient  x         y                         Pins face
+==============  ======  ========  ========================  ==========
+Bank 0          MY      47.088    79.392                    east
+Bank 1          R0      76.768    79.392                    west
+Bank 2          R180    47.088    26.472                    east
+Bank 3          MX      76.768    26.472                    west
+Bank 4          MY      104.288   79.392                    east
+Bank 5          R0      133.968   79.392                    west
+Bank 6          R180    104.288   26.472                    east
+Bank 7          MX      133.968   26.472                    west
+Lanes 0 to 2    MY      2.160     121.248, 68.880, 16.224   east
+Lanes 3 to 5    R0      187.228   121.248, 68.880, 16.224   west
+==============  ======  ========  ========================  ==========
+
+The outer coefficient macros stand 14.06 um from the south edge and 14.10 um
+from the north edge, against 12.87 um had they been centred in their third.
+
+13.5 Regions
+------------
+
+The floorplan check reads the densities of the following table from the
+legalized placement of run r14d, spares included. Every region lies under
+the limit of 66%.
+
+==================  =========  =========  =========
+Region              Free um2   Cells um2  Density
+==================  =========  =========  =========
+West lanes          6,540      3,325      50.9%
+East lanes          6,535      3,297      50.5%
+North band          4,347      2,618      60.2%
+South band          2,519      1,471      58.4%
+West pin channel    1,230      525        42.7%
+Centre gap          1,025      412        40.2%
+East pin channel    1,230      529        43.0%
+Row gap             1,131      492        43.5%
+Gap junction        118        62         52.5%
+==================  =========  =========  =========
+
+The placer spreads the lane cells into the bands under and over the bank
+block, so the bands are the densest regions, and lanes 2 and 5 hold most of
+the south band's cells.
+
+13.6 Pins
+---------
+
+The pins keep the edges and order of section 5. The receive and cleaned
+pins take the free spans of the lower third beside the lowest coefficient
+macro, kept 3 um clear of it: 2.16 to 13.22 um and 47.22 to 55.89 um from
+the die's foot, 19.7 um in all for 66 receive and 68 cleaned pins. The
+reference, clock and reset pins lie on the north edge and the 129 scan pins
+on the south edge.
+
+13.7 Power grid, taps and scan
+------------------------------
+
+The power grid of section 6 is built by pitch from the core's corner, so it
+serves this outline unchanged, with 18 M9 straps of each net in place of
+20. The block draws about the same current as release 1.5
+from a fifth less area and through fewer M9 pins, so the static IR drop
+rises from 1.37% to 1.84% of the supply (run r14d), within the budget of 3%. The
+tap rule of section 7 holds. The 16,647 scan flops, spares included, form 64
+chains of 260 or 261 flops.
+
+13.8 Spares
+-----------
+
+The spare modules are those of section 11, placed by the flow rather than
+by an ECO (Spur canceller constraints and layout flow, section 13).
+``flow/spares.tcl`` surveys the globally placed design and
+``flow/spare_plan.py`` anchors release 1.4's 85 modules by the rule of
+section 11 among the globally placed cells of their region: 41 by the
+region's own rule (beside the ingress packet and configuration drivers,
+among each lane's update registers, in each pin channel), 35 spread over
+their region's cells and 9 moved until every site outside the gap junction
+lies within 25 um of a module (22.84 um at the farthest, run r14d). The cells are
+fixed before detailed placement, and the gates and tie cells are marked
+don't-touch. The flops are fixed but not don't-touch, because the scan
+reorder must rewire their scan inputs.
+
+Every module's first flop is clocked from the free-running clock and its
+second from the root idle gate of the unit around it: the lane gates take
+54, the sequencer's gate 18 (sequencer, crossbar and pin channels), the
+error unit's 8 and the basis generator's 5. Units without a gate of their
+own take the root gate with the most registers within 15 um of the module.
+After leakage recovery, the fast pair of a module is SLVT in a region whose
+SLVT share is at least the block's 3.43% (run r14d), and LVT elsewhere: the
+six lanes, the crossbar and the pin channels take SLVT, so 49 modules have
+an SLVT pair and 36 an LVT pair (1,105 RVT, 72 LVT and 98 SLVT cells).

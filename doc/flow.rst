@@ -1472,3 +1472,106 @@ views and own checks (run r13c, run record ``runs/r13a_hold_edit.rst``).
 The drawn stub of ``u_ref_ingress/hold_eco_net39`` is 5.20 um against the
 bound of 5 um, and no check holds that bound on drawn metal (floorplan
 document, section 12.4).
+
+13 Compact revision
+===================
+
+13.1 Build
+----------
+
+The compact revision of release 1.6 is built with ``make REVISION=compact``
+and a target of section 1, in ``build/compact``. ``REVISION`` takes base,
+the default, or compact, and compact goes with six lanes only. The files
+that select it are listed in the following table.
+
+======================  ==============================================================
+Item                    Compact revision
+======================  ==============================================================
+Design description      ``designs/spur_canceller_hold_edit.json``, the twice-patched
+                        RTL and testbench in ``build/hold_edit/src`` with every case
+Flow settings           ``flow/spur_canceller_compact.mk``, which includes
+                        ``flow/config.mk``
+Sign-off configuration  ``signoff/spur_canceller_compact.toml``
+Locked limits           ``signoff/spur_canceller_compact.limits.toml``
+Build folder            ``build/compact``
+Committed views         ``views/compact``
+======================  ==============================================================
+
+The synthesis stage first makes the twice-patched copy of the sources (the
+one that release 1.5's equivalence reference comes from) and synthesizes
+it as the released block was. The floorplan, placement, clock tree and
+routing stages are those of the six-lane block with the revision's
+settings, the leakage recovery of section 7 follows as ``make
+REVISION=compact eco``, and the views and own checks read its result. A
+plain ``make`` and ``make signoff`` go on to the revision after the
+seven-lane derivative, and ``make signoff`` fails when any layout fails.
+
+13.2 Settings
+-------------
+
+The revision's settings are given in the following table. The floorplan,
+macro and pin scripts of the six-lane block find the macros and ports by
+query and take every figure below from the settings, so no script is
+copied. The derivation of each figure is given in the Spur canceller
+floorplan, section 13.
+
+=================================  =========  ===============  ===============  ==========================================
+Setting                            Stage      Six lanes        Compact          Reason
+=================================  =========  ===============  ===============  ==========================================
+``FIXED_CORE_UM``                  floorplan  217.080 180.900  193.428 161.190  80% of the six-lane die, in whole rows
+``BANK_NORTH_SHARE``               floorplan  0.6              0.633            release 1.5's band cells
+``BANK_LOWER_ROW_FLIPPED``         floorplan  0                1                read-data pins of every bank at the row
+                                                                                gap (run r14a)
+``BANK_PIN_CHANNEL``               floorplan  10.8             12.96            lower banks' write data and addresses
+                                                                                down the channels (run r14a)
+``FLOORPLAN_UTILIZATION_BAND``     floorplan  45 51            58 64            the outline's own band around 61%
+``FLOORPLAN_REGION_LIMIT``         floorplan  60               66               release 1.5's routed north band
+``PLACE_DENSITY``                  placement  0.60             0.63             the lane columns at 61%
+``POST_GLOBAL_PLACE_TCL``          placement  scan stitching   spares, then     spare modules fixed before detailed
+                                                               scan stitching   placement
+``DONT_USE_CELLS``                 all        as listed        also SLVT clock  recovery cannot raise a clock gate
+                                                               gates            (run r14b)
+=================================  =========  ===============  ===============  ==========================================
+
+13.3 Spares in the flow
+-----------------------
+
+``flow/spares.tcl`` runs after global placement. It writes a survey of the
+rows, macros, regions, fixed cells, cells, registers, port registers and
+root clock gates to ``build/compact/flow/spares``, runs
+``flow/spare_plan.py``, and creates the cells of the plan: every input tied
+to its module's tie cell, the flops' data tied low, their scan enable on
+the net of the nearest register's, the first flop's clock on the clock
+port's net and the second's on the output of the root idle gate of the
+unit around it. The cells are fixed, and the gates and tie cells marked
+don't-touch, before the hook goes on to the scan stitching, so the chains
+hold the spare flops. The planner fails when a module cannot be placed, a
+region's count cannot be kept or a site outside the gap junction stays out
+of reach, and the hook then stops the placement stage.
+
+The clock tree builder takes the spare flops as sinks, and the scan reorder
+of the clock tree stage keeps them in the chains. Detailed placement
+legalizes the other cells around them.
+
+13.4 Leakage recovery and spare flavours
+----------------------------------------
+
+The recovery stage of section 7 runs unchanged on the routed layout, in
+``build/compact/eco``: the rounds from SLVT to LVT and from LVT to RVT, each
+keeping +10 ps of setup in mode func at SS and timed in both modes at SS
+and FF. The spares are don't-touch and keep their flavour through the
+rounds. ``eco/compact/spare_vt.tcl`` then sets the fast pair of each module
+by the SLVT share of its region, writes the spare plan with those masters,
+and the stage's finish step puts the fill in its neighbours' flavours. A
+survey of the built clock tree (``eco/spares/survey.tcl``) gives the leaf
+kinds with which ``scripts/spare_map.py`` checks every spare flop's clock.
+
+13.5 Judging a floorplan
+------------------------
+
+``make REVISION=compact global-route`` runs the placement and clock tree
+and the global route alone, and prints the congestion report and the edges
+over the adjusted capacity, so a floorplan is judged before detailed
+routing. ``scripts/region_routing.py`` reads a routed DEF and lists the
+track use by region, and ``scripts/region_forecast.py`` the densities that
+one layout's region cells give at another outline.

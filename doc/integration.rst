@@ -788,3 +788,99 @@ Static IR drop, worst rail     1.37% ``VSS``     1.37% ``VSS``
 The power figures and the IR drop come from the sign-off command and rest
 on the typical-only SRAM views, so they are estimates. The idle ratio and
 the cell power are the project's own figures at TT.
+
+15 Compact revision, release 1.6
+================================
+
+15.1 What changes
+-----------------
+
+Release 1.6 is the six-lane block with release 1.5's function, rebuilt from
+RTL in a die of 80% of the area (specification, section 17). Its ports,
+pin names, pin order, directions, layers and pin shapes equal those of
+releases 1.1 to 1.5, and the stream rules, packets and port budgets are
+unchanged. The modem top places a smaller abstract with the pins in new
+positions, and takes new timing models, power and IR figures. The layout
+tables of this release are generated into
+``doc/integration_tables_compact.rst`` from run r14d (``make
+REVISION=compact integration-tables``).
+
+15.2 Abstract and pins
+----------------------
+
+The abstract ``spur_canceller_compact.lef`` is 197.748 by 165.510 um
+against 221.4 by 185.22 um, with the same 303 pins in the same order. The
+edges and spans of the pin groups are given in the following table against
+release 1.1 (positions along the edge from the die's west or south side).
+
+======================  =====  ========================  ========================
+Pins                    Edge   Release 1.1 (um)          Release 1.6 (um)
+======================  =====  ========================  ========================
+``ref_*``, ``clk``,     north  57.900 to 163.500         51.804 to 145.932
+``rst_n``
+``clk``                 north  109.692                   97.884
+``rst_n``               north  111.708                   99.852
+``rx_*``                west   2.364 to 15.132 and       2.316 to 13.068 and
+                               49.500 to 62.268          47.388 to 55.740
+``clean_*``             east   2.364 to 15.132 and       2.316 to 13.020 and
+                               49.500 to 62.268          47.340 to 55.740
+``scan_*``              south  2.988 to 218.412          2.892 to 194.844
+``VDD``, ``VSS``        M9     20 straps each, 10.8 um   18 straps each, 10.8 um
+======================  =====  ========================  ========================
+
+The receive and cleaned pins keep the lower third of their edges, in the
+spans free of the lowest coefficient macro, which now stands 14.06 um above
+the core's foot, so each group keeps two spans, the lower 2.3 to 13.1 um and
+the upper 47.3 to 55.7 um.
+
+15.3 Timing models
+------------------
+
+The timing models of ``views/compact`` keep every pin and timing arc of
+release 1.5 in both modes (``scripts/compare_models.py``), but their
+values move. The clock reaches the flops 48 ps later at SS (mean insertion
+318.2 against 270.4 ps), and leakage recovery slowed the paths to the
+ports down to its margin, so the clock-to-output arcs grow most: by up to
+233 ps in mode func at SS, on ``rx_tready``, and up to 107 ps at FF. Every
+output still meets the port budgets of section 6, as the sign-off timing
+and the own model check show under those budgets, so a top that meets the
+budgets with release 1.5 needs no change, but one that relied on the
+earlier margin of an output must time it again with these models.
+
+15.4 Power and timing
+---------------------
+
+The figures of run r14d are given in the following table against release
+1.5 (run r13c).
+
+=============================  ================  ================
+Figure                         Release 1.5       Release 1.6
+=============================  ================  ================
+Power of the workload at TT    113.935 mW        113.108 mW
+Clock power at TT              8.122 mW          7.499 mW
+Leakage at TT                  1.878 mW          1.866 mW
+Leakage at SS, own check       562.4 uW          486.7 uW
+Idle over full load            6.12%             7.66%
+Cell power at TT, full load    31.142 mW         30.164 mW
+Cell power at TT, idle         1.906 mW          2.311 mW
+Setup at SS, mode func         +13.6 ps          +10.8 ps
+Hold at FF, both modes         +9.4 ps           +8.6 ps
+Clock slew at TT, worst pin    49.027 ps         31.548 ps
+Static IR drop, worst rail     1.37% ``VSS``     1.84% ``VSS``
+Port register skew at SS       14.4 ps           20.5 ps
+=============================  ================  ================
+
+The power figures and the IR drop come from the sign-off command and rest
+on the typical-only SRAM views, so they are estimates. The idle ratio and
+the cell power are the project's own figures at TT. The IR drop rises
+because the same current leaves through 18 in place of 20 M9 straps of each
+net, over a shorter die.
+
+15.5 Spare map
+--------------
+
+``views/compact/spur_canceller_compact_map.txt`` has the columns of section
+13.3. The 85 modules keep the regions and cells of release 1.4, placed by
+the flow among the globally placed cells, and every module has one flop on
+a free-running leaf and one on an idle-gated leaf of the unit around it.
+The fast pairs are SLVT in 49 modules and LVT in 36.

@@ -810,3 +810,119 @@ and hold of +9.4 ps at FF, the figures of release 1.4. It reroutes 68 nets
 slew at 49.027 ps, the power of the workload at 113.935 mW against
 113.934 mW, and the idle ratio at 6.12%. The power figures rest on the
 typical-only SRAM views and are estimates.
+
+17 Compact revision, release 1.6
+================================
+
+17.1 Function and outline
+-------------------------
+
+The modem carries two of these blocks, and its second tape-out takes back a
+fifth of their area. Release 1.6 is the six-lane block rebuilt from RTL in a
+smaller die. Its function is that of release 1.5, unchanged at every port
+and register: the RTL and testbench are the copies with the lane hold's and
+the hold edit's patches applied, and the synthesis of that RTL copy is the
+reference for equivalence. The released block keeps the outline of section
+7, 1.2:1 at 48% at the start, which it meets. The compact revision is a
+derivative whose outline is set by area, so its starting utilization is its
+own figure and not the 48% of section 7.
+
+The outline is the largest 1.2:1 core in whole rows whose die, with the
+2.16 um margin, is within 80% of the six-lane die. A row holds a multiple of
+6 sites of 0.054 um in width for every 5 rows of 0.27 um, so the ratio is
+exact. The outline is given in the following table.
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+Six-lane die                        221.400 x 185.220 um (41,007.7 um2)
+80% of it                           32,806.2 um2
+Rows                                597 (598 give a 32,836.4 um2 die)
+Core                                193.428 x 161.190 um (31,178.6 um2)
+Die                                 197.748 x 165.510 um (32,729.3 um2)
+Cells at scan twins and macros      about 18,870 um2, 60.5% of the core
+With the 85 spare modules           about 61%
+==================================  ==========================================
+
+The outline was fixed before the revision's first synthesis. Its sign-off
+limits hold the die area between 32,728.8 and 32,729.8 um2, so a die of a
+row more or less fails.
+
+17.2 Floorplan
+--------------
+
+The floorplan keeps the data flow of section 7. Receive enters on the west
+and the cleaned output leaves on the east, in the free spans of the lower
+third beside the lowest coefficient macro. Reference, clock and reset enter
+on the north and scan on the south. The bank block stands at the centre,
+lanes 0 to 2 west and 3 to 5 east with their coefficient macros at the outer
+edges, and the ingress, basis generator and sequencer in the north band. A
+third of the core is 53.7 um, so an outer coefficient macro centred in it
+would stand 12.9 um from the north or south edge. The outer macros
+therefore stand at least 14 um from those edges and the middle one between
+them.
+
+The core outside the macros shrinks by about a fifth while the cells stay,
+so the free area is about 55% full at placement against 42% in release 1.5.
+The region limit at legalized placement is fixed at 66% from the routed
+layout of release 1.5, before the first compact placement, and the bank
+block's place, its gaps and the placer's target density are derived from
+the cells of release 1.5's regions (Spur canceller floorplan, section 13).
+The floorplan is judged by the congestion of its first global route, and
+the floorplan check holds the utilization to 58 to 64% of the core.
+
+17.3 Spares and leakage recovery
+--------------------------------
+
+The 85 spare modules of release 1.4, each of the same 15 cells, are placed
+by the flow. They are planned from the globally placed cells by the rule of
+section 15, fixed before detailed placement, and every standard-cell site
+outside the gap junction must lie within 25 um of a module. In each module
+the first flop is clocked from the free-running clock and the second from
+the idle-gated branch of the unit around it, and the clock tree and scan
+chains are built with both. Spare gates are marked don't-touch.
+
+Leakage recovery runs after routing with the rounds of release 1.1, under
+the same rules: setup kept at +10 ps in mode func at SS and no cell power
+above the layout before recovery. It then sets the fast pair of each spare
+module (the NAND and one inverter) to SLVT where its region's SLVT share is
+at least the block's, and to LVT elsewhere.
+
+17.4 Targets
+------------
+
+The sign-off configuration ``spur_canceller_compact`` includes the locked
+limits of the revision, the six-lane limits with the compact outline's die
+area. It has no frozen layout, because every layer is new. The revision's
+own targets are listed in the following table.
+
+==================================  ==========================================
+Target                              Value
+==================================  ==========================================
+Setup, mode func, SS                at least +10 ps
+Hold, both modes, SS and FF         at least 0
+Power of the workload at TT         not above release 1.5's 113.935 mW
+Leakage                             not above release 1.5's, and at SS at
+                                    least 30% below its own layout before
+                                    recovery
+Spares                              85 modules, one flop on the free-running
+                                    clock in each, reach within 25 um
+Region density                      at most 66% at legalized placement
+Global route                        no overflow
+Other locked limits and checks      as for release 1.5
+==================================  ==========================================
+
+17.5 Result
+-----------
+
+Run r14d passes the configuration. Setup in mode func at SS is +10.8 ps and
+hold at FF +8.6 ps, the power of the workload is 113.108 mW against
+release 1.5's 113.935 mW, and leakage recovery cuts leakage at SS by 34.2%,
+to 486.7 uW against release 1.5's 562.4 uW. The cells and macros fill
+62.5% of the core at placement and 64.3% routed, the densest region is the
+north band at 60.2%, and the spares reach every site outside the gap
+junction within 22.8 um. The global route ends two gcell edges one track
+over the adjusted capacity, within the raw track supply, so the target of
+no global-route overflow is not met, and the detailed route ends with no
+violation (Spur canceller floorplan, section 13). The power, leakage and IR
+figures rest on the typical-only SRAM views and are estimates.

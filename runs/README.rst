@@ -43,6 +43,10 @@ r13a  route, FAIL     --        --     --        --        --     20,201      20
 r13b  sign-off, PASS  +13.6     0      +9.4      0         0      20,201      2026-12-24  ``58dacd9`` (9)
 r13c  sign-off, PASS  +13.6     0      +9.4      0         0      20,201      2026-12-24  ``63c342c`` (9)
 r13   sign-off, PASS  +13.6     0      +9.4      0         0      20,201      2026-12-25  ``e22f045`` (10)
+r14a  route           +23.1     --     +5.3      1 (11)    0      --          2026-12-25  ``b34e763`` (12)
+r14b  sign-off, FAIL  +15.3     0      +7.5      2 (11)    0      19,978      2026-12-25  ``b34e763`` (12)
+r14c  sign-off, FAIL  +12.2     0      +8.7      1 (11)    0      20,180      2026-12-25  ``b34e763`` (12)
+r14d  sign-off, PASS  +10.8     0      +8.6      2 (11)    0      19,908      2026-12-25  ``241e776`` (12)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -97,6 +101,17 @@ record check was not compared.
 (10) Run r13 rebuilt all six layouts from a clean checkout. The row gives
 the hold edit's figures, as in r13c; the other layouts repeat r09 to r12.
 
+(11) Gcell edges over the adjusted capacity after repair at the compact
+revision's global route, each by one track and within the raw track
+supply. The detailed routes ended with no violation. The compact rows give
+the figures of the compact revision, a die of 32,729 um2; r14a gives the
+kept floorplan (attempt E) before leakage recovery, timed in the views'
+timer.
+
+(12) Runs r14a to r14d were made in the working tree on top of the listed
+commit. Run r14c had the SLVT clock gates barred in its settings, and r14d
+the settings of the listed commit, which bars the DC clock gates too.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -117,3 +132,5 @@ The records are the following:
 - ``r12_release.rst``, five layouts from a clean checkout, and release 1.4
 - ``r13a_hold_edit.rst``, the hold edit in metal on the spare layout (runs r13a to r13c)
 - ``r13_release.rst``, six layouts from a clean checkout, and release 1.5
+- ``r14a_compact_floorplan.rst``, compact revision's first placement, global routes and floorplan changes
+- ``r14b_compact_routed.rst``, compact layouts with spares and leakage recovery (runs r14b to r14d)

@@ -31,6 +31,22 @@ spur_canceller_7lanes,setup_slack_ns,0.022895
 spur_canceller_7lanes,synth_cells,75813
 spur_canceller_7lanes,timed_endpoints,78482
 spur_canceller_7lanes,wire_length_um,768411
+spur_canceller_compact,bench_cycles_per_sample,16
+spur_canceller_compact,bench_idle_end_ns,32586.6
+spur_canceller_compact,bench_idle_start_ns,30552.1
+spur_canceller_compact,cell_area_um2,12886
+spur_canceller_compact,core_area_um2,31178.7
+spur_canceller_compact,die_area_um2,32729.3
+spur_canceller_compact,excepted_endpoints,132
+spur_canceller_compact,exceptions,8
+spur_canceller_compact,hold_slack_ns,0.008618
+spur_canceller_compact,max_delays_ns,1.01725
+spur_canceller_compact,period_ns,1.01725
+spur_canceller_compact,power_mw,113.108
+spur_canceller_compact,setup_slack_ns,0.010756
+spur_canceller_compact,synth_cells,65346
+spur_canceller_compact,timed_endpoints,69990
+spur_canceller_compact,wire_length_um,648083
 spur_canceller_eco,bench_cycles_per_sample,16
 spur_canceller_eco,bench_idle_end_ns,32586.6
 spur_canceller_eco,bench_idle_start_ns,30552.1
