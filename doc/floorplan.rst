@@ -359,7 +359,8 @@ Check                     Rule
 ========================  =====================================================
 Outline                   core equal to ``FIXED_CORE_UM``
 Utilization               cells (taps and fill aside) and macros over the core
-                          within 45% to 51%
+                          within 45% to 51%, or the outline's own band
+                          (``FLOORPLAN_UTILIZATION_BAND``)
 Keep-outs                 no cell within a macro's halo, every macro has one
 Macro edges               flush with each of the four core edges or at least
                           14 um from it
@@ -378,7 +379,8 @@ Scan                      64 chains, each from ``scan_in[i]`` to
 Layers                    signals on M1 to M7, supply grid on M8 and M9,
                           supply pins on M9 only
 Regions                   no region of section 4 over 60%, nor the junction
-                          of the centre gap and the row gap
+                          of the centre gap and the row gap, or over the
+                          outline's own limit (``FLOORPLAN_REGION_LIMIT``)
 ========================  =====================================================
 
 The utilization band holds the 48% of the outline and the cells that port

@@ -1575,3 +1575,9 @@ over the adjusted capacity, so a floorplan is judged before detailed
 routing. ``scripts/region_routing.py`` reads a routed DEF and lists the
 track use by region, and ``scripts/region_forecast.py`` the densities that
 one layout's region cells give at another outline.
+
+The floorplan check with a region limit of 55% in place of 66% fails the
+north and south bands of run r14d's placement (60.2% and 58.4%), and it
+refuses a band given high before low. ``region_routing.py``,
+``region_forecast.py`` and ``scripts/compare_models.py`` fail on a missing
+or empty input.
