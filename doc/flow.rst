@@ -1566,6 +1566,11 @@ and the stage's finish step puts the fill in its neighbours' flavours. A
 survey of the built clock tree (``eco/spares/survey.tcl``) gives the leaf
 kinds with which ``scripts/spare_map.py`` checks every spare flop's clock.
 
+The rounds' four timing sessions fail the stage when a setup, hold, slew,
+capacitance or fanout violation is left. None was left in run r14d, with
+setup at +10.66 ps and hold at +9.34 ps in the flow's timer, so no further
+ECO step for last violations runs in the compact flow.
+
 13.5 Judging a floorplan
 ------------------------
 
