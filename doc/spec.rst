@@ -862,8 +862,9 @@ would stand 12.9 um from the north or south edge. The outer macros
 therefore stand at least 14 um from those edges and the middle one between
 them.
 
-The core outside the macros shrinks by about a fifth while the cells stay,
-so the free area is about 55% full at placement against 42% in release 1.5.
+The core outside the macros shrinks by a quarter, from 32,248 to
+24,156 um2, while the cells stay, so that area is about 52% full at
+placement and 53% routed, against 38% and 41% for the released block.
 The region limit at legalized placement is fixed at 66% from the routed
 layout of release 1.5, before the first compact placement, and the bank
 block's place, its gaps and the placer's target density are derived from
