@@ -47,6 +47,7 @@ r14a  route           +23.1     --     +5.3      1 (11)    0      --          20
 r14b  sign-off, FAIL  +15.3     0      +7.5      2 (11)    0      19,978      2026-12-25  ``b34e763`` (12)
 r14c  sign-off, FAIL  +12.2     0      +8.7      1 (11)    0      20,180      2026-12-25  ``b34e763`` (12)
 r14d  sign-off, PASS  +10.8     0      +8.6      2 (11)    0      19,908      2026-12-25  ``241e776`` (12)
+r14   sign-off, PASS  +10.8     0      +8.6      2 (11)    0      19,908      2026-12-25  ``0da00a4`` (13)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -112,6 +113,10 @@ timer.
 commit. Run r14c had the SLVT clock gates barred in its settings, and r14d
 the settings of the listed commit, which bars the DC clock gates too.
 
+(13) Run r14 rebuilt all seven layouts from a clean checkout. The row gives
+the compact revision's figures, as in r14d; the other layouts repeat r09 to
+r13.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -134,3 +139,4 @@ The records are the following:
 - ``r13_release.rst``, six layouts from a clean checkout, and release 1.5
 - ``r14a_compact_floorplan.rst``, compact revision's first placement, global routes and floorplan changes
 - ``r14b_compact_routed.rst``, compact layouts with spares and leakage recovery (runs r14b to r14d)
+- ``r14_release.rst``, seven layouts from a clean checkout, and release 1.6
