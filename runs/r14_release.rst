@@ -88,15 +88,34 @@ with an empty ``HOME``, before this run and with no other run going. It
 passed 19 of 19 steps in four lines; the steps ended after 478 s and the
 whole script took 480 s (README, section 8).
 
-4 What is not yet done
-======================
+4 Release bars
+==============
 
-The release bars (``signoff run --release``) of the seven configurations
-on this build were not run in this session, because the run ended too
-late for the seven runs of about 20 minutes each. Until they are, release
-1.6 is built and signed off but its planted faults are not yet shown to be
-caught. The commits after ``0da00a4`` change documents and run records
-only.
+``signoff run --release`` was then run on the configurations of the same
+build, one at a time, in the clone beside the locked files, the compact
+revision first. It runs every check as well as the release bars, and
+planted the faults of each configuration in a copy. The lines of the lock,
+the rebuilt views, the faults and the record, and the verdicts, were the
+following:
+
+.. code-block:: text
+
+   spur_canceller_compact (compact revision, release 1.6), 17 minutes
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  faults       2 of 2 items passed, 17 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spur_canceller_compact: 31 passed; not applicable: frozen, antenna, levels
+
+Both planted faults of the compact revision, the clock-to-output arc of
+``rx_tready`` in the SS func model and that of ``scan_out[0]`` in the SS
+shift model each made 10% slower, were caught by the timing model check.
+The release run copied the project without its 325 built files of over
+1 MB, as the sign-off command notes for a project of over 3 GB.
+
+The release bars of the other six configurations, whose layouts are bit
+for bit those that passed them in run r13, had not been run on this build
+when this record was written.
 
 The release leaves open what the README lists: for the compact revision,
 the global route's two gcell edges one track over the adjusted capacity
