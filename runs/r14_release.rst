@@ -113,9 +113,34 @@ shift model each made 10% slower, were caught by the timing model check.
 The release run copied the project without its 325 built files of over
 1 MB, as the sign-off command notes for a project of over 3 GB.
 
-The release bars of the other six configurations, whose layouts are bit
-for bit those that passed them in run r13, had not been run on this build
-when this record was written.
+The release bars of the following configurations passed next, in this
+order:
+
+.. code-block:: text
+
+   spur_canceller_hold_edit (hold edit, release 1.5), 17 minutes
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       16 of 16 items passed, 313 s
+   PASS  faults       2 of 2 items passed, 20 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spur_canceller_hold_edit: 32 passed; not applicable: antenna, levels
+
+   spur_canceller_spares (spare cells, release 1.4), 18 minutes
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 312 s
+   PASS  faults       2 of 2 items passed, 19 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spur_canceller_spares: 32 passed; not applicable: antenna, levels
+
+Every planted fault of these configurations was caught, and nothing was
+open.
+
+The release bars of ``spur_canceller_hold``, ``spur_canceller_eco``, the
+seven-lane derivative and the six-lane base, whose layouts are bit for bit
+those that passed them in run r13, had not been run on this build when this
+record was written.
 
 The release leaves open what the README lists: for the compact revision,
 the global route's two gcell edges one track over the adjusted capacity
