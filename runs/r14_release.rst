@@ -142,12 +142,20 @@ order:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS spur_canceller_hold: 32 passed; not applicable: antenna, levels
 
+   spur_canceller_eco (leakage ECO, release 1.1), 18 minutes
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  frozen       24 of 24 items passed, 322 s
+   PASS  faults       2 of 2 items passed, 22 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spur_canceller_eco: 32 passed; not applicable: antenna, levels
+
 Every planted fault of these configurations was caught, and nothing was
 open.
 
-The release bars of ``spur_canceller_eco``, the seven-lane derivative and
-the six-lane base, whose layouts are bit for bit those that passed them in
-run r13, had not been run on this build when this record was written.
+The release bars of the seven-lane derivative and the six-lane base, whose
+layouts are bit for bit those that passed them in run r13, had not been run
+on this build when this record was written.
 
 The release leaves open what the README lists: for the compact revision,
 the global route's two gcell edges one track over the adjusted capacity
