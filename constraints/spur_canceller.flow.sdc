@@ -7,10 +7,10 @@ create_clock -name clk -period 1017.25 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# scan_en has no case analysis here, unlike the sign-off modes. A constant on
-# it stops the clock at every clock gate in the timer, which would leave the
-# shift paths without hold repair. Left free, it also times the scan inputs
-# at the functional budget, which is stricter than shift.
+# scan_en has no case analysis here, as in the sign-off mode shift. A
+# constant on it stops the clock at every clock gate in the timer, which
+# would leave the shift paths without hold repair. Left free, it also times
+# the scan inputs at the functional budget, which is stricter than shift.
 
 source constraints/common.tcl
 set_load 5 [all_outputs]

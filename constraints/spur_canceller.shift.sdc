@@ -8,9 +8,13 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # ---- mode ----
-# Scan shift is on. Holding scan_en high selects the scan input of every scan
-# flop and forces every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift is on, with scan_en high at the port, but scan_en carries no case
+# analysis here. A constant on it reaches the test enable of every clock gate,
+# and the timer then disables the gate's clock arc, which would leave every
+# register behind a gate without a clock and the scan enable paths untimed.
+# Left free, scan_en is timed as an input with the budget below, to the scan
+# enable pin of every scan flop and clock gate. The functional data paths are
+# timed as well, at the shift period.
 
 source constraints/common.tcl
 set_load 10 [all_outputs]

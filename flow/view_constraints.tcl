@@ -1,11 +1,9 @@
 # ============================================================================
 # view_constraints.tcl -- mode constraints of the hand-off views
 # ============================================================================
-# Run by the timing tool on the netlist and SPEF of the slow views session.
-# The sign-off timer stops the clock at a clock gate whose test enable is
-# held at 1, so it chooses the reference pin of the port delays itself. A pin
-# chosen by the layout tool sat behind such a gate in mode shift and left
-# the port delays without a clock there.
+# Run by the timing tool on the netlist and SPEF of the slow views session,
+# so that the reference pin of the port delays is the one that the sign-off
+# timer chooses.
 
 source [file join [file dirname [info script]] view_banner.tcl]
 

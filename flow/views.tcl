@@ -31,22 +31,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 rename set_driving_cell ::set_driving_cell_unused
 proc set_driving_cell {args} {}
 
-# The shift model leaves scan_en free. Its sign-off mode holds the pin at 1,
-# which would drop the setup and hold of scan_en that the parent needs in
-# order to time the enable at the shift clock.
-rename set_case_analysis ::set_case_analysis_unused
-proc set_case_analysis {value objects} {
-  if {$::mode eq "shift" && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} return
-  ::set_case_analysis_unused $value $objects
-}
-
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-foreach command {set_driving_cell set_case_analysis} {
-  rename $command {}
-  rename ::${command}_unused $command
-}
+rename set_driving_cell {}
+rename ::set_driving_cell_unused set_driving_cell
 
 # ---- parasitics ----
 # The extraction reaches the timer only through the SPEF, so the model is

@@ -104,12 +104,9 @@ if {$side eq "flat"} {
 # ----------------------------------------------------------------------------
 # rst_n is bounded without clock latency, which a Liberty arc cannot carry,
 # so that bound is left out on both sides and the pin is compared at its
-# port budget. The shift model is written with scan_en free, so the case
-# analysis on scan_en is left out here too. The kept commands are passed on
-# by eval, because the timer's SDC reader stopped on {*} inside these
-# procedures.
-rename set_max_delay     ::sdc_set_max_delay
-rename set_case_analysis ::sdc_set_case_analysis
+# port budget. The kept commands are passed on by eval, because the timer's
+# SDC reader stopped on {*} inside this procedure.
+rename set_max_delay ::sdc_set_max_delay
 set left_out 0
 proc set_max_delay {args} {
   if {"-ignore_clock_latency" ni $args} {
@@ -117,23 +114,14 @@ proc set_max_delay {args} {
   }
   incr ::left_out
 }
-proc set_case_analysis {value objects} {
-  if {$::mode eq "shift" && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
-    incr ::left_out
-    return
-  }
-  ::sdc_set_case_analysis $value $objects
-}
 
 # Port delays count from the clock at the clk port on both sides, because the
 # model hides the registers that a reference pin would name. The clock is
 # therefore propagated only after the constraints are read.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach command {set_max_delay set_case_analysis} {
-  rename $command {}
-  rename ::sdc_$command $command
-}
+rename set_max_delay {}
+rename ::sdc_set_max_delay set_max_delay
 if {$side eq "flat"} {
   read_spef $views/${name}_$corner.spef
 }
