@@ -35,9 +35,16 @@ ECO_TOOL_VARS  = ECO_TIMER_TCL=$(CURDIR)/tools/views_timer.tcl
 
 # The mode constraints of the views are written by OpenROAD. laypnr's
 # write_sdc took a reference pin behind a clock gate for the shift mode's
-# port delays, where OpenSTA stops the clock with scan_en at 1, so the view
-# read back with 9,165 ps of setup slack in place of 115.8 ps.
+# port delays while scan_en was held at 1 there, where OpenSTA stops the
+# clock, so the view read back with 9,165 ps of setup slack in place of
+# 115.8 ps.
 VIEW_SDC_TOOL = openroad
+
+# The placed design's clocks are checked by mode in OpenROAD too. With
+# scan_en held at 1, laypnr's timer lists the clock arc of every clock gate
+# as disabled but still times the registers behind the gates, where
+# OpenSTA leaves them without a clock, so laypnr would pass the fault.
+CLOCK_CHECK_TOOL = openroad
 
 # $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(NUM_CORES) -log $(2) $(1)
