@@ -409,19 +409,29 @@ bits 63:32 and the real part in bits 31:0, each a signed 32-bit number.
 4.1 Frames and admission
 ------------------------
 
-A free-running counter divides time into frames, starting when the
-synchronized reset is released. A frame carries a sample, which is then
-admitted, when in the last cycle of the previous frame the receive buffer
-holds a beat, the reference buffer holds a sample, and the output buffer has
-room for the cleaned samples already in flight plus this one. Otherwise the
-frame is empty.
+A free-running counter divides time into frames of 16 cycles, starting when
+the synchronized reset is released. Frame 0 starts in the third cycle after
+``rst_n`` rises, the first cycle of the sweep (section 5). The cycles of a
+frame are numbered 0 to 15 from its first cycle.
+
+A frame carries a sample, which is then admitted, when in the last cycle of
+the previous frame the receive buffer holds a beat, the reference buffer
+holds a sample, and the output buffer has room for the cleaned samples
+already in flight plus this one. Otherwise the frame is empty. Each buffer
+counts as it stands at the start of that cycle, so a cleaned sample taken in
+it still occupies its place. A reference sample enters the reference buffer
+in the cycle after its transfer, one cycle later than a receive beat. An
+admitted sample keeps its receive beat and reference sample in their buffers
+until the end of the frame that carries it.
 
 Once synchronized, the block pairs the k-th receive beat accepted since the
 last RESTART with the k-th reference sample. An admitted sample passes through
-four frames at a fixed pace, and its cleaned sample enters the output buffer
-in the fourth frame, whether or not another sample follows. Samples are numbered in the
-order of admission, counted from reset, and the cleaned samples leave in the
-same order.
+four frames at a fixed pace, whether or not another sample follows. Its
+cleaned sample enters the output buffer in the last cycle of its fourth frame
+and, with no earlier word waiting, is offered on the cleaned stream from the
+second cycle after that frame. Samples are numbered in the order of
+admission, counted from reset, and the cleaned samples leave in the same
+order.
 
 The buffers hold the number of entries in the following table.
 
@@ -462,21 +472,25 @@ synchronized, and in the cycle that applies it:
   next admitted sample,
 - the next reference sample takes the change flag.
 
-These are its only effects. Samples already admitted finish and leave
-normally, and coefficients, configuration, a readback in progress and the
-sample numbering are kept. Taps that reach past the fill count read zero
+These are its only effects. A RESTART applied in the last cycle of a frame
+discards the pair that the next frame would have carried. Samples already
+admitted finish and leave normally, and coefficients, configuration, a
+readback in progress and the sample numbering are kept. Taps that reach past the fill count read zero
 operands, so samples from before a RESTART neither filter nor adapt.
 
 4.4 Coefficient load
 --------------------
 
-A LOAD packet writes one coefficient word of one lane. The write takes place
-in the first frame that begins after the packet is applied, at the write slot
-of its address (address mod 16). ``ref_tready`` stays low from the
-application until the write. When that frame is the filter frame (the third)
-of an admitted sample, the load replaces the update of that slot, whatever
-gain state the load addresses, and that update is lost once. A load applied while no sample is in flight is
-written in the next frame.
+A LOAD packet writes one coefficient word of one lane. The lanes work in lane
+frames that start in cycle 7 of each frame, so the filter frame of a sample
+runs in the lanes from cycle 7 of its third frame to cycle 6 of its fourth.
+A LOAD applied in cycle A is written in the first lane frame that starts at
+A + 2 or later, at the write slot of its address (address mod 16).
+``ref_tready`` stays low from the application until the write. When that
+lane frame is the filter frame of an admitted sample, the load replaces the
+update of that slot, whatever gain state the load addresses, and that update
+is lost once. A load applied while no sample is in flight is written by the
+same rule.
 
 Which sample first filters with the loaded value depends on timing when
 samples are buffered or in flight at the LOAD. It is exact for every sample
@@ -485,8 +499,8 @@ samples loads with adaptation off and into a gain state that they do not use,
 or loads during a gap.
 
 These rules hold for every lane. A LOAD of lane 6 in the seven-lane block is
-written in the same frame and write slot as a LOAD of the same address into
-any other lane, and ``ref_tready`` stays low for the same cycles.
+written in the same lane frame and write slot as a LOAD of the same address
+into any other lane, and ``ref_tready`` stays low for the same cycles.
 
 4.5 Readback
 ------------
@@ -496,15 +510,18 @@ lane, at addresses ``16 g + k`` for k = 0 to 15. The words leave in order of
 k on the cleaned stream, in the coefficient word layout of section 3.5, with
 ``clean_tlast`` high on word 15 only. After a start-up of at most two frames
 the lane returns one word per frame, with traffic or without it, for the
-active gain state as for any other. A gain-state change or a load to the
-coefficient index next in line during a readback can delay the next word by
-one frame, because the lane then refills its bypass register.
+active gain state as for any other. Each change of the gain state with which
+the lanes filter, from the filter frame of the first sample with the new
+state, can delay the next word by one frame, and so can a load to index k of
+any gain state (address mod 16 equal to k) while word k is next in line,
+because the lane then refills its bypass register.
 
 Each word is the coefficient's value at the moment the lane reads it, which
 lies between the application of the request and the word's output. A
 coefficient that no load or update changes in that time is returned exactly.
-While a readback is in progress, a further READBACK packet for any lane is
-ignored. One that is applied after the last word of the previous readback
+A readback is in progress from the cycle after its packet is applied until
+its last word has entered the output buffer. While a readback is in
+progress, a further READBACK packet for any lane is ignored. One that is applied after the last word of the previous readback
 has left the block is always served.
 
 Lane 6 of the seven-lane block returns its words with the same start-up and
@@ -686,17 +703,17 @@ would cross it, in every lane.
 From release 1.3 of the six-lane block on, lane k also drops the update at
 sample n when bit k of the hold mask is set in the configuration copy of
 sample n or in the hold register at the start of the filter frame of sample
-n. With A the application cycle of a SET_HOLD, the cycle after its beat, the
-register holds its mask at the start of every frame that starts at A + 2 or
-later, the frame in which a LOAD applied in the same cycle would be written
-(section 4.4). A held lane keeps filtering with its
+n in the lanes. With A the application cycle of a SET_HOLD, the cycle after
+its beat, the register holds its mask at the start of every lane frame that
+starts at A + 2 or later, the lane frame in which a LOAD applied in the same
+cycle would be written (section 4.4). A held lane keeps filtering with its
 stored coefficients in every gain state, and only a LOAD changes them. The
 hold is one more condition beside the other two, so adaptation off still
 stops every lane and the change flag still drops its two updates in the
 lanes that are not held.
 
-A set bit therefore stops the lane's updates from the first filter frame
-that starts with the bit in the register, also at samples accepted before
+A set bit therefore stops the lane's updates from the first filter frame in
+the lanes that starts with the bit in the register, also at samples accepted before
 the packet, so that a LOAD sent behind the SET_HOLD keeps its value. A
 cleared bit follows stream order like every other configuration register.
 The updates at samples accepted while the lane was held stay dropped, and
@@ -714,7 +731,8 @@ stream order, so an edit right behind a SET_HOLD edits the new mask.
 
 The update of lane k at sample n is decided exactly when bit k is set in the
 copy of sample n, or when no SET_HOLD or HOLD_EDIT is applied between the
-acceptance of sample n and the start of its filter frame. Otherwise it
+acceptance of sample n and the start of its filter frame in the lanes.
+Otherwise it
 depends on timing which of these updates the packet drops, as it does which
 sample first filters with a loaded value (section 4.4), and so do the
 coefficients of the lane and the cleaned samples filtered with them. A test
@@ -739,8 +757,8 @@ on, and those on HOLD_EDIT from release 1.5 on.
        the power and the update. The word is read once. Any set of tap
        delays over the lanes is served in every frame without a stall.
    * - LOAD and update of one coefficient
-     - The loaded value is written and that slot's update in the same frame
-       is lost once. Later updates add to the loaded value. Which frame takes
+     - The loaded value is written and that slot's update in the same lane
+       frame is lost once. Later updates add to the loaded value. Which frame takes
        the load follows section 4.4.
    * - Second LOAD while one waits
      - The second cannot be accepted, because ``ref_tready`` is low until the
@@ -788,8 +806,8 @@ on, and those on HOLD_EDIT from release 1.5 on.
    * - SET_HOLD or HOLD_EDIT that holds a lane, with samples accepted before
        it
      - A lane that the packet holds drops the updates at those samples too,
-       from the first filter frame that starts with its bit in the register
-       (section 6.7). Which of them are dropped depends on timing. The
+       from the first filter frame in the lanes that starts with its bit in
+       the register (section 6.7). Which of them are dropped depends on timing. The
        updates at samples accepted after the packet are dropped exactly.
    * - SET_HOLD or HOLD_EDIT that releases a lane
      - Follows stream order. The updates at samples accepted while the lane
@@ -798,7 +816,7 @@ on, and those on HOLD_EDIT from release 1.5 on.
    * - LOAD into a held lane
      - Written in its write slot as in section 4.4, since the hold never
        gates the write of a load. A LOAD sent after the SET_HOLD or
-       HOLD_EDIT that holds the lane is written in a frame that the hold
+       HOLD_EDIT that holds the lane is written in a lane frame that the hold
        already acts on, so it costs no update and keeps its value exactly
        while the lane stays held.
    * - READBACK of a held lane
@@ -807,7 +825,7 @@ on, and those on HOLD_EDIT from release 1.5 on.
        so two readbacks of one gain state
        return equal words when no LOAD to the lane falls between them. A
        readback in progress at that packet can return words that updates
-       before the first held frame changed.
+       before the first held lane frame changed.
    * - SET_GAIN or SET_TAPS with a lane held
      - The held lane filters with the new setting from its stored
        coefficients and stays held in every gain state. The change flag

@@ -545,9 +545,10 @@ waits, so the rise is exact.
 
 The frame counter is numbered from the ports. It starts with the third cycle
 after ``rst_n`` rises, and a lane frame starts 7 cycles into each counter
-frame. These offsets and the 4-cycle write lag were measured on the RTL with
-the clocks of the lanes running. The interface fixes the frame and the slot
-but not the cycle offsets, so the check takes them as constants.
+frame, as the interface description gives them (sections 4.1 and 4.4). The
+4-cycle write lag within the lane frame was measured on the RTL with the
+clocks of the lanes running, and the interface does not fix it. The check
+takes all three as constants.
 
 4.3 Load that replaces an update
 --------------------------------
@@ -1035,9 +1036,8 @@ split between two decisions (design review finding E3). The offsets cover
 three frames, so the application falls in every lane slot three times, and
 N runs from 2 to 5 of the 6 possible updates: up to four samples in the
 buffers, the sample stage and the operand stage are held by the register
-alone. The offset of two cycles was measured at the ports of the patched
-RTL and is a constant of the test, since the interface fixes the frame but
-not the cycle. The test adds about 83,000 cycles to run 12. It needs the
+alone. The offset of two cycles is the A + 2 of the interface description,
+section 6.7, and a constant of the test. The test adds about 83,000 cycles to run 12. It needs the
 cleaned samples to leave 26 cycles after their filter frame, so it runs
 only without stalls.
 
