@@ -790,12 +790,62 @@ hold-edit-latency: hold-edit-sources
 
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
-# writes the DEF and the netlist that the later checks read.
+# writes the DEF and the netlist that the later checks read. The placed
+# netlist is then timed in each sign-off mode by the sign-off timer, which
+# stops a clock at a disabled clock arc, and every register must have a
+# clock in both modes.
 placed: place
-	$(call stage,placed,$(STAMPS)/place flow/placed.tcl $(CONSTRAINTS), \
+	$(call stage,placed,$(STAMPS)/place flow/placed.tcl scripts/mode_clocks.tcl $(CONSTRAINTS), \
 	  mkdir -p $(FLOW_OUT)/placed; \
 	  $(call flow,run,place) RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=placed_check \
-	    PLACED_OUT=$(FLOW_OUT)/placed)
+	    PLACED_OUT=$(FLOW_OUT)/placed; \
+	  status=0; \
+	  for mode in func shift; do \
+	    $(call mode_clocks,$(FLOW_OUT)/placed/placed.v,$$mode,constraints/$(DESIGN).$$mode.sdc) \
+	      > $(FLOW_OUT)/placed/clocks_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(mode clocks|FAULT)' $(FLOW_OUT)/placed/clocks_$$mode.log | head -12 || true; \
+	  done; \
+	  exit $$status)
+
+# $(call mode_clocks,NETLIST,MODE,SDC): registers without a clock in a mode
+mode_clocks = CLOCK_NETLIST=$(1) DESIGN=$(DESIGN) MODE=$(2) MODE_SDC=$(3) \
+                $(CLOCK_CHECK_TOOL) -no_init -no_splash -exit $(CURDIR)/scripts/mode_clocks.tcl
+
+# Faults planted in a copy of the constraints, each of which one check of the
+# placed design must catch: an output without a budget (tests/faults/
+# unbudgeted_port.patch, the placed-design check) and scan_en held at 1 in
+# mode shift (tests/faults/shift_case.patch, the clock check by mode). The
+# checks run in the copy, on the placed database and netlist, with the
+# patched flow SDC standing as the placement's SDC.
+PLACED_FAULTS := $(FLOW_OUT)/placed_faults
+.PHONY: placed-faults
+placed-faults: placed
+	rm -rf $(PLACED_FAULTS)
+	mkdir -p $(PLACED_FAULTS)/src $(PLACED_FAULTS)/results $(PLACED_FAULTS)/out
+	cp -r constraints $(PLACED_FAULTS)/src/
+	for fault in unbudgeted_port shift_case; do \
+	  patch -s -p1 -d $(PLACED_FAULTS)/src --no-backup-if-mismatch < tests/faults/$$fault.patch; \
+	done
+	cp $(ORFS_RESULTS)/3_place.odb $(PLACED_FAULTS)/results/
+	cp $(PLACED_FAULTS)/src/constraints/$(DESIGN).flow.sdc $(PLACED_FAULTS)/results/3_place.sdc
+	status=0; \
+	cd $(PLACED_FAULTS)/src; \
+	$(call flow,run,place) RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=placed_faults \
+	  RESULTS_DIR=$(PLACED_FAULTS)/results PLACED_OUT=$(PLACED_FAULTS)/out \
+	  SDC_FILE=$(PLACED_FAULTS)/src/constraints/$(DESIGN).flow.sdc > $(PLACED_FAULTS)/placed.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -qx 'FAULT: unconstrained endpoint: rx_tready' $(PLACED_FAULTS)/placed.log; then \
+	  echo "unbudgeted_port: caught"; grep -E '^(FAULT|placed design)' $(PLACED_FAULTS)/placed.log; \
+	else \
+	  echo "unbudgeted_port: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi; \
+	status=0; \
+	$(call mode_clocks,$(FLOW_OUT)/placed/placed.v,shift,constraints/$(DESIGN).shift.sdc) \
+	  > $(PLACED_FAULTS)/clocks_shift.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAULT: register behind a disabled clock arc' $(PLACED_FAULTS)/clocks_shift.log; then \
+	  echo "shift_case: caught"; grep -E '^mode clocks' $(PLACED_FAULTS)/clocks_shift.log; \
+	else \
+	  echo "shift_case: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
 
 EQUIV_DIR := $(FLOW_OUT)/equivalence
 equivalence: placed
@@ -1275,7 +1325,8 @@ OWN_NETLIST ?= $(FLOW_OUT)/placed/placed.v
 OWN_SPEF    ?=
 endif
 
-OWN_CHECKS         := scan timing power $(OWN_ECO_CHECKS) latency floorplan reset model paths $(OWN_SPARE_CHECKS)
+OWN_CHECKS         := scan timing clocks power $(OWN_ECO_CHECKS) latency floorplan reset model paths $(OWN_SPARE_CHECKS)
+OWN_KEYS_clocks    := registers_without_clock scan_en_setup_slack_SS_ps scan_en_hold_slack_FF_ps
 OWN_KEYS_scan      := scan_bit_errors scan_chain_length_max
 OWN_KEYS_timing    := slvt_pct utilization_pct skew_ports_slow_ps
 OWN_KEYS_power     := idle_power_ratio_pct leakage_cut_SS_pct
@@ -1309,6 +1360,42 @@ own-timing:
 	  grep -E '^(FIGURE|FAULT|timing figures)' $(OWN)/timing/$$corner.log || true; \
 	  grep -qx PASS $(OWN)/timing/$$corner.log || status=1; \
 	done; \
+	if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; \
+	exit $$status
+
+# Registers without a clock in either mode, by the clock check of the placed
+# design on the final netlist, and in mode shift the setup slack from
+# scan_en at SS and its hold slack at FF with the layout's parasitics. The
+# three sessions run side by side.
+own-clocks:
+	@mkdir -p $(OWN)/clocks
+	@test -n "$(OWN_SPEF)" || { echo "clocks: no parasitics of $(OWN_NETLIST)"; echo FAIL; exit 1; }
+	@status=0; \
+	$(call mode_clocks,$(OWN_NETLIST),func,constraints/$(DESIGN).func.sdc) > $(OWN)/clocks/func_SS.log 2>&1 & func=$$!; \
+	for corner in SS FF; do \
+	  CLOCK_SPEF=$(OWN_SPEF) CLOCK_CORNER=$$corner \
+	    $(call mode_clocks,$(OWN_NETLIST),shift,constraints/$(DESIGN).shift.sdc) > $(OWN)/clocks/shift_$$corner.log 2>&1 & \
+	  eval pid_$$corner=$$!; \
+	done; \
+	wait $$func || status=1; wait $$pid_SS || status=1; wait $$pid_FF || status=1; \
+	for log in func_SS shift_SS shift_FF; do \
+	  grep -E '^(mode clocks|FAULT)' $(OWN)/clocks/$$log.log || true; \
+	  grep -qx PASS $(OWN)/clocks/$$log.log || status=1; \
+	done; \
+	count=0; \
+	for log in func_SS shift_SS; do \
+	  for key in unclocked_register_pins registers_behind_disabled_clock_arcs; do \
+	    value=$$(awk -v key=$$key '$$1 == "FIGURE" && $$2 == key {print $$3; exit}' $(OWN)/clocks/$$log.log); \
+	    [ -n "$$value" ] || { echo "clocks: no $$key in $$log"; status=1; value=0; }; \
+	    count=$$((count + value)); \
+	  done; \
+	done; \
+	echo "FIGURE registers_without_clock $$count"; \
+	setup=$$(awk '$$1 == "FIGURE" && $$2 == "scan_en_setup_slack_ps" {print $$3}' $(OWN)/clocks/shift_SS.log); \
+	hold=$$(awk '$$1 == "FIGURE" && $$2 == "scan_en_hold_slack_ps" {print $$3}' $(OWN)/clocks/shift_FF.log); \
+	[ -n "$$setup" ] && [ -n "$$hold" ] || { echo "clocks: no scan_en slack"; status=1; }; \
+	echo "FIGURE scan_en_setup_slack_SS_ps $$setup"; \
+	echo "FIGURE scan_en_hold_slack_FF_ps $$hold"; \
 	if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; \
 	exit $$status
 
@@ -1419,7 +1506,7 @@ own:
 	  start=$$SECONDS; verdict=pass; \
 	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || { verdict=FAIL; failed=$$((failed + 1)); }; \
 	  figures=""; \
-	  for key in $(OWN_KEYS_scan) $(OWN_KEYS_timing) $(OWN_KEYS_power) $(OWN_KEYS_latency) \
+	  for key in $(OWN_KEYS_scan) $(OWN_KEYS_timing) $(OWN_KEYS_clocks) $(OWN_KEYS_power) $(OWN_KEYS_latency) \
 	             $(OWN_KEYS_floorplan) $(OWN_KEYS_spares); do \
 	    value=$$(awk -v key=$$key '$$1 == "FIGURE" && $$2 == key {print $$3; exit}' $(OWN)/$$check.log); \
 	    if [ -n "$$value" ]; then figures="$$figures $$key=$$value"; fi; \

@@ -29,9 +29,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::checked::$command ::$command
 }
 
+# An endpoint is a register or macro pin or an output port.
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
 foreach line [split $setup_report \n] {
-  if {[regexp {^\s*(\S+)\s*$} $line -> endpoint] && [llength [get_pins -quiet $endpoint]]} {
+  if {[regexp {^\s*(\S+)\s*$} $line -> endpoint] &&
+      ([llength [get_pins -quiet $endpoint]] || [llength [get_ports -quiet $endpoint]])} {
     lappend faults "unconstrained endpoint: $endpoint"
   }
 }
