@@ -100,8 +100,8 @@ The following table lists every finding.
    * - R10
      - serious
      - Case analysis on ``scan_en`` in the flow stops the clock at every ICG and hides shift-mode hold.
-     - The flow's constraints leave ``scan_en`` free, and only the sign-off mode files set it.
-     - Run r08, mode shift, with hold +9.6 ps at FF and setup +135.5 ps at SS.
+     - The flow's constraints and the sign-off mode shift leave ``scan_en`` free, and only mode func holds it, at 0. The clock check by mode fails on a register without a clock in either mode, in CI on the placed designs and among the own checks on every final layout.
+     - Run r15, mode shift with every register clocked, on all seven layouts (figures in the run record); ``make placed-faults`` shows the check failing on the earlier shift file.
    * - R11
      - minor
      - The stated macro power is below the macros' Liberty power, and the tree has 20 macro clock pins, not 14.

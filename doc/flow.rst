@@ -84,17 +84,19 @@ The SRAM views (``fakeram_256x64``, ``fakeregfile_64x64``) exist at the
 typical corner only, so their cell delays are derated by 10% instead of 5%.
 Figures that rest on these views are estimates.
 
-The flow file leaves ``scan_en`` free. A constant on it stops the clock at
-every clock gate in the timer, which would leave the shift paths without
-hold repair. With ``scan_en`` free, the scan inputs and outputs are also
-timed at the functional budget, which is stricter than shift. Setup from
+The flow file and the shift mode leave ``scan_en`` free. A constant of 1 on
+it reaches the test enable of every clock gate, and the timer then disables
+the gate's clock arc and leaves every register behind the gate without a
+clock: the shift paths would get no hold repair in the flow and no check in
+sign-off. With ``scan_en`` free, the flow also times the scan inputs and
+outputs at the functional budget, which is stricter than shift. Setup from
 ``scan_en`` itself is cut in the flow file only (section 2.2).
 
 2.2 Exceptions
 --------------
 
 No false or multicycle path lies inside ``clk``. The sign-off modes hold
-eight exceptions, and the flow file adds one. They are listed with their
+seven exceptions, and the flow file adds one. They are listed with their
 reasons in the following table.
 
 ==========  ==========================================  ==========================================
@@ -103,8 +105,6 @@ Modes       Exception                                   Reason
 func        ``set_case_analysis 0 scan_en``             shift is off, so every scan flop takes its
                                                         functional input and every clock gate its
                                                         own enable
-shift       ``set_case_analysis 1 scan_en``             every scan flop takes its scan input and
-                                                        every clock gate is forced open
 func        false path from ``scan_in``, to             the chains carry no data in func, and
             ``scan_out``                                these ports are timed in shift
 all         ``set_max_delay -ignore_clock_latency``     ``rst_n`` is asynchronous and feeds only
@@ -118,8 +118,11 @@ flow        ``set_false_path -setup`` from ``scan_en``  ``scan_en`` changes only
 
 The last exception keeps repair from buffering the enable tree for setup
 paths at the functional period that never occur. Hold from ``scan_en``
-stays timed and repaired in the flow, and sign-off times both in mode
-shift.
+stays timed and repaired in the flow. Mode shift holds no case analysis:
+``scan_en`` is an input with the shift budget of section 2.3, and sign-off
+times its setup and hold to the scan enable pin of every scan flop and
+clock gate, and every register on its clock, gated or not. The functional
+data paths are timed in mode shift as well, at the shift period.
 
 2.3 Port budgets
 ----------------
@@ -296,7 +299,8 @@ RTL.
 following:
 
 - a query of the committed flow SDC that matches nothing,
-- an endpoint that no constraint reaches,
+- an endpoint that no constraint reaches, a register or macro pin or an
+  output port,
 - a macro that is not fixed, lies outside the core or overlaps another,
 - a supply pin without a net, or a supply grid whose shapes are not joined,
 - an illegal placement.
@@ -304,6 +308,21 @@ following:
 It writes ``placed.def`` for the early sign-off and the floorplan check, and
 a netlist without scan outputs and without tap, fill and decap cells for
 the equivalence check.
+
+``scripts/mode_clocks.tcl`` then times the placed netlist under each
+sign-off mode's constraints, func and shift, in OpenROAD's timer, which
+stops a clock at a disabled clock arc as sign-off does. It fails on a
+register clock pin that no clock reaches and on every register behind a
+cell whose clock arc is disabled, by a constant or otherwise, and on any
+line of either report that it cannot read.
+
+``make placed-faults`` plants two faults in a copy of the constraints and
+fails unless each is caught: ``tests/faults/unbudgeted_port.patch`` takes
+the output delays off ``rx_tready``, which the placed-design check must
+report as an unconstrained endpoint, and ``tests/faults/shift_case.patch``
+holds ``scan_en`` at 1 in mode shift, which the clock check must report
+(16,262 of the 16,449 registers of the six-lane layout lie behind the 769
+clock gates). It is not part of ``make test``.
 
 6.2 Continuous integration
 --------------------------
@@ -342,8 +361,13 @@ layout (section 11.5). All four include the same locked limits.
 ``signoff/spur_canceller.toml`` names the two modes, the macros with their
 simulation models, and the scan ports as inserted at layout with ``scan_en``
 held at 0. It lists ``rst_n`` as a crossing into the two-flop synchronizer
-in mode func. Sign-off searches no crossing in mode shift, which only shifts
-the chains, so no entry names that mode. The power figure comes from the
+in mode func. In mode shift, where ``scan_en`` is free, sign-off finds the
+same crossing, but the synchronizer's flops are scan cells on a chain there,
+so the first stage also feeds the next scan input and the synchronizer's
+structure does not hold. A second entry takes the crossing in that mode as
+``other``, on its reason alone: ``rst_n`` is held high while the chains
+shift (integration notes, section 9). Sign-off prints it as not verified.
+The power figure comes from the
 workload run of the testbench, from 1,000 ns to the start of its idle gap.
 
 6.4 Own checks
@@ -353,7 +377,9 @@ workload run of the testbench, from 1,000 ns to the start of its idle gap.
 ECO's layout when it exists, then on the final base layout, and on the
 placed design otherwise. They are the scan shift simulation through every
 chain, the SLVT share, utilization and port register clocks at both
-corners, the idle-to-full power ratio of the standard cells, the ECO's
+corners, the clock check by mode of section 6.1 on the final netlist with
+the setup slack from ``scan_en`` at SS and its hold slack at FF in mode
+shift, the idle-to-full power ratio of the standard cells, the ECO's
 leakage and power against the base layout (section 7.3), the two fixed
 latencies, the floorplan and scan check, the
 four-state reset runs, the timing model check and the worst-path excerpts.
@@ -378,8 +404,8 @@ after the SPEF of that corner has been read back, because the extraction
 reaches the timer only through it. The func session of a corner extracts
 and writes the SPEF, and the shift session reads it. Each model is written
 from its mode's sign-off constraints without the input driving cell. The
-shift model leaves ``scan_en`` free, because the case analysis that holds it
-at 1 would remove the enable's setup and hold, which the top needs. The
+shift model, like its mode, leaves ``scan_en`` free, so it carries the
+enable's setup and hold, which the top needs. The
 constraints of each mode are written from the mode's file on the views
 netlist and the slow SPEF. The LEF, the four Liberty models and both mode
 constraints are committed in ``views/``, each with a banner that ``make
@@ -399,8 +425,7 @@ slack and the clock-to-output of every port must agree within 10 ps, 1% of
 the functional period. Both sides are timed with the timer settings of the
 sessions that write the models, which time the inputs of a gate one by one,
 as sign-off does. The bound on ``rst_n``, which no Liberty arc can
-carry, is left out on both sides, and so is the case analysis on
-``scan_en`` in mode shift, as in the model. The func mode's cut scan ports
+carry, is left out on both sides. The func mode's cut scan ports
 must have no path on either side. The check fails on a larger difference,
 a path on one side only, a missing port or an unparsed figure, and prints
 the worst of each interface (``clean``, ``ref``, ``rst``, ``rx``,

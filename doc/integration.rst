@@ -206,8 +206,9 @@ every port but ``clk`` and ``rst_n``            shift        0, 3000       0, 30
 ``rst_n`` is asynchronous at the pin. Its path from the pin to the first
 stage of the reset synchronizer is bounded to one functional cycle
 (1017.25 ps) without clock latency, and it has no hold check, in both
-modes. The shift mode times the scan ports at 100 MHz with ``scan_en`` held
-at 1. The exceptions and their reasons are listed in the Spur canceller
+modes. The shift mode times every port at 100 MHz with ``scan_en`` free, as an
+input with the shift budget, so that the scan enable paths and every register
+behind a clock gate are timed there. The exceptions and their reasons are listed in the Spur canceller
 constraints and layout flow document, section 2.
 
 7 Reset, restart and DRX
@@ -340,8 +341,9 @@ cells from LVT to RVT, and the leakage at SS fell by 32.2%.
 The block has 64 scan chains of at most 300 flops each. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and the routed netlist gives the order of
 its flops. ``scan_en`` high selects the scan input of every flop and forces
-every clock gate open, and shift runs at 100 MHz. The flops have no
-asynchronous reset. In the RTL ``scan_out`` is tied low, so a top simulated
+every clock gate open, and shift runs at 100 MHz. ``rst_n`` must stay high
+while the chains shift, because the two flops of the reset synchronizer are
+scan cells on a chain. The flops have no asynchronous reset. In the RTL ``scan_out`` is tied low, so a top simulated
 with the block's RTL sees zeros there.
 
 10 Timing models and estimates
@@ -377,9 +379,8 @@ Port           func models                      shift models
 other ports    setup, hold and clock-to-output  as in func
 =============  ===============================  ===========================================
 
-The shift models leave ``scan_en`` free, although the shift constraints
-hold it at 1, so that the top can time the enable itself against the shift
-clock. The other ports keep their functional arcs in the shift models.
+The shift models, like the shift constraints, leave ``scan_en`` free, so that
+the top can time the enable itself against the shift clock. The other ports keep their functional arcs in the shift models.
 While the flops take their scan input these checks do not apply, so the
 top sees them as pessimistic bounds.
 
