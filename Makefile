@@ -805,7 +805,7 @@ placed: place
 	      > $(FLOW_OUT)/placed/clocks_$$mode.log 2>&1 || status=1; \
 	    grep -E '^(mode clocks|FAULT)' $(FLOW_OUT)/placed/clocks_$$mode.log | head -12 || true; \
 	  done; \
-	  exit $$status)
+	  [ $$status -eq 0 ])
 
 # $(call mode_clocks,NETLIST,MODE,SDC): registers without a clock in a mode
 mode_clocks = CLOCK_NETLIST=$(1) DESIGN=$(DESIGN) MODE=$(2) MODE_SDC=$(3) \
