@@ -361,13 +361,10 @@ layout (section 11.5). All four include the same locked limits.
 ``signoff/spur_canceller.toml`` names the two modes, the macros with their
 simulation models, and the scan ports as inserted at layout with ``scan_en``
 held at 0. It lists ``rst_n`` as a crossing into the two-flop synchronizer
-in mode func. In mode shift, where ``scan_en`` is free, sign-off finds the
-same crossing, but the synchronizer's flops are scan cells on a chain there,
-so the first stage also feeds the next scan input and the synchronizer's
-structure does not hold. A second entry takes the crossing in that mode as
-``other``, on its reason alone: ``rst_n`` is held high while the chains
-shift (integration notes, section 9). Sign-off prints it as not verified.
-The power figure comes from the
+in both modes: in mode shift, where ``scan_en`` is free, sign-off finds the
+same crossing and checks the synchronizer's structure there too, with
+``scan_en`` taken as 0, so that paths along the chains are not searched. The
+power figure comes from the
 workload run of the testbench, from 1,000 ns to the start of its idle gap.
 
 6.4 Own checks

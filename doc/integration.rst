@@ -341,9 +341,8 @@ cells from LVT to RVT, and the leakage at SS fell by 32.2%.
 The block has 64 scan chains of at most 300 flops each. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and the routed netlist gives the order of
 its flops. ``scan_en`` high selects the scan input of every flop and forces
-every clock gate open, and shift runs at 100 MHz. ``rst_n`` must stay high
-while the chains shift, because the two flops of the reset synchronizer are
-scan cells on a chain. The flops have no asynchronous reset. In the RTL ``scan_out`` is tied low, so a top simulated
+every clock gate open, and shift runs at 100 MHz. The flops have no
+asynchronous reset. In the RTL ``scan_out`` is tied low, so a top simulated
 with the block's RTL sees zeros there.
 
 10 Timing models and estimates

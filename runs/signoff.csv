@@ -77,7 +77,7 @@ spur_canceller_hold,period_ns,1.01725
 spur_canceller_hold,power_mw,113.701
 spur_canceller_hold,setup_slack_ns,0.014506
 spur_canceller_hold,synth_cells,65236
-spur_canceller_hold,timed_endpoints,86852
+spur_canceller_hold,timed_endpoints,86894
 spur_canceller_hold,wire_length_um,695324
 spur_canceller_hold_edit,bench_cycles_per_sample,16
 spur_canceller_hold_edit,bench_idle_end_ns,32586.6
@@ -93,7 +93,7 @@ spur_canceller_hold_edit,period_ns,1.01725
 spur_canceller_hold_edit,power_mw,113.935
 spur_canceller_hold_edit,setup_slack_ns,0.013625
 spur_canceller_hold_edit,synth_cells,65346
-spur_canceller_hold_edit,timed_endpoints,87192
+spur_canceller_hold_edit,timed_endpoints,87404
 spur_canceller_hold_edit,wire_length_um,698900
 spur_canceller_spares,bench_cycles_per_sample,16
 spur_canceller_spares,bench_idle_end_ns,32586.6
@@ -109,5 +109,5 @@ spur_canceller_spares,period_ns,1.01725
 spur_canceller_spares,power_mw,113.934
 spur_canceller_spares,setup_slack_ns,0.013625
 spur_canceller_spares,synth_cells,65236
-spur_canceller_spares,timed_endpoints,87192
+spur_canceller_spares,timed_endpoints,87404
 spur_canceller_spares,wire_length_um,698301

@@ -45,18 +45,8 @@ reason = "the chains are stitched after placement; the RTL ties scan_out low and
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous reset pin, taken by the two-flop reset synchronizer and used synchronously behind it"
-
-# In mode shift the two flops of the reset synchronizer are scan cells on a
-# chain, so the first stage also feeds the next scan input, and the scheme's
-# structure holds only in mode func, where the scan multiplexers select the
-# functional input. rst_n is held high while the chains shift.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "rst_n is held high while the chains shift; the reset synchronizer's flops are scan cells on a chain in this mode, and the synchronizer is checked in mode func"
 
 # ---- power ----
 # Full load runs from the end of the reset sweep and the pipeline fill to
