@@ -363,9 +363,9 @@ simulation models, and the scan ports as inserted at layout with ``scan_en``
 held at 0. It lists ``rst_n`` as a crossing into the two-flop synchronizer
 in both modes: in mode shift, where ``scan_en`` is free, sign-off finds the
 same crossing and checks the synchronizer's structure there too, with
-``scan_en`` taken as 0, so that paths along the chains are not searched. The
-power figure comes from the
-workload run of the testbench, from 1,000 ns to the start of its idle gap.
+``scan_en`` taken as 0, so that paths along the chains are not searched.
+The power figure comes from the workload run of the testbench, from
+1,000 ns to the start of its idle gap.
 
 6.4 Own checks
 --------------

@@ -48,6 +48,8 @@ r14b  sign-off, FAIL  +15.3     0      +7.5      2 (11)    0      19,978      20
 r14c  sign-off, FAIL  +12.2     0      +8.7      1 (11)    0      20,180      2026-12-25  ``b34e763`` (12)
 r14d  sign-off, PASS  +10.8     0      +8.6      2 (11)    0      19,908      2026-12-25  ``241e776`` (12)
 r14   sign-off, PASS  +10.8     0      +8.6      2 (11)    0      19,908      2026-12-25  ``0da00a4`` (13)
+r15a  sign-off, FAIL  +23.6     0      +9.6      0         0      20,026      2026-12-25  ``90b724b`` (14)
+r15   sign-off, PASS  +10.8     0      +8.6      2 (11)    0      19,908      2026-12-26  ``37e5860`` (15)
 ====  ==============  ========  =====  ========  ========  =====  ==========  ==========  ==========
 
 (1) The synthesis estimate, with ideal clocks and wires by fan-out. The
@@ -117,6 +119,14 @@ the settings of the listed commit, which bars the DC clock gates too.
 the compact revision's figures, as in r14d; the other layouts repeat r09 to
 r13.
 
+(14) Run r15a is the first sign-off with ``scan_en`` free in mode shift,
+on the base layout of r08, stopped after the base configuration failed
+its crossings and record checks.
+
+(15) Run r15 signed all seven layouts off again under the constraints of
+the listed commit. The row gives the compact revision's figures, which
+repeat r14d; every layout's figures repeat its earlier run.
+
 The records are the following:
 
 - ``r01_trial_synthesis.rst``, first full-size synthesis and the lane count
@@ -140,3 +150,4 @@ The records are the following:
 - ``r14a_compact_floorplan.rst``, compact revision's first placement, global routes and floorplan changes
 - ``r14b_compact_routed.rst``, compact layouts with spares and leakage recovery (runs r14b to r14d)
 - ``r14_release.rst``, seven layouts from a clean checkout, and release 1.6
+- ``r15_release.rst``, mode shift with every register clocked, seven layouts signed off again (runs r15a and r15)
