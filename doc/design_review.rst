@@ -100,7 +100,7 @@ The following table lists every finding.
    * - R10
      - serious
      - Case analysis on ``scan_en`` in the flow stops the clock at every ICG and hides shift-mode hold.
-     - The flow's constraints and the sign-off mode shift leave ``scan_en`` free, and only mode func holds it, at 0. The clock check by mode fails on a register without a clock in either mode, in CI on the placed designs and among the own checks on every final layout.
+     - The flow's constraints and the sign-off mode shift leave ``scan_en`` free, and only mode func holds it, at 0. The clock check by mode fails on a register without a clock in either mode, in CI on the placed designs and among the own checks on the final layouts that they read.
      - Run r15, mode shift with every register clocked, on all seven layouts (figures in the run record); ``make placed-faults`` shows the check failing on the earlier shift file.
    * - R11
      - minor
