@@ -203,7 +203,9 @@ because the stage ended with ``exit`` after the clock check and so never
 wrote it. Commit ``a08678b`` ends the stage with the check's status as a
 test. ``.ci/run`` at that commit, in the same clone, passed 19 of 19 steps
 in 485 s; its first run had built part of the stages, so that time is not
-comparable with earlier ones.
+comparable with earlier ones. At commit ``95bd260``, in a fresh clone with
+an empty ``HOME`` and with nothing else running, it passed 19 of 19 steps;
+the steps ended after 676 s and the script took 678 s (README, section 8).
 
 5 Not run
 =========
