@@ -791,9 +791,9 @@ hold-edit-latency: hold-edit-sources
 # ---- placed design ----
 # Checks the placement against its constraints, supplies and macros, and
 # writes the DEF and the netlist that the later checks read. The placed
-# netlist is then timed in each sign-off mode by the sign-off timer, which
-# stops a clock at a disabled clock arc, and every register must have a
-# clock in both modes.
+# netlist is then timed under each sign-off mode's constraints in OpenROAD's
+# timer, which stops a clock at a disabled clock arc, and every register
+# must have a clock in both modes.
 placed: place
 	$(call stage,placed,$(STAMPS)/place flow/placed.tcl scripts/mode_clocks.tcl $(CONSTRAINTS), \
 	  mkdir -p $(FLOW_OUT)/placed; \

@@ -312,9 +312,10 @@ the equivalence check.
 ``scripts/mode_clocks.tcl`` then times the placed netlist under each
 sign-off mode's constraints, func and shift, in OpenROAD's timer, which
 stops a clock at a disabled clock arc as sign-off does. It fails on a
-register clock pin that no clock reaches and on every register behind a
-cell whose clock arc is disabled, by a constant or otherwise, and on any
-line of either report that it cannot read.
+register clock pin that no clock reaches, on every cell whose clock arc is
+disabled, by a constant or otherwise, and on every register behind such a
+cell through buffers and inverters, and on any line of either report that
+it cannot read.
 
 ``make placed-faults`` plants two faults in a copy of the constraints and
 fails unless each is caught: ``tests/faults/unbudgeted_port.patch`` takes

@@ -10,9 +10,11 @@ Runs r15a and r15 signed the seven layouts of release 1.6 off again after
 the constraints of mode shift changed. Up to commit ``3360bad``,
 ``constraints/spur_canceller.shift.sdc`` held ``scan_en`` at 1 by case
 analysis. Commit ``90b724b`` leaves it free, as an input with the shift
-budget. No layout changed: every
-``6_final.def`` is the one of run r14. Paths through the SRAMs, the power
-and the IR drop rest on the typical-only SRAM views and are estimates.
+budget. No layout changed: every ``6_final.def`` is the one of run r14, so
+the pictures of run r14d (``runs/r14d_routed.png``,
+``runs/r14d_spares.png``) and of the earlier release records stand. Paths
+through the SRAMs, the power and the IR drop rest on the typical-only SRAM
+views and are estimates.
 
 1 The fault
 ===========
@@ -34,7 +36,7 @@ the file of commit ``90b724b``:
    with scan_en held at 1
    mode clocks: 0 register clock pins without a clock
    mode clocks: 173182 disabled cell arcs and 18591 wire edges read, 1538 clock arcs disabled on 769 cells, 16262 registers behind them
-   mode clocks: shift, 16262 faults
+   mode clocks: shift, 17031 faults
 
    with scan_en free
    mode clocks: 0 register clock pins without a clock
@@ -42,16 +44,22 @@ the file of commit ``90b724b``:
    mode clocks: shift, no faults
 
 So 16,262 of the 16,449 registers lay behind one of the 769 clock gates and
-were untimed in mode shift. ``check_setup -no_clock`` lists none of them,
+were untimed in mode shift. The lines above are those of the check as it
+stands, which counts a fault for each of those registers and one for each
+gate, so that a gate with no register behind it through buffers and
+inverters fails as well; the first version, used in runs r15a and r15,
+counted the registers alone (16,262 faults). Both give the same verdict
+wherever no clock arc is disabled, as on every layout of run r15. ``check_setup -no_clock`` lists none of them,
 because the clock still reaches their clock pins in the clock network;
 only the disabled arcs show them. In a session of OpenSTA at FF on the
 same netlist with the earlier file, ``report_checks`` to the data pin of
 the gated register ``u_canceller_core/g_lane[0].u_lane/bypass_valid`` found
 no path and ``check_setup -verbose`` counted 31,391 unconstrained
 endpoints; with the new file the path met with 9,655 ps and no endpoint
-was unconstrained. laypnr's timer, with the earlier file, listed the same
-arcs as disabled but still timed that register's data pin (9,295 ps in
-both files), which is why the clock check runs in OpenROAD.
+was unconstrained. The layout tool's timer, with the earlier file, listed
+the same arcs as disabled but still timed that register's data pin
+(9,295 ps in both files), which is why the clock check runs in OpenROAD
+(tools document, table of steps).
 
 The placed-design check had a second gap: it kept a line of
 ``check_setup -unconstrained_endpoints`` only when the name was a pin, so

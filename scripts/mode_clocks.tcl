@@ -7,8 +7,8 @@
 # clock gate whose test enable is held at 1 by case analysis, and leaves
 # every register behind that cell without a clock and untimed. A fault is
 # written for each register clock pin that the timer finds without a clock,
-# and for each register behind a clock arc that a constant or another
-# setting disables. The check ends with PASS only when it found no fault and
+# for each cell whose clock arc a constant or another setting disables, and
+# for each register behind such a cell. The check ends with PASS only when it found no fault and
 # read every line of both reports.
 #
 # With CLOCK_SPEF set, the parasitics of the routed netlist are read, the
@@ -128,13 +128,19 @@ foreach line [split $report \n] {
     continue
   }
   incr stopped
-  dict set gates $first 1
+  dict set gates $first "$second to $third[string trimright $rest]"
   foreach register [register_loads $to] {
     dict set behind $register "$first $second to $third[string trimright $rest]"
   }
 }
+# Each disabled clock arc is a fault of its own, also where no register lies
+# behind it through buffers and inverters, such as a gate that only drives
+# further gates.
 dict for {register arc} $behind {
   lappend faults "register behind a disabled clock arc: $register ($arc)"
+}
+dict for {cell arc} $gates {
+  lappend faults "clock arc disabled: $cell $arc"
 }
 puts "FIGURE registers_behind_disabled_clock_arcs [dict size $behind]"
 puts "mode clocks: $arcs disabled cell arcs and $edges wire edges read, $stopped clock arcs disabled on [dict size $gates] cells, [dict size $behind] registers behind them"
